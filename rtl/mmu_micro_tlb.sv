@@ -1,0 +1,165 @@
+// Port micro-TLB
+module mmu_micro_tlb
+  import mmu_pkg::*;
+#(
+  parameter int ENTRIES = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // lookup of the port's head request
+  input  logic [1:0]   lookup_partition,
+  input  logic [39:12] lookup_page,
+  input  logic         lookup_write,
+  output logic         lookup_hit,
+  output logic [39:12] lookup_pa,
+  output logic [2:0]   lookup_perm,
+
+  // fill with the lookup key
+  input  logic         fill,
+  input  logic [39:12] fill_pa,
+  input  logic [2:0]   fill_perm,
+
+  // invalidation broadcast
+  input  logic         inval,
+  input  inval_scope_e inval_scope,
+  input  logic [1:0]   inval_partition,
+  input  logic [39:12] inval_page
+);
+
+  localparam int INDEX_BITS = $clog2(ENTRIES);
+
+  logic [ENTRIES-1:0]       valid;
+  logic [ENTRIES-1:0][1:0]  partition;
+  logic [ENTRIES-1:0][39:12] page;
+  logic [ENTRIES-1:0][39:12] pa;
+  logic [ENTRIES-1:0][2:0]  perm;
+
+  logic [1:0]         key_partition;
+  logic [39:12]       key_page;
+  logic [ENTRIES-1:0] match;
+  logic [ENTRIES-1:0] permitted;
+  logic [ENTRIES-1:0] partition_match;
+  logic [ENTRIES-1:0] clear;
+  logic [ENTRIES-1:0] first_invalid;
+  logic [ENTRIES-1:0] round_robin;
+  logic [ENTRIES-1:0] target;
+  logic [ENTRIES-1:0] load;
+  logic [INDEX_BITS-1:0] pointer;
+  logic               any_match;
+  logic               all_valid;
+
+  // Share the 30-bit comparators between lookup and page invalidation. No
+  // lookup completes in an invalidation cycle, so the port holds its request.
+  assign key_partition = inval ? inval_partition : lookup_partition;
+  assign key_page = inval ? inval_page : lookup_page;
+
+  // compare every entry
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      match[i] = valid[i] && partition[i] == key_partition && page[i] == key_page;
+      permitted[i] = lookup_write ? perm[i][PERM_WRITE] : perm[i][PERM_READ];
+      partition_match[i] = partition[i] == inval_partition;
+    end
+  end
+
+  assign any_match = |match;
+  assign lookup_hit = |(match & permitted);
+
+  // read out the matching entry
+  always_comb begin
+    lookup_pa = '0;
+    lookup_perm = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      lookup_pa = lookup_pa | (pa[i] & {28{match[i]}});
+      lookup_perm = lookup_perm | (perm[i] & {3{match[i]}});
+    end
+  end
+
+  // select the entries that the invalidation clears
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      unique case (inval_scope)
+        SCOPE_ALL:       clear[i] = inval;
+        SCOPE_PARTITION: clear[i] = inval && partition_match[i];
+        SCOPE_PAGE:      clear[i] = inval && match[i];
+        default:         clear[i] = 1'b0;
+      endcase
+    end
+  end
+
+  // A matching entry still holds the page with too little permission, so the
+  // fill replaces it. Otherwise take the lowest invalid entry, else round robin.
+  assign all_valid = &valid;
+  assign first_invalid = ~valid & (valid + 1'b1);
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      round_robin[i] = pointer == INDEX_BITS'(i);
+    end
+  end
+
+  always_comb begin
+    if (any_match) begin
+      target = match;
+    end else if (!all_valid) begin
+      target = first_invalid;
+    end else begin
+      target = round_robin;
+    end
+  end
+
+  assign load = target & {ENTRIES{fill}};
+
+  // advance the victim pointer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pointer <= '0;
+    end else if (fill && !any_match && all_valid) begin
+      if (pointer == INDEX_BITS'(ENTRIES - 1)) begin
+        pointer <= '0;
+      end else begin
+        pointer <= pointer + 1'b1;
+      end
+    end
+  end
+
+  // update valid bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= (valid & ~clear) | load;
+    end
+  end
+
+  // store each entry behind its own clock gate
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic         entry_clk;
+    logic [1:0]   entry_partition;
+    logic [39:12] entry_page;
+    logic [39:12] entry_pa;
+    logic [2:0]   entry_perm;
+
+    mmu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_partition <= lookup_partition;
+      entry_page <= lookup_page;
+      entry_pa <= fill_pa;
+      entry_perm <= fill_perm;
+    end
+
+    assign partition[i] = entry_partition;
+    assign page[i] = entry_page;
+    assign pa[i] = entry_pa;
+    assign perm[i] = entry_perm;
+  end
+
+endmodule
