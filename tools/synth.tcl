@@ -1,0 +1,35 @@
+# Synthesis of the mmu level
+
+set top $env(SYNTH_TOP)
+set out $env(SYNTH_OUT)
+
+# Read the libraries, slow corner first for the time unit and the SRAMs last
+set_thread_count $env(SYNTH_THREADS)
+foreach lib $env(SYNTH_LIBS) {
+    read_liberty $lib
+}
+read_lef -tech $env(SYNTH_TECH_LEF)
+read_lef $env(SYNTH_CELL_LEFS)
+set_dont_use -quiet $env(SYNTH_DONT_USE)
+
+# Keep every register of the text until the outline is frozen, so that the
+# RTL check of sign-off can pair them, and never store a complement.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Group every cell under its module, for placement regions by instance name
+set_keep_hierarchy -all -across
+
+read_rtl -top $top {*}$env(SYNTH_RTL)
+link_design $top
+read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
+
+# Build and record the stages for the equivalence check
+file delete -force $env(SYNTH_STAGES)
+synthesize -stages $env(SYNTH_STAGES)
+
+report_results
+report_cell_usage
+report_checks -path_count 5 -format end
+write_netlist -flat -paths $out
