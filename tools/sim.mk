@@ -1,0 +1,65 @@
+# Simulator commands for the testbench
+#
+# Verilator builds the bench as the sign-off does (--binary --timing); Poppy
+# runs the same sources for a second opinion and for four-state starts.
+
+BENCH_DIR ?= build/bench
+BENCH_JOBS ?= 3
+BENCH_SEED ?= 1
+
+BENCH_RTL := rtl/mmu_pkg.sv $(filter-out rtl/mmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_MODELS := model/sky130_sram_2kbyte_1rw1r_32x512_8.sv model/sky130_sram_1kbyte_1rw1r_32x256_8.sv
+BENCH_SOURCES := model/mmu_ref.sv tb/mmu_tb_pkg.sv tb/mmu_tb.sv
+BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+
+# standard cells instantiated in RTL (the clock gate) come from the PDK's models
+CELL_MODELS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog
+CELL_LIBRARY := -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
+
+# run name and plusargs, one per line of the sign-off bench entry
+BENCH_RUNS := \
+  workload:+test=workload+seed=1 \
+  walks:+test=walks+seed=2 \
+  invalidation:+test=invalidation+seed=3 \
+  faults:+test=faults+seed=4 \
+  budgets:+test=budgets+seed=5 \
+  registers:+test=registers+seed=6 \
+  axi_errors:+test=axi_errors+seed=7 \
+  core_reset:+test=core_reset+seed=8 \
+  register_reset:+test=register_reset+seed=9 \
+  review:+test=review+seed=10
+
+BENCH_PERIOD := +period_ns=9.615
+
+.PHONY: bench bench-build bench-poppy
+
+bench-build: $(BENCH_DIR)/obj/Vmmu_tb
+
+$(BENCH_DIR)/obj/Vmmu_tb: $(BENCH_FILES) tools/sim.mk
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module mmu_tb -j $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj $(CELL_LIBRARY) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
+
+# run every entry and stop on the first that does not end in BENCH PASS
+bench: bench-build
+	@status=0; for run in $(BENCH_RUNS); do \
+	  name=$${run%%:*}; args=$$(echo $${run#*:} | sed 's/+/ +/g'); \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/Vmmu_tb $$args $(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1); \
+	  printf '%-16s %6.2f s  %s\n' $$name $$(echo "$$end - $$start" | bc) "$$last"; \
+	  echo "$$last" | grep -qx 'BENCH PASS' || status=1; \
+	done; exit $$status
+
+# the same runs in Poppy
+bench-poppy:
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' --timescale 1ns/1ps $(CELL_LIBRARY) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	@for run in $(BENCH_RUNS); do \
+	  name=$${run%%:*}; args=$$(echo $${run#*:} | sed 's/+/ +/g'); \
+	  poppy sim -f $(BENCH_DIR)/files.f --top mmu_tb --seed $(BENCH_SEED) $$args $(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/$$name.poppy.log 2>&1; \
+	  printf '%-16s %s\n' $$name "$$(tail -1 $(BENCH_DIR)/$$name.poppy.log)"; \
+	done
