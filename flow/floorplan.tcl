@@ -1,0 +1,369 @@
+# Floorplan of the mmu level
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+open_stage netlist
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc dbu {value} {
+    expr {round($value * $::dbu)}
+}
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+# Measure the scan netlist
+# Flops are counted at the size of their scan twins, which replace them
+# right after the rows are made.
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set master [[ord::get_db] findMaster $twin]
+    }
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set macro_area 0.0
+foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "floorplan: cells %.0f um2, %d macros %.0f um2" $cell_area [llength $macros] $macro_area]
+
+# Size the die
+# Utilization counts cells and macros over the core. The die is 1.25 times
+# as wide as it is tall, with the core a whole number of sites and rows inside it.
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set a $outline_ratio
+set b [expr {-(2 * $margin_x + 2 * $a * $margin_y)}]
+set c [expr {4 * $margin_x * $margin_y - $core_target}]
+set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set core_width [snap [expr {$a * $die_height - 2 * $margin_x}] $site_width]
+set core_height [snap [expr {$die_height - 2 * $margin_y}] $row_height]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+puts [format "floorplan: die %.2f x %.2f um (%.4f:1), core %.2f x %.2f um, utilization %.1f%%" \
+    $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site unithd
+foreach layer {li1 met1 met2 met3 met4 met5} {
+    make_tracks $layer
+}
+
+# Swap in the scan flops
+scan_swap
+
+# Sort the macros by kind
+set tlb_macros {}
+set north_macros {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+    switch [[$inst getMaster] getName] {
+        sky130_sram_2kbyte_1rw1r_32x512_8 { lappend tlb_macros $inst }
+        sky130_sram_1kbyte_1rw1r_32x256_8 { lappend north_macros $inst }
+        default { error "floorplan: unexpected macro [$inst getName]" }
+    }
+}
+if {[llength $tlb_macros] != 8 || [llength $north_macros] != 4} {
+    error "floorplan: expected 8 TLB and 4 north macros"
+}
+set tlb_width [um [[[lindex $tlb_macros 0] getMaster] getWidth]]
+set tlb_height [um [[[lindex $tlb_macros 0] getMaster] getHeight]]
+set north_width [um [[[lindex $north_macros 0] getMaster] getWidth]]
+set north_height [um [[[lindex $north_macros 0] getMaster] getHeight]]
+
+# Share the height between the bands
+set free_height [expr {$core_height - 3 * $tlb_height - $north_height}]
+set share_total [tcl::mathop::+ {*}[dict values $band_shares]]
+foreach {band share} $band_shares {
+    set band_height($band) [expr {$free_height * $share / $share_total}]
+}
+puts [format "floorplan: bands south %.0f, spine %.0f, middle %.0f, upper %.0f, north %.0f um" \
+    $band_height(south_channel) $band_height(spine) $band_height(middle_channel) \
+    $band_height(upper_channel) $band_height(north_band)]
+
+# Put a row's top edge on the routing-friendly grid, and flush with the core
+# edge where the band beside it would be too short for tapped rows
+proc row_bottom {bottom height} {
+    set top [expr {$bottom + $height}]
+    set steps [expr {round(($top - $::macro_grid_offset) / $::macro_grid_step)}]
+    set top [expr {$steps * $::macro_grid_step + $::macro_grid_offset}]
+    return [expr {$top - $height}]
+}
+
+set row1_y [expr {$core_y0 + $band_height(south_channel)}]
+if {$band_height(south_channel) < $short_row_limit + $macro_halo} {
+    set row1_y $core_y0
+} else {
+    set row1_y [row_bottom $row1_y $tlb_height]
+}
+set row2_y [row_bottom [expr {$row1_y + $tlb_height + $band_height(spine)}] $tlb_height]
+set row3_y [row_bottom [expr {$row2_y + $tlb_height + $band_height(middle_channel)}] $tlb_height]
+set north_y [row_bottom [expr {$row3_y + $tlb_height + $band_height(upper_channel)}] $north_height]
+if {$core_y1 - $north_y - $north_height < $short_row_limit + $macro_halo} {
+    set north_y [expr {$core_y1 - $north_height}]
+}
+
+# Spread the macro columns over the middle
+# Row 3 keeps the outer columns, so the centre column stays open from the
+# spine to the north band.
+set middle_x0 [expr {$core_x0 + $port_band_width}]
+set middle_x1 [expr {$core_x1 - $port_band_width}]
+set middle_width [expr {$middle_x1 - $middle_x0}]
+set tlb_gap [expr {($middle_width - 3 * $tlb_width) / 4}]
+set north_gap [expr {($middle_width - 4 * $north_width) / 5}]
+for {set column 0} {$column < 3} {incr column} {
+    set tlb_x($column) [snap [expr {$middle_x0 + $tlb_gap + $column * ($tlb_width + $tlb_gap)}] $site_width]
+}
+puts [format "floorplan: middle %.0f um wide, channels %.0f um between TLB macros, %.0f um between north macros" \
+    $middle_width $tlb_gap $north_gap]
+
+# Face each macro's pins to its channel
+# Port 0 of the 512x32 macros faces south and port 1 north. Row 2 is mirrored
+# so that its port 1 faces the spine with row 1's port 1.
+set placements {}
+foreach column {0 1 2} macro [lrange $tlb_macros 0 2] {
+    lappend placements $macro $tlb_x($column) $row1_y [lindex $tlb_row_orients 0]
+}
+foreach column {0 1 2} macro [lrange $tlb_macros 3 5] {
+    lappend placements $macro $tlb_x($column) $row2_y [lindex $tlb_row_orients 1]
+}
+foreach column {0 2} macro [lrange $tlb_macros 6 7] {
+    lappend placements $macro $tlb_x($column) $row3_y [lindex $tlb_row_orients 2]
+}
+for {set column 0} {$column < 4} {incr column} {
+    set x [snap [expr {$middle_x0 + $north_gap + $column * ($north_width + $north_gap)}] $site_width]
+    lappend placements [lindex $north_macros $column] $x $north_y $north_row_orient
+}
+foreach {macro x y orient} $placements {
+    $macro setOrient $orient
+    $macro setLocation [dbu $x] [dbu $y]
+    $macro setPlacementStatus FIRM
+    puts [format "floorplan: %s at (%.2f, %.2f) %s" [$macro getName] $x $y $orient]
+}
+
+# Block the mouths of the channels between macros
+# The placer fills these first, and global routing then overflows there.
+foreach {y height count} [list $row1_y $tlb_height 3 $row2_y $tlb_height 3 $row3_y $tlb_height 2] {
+    set edges [list $middle_x0]
+    foreach {macro x row_y orient} $placements {
+        if {$row_y == $y} {
+            lappend edges $x [expr {$x + $tlb_width}]
+        }
+    }
+    lappend edges $middle_x1
+    foreach {left right} $edges {
+        if {$right - $left < 1.0} continue
+        foreach mouth_y [list $y [expr {$y + $height - $mouth_depth}]] {
+            set mouth [odb::dbBlockage_create $block [dbu $left] [dbu $mouth_y] [dbu $right] [dbu [expr {$mouth_y + $mouth_depth}]]]
+            $mouth setSoft
+        }
+    }
+}
+
+# Make one placement region for each port
+# Ports 0 to 7 stack down the west band from its north end, 8 to 15 the east band.
+set section_height [expr {$core_height / 8}]
+for {set port 0} {$port < 16} {incr port} {
+    set slot [expr {$port % 8}]
+    set top [expr {$core_y1 - $slot * $section_height}]
+    set bottom [expr {$top - $section_height}]
+    if {$port < 8} {
+        set left $core_x0
+        set right $middle_x0
+    } else {
+        set left $middle_x1
+        set right $core_x1
+    }
+    set region [odb::dbRegion_create $block port_$port]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [dbu $left] [dbu $bottom] [dbu $right] [dbu $top]
+    set group [odb::dbGroup_create $region port_$port]
+    set pattern [format $port_pattern $port]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "floorplan: region port_$port holds $members cells"
+}
+
+# Make the spine region between TLB rows 1 and 2
+set region [odb::dbRegion_create $block spine]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu $middle_x0] [dbu [expr {$row1_y + $tlb_height + $macro_halo}]] \
+    [dbu $middle_x1] [dbu [expr {$row2_y - $macro_halo}]]
+set group [odb::dbGroup_create $region spine]
+set members 0
+foreach inst [$block getInsts] {
+    foreach pattern $spine_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr members
+            break
+        }
+    }
+}
+puts "floorplan: region spine holds $members cells"
+
+# Place the pins of a list of ports evenly along one edge
+proc place_pin_run {names edge layer first last} {
+    set count [llength $names]
+    if {$count == 0} {
+        return
+    }
+    set pitch [expr {($last - $first) / $count}]
+    set index 0
+    foreach name $names {
+        set along [expr {$first + ($index + 0.5) * $pitch}]
+        switch $edge {
+            west { set location [list 0 $along] }
+            east { set location [list $::die_width $along] }
+            north { set location [list $along $::die_height] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+# List a port group's pins in field order, bits from 0 up
+proc port_group_pins {port} {
+    set names {}
+    foreach field $::port_fields {
+        set bits {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set name [$bterm getName]
+            if {$name eq "p${port}_$field"} {
+                lappend bits [list -1 $name]
+            } elseif {[regexp "^p${port}_$field\\\[(\[0-9\]+)\\\]\$" $name -> bit]} {
+                lappend bits [list $bit $name]
+            }
+        }
+        if {![llength $bits]} {
+            error "floorplan: no port p${port}_$field"
+        }
+        foreach item [lsort -integer -index 0 $bits] {
+            lappend names [lindex $item 1]
+        }
+    }
+    return $names
+}
+
+# Place the port pins, each port in its own section of its edge
+# Within a section the pins run from north to south in field order.
+set section_height [expr {$die_height / 8}]
+for {set port 0} {$port < 16} {incr port} {
+    set slot [expr {$port % 8}]
+    set top [expr {$die_height - $slot * $section_height}]
+    set names [lreverse [port_group_pins $port]]
+    place_pin_run $names [expr {$port < 8 ? "west" : "east"}] $side_pin_layer [expr {$top - $section_height}] $top
+}
+
+# List the north pins, group by group
+proc north_group_pins {group} {
+    set names {}
+    set kind [lindex $group 0]
+    if {$kind eq "scan"} {
+        lassign $group kind first last
+        for {set chain $first} {$chain <= $last} {incr chain} {
+            lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+        }
+        return $names
+    }
+    foreach pattern [lrange $group 1 end] {
+        set matched {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set name [$bterm getName]
+            if {[string match $pattern $name] && $name ni $::north_placed} {
+                regexp {\[([0-9]+)\]$} $name -> bit
+                if {![info exists bit]} {
+                    set bit -1
+                }
+                lappend matched [list [regsub {\[[0-9]+\]$} $name ""] $bit $name]
+                unset bit
+            }
+        }
+        set matched [lsort -integer -index 1 $matched]
+        foreach item [lsort -dictionary -index 0 $matched] {
+            lappend names [lindex $item 2]
+            lappend ::north_placed [lindex $item 2]
+        }
+    }
+    return $names
+}
+
+# Place the north pins with the clock at the middle of the edge
+# Groups before the clock's share the west half, those after it the east half.
+set north_placed {}
+set west_names {}
+set east_names {}
+set clock_names {}
+set seen_clock 0
+foreach group $north_groups {
+    set names [north_group_pins $group]
+    if {"clk" in $names} {
+        set clock_names $names
+        set seen_clock 1
+    } elseif {$seen_clock} {
+        lappend east_names {*}$names
+    } else {
+        lappend west_names {*}$names
+    }
+}
+set centre [expr {$die_width / 2}]
+set clock_span [expr {20.0 * [llength $clock_names]}]
+place_pin_run $west_names north $north_pin_layer $port_band_width [expr {$centre - $clock_span / 2}]
+place_pin_run $clock_names north $north_pin_layer [expr {$centre - $clock_span / 2}] [expr {$centre + $clock_span / 2}]
+place_pin_run $east_names north $north_pin_layer [expr {$centre + $clock_span / 2}] [expr {$die_width - $port_band_width}]
+set unplaced 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        puts "floorplan: pin [$bterm getName] has no place"
+        incr unplaced
+    }
+}
+if {$unplaced} {
+    error "floorplan: $unplaced pins without a place"
+}
+
+# Keep signals on met1 to met4
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Insert taps, with rows cut back from the macros by the halo
+tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Build the power grid
+source [file join [file dirname [info script]] pdn.tcl]
+
+# Report and save
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && [$master getType] ne "CORE_WELLTAP"} {
+        set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+puts [format "floorplan: scan netlist cells %.0f um2, utilization %.2f%% of the core" \
+    $placed_area [expr {100 * ($placed_area + $macro_area) / ($core_width * $core_height)}]]
+save_stage 2_floorplan

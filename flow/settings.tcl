@@ -1,0 +1,86 @@
+# Layout settings of the mmu level
+
+# Floorplan
+set utilization 0.54
+set outline_ratio 1.25
+set core_margin 10.0
+set port_band_width 400.0
+set macro_halo 10.0
+set short_row_limit 14.0
+set site_width 0.46
+set row_height 2.72
+
+# Band heights below, in the macro rows and channels, are shares of what the
+# macro rows leave of the core height, from south to north.
+set band_shares {
+    south_channel 100
+    spine 300
+    middle_channel 100
+    upper_channel 100
+    north_band 150
+}
+
+# Macro top edges sit 0.8 um above a multiple of 6.9 um, where SRAM columns
+# on sky130 are known to route cleanly.
+set macro_grid_step 6.9
+set macro_grid_offset 0.8
+
+# Orientation of the TLB macro rows from south to north, and of the north row
+set tlb_row_orients {R0 MX R0}
+set north_row_orient R0
+
+# Soft blockage over each mouth of the channels between macros of a row
+set mouth_depth 30.0
+
+# Instances of each unit, as the flat netlist names them
+set port_pattern {u_port_%d.*}
+set spine_patterns {u_lookup_core.u_arbiter.* u_lookup_core.u_store.* u_lookup_core.u_fill.* u_lookup_core.u_sequencer.* u_lookup_core.u_wait_sets.*}
+
+# Pins
+set side_pin_layer met3
+set north_pin_layer met2
+set pin_length 2.0
+set port_fields {req_valid req_ready req_ipa req_partition req_stream req_write rsp_valid rsp_ready rsp_pa rsp_perm rsp_fault rsp_fault_kind rsp_fault_level}
+
+# North edge, west to east: scan chains by number, other ports by name
+set north_groups {
+    {scan 0 15}
+    {ports axi_ar*}
+    {ports axi_r*}
+    {scan 32 46}
+    {ports clk rst_n test_mode scan_en}
+    {ports reg_clk reg_rst_n}
+    {ports reg_*}
+    {ports irq*}
+    {scan 47 47}
+    {scan 16 31}
+}
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+
+# Power grid
+set rail_width 0.48
+set strap4_width 1.6
+set strap4_pitch 27.14
+set strap4_offset 13.57
+set strap5_width 3.2
+set strap5_pitch 180.0
+set strap5_die_offset 90.0
+
+# Scan
+set scan_chains 48
+set scan_chains_per_port 2
+set scan_middle_chains 15
+set scan_chain_limit 1000
+set scan_strip_height 27.2
+set sync_first_stage_patterns {*_sync.stage*}
+set scan_out_buffer sky130_fd_sc_hd__buf_2
+
+# Placement
+set place_density 0.62
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set place_seed 1
+set arbiter_pattern {u_lookup_core.u_arbiter.*}

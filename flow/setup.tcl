@@ -1,0 +1,40 @@
+# Design and views for every layout stage
+
+source [file join [file dirname [info script]] settings.tcl]
+set build $env(FLOW_BUILD)
+set top $env(FLOW_TOP)
+
+# Read the kit and SRAM views
+read_lef $env(FLOW_TECH_LEF)
+read_lef $env(FLOW_CELL_LEF)
+foreach lef $env(FLOW_SRAM_LEFS) {
+    read_lef $lef
+}
+
+# Load both corners, so that repair sees slow setup and fast hold
+define_corners slow fast
+foreach lib $env(FLOW_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+
+# Open the design, from the netlist or from the last stage
+proc open_stage {stage} {
+    if {$stage eq "netlist"} {
+        read_verilog $::env(FLOW_NETLIST)
+        link_design $::top
+    } else {
+        read_db $::build/$stage.odb
+    }
+    read_sdc $::env(FLOW_SDC)
+    source $::env(FLOW_RC)
+    set_dont_use $::env(FLOW_DONT_USE)
+}
+
+proc save_stage {stage} {
+    write_def $::build/$stage.def
+    write_db $::build/$stage.odb
+    write_verilog $::build/$stage.v
+}
