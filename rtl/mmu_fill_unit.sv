@@ -191,7 +191,7 @@ module mmu_fill_unit
   end
 
   // Keep the writes of the last two cycles for lookups still in flight;
-  // an invalidation removes those of the partitions it clears.
+  // an invalidation drops the hits of those of the partitions it clears.
   tlb_write_t write_now;
   tlb_write_t write_last;
   tlb_write_t write_before;
@@ -199,6 +199,7 @@ module mmu_fill_unit
   tlb_write_t before_data;
   logic       last_valid;
   logic       before_valid;
+  logic       before_entry_valid;
   logic       last_cleared;
 
   always_comb begin
@@ -218,13 +219,16 @@ module mmu_fill_unit
       before_valid <= 1'b0;
     end else begin
       last_valid <= write_now.valid;
-      before_valid <= last_valid && !last_cleared;
+      before_valid <= last_valid;
     end
   end
 
+  // Drop only the hit of a cleared write. Its way mask stays, because the
+  // macro data of that way is still unusable for a lookup in flight.
   always_ff @(posedge clk) begin
     last_data <= write_now;
     before_data <= last_data;
+    before_entry_valid <= last_data.entry_valid && !last_cleared;
   end
 
   always_comb begin
@@ -232,11 +236,12 @@ module mmu_fill_unit
     write_last.valid = last_valid;
     write_before = before_data;
     write_before.valid = before_valid;
+    write_before.entry_valid = before_entry_valid;
   end
 
   assign recent_write = {write_before, write_last, write_now};
 
-  assert property (@(posedge clk) disable iff (!rst_n) writing |-> (prepared && fresh && fill_grant[prepared_partition]));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(fill_grant));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) writing |-> (prepared && fresh && fill_grant[prepared_partition]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(fill_grant));
 
 endmodule

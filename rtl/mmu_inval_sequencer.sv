@@ -33,7 +33,7 @@ module mmu_inval_sequencer
   } state_e;
 
   state_e     state;
-  logic [1:0] settle_count;
+  logic [2:0] settle_count;
   logic [3:0] walk_pending;
   logic [3:0] affected;
 
@@ -53,10 +53,11 @@ module mmu_inval_sequencer
   assign clear_page = command.scope == SCOPE_PAGE;
   assign inval_busy = state != STATE_IDLE;
 
-  // The broadcast leaves lane A three cycles after the clear cycle and is
-  // taken by the ports one cycle later, so the drain round starts no
-  // earlier than four cycles after the clear. It also waits until every
-  // port has lowered its drained flag from the previous round.
+  // The broadcast leaves lane A four cycles after the clear cycle, from the
+  // decision stage of pipe A, and is taken by the ports one cycle later, so
+  // the drain round starts no earlier than five cycles after the clear. It
+  // also waits until every port has lowered its drained flag from the
+  // previous round.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -83,10 +84,10 @@ module mmu_inval_sequencer
         end
         STATE_SETTLE: begin
           walk_pending <= walk_pending & (walk_active | walk_start);
-          if (settle_count != 2'd3) begin
-            settle_count <= settle_count + 2'd1;
+          if (settle_count != 3'd4) begin
+            settle_count <= settle_count + 3'd1;
           end
-          if (settle_count == 2'd3 && walk_pending == '0 && port_drained == '0) begin
+          if (settle_count == 3'd4 && walk_pending == '0 && port_drained == '0) begin
             inval_drain <= 1'b1;
             state <= STATE_DRAIN;
           end

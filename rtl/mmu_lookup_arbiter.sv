@@ -17,135 +17,178 @@ module mmu_lookup_arbiter
   output logic [3:0]       fill_grant
 );
 
-  // Requesters 0 to 15 are the port miss registers, 16 to 19 the fills of
-  // partitions 0 to 3. Fills are granted on lane B only.
-  localparam int REQUESTERS = 20;
+  // Each partition has its own ring of 17 requesters: the 16 ports, of
+  // which only those asking for this partition take part, and its fill at
+  // position 16.
+  localparam int RING = 17;
+  localparam int FILL = 16;
 
-  function automatic logic [REQUESTERS-1:0] prefix_or(input logic [REQUESTERS-1:0] value);
-    logic [REQUESTERS-1:0] result;
-    result = value;
-    for (int distance = 1; distance < REQUESTERS; distance = distance * 2) begin
-      result = result | (result << distance);
-    end
-    return result;
-  endfunction
+  // First and second requester in ring order from the pointer, and the
+  // masks of ring positions after each, from saturating counts of one and
+  // two over the unrolled ring. The masks come from the counts directly,
+  // so that they are not built after the choice.
+  typedef struct packed {
+    logic [RING-1:0] first;
+    logic [RING-1:0] second;
+    logic [RING-1:0] after_first;
+    logic [RING-1:0] after_second;
+  } ring_choice_t;
 
-  // Second requester in ring order, from a saturating count of two over the
-  // unrolled ring.
-  function automatic logic [REQUESTERS-1:0] second_from(input logic [REQUESTERS-1:0] value,
-                                                        input logic [REQUESTERS-1:0] upper);
-    logic [2*REQUESTERS-1:0] ring;
-    logic [2*REQUESTERS-1:0] one;
-    logic [2*REQUESTERS-1:0] two;
-    logic [2*REQUESTERS-1:0] one_before;
-    logic [2*REQUESTERS-1:0] two_before;
-    logic [2*REQUESTERS-1:0] second;
+  function automatic ring_choice_t ring_search(input logic [RING-1:0] value,
+                                               input logic [RING-1:0] upper);
+    logic [2*RING-1:0] ring;
+    logic [2*RING-1:0] one;
+    logic [2*RING-1:0] two;
+    logic [2*RING-1:0] first;
+    logic [2*RING-1:0] second;
+    ring_choice_t      choice;
     ring = {value & ~upper, value & upper};
     one = ring;
     two = '0;
-    for (int distance = 1; distance < 2 * REQUESTERS; distance = distance * 2) begin
+    for (int distance = 1; distance < 2 * RING; distance = distance * 2) begin
       two = two | (two << distance) | (one & (one << distance));
       one = one | (one << distance);
     end
-    one_before = one << 1;
-    two_before = two << 1;
-    second = ring & one_before & ~two_before;
-    return second[REQUESTERS-1:0] | second[2*REQUESTERS-1:REQUESTERS];
+    first = ring & ~(one << 1);
+    second = ring & (one << 1) & ~(two << 1);
+    choice.first = first[RING-1:0] | first[2*RING-1:RING];
+    choice.second = second[RING-1:0] | second[2*RING-1:RING];
+    choice.after_first = one[RING-1] ? (one[RING-1:0] << 1) : (one[2*RING-1:RING] << 1);
+    choice.after_second = two[RING-1] ? (two[RING-1:0] << 1) : (two[2*RING-1:RING] << 1);
+    return choice;
   endfunction
 
-  logic                  limited;
-  logic [15:0]           period_count;
-  logic                  period_wrap;
+  // true when two or more bits are set, by a tree of saturating counts
+  function automatic logic several(input logic [RING-1:0] value);
+    logic [31:0] one;
+    logic [31:0] two;
+    one = 32'(value);
+    two = '0;
+    for (int width = 16; width >= 1; width = width / 2) begin
+      for (int n = 0; n < width; n++) begin
+        two[n] = two[2*n] || two[2*n+1] || (one[2*n] && one[2*n+1]);
+        one[n] = one[2*n] || one[2*n+1];
+      end
+    end
+    return two[0];
+  endfunction
+
+  // registered requests
+  logic [3:0][15:0]      request;
+  logic                  inval_last;
+  logic                  blocked;
+
+  // loop state
+  logic [3:0][RING-1:0]  upper;
+  logic [1:0]            turn;
   logic [3:0][7:0]       remaining;
   logic [3:0]            allow_one;
-  logic [3:0]            single;
-  logic [REQUESTERS-1:0] upper;
+  logic [3:0]            allow_two;
 
-  logic [15:0]           request_valid;
-  logic [15:0][3:0]      request_partition;
-  logic [15:0]           granted_last;
-  logic [REQUESTERS-1:0] eligible;
-  logic [REQUESTERS-1:0] eligible_a;
-  logic [3:0][REQUESTERS-1:0] of_partition;
-
-  logic [REQUESTERS-1:0] candidates_a;
-  logic [REQUESTERS-1:0] candidates_any;
-  logic [REQUESTERS-1:0] pick_a;
-  logic [REQUESTERS-1:0] first_any;
-  logic [REQUESTERS-1:0] second_any;
-  logic                  first_on_b;
-  logic [REQUESTERS-1:0] pick_b;
-  logic [3:0]            count_a;
-  logic [3:0]            count_b;
-
-  // Register the port requests next to the arbiter, so that the wires from
-  // the port bands stay out of the grant loop. A port keeps miss_valid for
-  // one cycle after its grant and the copy one more, so both are masked.
+  // Register the port requests by partition next to the arbiter, so that
+  // the wires from the port bands stay out of the loop. A port keeps
+  // miss_valid for one cycle after its grant, and the registered copy one
+  // more, so a port is masked in the register while miss_grant is high and
+  // by miss_grant itself in the cycle after.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      request_valid <= '0;
-      granted_last <= '0;
+      request <= '0;
+      inval_last <= 1'b0;
     end else begin
-      request_valid <= miss_valid;
-      granted_last <= miss_grant;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 16; r++) begin
       for (int p = 0; p < 4; p++) begin
-        request_partition[r][p] <= miss_partition[r] == 2'(p);
+        for (int r = 0; r < 16; r++) begin
+          request[p][r] <= miss_valid[r] && miss_partition[r] == 2'(p) && !miss_grant[r];
+        end
       end
+      inval_last <= inval_request;
     end
   end
 
-  // collect requesters
+  // Hold every grant in the cycle after an invalidation as well, so that
+  // no later lookup's result reaches the ports in the same cycle as INVAL.
+  assign blocked = inval_request || inval_last;
+
+  // first and second candidates of each partition
+  // The block acts on the partition flags only, because first and second
+  // count only where a partition leads or follows.
+  logic [3:0][RING-1:0] eligible;
+  ring_choice_t [3:0]   choice;
+  logic [3:0][RING-1:0] first;
+  logic [3:0][RING-1:0] second;
+  logic [3:0]           has_one;
+  logic [3:0]           has_two;
+
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      for (int r = 0; r < 16; r++) begin
-        of_partition[p][r] = request_partition[r][p];
-      end
-      for (int f = 0; f < 4; f++) begin
-        of_partition[p][16+f] = f == p;
-      end
+      eligible[p] = {fill_ready[p] && !fill_grant[p], request[p] & ~miss_grant};
+      choice[p] = ring_search(eligible[p], upper[p]);
+      first[p] = choice[p].first;
+      second[p] = choice[p].second;
+      has_one[p] = allow_one[p] && !blocked && eligible[p] != '0;
+      has_two[p] = allow_two[p] && !blocked && several(eligible[p]);
     end
-    for (int r = 0; r < 16; r++) begin
-      eligible[r] = request_valid[r] && !miss_grant[r] && !granted_last[r]
-                 && ((request_partition[r] & allow_one) != '0) && !inval_request;
-      eligible_a[r] = eligible[r] && ((request_partition[r] & single) == '0);
+  end
+
+  // Assign the lanes across partitions. The first partition from the turn
+  // pointer that can take a grant leads and gets its first candidate; the
+  // next such partition gets its first candidate as the other grant, and
+  // only when there is none does the leading partition get its second.
+  logic [3:0]  lead;
+  logic [3:0]  follow;
+  logic [3:0]  double;
+  logic        found_lead;
+  logic        found_follow;
+  logic [1:0]  lead_partition;
+  logic [1:0]  follow_partition;
+  logic [3:0]  charge_one;
+  logic [3:0]  charge_two;
+
+  always_comb begin
+    lead = '0;
+    follow = '0;
+    found_lead = 1'b0;
+    found_follow = 1'b0;
+    lead_partition = turn;
+    follow_partition = turn;
+    for (int step = 0; step < 4; step++) begin
+      if (has_one[2'(turn + 2'(step))]) begin
+        if (!found_lead) begin
+          found_lead = 1'b1;
+          lead_partition = 2'(turn + 2'(step));
+          lead[2'(turn + 2'(step))] = 1'b1;
+        end else if (!found_follow) begin
+          found_follow = 1'b1;
+          follow_partition = 2'(turn + 2'(step));
+          follow[2'(turn + 2'(step))] = 1'b1;
+        end
+      end
     end
     for (int p = 0; p < 4; p++) begin
-      eligible[16+p] = fill_ready[p] && !fill_grant[p] && allow_one[p] && !inval_request;
-      eligible_a[16+p] = 1'b0;
+      double[p] = lead[p] && !found_follow && has_two[p];
+      charge_one[p] = (lead[p] || follow[p]) && !double[p];
+      charge_two[p] = double[p];
     end
   end
 
-  // Lane A takes the first port from the pointer whose partition has two or
-  // more grants left. Lane B takes the first requester that lane A did not
-  // take: the first in ring order if that one is a fill or belongs to a
-  // partition with a single grant left, else the second. A partition with a
-  // single grant left is served on lane B only, so it never gets two.
+  // The leading grant goes on lane A and the other on lane B, except that a
+  // fill always takes lane B. Only one fill is ready at a time.
+  logic [RING-1:0] pick_lead;
+  logic [RING-1:0] pick_other;
+  logic            lead_is_fill;
+
   always_comb begin
-    candidates_a = ((eligible_a & upper) != '0) ? (eligible_a & upper) : eligible_a;
-    candidates_any = ((eligible & upper) != '0) ? (eligible & upper) : eligible;
-    pick_a = candidates_a & ~(prefix_or(candidates_a) << 1);
-    first_any = candidates_any & ~(prefix_or(candidates_any) << 1);
-    second_any = second_from(eligible, upper);
-    first_on_b = (first_any & ~eligible_a) != '0;
-    pick_b = first_on_b ? first_any : second_any;
+    pick_lead = '0;
+    pick_other = '0;
+    for (int p = 0; p < 4; p++) begin
+      pick_lead = pick_lead | (first[p] & {RING{lead[p]}});
+      pick_other = pick_other | (first[p] & {RING{follow[p]}}) | (second[p] & {RING{double[p]}});
+    end
+    lead_is_fill = pick_lead[FILL];
   end
 
-  assign grant_a = pick_a[15:0];
-  assign grant_b = pick_b[15:0];
+  assign grant_a = lead_is_fill ? pick_other[15:0] : pick_lead[15:0];
+  assign grant_b = lead_is_fill ? '0 : pick_other[15:0];
   assign grant_inval = inval_request;
-
-  // count grants by partition
-  always_comb begin
-    for (int p = 0; p < 4; p++) begin
-      count_a[p] = (pick_a & of_partition[p]) != '0;
-      count_b[p] = (pick_b & of_partition[p]) != '0;
-    end
-  end
 
   // registered grants
   always_ff @(posedge clk or negedge rst_n) begin
@@ -153,12 +196,43 @@ module mmu_lookup_arbiter
       miss_grant <= '0;
       fill_grant <= '0;
     end else begin
-      miss_grant <= pick_a[15:0] | pick_b[15:0];
-      fill_grant <= pick_b[19:16];
+      miss_grant <= pick_lead[15:0] | pick_other[15:0];
+      for (int p = 0; p < 4; p++) begin
+        fill_grant[p] <= (lead[p] && first[p][FILL])
+                      || (follow[p] && first[p][FILL])
+                      || (double[p] && second[p][FILL]);
+      end
+    end
+  end
+
+  // Move the turn past the last partition granted, and each partition's
+  // pointer past the last of its own requesters granted. The pointer is
+  // kept as the mask of ring positions after that requester.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= '0;
+      upper <= '1;
+    end else begin
+      if (found_follow) begin
+        turn <= follow_partition + 2'd1;
+      end else if (found_lead) begin
+        turn <= lead_partition + 2'd1;
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (charge_two[p]) begin
+          upper[p] <= choice[p].after_second;
+        end else if (charge_one[p]) begin
+          upper[p] <= choice[p].after_first;
+        end
+      end
     end
   end
 
   // budget period
+  logic        limited;
+  logic [15:0] period_count;
+  logic        period_wrap;
+
   assign period_wrap = period_count >= budget_period - 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -175,82 +249,91 @@ module mmu_lookup_arbiter
     end
   end
 
-  // Keep the eligibility flags in registers and choose their next value
-  // from comparisons of the remaining count made at the start of the cycle,
-  // so that only the grant count lies in the loop. The count saturates at 0
-  // for the cycle in which budgets are switched on.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      remaining <= '0;
-      allow_one <= '1;
-      single <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
+  // Prepare the next budget state for a charge of zero, one and two from
+  // the state at the start of the cycle, so that the charge only selects
+  // among them at the end of the loop. The count saturates at 0 in the
+  // cycle in which budgets are switched on.
+  logic [3:0][2:0][7:0] next_remaining;
+  logic [3:0][2:0]      next_one;
+  logic [3:0][2:0]      next_two;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      for (int charge = 0; charge < 3; charge++) begin
         if (budget_period == '0) begin
-          remaining[p] <= budget[p];
-          allow_one[p] <= 1'b1;
-          single[p] <= 1'b0;
+          next_remaining[p][charge] = budget[p];
+          next_one[p][charge] = 1'b1;
+          next_two[p][charge] = 1'b1;
         end else if (period_wrap) begin
-          remaining[p] <= budget[p];
-          allow_one[p] <= budget[p] >= 8'd1;
-          single[p] <= budget[p] == 8'd1;
-        end else if (count_a[p] && count_b[p]) begin
-          remaining[p] <= (remaining[p] >= 8'd2) ? remaining[p] - 8'd2 : 8'd0;
-          allow_one[p] <= remaining[p] >= 8'd3;
-          single[p] <= remaining[p] == 8'd3;
-        end else if (count_a[p] || count_b[p]) begin
-          remaining[p] <= (remaining[p] >= 8'd1) ? remaining[p] - 8'd1 : 8'd0;
-          allow_one[p] <= remaining[p] >= 8'd2;
-          single[p] <= remaining[p] == 8'd2;
+          next_remaining[p][charge] = budget[p];
+          next_one[p][charge] = budget[p] >= 8'd1;
+          next_two[p][charge] = budget[p] >= 8'd2;
         end else begin
-          allow_one[p] <= remaining[p] >= 8'd1;
-          single[p] <= remaining[p] == 8'd1;
+          next_remaining[p][charge] = (remaining[p] >= 8'(charge)) ? remaining[p] - 8'(charge) : 8'd0;
+          next_one[p][charge] = remaining[p] >= 8'(charge + 1);
+          next_two[p][charge] = remaining[p] >= 8'(charge + 2);
         end
       end
     end
   end
 
-  // Move the pointer past lane A's grant, or past lane B's when lane A is
-  // idle. The first requester from the pointer is always granted on one of
-  // the lanes, so no requester waits more than one turn of the ring. The
-  // prefix of the candidate half equals the prefix of its first member.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      upper <= '1;
-    end else if (candidates_a != '0) begin
-      upper <= ~prefix_or(candidates_a);
-    end else if (candidates_any != '0) begin
-      upper <= ~prefix_or(candidates_any);
+      remaining <= '0;
+      allow_one <= '1;
+      allow_two <= '1;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (charge_two[p]) begin
+          remaining[p] <= next_remaining[p][2];
+          allow_one[p] <= next_one[p][2];
+          allow_two[p] <= next_two[p][2];
+        end else if (charge_one[p]) begin
+          remaining[p] <= next_remaining[p][1];
+          allow_one[p] <= next_one[p][1];
+          allow_two[p] <= next_two[p][1];
+        end else begin
+          remaining[p] <= next_remaining[p][0];
+          allow_one[p] <= next_one[p][0];
+          allow_two[p] <= next_two[p][0];
+        end
+      end
     end
   end
 
   // Every grant, fill grants included, is charged to its own partition, and
   // a partition is never granted more than it has left.
   logic [3:0][1:0] granted;
+  logic [3:0][1:0] charged;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       granted[p] = '0;
       for (int r = 0; r < 16; r++) begin
-        if ((grant_a[r] || grant_b[r]) && request_partition[r][p]) begin
+        if ((grant_a[r] || grant_b[r]) && request[p][r]) begin
           granted[p] = granted[p] + 2'd1;
         end
       end
-      if (pick_b[16+p]) begin
+      if ((pick_lead[FILL] || pick_other[FILL]) && eligible[p][FILL]) begin
         granted[p] = granted[p] + 2'd1;
       end
+      charged[p] = {charge_two[p], charge_one[p]};
     end
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_budget_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      granted[p] == charged[p]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       limited |-> (10'(granted[p]) <= 10'(remaining[p])));
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (limited && budget_period != '0 && !period_wrap) |=> (remaining[p] == $past(remaining[p]) - 8'($past(granted[p]))));
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (grant_a & grant_b) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant_a));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(pick_b));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant_a & grant_b) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant_a));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant_b));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(fill_ready));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lead_is_fill && pick_other[FILL]));
 
 endmodule

@@ -17,12 +17,12 @@ module mmu_lookup_pipe
   input  logic [3:0]           store_valid,
   input  tlb_entry_t [3:0]     macro_data,
   input  tlb_write_t [2:0]     recent_write,
-  // compare stage
-  output logic                 compare_miss,
-  output logic                 compare_hit,
-  output logic [3:0]           compare_port,
-  output logic [1:0]           compare_partition,
-  output walk_start_t          compare_walk,
+  // decision stage
+  output logic                 decision_miss,
+  output logic                 decision_hit,
+  output logic [3:0]           decision_port,
+  output logic [1:0]           decision_partition,
+  output walk_start_t          decision_walk,
   input  result_kind_e         miss_kind,
   input  inval_command_t       inval_command,
   output result_t              lane
@@ -108,6 +108,7 @@ module mmu_lookup_pipe
   logic [39:12]     hit_pa;
   logic [2:0]       hit_perm;
   logic             permitted;
+  logic             compare_hit;
 
   always_comb begin
     set_4 = request_4.ipa[20:12];
@@ -184,47 +185,120 @@ module mmu_lookup_pipe
   end
 
   assign compare_hit = valid_4 && any_hit && permitted;
-  assign compare_miss = valid_4 && !(any_hit && permitted);
-  assign compare_port = request_4.port;
-  assign compare_partition = request_4.partition;
+
+  // Register the outcome of the compare. A hit leaves for the port from the
+  // compare stage when the lane is free; every other result, INVAL
+  // included, leaves from the decision stage one cycle later, after the
+  // waiting sets have decided a miss.
+  logic         decide_valid;
+  logic         decide_inval;
+  logic         decide_sent;
+  logic         decide_hit;
+  request_t     decide_request;
+  logic         decide_replace;
+  logic [1:0]   decide_way;
+  logic [39:12] decide_pa;
+  logic [2:0]   decide_perm;
+  logic         pending;
+
+  assign pending = decide_valid && !decide_sent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_valid <= 1'b0;
+      decide_inval <= 1'b0;
+      decide_sent <= 1'b0;
+    end else begin
+      decide_valid <= valid_4 || inval_4;
+      decide_inval <= inval_4;
+      decide_sent <= !pending && compare_hit && !inval_4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decide_hit <= any_hit && permitted;
+    decide_request <= request_4;
+    decide_replace <= any_hit;
+    decide_way <= hit_way;
+    decide_pa <= hit_pa;
+    decide_perm <= hit_perm;
+  end
+
+  // A fill written in the decision cycle was not seen by the compare. Its
+  // data stands in registers, so check it here and answer a hit on it
+  // instead of sending the port to retry.
+  logic         late_match;
+  logic         late_hit;
+  logic         hit;
+
+  always_comb begin
+    late_match = recent_write[0].valid
+              && recent_write[0].entry_valid
+              && recent_write[0].set == decide_request.ipa[20:12]
+              && recent_write[0].entry.tag == decide_request.ipa[39:21]
+              && recent_write[0].entry.owner == decide_request.partition;
+    if (decide_request.write) begin
+      late_hit = late_match && recent_write[0].entry.perm[PERM_WRITE];
+    end else begin
+      late_hit = late_match && recent_write[0].entry.perm[PERM_READ];
+    end
+    hit = decide_hit || late_hit;
+  end
+
+  assign decision_hit = decide_valid && !decide_inval && hit;
+  assign decision_miss = decide_valid && !decide_inval && !hit;
+  assign decision_port = decide_request.port;
+  assign decision_partition = decide_request.partition;
 
   // walk request, with the way to replace after a permission miss
   always_comb begin
-    compare_walk.port = request_4.port;
-    compare_walk.ipa = request_4.ipa;
-    compare_walk.write = request_4.write;
-    compare_walk.stream = request_4.stream;
-    compare_walk.replace_valid = any_hit;
-    compare_walk.replace_way = hit_way;
+    decision_walk.port = decide_request.port;
+    decision_walk.ipa = decide_request.ipa;
+    decision_walk.write = decide_request.write;
+    decision_walk.stream = decide_request.stream;
+    decision_walk.replace_valid = decide_replace;
+    decision_walk.replace_way = decide_way;
   end
 
   // result lane
-  logic         lane_valid;
-  logic [3:0]   lane_port;
-  result_kind_e lane_kind;
-  logic [39:12] lane_pa;
-  logic [2:0]   lane_perm;
+  logic           lane_valid;
+  logic [3:0]     lane_port;
+  result_kind_e   lane_kind;
+  logic [39:12]   lane_pa;
+  logic [2:0]     lane_perm;
   inval_command_t lane_command;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_valid <= 1'b0;
     end else begin
-      lane_valid <= valid_4 || inval_4;
+      lane_valid <= pending || compare_hit;
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_port <= request_4.port;
-    lane_pa <= hit_pa;
-    lane_perm <= hit_perm;
     lane_command <= inval_command;
-    if (inval_4) begin
-      lane_kind <= RESULT_INVAL;
-    end else if (any_hit && permitted) begin
-      lane_kind <= RESULT_HIT;
+    if (pending) begin
+      lane_port <= decide_request.port;
+      if (late_hit && !decide_hit) begin
+        lane_pa <= recent_write[0].entry.pa;
+        lane_perm <= recent_write[0].entry.perm;
+      end else begin
+        lane_pa <= decide_pa;
+        lane_perm <= decide_perm;
+      end
+      if (decide_inval) begin
+        lane_kind <= RESULT_INVAL;
+      end else if (hit) begin
+        lane_kind <= RESULT_HIT;
+      end else begin
+        lane_kind <= miss_kind;
+      end
     end else begin
-      lane_kind <= miss_kind;
+      lane_port <= request_4.port;
+      lane_pa <= hit_pa;
+      lane_perm <= hit_perm;
+      lane_kind <= RESULT_HIT;
     end
   end
 
@@ -242,5 +316,7 @@ module mmu_lookup_pipe
     lane.inval_partition = lane_command.partition;
     lane.inval_page = lane_command.page;
   end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(valid_4 && inval_4));
 
 endmodule

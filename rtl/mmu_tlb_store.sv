@@ -89,6 +89,6 @@ module mmu_tlb_store
 
   assign read_fill_valid = valid[read_fill_set];
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(write_enable && clear_enable));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(write_enable && clear_enable));
 
 endmodule

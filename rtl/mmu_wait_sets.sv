@@ -4,7 +4,7 @@ module mmu_wait_sets
 (
   input  logic         clk,
   input  logic         rst_n,
-  // compare stage of both pipes
+  // decision stage of both pipes
   input  logic         hit_a,
   input  logic         miss_a,
   input  logic [3:0]   port_a,
@@ -141,7 +141,7 @@ module mmu_wait_sets
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(start_a && start_b));
-  assert property (@(posedge clk) disable iff (!rst_n) (waiting[0] & waiting[1]) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start_a && start_b));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (waiting[0] & waiting[1]) == '0);
 
 endmodule
