@@ -93,7 +93,7 @@ module mmu_wait_sets
         kind_a = RESULT_RETRY;
       end else begin
         kind_a = RESULT_WAIT;
-        joining[partition_a][port_a] = miss_a;
+        joining[partition_a][port_a] = joining[partition_a][port_a] || miss_a;
       end
     end
     kind_b = RESULT_WALK;
@@ -102,7 +102,7 @@ module mmu_wait_sets
         kind_b = RESULT_RETRY;
       end else begin
         kind_b = RESULT_WAIT;
-        joining[partition_b][port_b] = miss_b;
+        joining[partition_b][port_b] = joining[partition_b][port_b] || miss_b;
       end
     end
     start = '0;
