@@ -1,0 +1,2021 @@
+`timescale 1ns / 1ps
+// MMU top-level testbench
+module mmu_tb;
+
+  import mmu_pkg::*;
+  import mmu_tb_pkg::*;
+
+  localparam int PORT_COUNT = 16;
+  localparam int ERROR_PRINT_LIMIT = 30;
+  localparam int STALL_EDGES = 3000;
+  localparam real HOLD_NS = 1.0;
+
+  // run options
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         period_ns = 9.615;
+  real         reg_period_ns = 25.0;
+
+  // random sources, one per process
+  random_source test_random = new(64'd1);
+  random_source port_random = new(64'd2);
+  random_source memory_random = new(64'd3);
+
+  // clocks, resets and test pins
+  logic        clk = 1'b0;
+  logic        reg_clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        reg_rst_n = 1'b1;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [47:0] scan_in = '0;
+  logic [47:0] scan_out;
+
+  // request and response pins
+  logic        request_valid [PORT_COUNT];
+  logic        request_ready [PORT_COUNT];
+  logic [39:0] request_ipa [PORT_COUNT];
+  logic [1:0]  request_partition [PORT_COUNT];
+  logic [5:0]  request_stream [PORT_COUNT];
+  logic        request_write [PORT_COUNT];
+  logic        response_valid [PORT_COUNT];
+  logic        response_ready [PORT_COUNT];
+  logic [39:0] response_pa [PORT_COUNT];
+  logic [2:0]  response_perm [PORT_COUNT];
+  logic        response_fault [PORT_COUNT];
+  logic [2:0]  response_fault_kind [PORT_COUNT];
+  logic [1:0]  response_fault_level [PORT_COUNT];
+
+  // AXI read pins
+  logic        axi_arvalid;
+  logic        axi_arready = 1'b0;
+  logic [39:0] axi_araddr;
+  logic [1:0]  axi_arid;
+  logic [7:0]  axi_arlen;
+  logic [2:0]  axi_arsize;
+  logic [1:0]  axi_arburst;
+  logic        axi_rvalid = 1'b0;
+  logic        axi_rready;
+  logic [63:0] axi_rdata = '0;
+  logic [1:0]  axi_rid = '0;
+  logic [1:0]  axi_rresp = '0;
+  logic        axi_rlast = 1'b0;
+
+  // register pins
+  logic        reg_req = 1'b0;
+  logic        reg_ack;
+  logic        reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic [31:0] reg_rdata;
+  logic [3:0]  irq;
+
+  mmu dut (
+    .p0_req_valid       (request_valid[0]),
+    .p0_req_ready       (request_ready[0]),
+    .p0_req_ipa         (request_ipa[0]),
+    .p0_req_partition   (request_partition[0]),
+    .p0_req_stream      (request_stream[0]),
+    .p0_req_write       (request_write[0]),
+    .p0_rsp_valid       (response_valid[0]),
+    .p0_rsp_ready       (response_ready[0]),
+    .p0_rsp_pa          (response_pa[0]),
+    .p0_rsp_perm        (response_perm[0]),
+    .p0_rsp_fault       (response_fault[0]),
+    .p0_rsp_fault_kind  (response_fault_kind[0]),
+    .p0_rsp_fault_level (response_fault_level[0]),
+    .p1_req_valid       (request_valid[1]),
+    .p1_req_ready       (request_ready[1]),
+    .p1_req_ipa         (request_ipa[1]),
+    .p1_req_partition   (request_partition[1]),
+    .p1_req_stream      (request_stream[1]),
+    .p1_req_write       (request_write[1]),
+    .p1_rsp_valid       (response_valid[1]),
+    .p1_rsp_ready       (response_ready[1]),
+    .p1_rsp_pa          (response_pa[1]),
+    .p1_rsp_perm        (response_perm[1]),
+    .p1_rsp_fault       (response_fault[1]),
+    .p1_rsp_fault_kind  (response_fault_kind[1]),
+    .p1_rsp_fault_level (response_fault_level[1]),
+    .p2_req_valid       (request_valid[2]),
+    .p2_req_ready       (request_ready[2]),
+    .p2_req_ipa         (request_ipa[2]),
+    .p2_req_partition   (request_partition[2]),
+    .p2_req_stream      (request_stream[2]),
+    .p2_req_write       (request_write[2]),
+    .p2_rsp_valid       (response_valid[2]),
+    .p2_rsp_ready       (response_ready[2]),
+    .p2_rsp_pa          (response_pa[2]),
+    .p2_rsp_perm        (response_perm[2]),
+    .p2_rsp_fault       (response_fault[2]),
+    .p2_rsp_fault_kind  (response_fault_kind[2]),
+    .p2_rsp_fault_level (response_fault_level[2]),
+    .p3_req_valid       (request_valid[3]),
+    .p3_req_ready       (request_ready[3]),
+    .p3_req_ipa         (request_ipa[3]),
+    .p3_req_partition   (request_partition[3]),
+    .p3_req_stream      (request_stream[3]),
+    .p3_req_write       (request_write[3]),
+    .p3_rsp_valid       (response_valid[3]),
+    .p3_rsp_ready       (response_ready[3]),
+    .p3_rsp_pa          (response_pa[3]),
+    .p3_rsp_perm        (response_perm[3]),
+    .p3_rsp_fault       (response_fault[3]),
+    .p3_rsp_fault_kind  (response_fault_kind[3]),
+    .p3_rsp_fault_level (response_fault_level[3]),
+    .p4_req_valid       (request_valid[4]),
+    .p4_req_ready       (request_ready[4]),
+    .p4_req_ipa         (request_ipa[4]),
+    .p4_req_partition   (request_partition[4]),
+    .p4_req_stream      (request_stream[4]),
+    .p4_req_write       (request_write[4]),
+    .p4_rsp_valid       (response_valid[4]),
+    .p4_rsp_ready       (response_ready[4]),
+    .p4_rsp_pa          (response_pa[4]),
+    .p4_rsp_perm        (response_perm[4]),
+    .p4_rsp_fault       (response_fault[4]),
+    .p4_rsp_fault_kind  (response_fault_kind[4]),
+    .p4_rsp_fault_level (response_fault_level[4]),
+    .p5_req_valid       (request_valid[5]),
+    .p5_req_ready       (request_ready[5]),
+    .p5_req_ipa         (request_ipa[5]),
+    .p5_req_partition   (request_partition[5]),
+    .p5_req_stream      (request_stream[5]),
+    .p5_req_write       (request_write[5]),
+    .p5_rsp_valid       (response_valid[5]),
+    .p5_rsp_ready       (response_ready[5]),
+    .p5_rsp_pa          (response_pa[5]),
+    .p5_rsp_perm        (response_perm[5]),
+    .p5_rsp_fault       (response_fault[5]),
+    .p5_rsp_fault_kind  (response_fault_kind[5]),
+    .p5_rsp_fault_level (response_fault_level[5]),
+    .p6_req_valid       (request_valid[6]),
+    .p6_req_ready       (request_ready[6]),
+    .p6_req_ipa         (request_ipa[6]),
+    .p6_req_partition   (request_partition[6]),
+    .p6_req_stream      (request_stream[6]),
+    .p6_req_write       (request_write[6]),
+    .p6_rsp_valid       (response_valid[6]),
+    .p6_rsp_ready       (response_ready[6]),
+    .p6_rsp_pa          (response_pa[6]),
+    .p6_rsp_perm        (response_perm[6]),
+    .p6_rsp_fault       (response_fault[6]),
+    .p6_rsp_fault_kind  (response_fault_kind[6]),
+    .p6_rsp_fault_level (response_fault_level[6]),
+    .p7_req_valid       (request_valid[7]),
+    .p7_req_ready       (request_ready[7]),
+    .p7_req_ipa         (request_ipa[7]),
+    .p7_req_partition   (request_partition[7]),
+    .p7_req_stream      (request_stream[7]),
+    .p7_req_write       (request_write[7]),
+    .p7_rsp_valid       (response_valid[7]),
+    .p7_rsp_ready       (response_ready[7]),
+    .p7_rsp_pa          (response_pa[7]),
+    .p7_rsp_perm        (response_perm[7]),
+    .p7_rsp_fault       (response_fault[7]),
+    .p7_rsp_fault_kind  (response_fault_kind[7]),
+    .p7_rsp_fault_level (response_fault_level[7]),
+    .p8_req_valid       (request_valid[8]),
+    .p8_req_ready       (request_ready[8]),
+    .p8_req_ipa         (request_ipa[8]),
+    .p8_req_partition   (request_partition[8]),
+    .p8_req_stream      (request_stream[8]),
+    .p8_req_write       (request_write[8]),
+    .p8_rsp_valid       (response_valid[8]),
+    .p8_rsp_ready       (response_ready[8]),
+    .p8_rsp_pa          (response_pa[8]),
+    .p8_rsp_perm        (response_perm[8]),
+    .p8_rsp_fault       (response_fault[8]),
+    .p8_rsp_fault_kind  (response_fault_kind[8]),
+    .p8_rsp_fault_level (response_fault_level[8]),
+    .p9_req_valid       (request_valid[9]),
+    .p9_req_ready       (request_ready[9]),
+    .p9_req_ipa         (request_ipa[9]),
+    .p9_req_partition   (request_partition[9]),
+    .p9_req_stream      (request_stream[9]),
+    .p9_req_write       (request_write[9]),
+    .p9_rsp_valid       (response_valid[9]),
+    .p9_rsp_ready       (response_ready[9]),
+    .p9_rsp_pa          (response_pa[9]),
+    .p9_rsp_perm        (response_perm[9]),
+    .p9_rsp_fault       (response_fault[9]),
+    .p9_rsp_fault_kind  (response_fault_kind[9]),
+    .p9_rsp_fault_level (response_fault_level[9]),
+    .p10_req_valid       (request_valid[10]),
+    .p10_req_ready       (request_ready[10]),
+    .p10_req_ipa         (request_ipa[10]),
+    .p10_req_partition   (request_partition[10]),
+    .p10_req_stream      (request_stream[10]),
+    .p10_req_write       (request_write[10]),
+    .p10_rsp_valid       (response_valid[10]),
+    .p10_rsp_ready       (response_ready[10]),
+    .p10_rsp_pa          (response_pa[10]),
+    .p10_rsp_perm        (response_perm[10]),
+    .p10_rsp_fault       (response_fault[10]),
+    .p10_rsp_fault_kind  (response_fault_kind[10]),
+    .p10_rsp_fault_level (response_fault_level[10]),
+    .p11_req_valid       (request_valid[11]),
+    .p11_req_ready       (request_ready[11]),
+    .p11_req_ipa         (request_ipa[11]),
+    .p11_req_partition   (request_partition[11]),
+    .p11_req_stream      (request_stream[11]),
+    .p11_req_write       (request_write[11]),
+    .p11_rsp_valid       (response_valid[11]),
+    .p11_rsp_ready       (response_ready[11]),
+    .p11_rsp_pa          (response_pa[11]),
+    .p11_rsp_perm        (response_perm[11]),
+    .p11_rsp_fault       (response_fault[11]),
+    .p11_rsp_fault_kind  (response_fault_kind[11]),
+    .p11_rsp_fault_level (response_fault_level[11]),
+    .p12_req_valid       (request_valid[12]),
+    .p12_req_ready       (request_ready[12]),
+    .p12_req_ipa         (request_ipa[12]),
+    .p12_req_partition   (request_partition[12]),
+    .p12_req_stream      (request_stream[12]),
+    .p12_req_write       (request_write[12]),
+    .p12_rsp_valid       (response_valid[12]),
+    .p12_rsp_ready       (response_ready[12]),
+    .p12_rsp_pa          (response_pa[12]),
+    .p12_rsp_perm        (response_perm[12]),
+    .p12_rsp_fault       (response_fault[12]),
+    .p12_rsp_fault_kind  (response_fault_kind[12]),
+    .p12_rsp_fault_level (response_fault_level[12]),
+    .p13_req_valid       (request_valid[13]),
+    .p13_req_ready       (request_ready[13]),
+    .p13_req_ipa         (request_ipa[13]),
+    .p13_req_partition   (request_partition[13]),
+    .p13_req_stream      (request_stream[13]),
+    .p13_req_write       (request_write[13]),
+    .p13_rsp_valid       (response_valid[13]),
+    .p13_rsp_ready       (response_ready[13]),
+    .p13_rsp_pa          (response_pa[13]),
+    .p13_rsp_perm        (response_perm[13]),
+    .p13_rsp_fault       (response_fault[13]),
+    .p13_rsp_fault_kind  (response_fault_kind[13]),
+    .p13_rsp_fault_level (response_fault_level[13]),
+    .p14_req_valid       (request_valid[14]),
+    .p14_req_ready       (request_ready[14]),
+    .p14_req_ipa         (request_ipa[14]),
+    .p14_req_partition   (request_partition[14]),
+    .p14_req_stream      (request_stream[14]),
+    .p14_req_write       (request_write[14]),
+    .p14_rsp_valid       (response_valid[14]),
+    .p14_rsp_ready       (response_ready[14]),
+    .p14_rsp_pa          (response_pa[14]),
+    .p14_rsp_perm        (response_perm[14]),
+    .p14_rsp_fault       (response_fault[14]),
+    .p14_rsp_fault_kind  (response_fault_kind[14]),
+    .p14_rsp_fault_level (response_fault_level[14]),
+    .p15_req_valid       (request_valid[15]),
+    .p15_req_ready       (request_ready[15]),
+    .p15_req_ipa         (request_ipa[15]),
+    .p15_req_partition   (request_partition[15]),
+    .p15_req_stream      (request_stream[15]),
+    .p15_req_write       (request_write[15]),
+    .p15_rsp_valid       (response_valid[15]),
+    .p15_rsp_ready       (response_ready[15]),
+    .p15_rsp_pa          (response_pa[15]),
+    .p15_rsp_perm        (response_perm[15]),
+    .p15_rsp_fault       (response_fault[15]),
+    .p15_rsp_fault_kind  (response_fault_kind[15]),
+    .p15_rsp_fault_level (response_fault_level[15]),
+    .axi_arvalid           (axi_arvalid),
+    .axi_arready           (axi_arready),
+    .axi_araddr            (axi_araddr),
+    .axi_arid              (axi_arid),
+    .axi_arlen             (axi_arlen),
+    .axi_arsize            (axi_arsize),
+    .axi_arburst           (axi_arburst),
+    .axi_rvalid            (axi_rvalid),
+    .axi_rready            (axi_rready),
+    .axi_rdata             (axi_rdata),
+    .axi_rid               (axi_rid),
+    .axi_rresp             (axi_rresp),
+    .axi_rlast             (axi_rlast),
+    .reg_req               (reg_req),
+    .reg_ack               (reg_ack),
+    .reg_write             (reg_write),
+    .reg_addr              (reg_addr),
+    .reg_wdata             (reg_wdata),
+    .reg_rdata             (reg_rdata),
+    .irq                   (irq),
+    .clk                   (clk),
+    .reg_clk               (reg_clk),
+    .rst_n                 (rst_n),
+    .reg_rst_n             (reg_rst_n),
+    .test_mode             (test_mode),
+    .scan_en               (scan_en),
+    .scan_in               (scan_in),
+    .scan_out              (scan_out)
+  );
+
+  // bench state
+  bit          verbose = 1'b0;
+  int          quiet_port = -1;
+  int unsigned edge_count = 0;
+  bit          checks_on = 1'b0;
+  int          errors = 0;
+  int unsigned last_progress_edge = 0;
+
+  // error report
+  function automatic void report_error(string message);
+    errors++;
+    if (errors <= ERROR_PRINT_LIMIT)
+      $display("ERROR at %0.1f ns, edge %0d: %s", $realtime, edge_count, message);
+    else if (errors == ERROR_PRINT_LIMIT + 1)
+      $display("ERROR further errors are counted only");
+  endfunction
+
+  function automatic string answer_text(mmu_ref::answer_t answer);
+    if (answer.fault)
+      return $sformatf("fault kind %0d level %0d (pa %h perm %b)", answer.kind, answer.level, answer.pa, answer.perm);
+    return $sformatf("pa %h perm %b (kind %0d level %0d)", answer.pa, answer.perm, answer.kind, answer.level);
+  endfunction
+
+  // master settings, one entry per port
+  bit          generate_on [PORT_COUNT];
+  int          idle_percent [PORT_COUNT];
+  int          ready_percent [PORT_COUNT];
+  int          write_percent [PORT_COUNT];
+  int          requests_left [PORT_COUNT];
+  bit          serial [PORT_COUNT];
+  bit          in_order [PORT_COUNT];
+  int unsigned pool_index [PORT_COUNT];
+  page_t       pool [PORT_COUNT][$];
+  request_t    directed [PORT_COUNT][$];
+
+  // master state
+  bit          presenting [PORT_COUNT];
+  request_t    presented [PORT_COUNT];
+  pending_t    expected [PORT_COUNT][$];
+  int unsigned accepted [PORT_COUNT];
+  int unsigned answered [PORT_COUNT];
+  int unsigned last_accept_edge [PORT_COUNT];
+  int unsigned last_latency [PORT_COUNT];
+  int unsigned slow_answers [PORT_COUNT];
+  bit          response_seen [PORT_COUNT];
+  int unsigned response_first_edge [PORT_COUNT];
+  int unsigned old_answers = 0;
+  int unsigned fault_answers = 0;
+  bit          count_window = 1'b0;
+  bit          record_faults = 1'b0;
+  logic [63:0] fault_log [4][$];
+
+  initial begin
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      generate_on[n] = 1'b0;
+      idle_percent[n] = 0;
+      ready_percent[n] = 100;
+      write_percent[n] = 0;
+      requests_left[n] = -1;
+      serial[n] = 1'b0;
+      in_order[n] = 1'b0;
+      pool_index[n] = 0;
+      presenting[n] = 1'b0;
+      presented[n] = '0;
+      accepted[n] = 0;
+      answered[n] = 0;
+      last_accept_edge[n] = 0;
+      last_latency[n] = 0;
+      slow_answers[n] = 0;
+      response_seen[n] = 1'b0;
+      response_first_edge[n] = 0;
+      request_valid[n] = 1'b0;
+      request_ipa[n] = '0;
+      request_partition[n] = '0;
+      request_stream[n] = '0;
+      request_write[n] = 1'b0;
+      response_ready[n] = 1'b0;
+    end
+  end
+
+  // pick a request from a port's pool
+  function automatic request_t pick_request(int n);
+    request_t request;
+    page_t page;
+    if (in_order[n]) begin
+      page = pool[n][pool_index[n] % pool[n].size()];
+      pool_index[n]++;
+    end else begin
+      page = pool[n][port_random.below(pool[n].size())];
+    end
+    request.partition = page.partition;
+    request.ipa = page.ipa | ({port_random.next(), port_random.next()} & page.offset_mask);
+    request.stream = 6'(port_random.next());
+    request.write = port_random.chance(write_percent[n]);
+    return request;
+  endfunction
+
+  // compare one answer, every field
+  function automatic bit answer_matches(mmu_ref::answer_t got, mmu_ref::answer_t want);
+    return got === want;
+  endfunction
+
+  // check a response against the oldest request of its port
+  function automatic void check_response(int n);
+    pending_t head;
+    mmu_ref::answer_t got;
+    mmu_ref::answer_t want;
+    mmu_ref::answer_t old;
+    int unsigned latency;
+    got.fault = response_fault[n];
+    got.kind = response_fault_kind[n];
+    got.level = response_fault_level[n];
+    got.pa = response_pa[n];
+    got.perm = response_perm[n];
+    if (expected[n].size() == 0) begin
+      report_error($sformatf("port %0d: response with no request outstanding (%s)", n, answer_text(got)));
+      return;
+    end
+    head = expected[n].pop_front();
+    answered[n]++;
+    last_progress_edge = edge_count;
+    latency = response_first_edge[n] - 1 - head.accept_edge;
+    last_latency[n] = latency;
+    if (count_window && latency > 2)
+      slow_answers[n]++;
+    want = mmu_ref::translate(head.request.partition, head.request.ipa, head.request.write, 1'b0);
+    if (verbose)
+      $display("edge %0d: port %0d response for ipa %h partition %0d accepted at %0d: %s", edge_count, n,
+               head.request.ipa, head.request.partition, head.accept_edge, answer_text(got));
+    if (!answer_matches(got, want)) begin
+      old = mmu_ref::translate(head.request.partition, head.request.ipa, head.request.write, 1'b1);
+      if (mmu_ref::change_open && answer_matches(got, old))
+        old_answers++;
+      else
+        report_error($sformatf("port %0d ipa %h partition %0d %s stream %0d accepted at edge %0d: expected %s, got %s",
+                               n, head.request.ipa, head.request.partition, head.request.write ? "write" : "read",
+                               head.request.stream, head.accept_edge, answer_text(want), answer_text(got)));
+    end
+    if (got.fault === 1'b1) begin
+      fault_answers++;
+      if (record_faults)
+        fault_log[head.request.partition].push_back(
+          mmu_ref::fault_record(got, head.request.ipa, head.request.stream, 4'(n), head.request.write));
+    end
+  endfunction
+
+  // masters and scoreboard
+  always @(posedge clk) begin
+    edge_count <= edge_count + 1;
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      if (checks_on && !rst_n) begin
+        if (request_ready[n] !== 1'b0)
+          report_error($sformatf("port %0d: req_ready not low while rst_n is low", n));
+        if (response_valid[n] !== 1'b0)
+          report_error($sformatf("port %0d: rsp_valid not low while rst_n is low", n));
+      end
+      if (!rst_n) begin
+        expected[n].delete();
+        response_seen[n] = 1'b0;
+      end else if (checks_on) begin
+        if (request_valid[n] && request_ready[n] === 1'b1) begin
+          expected[n].push_back('{request: presented[n], accept_edge: edge_count});
+          if (verbose)
+            $display("edge %0d: port %0d accepted ipa %h partition %0d %s", edge_count, n, presented[n].ipa,
+                     presented[n].partition, presented[n].write ? "write" : "read");
+          accepted[n]++;
+          last_accept_edge[n] = edge_count;
+          presenting[n] = 1'b0;
+        end
+        if (response_valid[n] === 1'b1) begin
+          if (!response_seen[n]) begin
+            response_seen[n] = 1'b1;
+            response_first_edge[n] = edge_count;
+          end
+          if (response_ready[n]) begin
+            check_response(n);
+            response_seen[n] = 1'b0;
+          end
+        end else if (response_valid[n] !== 1'b0) begin
+          report_error($sformatf("port %0d: rsp_valid unknown out of reset", n));
+        end
+      end
+      if (n == quiet_port)
+        directed[n].delete();
+      if (!presenting[n] && n != quiet_port && !(serial[n] && expected[n].size() > 0)) begin
+        if (directed[n].size() > 0) begin
+          presented[n] = directed[n].pop_front();
+          presenting[n] = 1'b1;
+        end else if (generate_on[n] && requests_left[n] != 0 && pool[n].size() > 0 &&
+                     !port_random.chance(idle_percent[n])) begin
+          presented[n] = pick_request(n);
+          presenting[n] = 1'b1;
+          if (requests_left[n] > 0)
+            requests_left[n]--;
+        end
+      end
+      request_valid[n] <= #(HOLD_NS) presenting[n];
+      request_ipa[n] <= #(HOLD_NS) presented[n].ipa;
+      request_partition[n] <= #(HOLD_NS) presented[n].partition;
+      request_stream[n] <= #(HOLD_NS) presented[n].stream;
+      request_write[n] <= #(HOLD_NS) presented[n].write;
+      response_ready[n] <= #(HOLD_NS) ready_percent[n] >= 100 ? 1'b1 : port_random.chance(ready_percent[n]);
+    end
+  end
+
+  // progress watchdog
+  always @(posedge clk) begin
+    bit waiting;
+    waiting = 1'b0;
+    for (int n = 0; n < PORT_COUNT; n++)
+      if (expected[n].size() > 0)
+        waiting = 1'b1;
+    if (!waiting || !rst_n)
+      last_progress_edge = edge_count;
+    else if (edge_count - last_progress_edge > STALL_EDGES) begin
+      for (int n = 0; n < PORT_COUNT; n++)
+        if (expected[n].size() > 0)
+          $display("STALL port %0d: %0d outstanding, oldest ipa %h partition %0d %s accepted at edge %0d, expected %s",
+                   n, expected[n].size(), expected[n][0].request.ipa, expected[n][0].request.partition,
+                   expected[n][0].request.write ? "write" : "read", expected[n][0].accept_edge,
+                   answer_text(mmu_ref::translate(expected[n][0].request.partition, expected[n][0].request.ipa,
+                                                  expected[n][0].request.write, 1'b0)));
+      report_error($sformatf("no response for %0d cycles", STALL_EDGES));
+      finish_run();
+    end
+  end
+
+  // memory model settings
+  int          ar_stall_percent = 0;
+  int          ar_stall_limit = 3;
+  int          r_latency_low = 4;
+  int          r_latency_high = 4;
+  int          stray_requests = 0;
+  logic [1:0]  stray_id = '0;
+  int unsigned strays_sent = 0;
+  int unsigned reads_accepted = 0;
+
+  // memory model state
+  read_t       reads [$];
+  bit          outstanding [4];
+  int unsigned idle_since [4];
+  bit          stray_in_flight = 1'b0;
+  int          ar_block = 0;
+  int          ar_stall_run = 0;
+
+  initial begin
+    for (int i = 0; i < 4; i++) begin
+      outstanding[i] = 1'b0;
+      idle_since[i] = 0;
+    end
+  end
+
+  // AXI memory, reset with rst_n
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reads.delete();
+      for (int i = 0; i < 4; i++)
+        outstanding[i] = 1'b0;
+      stray_in_flight = 1'b0;
+      ar_block = 0;
+      ar_stall_run = 0;
+      axi_rvalid <= #(HOLD_NS) 1'b0;
+      axi_arready <= #(HOLD_NS) 1'b0;
+      axi_rlast <= #(HOLD_NS) 1'b0;
+    end else begin
+      if (axi_rvalid && axi_rready === 1'b1) begin
+        if (verbose)
+          $display("edge %0d: R id %0d resp %0d data %h%s", edge_count, axi_rid, axi_rresp, axi_rdata,
+                   stray_in_flight ? " (stray)" : "");
+        if (stray_in_flight) begin
+          stray_in_flight = 1'b0;
+          strays_sent++;
+        end else begin
+          outstanding[axi_rid] = 1'b0;
+        end
+        idle_since[axi_rid] = edge_count;
+      end
+      if (checks_on && axi_arvalid === 1'b1 && axi_arready) begin
+        reads_accepted++;
+        if (axi_araddr[2:0] !== 3'd0 || axi_arlen !== 8'd0 || axi_arsize !== 3'd3 || axi_arburst !== 2'd1)
+          report_error($sformatf("AR address %h len %0d size %0d burst %0d is not one aligned 8-byte beat",
+                                 axi_araddr, axi_arlen, axi_arsize, axi_arburst));
+        if (outstanding[axi_arid])
+          report_error($sformatf("AR with ID %0d while a read with that ID is outstanding (address %h)",
+                                 axi_arid, axi_araddr));
+        outstanding[axi_arid] = 1'b1;
+        if (verbose)
+          $display("edge %0d: AR id %0d address %h", edge_count, axi_arid, axi_araddr);
+        reads.push_back('{id: axi_arid, address: axi_araddr,
+                          due: edge_count + memory_random.range(r_latency_low, r_latency_high)});
+      end
+      if (!axi_rvalid || axi_rready === 1'b1) begin
+        int chosen;
+        chosen = -1;
+        for (int i = 0; i < reads.size(); i++)
+          if (chosen < 0 && reads[i].due <= edge_count)
+            chosen = i;
+        if (stray_requests > 0 && !outstanding[stray_id] && edge_count - idle_since[stray_id] > 4 &&
+            ar_block > 0 && !axi_arready) begin
+          axi_rvalid <= #(HOLD_NS) 1'b1;
+          axi_rid <= #(HOLD_NS) stray_id;
+          axi_rdata <= #(HOLD_NS) {memory_random.next(), memory_random.next()};
+          axi_rresp <= #(HOLD_NS) 2'd0;
+          axi_rlast <= #(HOLD_NS) 1'b1;
+          stray_in_flight = 1'b1;
+          stray_requests--;
+        end else if (chosen >= 0) begin
+          read_t read;
+          read = reads[chosen];
+          reads.delete(chosen);
+          axi_rvalid <= #(HOLD_NS) 1'b1;
+          axi_rid <= #(HOLD_NS) read.id;
+          axi_rlast <= #(HOLD_NS) 1'b1;
+          if (mmu_ref::aborts(read.address)) begin
+            axi_rdata <= #(HOLD_NS) {memory_random.next(), memory_random.next()};
+            axi_rresp <= #(HOLD_NS) read.address[3] ? 2'd3 : 2'd2;
+          end else begin
+            axi_rdata <= #(HOLD_NS) mmu_ref::read_word(read.address, 1'b0);
+            axi_rresp <= #(HOLD_NS) 2'd0;
+          end
+        end else begin
+          axi_rvalid <= #(HOLD_NS) 1'b0;
+          axi_rlast <= #(HOLD_NS) 1'b0;
+        end
+      end
+      if (stray_requests > 0 || stray_in_flight)
+        ar_block = 3;
+      else if (ar_block > 0)
+        ar_block--;
+      if (ar_block > 0) begin
+        axi_arready <= #(HOLD_NS) 1'b0;
+      end else if (ar_stall_run < ar_stall_limit && memory_random.chance(ar_stall_percent)) begin
+        axi_arready <= #(HOLD_NS) 1'b0;
+        ar_stall_run++;
+      end else begin
+        axi_arready <= #(HOLD_NS) 1'b1;
+        ar_stall_run = 0;
+      end
+    end
+  end
+
+  // AXI and register reset checks
+  int unsigned edges_since_reset = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      edges_since_reset = 0;
+    else
+      edges_since_reset++;
+    if (checks_on && !rst_n && (axi_arvalid !== 1'b0 || axi_rready !== 1'b0 || irq !== 4'd0))
+      report_error("arvalid, rready or irq not low while rst_n is low");
+    if (checks_on && rst_n && edges_since_reset > 4 && axi_rready !== 1'b1)
+      report_error("rready not high out of reset");
+  end
+
+  always @(posedge reg_clk) begin
+    if (checks_on && !reg_rst_n && reg_ack !== 1'b0)
+      report_error("reg_ack not low while reg_rst_n is low");
+  end
+
+  // wheel phase candidates and lost slot count
+  bit          wheel_check_on = 1'b0;
+  int          wheel_hold = 0;
+  bit          wheel_candidate [4096];
+  int          wheel_length = 64;
+  int          wheel_candidates = 0;
+  int unsigned wheel_loads = 0;
+  bit          lost_count_on = 1'b0;
+  bit          lost_ambiguous = 1'b0;
+  int unsigned lost_expected [4];
+  logic        ar_previous_valid = 1'b0;
+  logic        ar_previous_taken = 1'b0;
+
+  function automatic void wheel_restart();
+    wheel_length = 16 * mmu_ref::slot_length();
+    for (int i = 0; i < 4096; i++)
+      wheel_candidate[i] = i < wheel_length;
+    wheel_candidates = wheel_length;
+    wheel_loads = 0;
+  endfunction
+
+  function automatic int wheel_position(int unsigned at_edge, int phase);
+    return int'((64'(at_edge) + 64'(wheel_length) - 64'(phase)) % 64'(wheel_length));
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      ar_previous_valid = 1'b0;
+      ar_previous_taken = 1'b0;
+    end else begin
+      if (checks_on && wheel_check_on && wheel_hold == 0 && axi_arvalid === 1'b1 &&
+          !(ar_previous_valid && !ar_previous_taken)) begin
+        int length;
+        length = mmu_ref::slot_length();
+        wheel_loads++;
+        for (int phase = 0; phase < wheel_length; phase++)
+          if (wheel_candidate[phase]) begin
+            int position;
+            position = wheel_position(edge_count - 1, phase);
+            if (position % length != 0 || mmu_ref::slot_owner(position / length) != axi_arid) begin
+              wheel_candidate[phase] = 1'b0;
+              wheel_candidates--;
+            end
+          end
+        if (wheel_candidates == 0) begin
+          report_error($sformatf("AR of partition %0d (address %h) loaded at a cycle that fits no slot of its partition after %0d loads",
+                                 axi_arid, axi_araddr, wheel_loads));
+          wheel_restart();
+        end
+      end
+      if (checks_on && lost_count_on && wheel_hold == 0) begin
+        int length;
+        int first_start;
+        int first_owner;
+        bit held;
+        length = mmu_ref::slot_length();
+        first_start = -1;
+        first_owner = -1;
+        held = axi_arvalid === 1'b1 && axi_arready !== 1'b1;
+        for (int phase = 0; phase < wheel_length; phase++)
+          if (wheel_candidate[phase]) begin
+            int position;
+            int start;
+            int owner;
+            position = wheel_position(edge_count, phase);
+            start = position % length == 0;
+            owner = mmu_ref::slot_owner(position / length);
+            if (first_start < 0) begin
+              first_start = start;
+              first_owner = owner;
+            end else if (start != first_start || (start && owner != first_owner)) begin
+              lost_ambiguous = 1'b1;
+            end
+          end
+        if (first_start == 1 && held && axi_arid != first_owner)
+          lost_expected[first_owner]++;
+      end
+      ar_previous_valid = axi_arvalid === 1'b1;
+      ar_previous_taken = axi_arvalid === 1'b1 && axi_arready === 1'b1;
+    end
+  end
+
+  // register driver, four-phase on reg_clk
+  bit          register_busy = 1'b0;
+  bit          close_on_idle = 1'b0;
+  int unsigned register_accesses = 0;
+
+  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data);
+    int guard;
+    bit wheel_write;
+    bit core_reset_seen;
+    while (register_busy)
+      @(posedge reg_clk);
+    register_busy = 1'b1;
+    wheel_write = write && (address[11:2] == REG_SLOT_TABLE[11:2] || address[11:2] == REG_SLOT_CYCLES[11:2]);
+    if (wheel_write)
+      wheel_hold++;
+    @(posedge reg_clk);
+    reg_req <= #(HOLD_NS) 1'b1;
+    reg_write <= #(HOLD_NS) write;
+    reg_addr <= #(HOLD_NS) address;
+    reg_wdata <= #(HOLD_NS) write ? data : test_random.next();
+    if (verbose)
+      $display("edge %0d: register %s %h %h", edge_count, write ? "write" : "read", address, data);
+    guard = 0;
+    core_reset_seen = !rst_n;
+    do begin
+      @(posedge reg_clk);
+      guard++;
+      if (!rst_n)
+        core_reset_seen = 1'b1;
+    end while (reg_ack !== 1'b1 && guard < 4000);
+    if (guard >= 4000)
+      report_error($sformatf("register %s of %h got no reg_ack", write ? "write" : "read", address));
+    else if (guard > 17 && !core_reset_seen && !(write && address[11:2] == REG_INV_CMD[11:2]))
+      report_error($sformatf("register %s of %h took %0d reg_clk cycles to reg_ack", write ? "write" : "read",
+                             address, guard));
+    read_data = reg_rdata;
+    if (verbose)
+      $display("edge %0d: reg_ack, read data %h", edge_count, read_data);
+    if (!write && address[11:2] == REG_INV_CMD[11:2] && read_data[0] === 1'b0 && close_on_idle) begin
+      mmu_ref::close_change();
+      close_on_idle = 1'b0;
+    end
+    if (write)
+      mmu_ref::register_write(address, data);
+    reg_req <= #(HOLD_NS) 1'b0;
+    guard = 0;
+    do begin
+      @(posedge reg_clk);
+      guard++;
+    end while (reg_ack !== 1'b0 && guard < 4000);
+    if (guard >= 4000)
+      report_error($sformatf("reg_ack did not fall after the access to %h", address));
+    if (wheel_write) begin
+      @(posedge clk);
+      wheel_restart();
+      wheel_hold--;
+    end
+    register_busy = 1'b0;
+    register_accesses++;
+  endtask
+
+  task automatic register_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic register_read(logic [11:0] address, output logic [31:0] data);
+    register_access(1'b0, address, 32'd0, data);
+  endtask
+
+  task automatic register_expect(logic [11:0] address, logic [31:0] want, string what);
+    logic [31:0] data;
+    register_read(address, data);
+    if (data !== want)
+      report_error($sformatf("register %h (%s) read %h, expected %h", address, what, data, want));
+  endtask
+
+  function automatic logic [11:0] partition_register(int p, logic [5:0] offset);
+    return REG_PARTITION_BASE + 12'(p) * REG_PARTITION_STRIDE + {6'd0, offset};
+  endfunction
+
+  // page table builder
+  logic [39:0] table_allocator = 40'h00_0200_0000;
+  page_t       partition_pages [5][$];
+  page_t       fresh_pages [5][$];
+  int          fresh_counter [5];
+
+  function automatic logic [39:0] root_address(int root);
+    return root >= 4 ? 40'd0 : 40'h00_0100_0000 + 40'(root) * 40'h2000;
+  endfunction
+
+  function automatic logic [39:0] page_ipa(int top, int region, int level2, int level3);
+    return {1'(top), 9'(region), 9'(level2), 9'(level3), 12'd0};
+  endfunction
+
+  function automatic logic [39:0] random_pa();
+    return {4'hA, 24'(test_random.next()), 12'd0};
+  endfunction
+
+  function automatic logic [63:0] table_descriptor(logic [39:0] address);
+    logic [63:0] descriptor;
+    descriptor = {test_random.next(), test_random.next()};
+    descriptor[0] = 1'b1;
+    descriptor[1] = 1'b1;
+    descriptor[39:12] = address[39:12];
+    return descriptor;
+  endfunction
+
+  function automatic logic [63:0] leaf_descriptor(int level, logic [39:0] pa, bit r, bit w, bit x);
+    logic [63:0] descriptor;
+    descriptor = {test_random.next(), test_random.next()};
+    descriptor[0] = 1'b1;
+    descriptor[1] = level == 3;
+    descriptor[6] = r;
+    descriptor[7] = w;
+    descriptor[39:12] = pa[39:12];
+    descriptor[54] = !x;
+    return descriptor;
+  endfunction
+
+  function automatic logic [63:0] invalid_descriptor();
+    logic [63:0] descriptor;
+    descriptor = {test_random.next(), test_random.next()};
+    descriptor[0] = 1'b0;
+    return descriptor;
+  endfunction
+
+  // find or make the table of a level on the path of an IPA
+  function automatic logic [39:0] table_on_path(int root, int level, logic [39:0] ipa);
+    logic [39:0] table_address;
+    logic [39:0] address;
+    logic [63:0] descriptor;
+    table_address = root_address(root);
+    for (int l = 1; l < level; l++) begin
+      address = mmu_ref::descriptor_address(table_address, l, ipa);
+      descriptor = mmu_ref::read_word(address, 1'b0);
+      if (!(descriptor[0] && descriptor[1])) begin
+        descriptor = table_descriptor(table_allocator);
+        table_allocator += 40'h1000;
+        mmu_ref::write_word(address, descriptor);
+      end
+      table_address = {descriptor[39:12], 12'd0};
+    end
+    return table_address;
+  endfunction
+
+  function automatic logic [39:0] leaf_address(int root, int level, logic [39:0] ipa);
+    return mmu_ref::descriptor_address(table_on_path(root, level, ipa), level, ipa);
+  endfunction
+
+  function automatic void set_leaf(int root, int level, logic [39:0] ipa, logic [63:0] descriptor);
+    mmu_ref::write_word(leaf_address(root, level, ipa), descriptor);
+  endfunction
+
+  function automatic page_t new_page(int root, logic [39:0] ipa, int level, logic [39:0] offset_mask);
+    page_t page;
+    page.root = 3'(root);
+    page.partition = 2'(root);
+    page.ipa = ipa;
+    page.level = 2'(level);
+    page.offset_mask = offset_mask;
+    return page;
+  endfunction
+
+  // add one random page, block or fault to a root
+  function automatic void make_page(int root, int fault_percent, int block_percent);
+    int choice;
+    int top;
+    logic [39:0] ipa;
+    page_t page;
+    choice = test_random.below(100);
+    top = test_random.chance(30);
+    if (choice < fault_percent) begin
+      case (test_random.below(6))
+        0: begin
+          ipa = page_ipa(top, 9'h100 + test_random.below(256), test_random.below(512), test_random.below(512));
+          page = new_page(root, ipa, 0, 40'hFFF);
+        end
+        1: begin
+          ipa = page_ipa(0, 1, 9'h100 + test_random.below(256), test_random.below(512));
+          void'(table_on_path(root, 2, ipa));
+          page = new_page(root, ipa, 0, 40'hFFF);
+        end
+        2: begin
+          ipa = page_ipa(0, 1 + test_random.below(2), test_random.below(4), 9'h180 + test_random.below(128));
+          void'(table_on_path(root, 3, ipa));
+          page = new_page(root, ipa, 0, 40'hFFF);
+        end
+        3: begin
+          ipa = page_ipa(0, 1 + test_random.below(2), test_random.below(4), 9'h100 + test_random.below(128));
+          set_leaf(root, 3, ipa, leaf_descriptor(2, random_pa(), 1'b1, 1'b1, 1'b1));
+          page = new_page(root, ipa, 0, 40'hFFF);
+        end
+        4: begin
+          ipa = page_ipa(0, 3, test_random.below(4), test_random.below(256));
+          set_leaf(root, 3, ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b0, test_random.chance(50)));
+          page = new_page(root, ipa, 3, 40'hFFF);
+        end
+        default: begin
+          ipa = page_ipa(0, 3, test_random.below(4), 9'h100 + test_random.below(256));
+          set_leaf(root, 3, ipa, leaf_descriptor(3, random_pa(), 1'b0, 1'b1, test_random.chance(50)));
+          page = new_page(root, ipa, 3, 40'hFFF);
+        end
+      endcase
+      partition_pages[root].push_back(page);
+    end else if (choice < fault_percent + block_percent) begin
+      if (test_random.below(3) == 0) begin
+        ipa = page_ipa(top, 9'h80 + test_random.below(2), test_random.below(512), test_random.below(512));
+        set_leaf(root, 1, ipa, leaf_descriptor(1, random_pa(), 1'b1, test_random.chance(70), test_random.chance(50)));
+        partition_pages[root].push_back(new_page(root, ipa, 1, 40'h7FFF));
+      end else begin
+        ipa = page_ipa(top, 9'h40 + test_random.below(4), test_random.below(512), test_random.below(512));
+        set_leaf(root, 2, ipa, leaf_descriptor(2, random_pa(), 1'b1, test_random.chance(70), test_random.chance(50)));
+        partition_pages[root].push_back(new_page(root, ipa, 2, 40'h7FFF));
+      end
+    end else begin
+      ipa = page_ipa(top, 1 + test_random.below(2), test_random.below(4), test_random.below(256));
+      set_leaf(root, 3, ipa, leaf_descriptor(3, random_pa(), 1'b1, test_random.chance(70), test_random.chance(50)));
+      partition_pages[root].push_back(new_page(root, ipa, 3, 40'hFFF));
+      if (test_random.chance(30)) begin
+        ipa[39] = !ipa[39];
+        set_leaf(root, 3, ipa, leaf_descriptor(3, random_pa(), 1'b1, test_random.chance(70), test_random.chance(50)));
+        partition_pages[root].push_back(new_page(root, ipa, 3, 40'hFFF));
+      end
+    end
+  endfunction
+
+  // add a page whose walk reads an address that answers with an error
+  function automatic void make_abort_page(int root, int level);
+    logic [39:0] ipa;
+    case (level)
+      1: begin
+        ipa = page_ipa(0, 9'h20 + test_random.below(4), test_random.below(512), test_random.below(512));
+        mmu_ref::set_abort(mmu_ref::descriptor_address(root_address(root), 1, ipa), 1'b1);
+      end
+      2: begin
+        ipa = page_ipa(0, 9'h24 + test_random.below(2), test_random.below(512), test_random.below(512));
+        mmu_ref::set_abort(leaf_address(root, 2, ipa), 1'b1);
+      end
+      default: begin
+        ipa = page_ipa(0, 9'h26 + test_random.below(2), test_random.below(4), test_random.below(512));
+        set_leaf(root, 3, ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+        mmu_ref::set_abort(leaf_address(root, 3, ipa), 1'b1);
+      end
+    endcase
+    partition_pages[root].push_back(new_page(root, ipa, 0, 40'hFFF));
+  endfunction
+
+  // add pages that no request has touched yet, in one level-3 table per root
+  function automatic void make_fresh(int root, int count, bit r, bit w);
+    logic [39:0] ipa;
+    for (int i = 0; i < count; i++) begin
+      ipa = page_ipa(0, 5, fresh_counter[root] / 512, (fresh_counter[root] * 37) % 512);
+      fresh_counter[root]++;
+      set_leaf(root, 3, ipa, leaf_descriptor(3, random_pa(), r, w, 1'b1));
+      fresh_pages[root].push_back(new_page(root, ipa, 3, 40'hFFF));
+    end
+  endfunction
+
+  function automatic page_t take_fresh(int root);
+    page_t page;
+    if (fresh_pages[root].size() == 0)
+      make_fresh(root, 16, 1'b1, 1'b1);
+    page = fresh_pages[root][0];
+    fresh_pages[root].delete(0);
+    return page;
+  endfunction
+
+  // rewrite the leaf of a page, for a change set
+  function automatic void change_page(page_t page, bit make_invalid);
+    if (page.level == 0)
+      return;
+    if (make_invalid)
+      set_leaf(page.root, page.level, page.ipa, invalid_descriptor());
+    else
+      set_leaf(page.root, page.level, page.ipa,
+               leaf_descriptor(page.level, random_pa(), 1'b1, test_random.chance(50), test_random.chance(50)));
+  endfunction
+
+  function automatic page_t random_leaf(int root);
+    page_t page;
+    for (int i = 0; i < 200; i++) begin
+      page = partition_pages[root][test_random.below(partition_pages[root].size())];
+      if (page.level != 0)
+        return page;
+    end
+    return page;
+  endfunction
+
+  // traffic control
+  function automatic void fill_pool(int n, int root, int count, int partition);
+    page_t page;
+    pool[n].delete();
+    for (int i = 0; i < count && partition_pages[root].size() > 0; i++) begin
+      page = partition_pages[root][test_random.below(partition_pages[root].size())];
+      if (partition >= 0)
+        page.partition = 2'(partition);
+      pool[n].push_back(page);
+    end
+  endfunction
+
+  function automatic void traffic(int n, int idle, int ready, int write, int count);
+    idle_percent[n] = idle;
+    ready_percent[n] = ready;
+    write_percent[n] = write;
+    requests_left[n] = count;
+    generate_on[n] = 1'b1;
+  endfunction
+
+  function automatic void stop_traffic();
+    for (int n = 0; n < PORT_COUNT; n++)
+      generate_on[n] = 1'b0;
+  endfunction
+
+  function automatic bit traffic_idle();
+    for (int n = 0; n < PORT_COUNT; n++)
+      if (n != quiet_port && (presenting[n] || directed[n].size() > 0 || expected[n].size() > 0 ||
+                              (generate_on[n] && requests_left[n] != 0)))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_edges(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_idle(int limit);
+    int unsigned start;
+    start = edge_count;
+    while (!traffic_idle()) begin
+      @(posedge clk);
+      if (edge_count - start > limit) begin
+        report_error($sformatf("traffic did not drain in %0d cycles", limit));
+        for (int n = 0; n < PORT_COUNT; n++)
+          if (expected[n].size() > 0 || presenting[n])
+            $display("  port %0d: %0d outstanding, presenting %0d, ready %0d", n, expected[n].size(),
+                     presenting[n], request_ready[n]);
+        return;
+      end
+    end
+    wait_edges(2);
+  endtask
+
+  function automatic request_t make_request(int partition, logic [39:0] ipa, bit write);
+    request_t request;
+    request.ipa = ipa;
+    request.partition = 2'(partition);
+    request.stream = 6'(test_random.next());
+    request.write = write;
+    return request;
+  endfunction
+
+  task automatic issue(int n, int partition, logic [39:0] ipa, bit write);
+    directed[n].push_back(make_request(partition, ipa, write));
+  endtask
+
+  task automatic issue_and_wait(int n, int partition, logic [39:0] ipa, bit write);
+    int unsigned answered_before;
+    int unsigned start;
+    answered_before = answered[n];
+    start = edge_count;
+    issue(n, partition, ipa, write);
+    while (answered[n] == answered_before && edge_count - start < STALL_EDGES)
+      @(posedge clk);
+  endtask
+
+  // configuration helpers
+  task automatic configure();
+    register_write(REG_SLOT_TABLE, 32'hE4E4_E4E4);
+    register_write(REG_SLOT_CYCLES, 32'd4);
+    for (int p = 0; p < 4; p++) begin
+      register_write(partition_register(p, REG_TABLE_BASE_LO), root_address(p)[31:0]);
+      register_write(partition_register(p, REG_TABLE_BASE_HI), {24'd0, root_address(p)[39:32]});
+    end
+    if (traffic_idle() && !close_on_idle)
+      mmu_ref::close_change();
+  endtask
+
+  task automatic set_wheel(logic [31:0] slot_table, logic [7:0] slot_cycles);
+    register_write(REG_SLOT_TABLE, slot_table);
+    register_write(REG_SLOT_CYCLES, {24'd0, slot_cycles});
+  endtask
+
+  task automatic memory_timing(int stall_percent, int stall_limit, int latency_low, int latency_high);
+    ar_stall_percent = stall_percent;
+    ar_stall_limit = stall_limit;
+    r_latency_low = latency_low;
+    r_latency_high = latency_high;
+  endtask
+
+  // invalidation with an optional change set; returns once INV_CMD reads idle
+  task automatic invalidate(int scope, int partition, logic [39:0] ipa);
+    logic [31:0] data;
+    int polls;
+    if (scope == SCOPE_PAGE)
+      register_write(REG_INV_PAGE, {4'd0, ipa[39:12]});
+    close_on_idle = mmu_ref::change_open;
+    register_write(REG_INV_CMD, {26'd0, 2'(partition), 2'd0, 2'(scope)});
+    polls = 0;
+    do begin
+      register_read(REG_INV_CMD, data);
+      polls++;
+      if (data[31:1] !== 31'd0)
+        report_error($sformatf("INV_CMD read %h, reserved bits not 0", data));
+    end while (data[0] !== 1'b0 && polls < 400);
+    if (polls >= 400)
+      report_error($sformatf("invalidation scope %0d partition %0d did not complete", scope, partition));
+    close_on_idle = 1'b0;
+  endtask
+
+  // change set: rewrite some leaves, then invalidate to match
+  task automatic change_and_invalidate(int scope, int partition);
+    page_t page;
+    mmu_ref::open_change();
+    case (scope)
+      SCOPE_PAGE: begin
+        for (int i = 0; i < 100; i++) begin
+          page = random_leaf(partition);
+          if (page.level == 3)
+            break;
+        end
+        if (page.level == 3)
+          change_page(page, test_random.chance(30));
+      end
+      SCOPE_PARTITION: begin
+        for (int i = 0; i < 4; i++)
+          change_page(random_leaf(partition), test_random.chance(30));
+      end
+      default: begin
+        for (int p = 0; p < 4; p++)
+          for (int i = 0; i < 2; i++)
+            change_page(random_leaf(p), test_random.chance(30));
+      end
+    endcase
+    invalidate(scope, partition, page.ipa);
+    if (mmu_ref::change_open) begin
+      report_error("change set still open after the invalidation");
+      mmu_ref::close_change();
+    end
+  endtask
+
+  // fault queue read-out against the faults the ports saw
+  task automatic check_fault_queue(int p);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] record;
+    int count;
+    int want;
+    bit found;
+    register_read(partition_register(p, REG_FAULT_STATUS), status);
+    count = int'(status[6:0]);
+    want = fault_log[p].size() > 64 ? 64 : fault_log[p].size();
+    $display("fault queue %0d: %0d records, %0d faults answered", p, count, fault_log[p].size());
+    if (status[31:7] !== 25'd0)
+      report_error($sformatf("FAULT_STATUS of partition %0d read %h, reserved bits not 0", p, status));
+    if (count != want)
+      report_error($sformatf("fault queue %0d holds %0d records, expected %0d", p, count, want));
+    if (irq[p] !== (count != 0 && mmu_ref::irq_enable[p]))
+      report_error($sformatf("irq[%0d] is %b with %0d records and enable %0d", p, irq[p], count, mmu_ref::irq_enable[p]));
+    for (int i = 0; i < count; i++) begin
+      if (i >= 4 && i < count - 1) begin
+        register_write(partition_register(p, REG_FAULT_POP), test_random.next());
+        continue;
+      end
+      register_read(partition_register(p, REG_FAULT_LO), low);
+      register_read(partition_register(p, REG_FAULT_HI), high);
+      record = {high, low};
+      found = 1'b0;
+      for (int j = 0; j < fault_log[p].size() && !found; j++)
+        if (fault_log[p][j] === record) begin
+          fault_log[p].delete(j);
+          found = 1'b1;
+        end
+      if (!found) begin
+        report_error($sformatf("fault queue %0d record %h matches no fault answer", p, record));
+        for (int j = 0; j < fault_log[p].size(); j++)
+          if (fault_log[p][j][45:40] == record[45:40])
+            $display("  answer with the same stream: %h", fault_log[p][j]);
+      end
+      register_write(partition_register(p, REG_FAULT_POP), test_random.next());
+    end
+    register_expect(partition_register(p, REG_FAULT_STATUS), 32'd0, "FAULT_STATUS after popping");
+    register_expect(partition_register(p, REG_FAULT_LO), 32'd0, "FAULT_LO of an empty queue");
+    register_expect(partition_register(p, REG_FAULT_HI), 32'd0, "FAULT_HI of an empty queue");
+    register_write(partition_register(p, REG_FAULT_POP), 32'd1);
+    register_expect(partition_register(p, REG_FAULT_STATUS), 32'd0, "FAULT_STATUS after popping an empty queue");
+    wait_edges(4);
+    if (irq[p] !== 1'b0)
+      report_error($sformatf("irq[%0d] high with an empty queue", p));
+    fault_log[p].delete();
+  endtask
+
+  // workload: warm-up, hit window, then main-TLB hits one at a time
+  task automatic test_workload();
+    real throughput;
+    real lowest;
+    int unsigned start_accepted [PORT_COUNT];
+    int unsigned window_start;
+    int unsigned window_slow;
+    int worst;
+    int partner;
+    logic [39:0] ipa;
+    memory_timing(0, 0, 8, 8);
+    configure();
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      pool[n].delete();
+      for (int k = 0; k < 6; k++) begin
+        ipa = page_ipa(0, 1, 0, (n / 4) * 8 + k);
+        set_leaf(n % 4, 3, ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+        pool[n].push_back(new_page(n % 4, ipa, 3, 40'hFFF));
+      end
+    end
+
+    $display("workload: warming %0d pages", PORT_COUNT * 6);
+    for (int n = 0; n < PORT_COUNT; n++)
+      for (int k = 0; k < 6; k++)
+        issue(n, n % 4, pool[n][k].ipa | 40'(test_random.below(4096)), 1'b0);
+    wait_idle(8000);
+
+    $display("workload: hit window");
+    for (int n = 0; n < PORT_COUNT; n++)
+      traffic(n, 0, 100, 25, -1);
+    wait_edges(64);
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      start_accepted[n] = accepted[n];
+      slow_answers[n] = 0;
+    end
+    count_window = 1'b1;
+    window_start = edge_count;
+    $display("FIGURE hit_window_start_ns %0d", int'($realtime));
+    wait_edges(1024);
+    lowest = 2.0;
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      throughput = real'(accepted[n] - start_accepted[n]) / real'(edge_count - window_start);
+      if (throughput < lowest && n != quiet_port)
+        lowest = throughput;
+    end
+    $display("FIGURE hit_window_end_ns %0d", int'($realtime));
+    count_window = 1'b0;
+    window_slow = 0;
+    for (int n = 0; n < PORT_COUNT; n++)
+      window_slow += slow_answers[n];
+    stop_traffic();
+    wait_idle(4000);
+    if (window_slow != 0)
+      report_error($sformatf("%0d requests missed their micro-TLB in the hit window", window_slow));
+    $display("FIGURE hit_throughput %.3f", lowest);
+    if (lowest < 0.99)
+      report_error($sformatf("hit throughput %.3f is below one request per cycle", lowest));
+
+    $display("workload: main-TLB hits one at a time");
+    worst = 0;
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      if (n == quiet_port)
+        continue;
+      partner = (n + 4) % PORT_COUNT;
+      issue_and_wait(n, n % 4, pool[partner][test_random.below(6)].ipa | 40'(test_random.below(4096)), 1'b0);
+      if (int'(last_latency[n]) > worst)
+        worst = int'(last_latency[n]);
+      $display("workload: port %0d main-TLB hit in %0d cycles", n, last_latency[n]);
+      if (last_latency[n] < 3)
+        report_error($sformatf("port %0d answered a micro-TLB miss in %0d cycles", n, last_latency[n]));
+      wait_edges(8);
+    end
+    $display("FIGURE main_hit_latency_cycles %0d", worst);
+    if (worst > 8)
+      report_error($sformatf("main-TLB hit latency %0d exceeds 8 cycles", worst));
+
+    for (int p = 0; p < 4; p++)
+      register_expect(partition_register(p, REG_LOST_SLOTS), 32'd0, "LOST_SLOTS with arready always high");
+    register_expect(REG_STRAY_R, 32'd0, "STRAY_R");
+  endtask
+
+  // misses and walks over random pages with random stalls
+  task automatic test_walks();
+    memory_timing(25, 3, 2, 24);
+    configure();
+    set_wheel(32'hE4E4_E4E4, 8'd2);
+    register_write(partition_register(0, REG_WAY_MASK), 32'h3);
+    register_write(partition_register(1, REG_WAY_MASK), 32'h4);
+    register_write(partition_register(2, REG_WAY_MASK), 32'hA);
+    register_write(partition_register(3, REG_WAY_MASK), 32'h0);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 36; i++)
+        make_page(p, 8, 20);
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      fill_pool(n, n % 4, 16, -1);
+      for (int i = 0; i < 8; i++) begin
+        page_t page;
+        page = partition_pages[(n + 1) % 4][test_random.below(partition_pages[(n + 1) % 4].size())];
+        pool[n].push_back(page);
+      end
+      traffic(n, 30, 70, 30, 70);
+    end
+    $display("walks: %0d ports running", PORT_COUNT);
+    wait_idle(40000);
+    $display("walks: %0d reads, %0d faults answered", reads_accepted, fault_answers);
+  endtask
+
+  // invalidations with table changes in mid-traffic, then directed cases
+  task automatic test_invalidation();
+    int scope;
+    int partition;
+    page_t page;
+    page_t held;
+    int unsigned mark;
+    logic [31:0] data;
+    memory_timing(20, 3, 2, 16);
+    configure();
+    register_write(partition_register(1, REG_WAY_MASK), 32'h6);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 30; i++)
+        make_page(p, 5, 20);
+    make_fresh(1, 40, 1'b1, 1'b1);
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      fill_pool(n, n % 4, 14, -1);
+      traffic(n, 40, 80, 30, -1);
+    end
+
+    for (int round = 0; round < 7; round++) begin
+      wait_edges(test_random.range(60, 200));
+      scope = round < 3 ? round + 1 : test_random.range(1, 3);
+      partition = test_random.below(4);
+      $display("invalidation: round %0d scope %0d partition %0d", round, scope, partition);
+      change_and_invalidate(scope, partition);
+    end
+    stop_traffic();
+    wait_idle(20000);
+
+    $display("invalidation: command one to three cycles after a fill");
+    memory_timing(0, 0, 10, 10);
+    set_wheel(32'h5555_5555, 8'd1);
+    for (int offset = 12; offset < 28; offset++) begin
+      page = take_fresh(1);
+      issue(1, 1, page.ipa, 1'b0);
+      mark = accepted[1];
+      while (accepted[1] == mark)
+        @(posedge clk);
+      mmu_ref::open_change();
+      change_page(page, 1'b0);
+      pool[2].delete();
+      pool[2].push_back(page);
+      pool[3].delete();
+      pool[3].push_back(page);
+      traffic(2, 0, 100, 0, -1);
+      traffic(3, 50, 100, 0, -1);
+      wait_edges(offset);
+      invalidate(SCOPE_PARTITION, 1, page.ipa);
+      wait_edges(30);
+      stop_traffic();
+      wait_idle(4000);
+    end
+
+    $display("invalidation: response held across the command");
+    held = take_fresh(1);
+    issue_and_wait(9, 1, held.ipa, 1'b0);
+    ready_percent[5] = 0;
+    issue(5, 1, held.ipa, 1'b0);
+    wait_edges(40);
+    mmu_ref::open_change();
+    change_page(held, 1'b0);
+    close_on_idle = 1'b1;
+    register_write(REG_INV_CMD, {26'd0, 2'd1, 2'd0, 2'(SCOPE_PARTITION)});
+    for (int i = 0; i < 6; i++) begin
+      register_read(REG_INV_CMD, data);
+      if (data[0] !== 1'b1)
+        report_error("INV_CMD went idle while port 5 held a response from before the command");
+    end
+    ready_percent[5] = 100;
+    invalidate(SCOPE_NONE, 0, 40'd0);
+    close_on_idle = 1'b0;
+    if (mmu_ref::change_open) begin
+      report_error("invalidation with a held response did not complete");
+      mmu_ref::close_change();
+    end
+    issue(5, 1, held.ipa, 1'b0);
+    issue(10, 1, held.ipa, 1'b0);
+    wait_idle(4000);
+    set_wheel(32'hE4E4_E4E4, 8'd4);
+  endtask
+
+  // translation, permission and external faults, a full queue, records and irq
+  task automatic test_faults();
+    int count;
+    memory_timing(10, 3, 2, 6);
+    configure();
+    set_wheel(32'hE4E4_E4E4, 8'd1);
+    register_write(partition_register(0, REG_CTRL), 32'h1);
+    register_write(partition_register(1, REG_CTRL), 32'h3);
+    register_write(partition_register(2, REG_CTRL), 32'h1);
+    register_write(partition_register(3, REG_CTRL), 32'h0);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 24; i++)
+        make_page(p, p == 2 ? 90 : 50, 10);
+      for (int level = 1; level <= 3; level++)
+        make_abort_page(p, level);
+    end
+    record_faults = 1'b1;
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      fill_pool(n, n % 4, 20, -1);
+      count = n % 4 == 2 ? 22 : 2;
+      traffic(n, 20, 80, 40, count);
+    end
+    $display("faults: traffic");
+    wait_idle(30000);
+    wait_edges(20);
+    for (int p = 0; p < 4; p++)
+      check_fault_queue(p);
+
+    $display("faults: queue refill after overflow");
+    for (int n = 2; n < PORT_COUNT; n += 4)
+      traffic(n, 20, 80, 40, 2);
+    wait_idle(20000);
+    wait_edges(20);
+    check_fault_queue(2);
+    record_faults = 1'b0;
+  endtask
+
+  // time wheel, lost slots and budgets
+  task automatic test_budgets();
+    logic [31:0] data;
+    int unsigned window_start;
+    int lookups;
+    int walks;
+    int periods;
+    memory_timing(0, 0, 6, 10);
+    configure();
+    for (int p = 0; p < 4; p++)
+      make_fresh(p, 60, 1'b1, 1'b1);
+
+    $display("budgets: wheel phase from walks of every partition");
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      pool[n].delete();
+      for (int i = 0; i < 12; i++)
+        pool[n].push_back(take_fresh(n % 4));
+      traffic(n, 60, 100, 20, -1);
+    end
+    wait_edges(300);
+    for (int p = 0; p < 4; p++)
+      register_write(partition_register(p, REG_LOST_SLOTS), 32'd0);
+    for (int p = 0; p < 4; p++)
+      lost_expected[p] = 0;
+    lost_ambiguous = 1'b0;
+    lost_count_on = 1'b1;
+    memory_timing(60, 14, 6, 10);
+    $display("budgets: arready stalls");
+    wait_edges(500);
+    memory_timing(0, 0, 6, 10);
+    wait_edges(40);
+    lost_count_on = 1'b0;
+    stop_traffic();
+    wait_idle(10000);
+    $display("budgets: %0d wheel phases left after %0d loads, lost slots %0d %0d %0d %0d", wheel_candidates,
+             wheel_loads, lost_expected[0], lost_expected[1], lost_expected[2], lost_expected[3]);
+    if (lost_ambiguous || wheel_candidates > 16 * mmu_ref::slot_length() / 4)
+      report_error("the wheel phase could not be found from the AR timing");
+    for (int p = 0; p < 4; p++) begin
+      register_expect(partition_register(p, REG_LOST_SLOTS), 32'(lost_expected[p]), "LOST_SLOTS after arready stalls");
+      register_write(partition_register(p, REG_LOST_SLOTS), 32'hFFFF);
+      register_expect(partition_register(p, REG_LOST_SLOTS), 32'd0, "LOST_SLOTS after a clearing write");
+    end
+
+    $display("budgets: slot table with partitions 0 and 1 only");
+    set_wheel(32'h5555_5500, 8'd2);
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      if (n % 4 > 1)
+        continue;
+      pool[n].delete();
+      for (int i = 0; i < 4; i++)
+        pool[n].push_back(take_fresh(n % 4));
+      traffic(n, 60, 100, 20, 12);
+    end
+    wait_idle(10000);
+
+    $display("budgets: warming partition 0");
+    set_wheel(32'h0000_0000, 8'd1);
+    memory_timing(0, 0, 3, 3);
+    for (int n = 0; n < 8; n += 4) begin
+      pool[n].delete();
+      for (int i = 0; i < 20; i++) begin
+        logic [39:0] ipa;
+        ipa = page_ipa(0, 6, 0, n * 8 + i);
+        set_leaf(0, 3, ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+        pool[n].push_back(new_page(0, ipa, 3, 40'hFFF));
+        issue(n, 0, ipa, 1'b0);
+      end
+    end
+    wait_idle(10000);
+
+    $display("budgets: partition 1 walking against partition 0 lookups");
+    set_wheel(32'h5555_5555, 8'd1);
+    register_write(partition_register(0, REG_BUDGET), 32'd4);
+    register_write(partition_register(1, REG_BUDGET), 32'd3);
+    register_write(partition_register(2, REG_BUDGET), 32'd255);
+    register_write(partition_register(3, REG_BUDGET), 32'd255);
+    register_write(REG_BUDGET_PERIOD, 32'd64);
+    make_fresh(1, 80, 1'b1, 1'b1);
+    for (int n = 1; n < 8; n += 4)
+      for (int i = 0; i < 40; i++) begin
+        page_t page;
+        page = take_fresh(1);
+        directed[n].push_back(make_request(1, page.ipa, test_random.chance(30)));
+      end
+    for (int n = 0; n < 8; n++)
+      serial[n] = 1'b1;
+    in_order[0] = 1'b1;
+    in_order[4] = 1'b1;
+    traffic(0, 0, 100, 20, -1);
+    traffic(4, 0, 100, 20, -1);
+    wait_edges(150);
+    for (int n = 0; n < PORT_COUNT; n++)
+      slow_answers[n] = 0;
+    count_window = 1'b1;
+    periods = 16;
+    wait_edges(periods * 64);
+    count_window = 1'b0;
+    lookups = int'(slow_answers[0] + slow_answers[4]);
+    walks = int'(slow_answers[1] + slow_answers[5]);
+    $display("budgets: %0d partition 0 lookups and %0d partition 1 walks in %0d periods", lookups, walks, periods);
+    if (lookups < (periods - 1) * 4 - 4 || lookups > (periods + 1) * 4 + 4)
+      report_error($sformatf("partition 0 had %0d main-TLB lookups in %0d periods of budget 4", lookups, periods));
+    if (walks < 1 || 2 * walks > (periods + 1) * 3 + 4)
+      report_error($sformatf("partition 1 finished %0d walks in %0d periods of budget 3 (two grants a walk)", walks, periods));
+    stop_traffic();
+    for (int n = 1; n < 8; n += 4)
+      directed[n].delete();
+    for (int n = 0; n < 8; n++) begin
+      serial[n] = 1'b0;
+      in_order[n] = 1'b0;
+    end
+    register_write(REG_BUDGET_PERIOD, 32'd0);
+    wait_idle(20000);
+    set_wheel(32'hE4E4_E4E4, 8'd4);
+  endtask
+
+  // register map: reset values, read and write behaviour, reserved bits
+  logic [11:0] register_list [$];
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [31:0] saved;
+    logic [11:0] address;
+    mmu_ref::register_kind_e kind;
+    for (int a = 0; a < 'h40; a += 4)
+      register_list.push_back(12'(a));
+    for (int p = 0; p < 4; p++)
+      for (int a = 0; a < 'h40; a += 4)
+        register_list.push_back(partition_register(p, 6'(a)));
+    register_list.push_back(12'h0FC);
+    register_list.push_back(12'h200);
+    register_list.push_back(12'h7F0);
+    register_list.push_back(12'hFFC);
+
+    $display("registers: reset values");
+    foreach (register_list[i]) begin
+      address = register_list[i];
+      register_expect(address, mmu_ref::register_value(address), "reset value");
+    end
+
+    $display("registers: writes and read-back");
+    configure();
+    for (int p = 0; p < 4; p++)
+      make_fresh(p, 4, 1'b1, 1'b1);
+    for (int n = 0; n < 4; n++) begin
+      pool[n].delete();
+      for (int i = 0; i < 4; i++)
+        pool[n].push_back(take_fresh(n));
+      for (int i = 0; i < 4; i++)
+        issue(n, n, pool[n][i].ipa, 1'b0);
+    end
+    wait_idle(4000);
+    for (int n = 0; n < 4; n++)
+      traffic(n, 50, 90, 0, -1);
+    foreach (register_list[i]) begin
+      address = register_list[i];
+      kind = mmu_ref::register_kind(address);
+      if (address == REG_INV_CMD || address == REG_ID)
+        continue;
+      saved = mmu_ref::register_value(address);
+      if (kind == mmu_ref::REGISTER_CONFIG) begin
+        register_write(address, 32'hFFFF_FFFF);
+        register_expect(address, mmu_ref::register_value(address), "all ones written");
+        if (i % 3 == 0) begin
+          data = test_random.next();
+          register_write(address | 12'(test_random.below(4)), data);
+          register_expect(address | 12'(test_random.below(4)), mmu_ref::register_value(address), "pattern written");
+        end
+        register_write(address, saved);
+      end else if (kind == mmu_ref::REGISTER_STATUS && (address < REG_PARTITION_BASE || address[7:6] == 2'd0 || address[7:6] == 2'd3)) begin
+        register_read(address, saved);
+        register_write(address, test_random.next());
+        if (address == REG_STRAY_R || address[5:0] == REG_LOST_SLOTS)
+          register_expect(address, 32'd0, "counter after a clearing write");
+        else
+          register_expect(address, saved, "read-only register after a write");
+      end else if (kind != mmu_ref::REGISTER_STATUS && test_random.chance(address < REG_PARTITION_BASE ? 50 : 15)) begin
+        register_write(address, kind == mmu_ref::REGISTER_WRITE_ONLY ? 32'd0 : test_random.next());
+        register_expect(address, 32'd0, kind == mmu_ref::REGISTER_UNLISTED ? "unlisted address" : "write-only register");
+      end
+    end
+    foreach (register_list[i])
+      if (mmu_ref::register_kind(register_list[i]) == mmu_ref::REGISTER_CONFIG)
+        register_expect(register_list[i], mmu_ref::register_value(register_list[i]), "restored");
+    register_write(REG_ID, 32'h0);
+    register_expect(REG_ID, ID_VALUE, "ID after a write");
+    register_write(partition_register(2, REG_CTRL), 32'h3);
+    register_expect(partition_register(2, REG_CTRL), 32'h1, "CTRL with the reserved reclaim bit written");
+    register_write(partition_register(2, REG_CTRL), 32'h0);
+
+    $display("registers: invalidation commands");
+    register_write(REG_INV_CMD, 32'h30);
+    register_expect(REG_INV_CMD, 32'd0, "INV_CMD after a command of scope none");
+    invalidate(SCOPE_ALL, 0, 40'd0);
+    invalidate(SCOPE_PARTITION, 2, 40'd0);
+    invalidate(SCOPE_PAGE, 1, pool[1][0].ipa);
+
+    $display("registers: back-to-back reads under traffic");
+    for (int i = 0; i < 12; i++) begin
+      address = register_list[test_random.below(register_list.size())];
+      kind = mmu_ref::register_kind(address);
+      if (kind == mmu_ref::REGISTER_CONFIG || kind == mmu_ref::REGISTER_UNLISTED)
+        register_expect(address, mmu_ref::register_value(address), "read under traffic");
+    end
+    stop_traffic();
+    wait_idle(4000);
+  endtask
+
+  // AXI error responses and stray R beats
+  task automatic test_axi_errors();
+    int sent;
+    memory_timing(20, 3, 2, 20);
+    configure();
+    set_wheel(32'hE4E4_E4E4, 8'd2);
+    for (int p = 0; p < 4; p++) begin
+      for (int i = 0; i < 20; i++)
+        make_page(p, 10, 15);
+      for (int i = 0; i < 3; i++)
+        for (int level = 1; level <= 3; level++)
+          make_abort_page(p, level);
+    end
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      fill_pool(n, n % 4, 18, -1);
+      traffic(n, 30, 80, 30, 30);
+    end
+    sent = 0;
+    for (int i = 0; i < 6; i++) begin
+      wait_edges(test_random.range(60, 200));
+      stray_id = 2'(test_random.below(4));
+      stray_requests = 1;
+      sent++;
+      while (stray_requests > 0 || stray_in_flight)
+        @(posedge clk);
+    end
+    wait_idle(30000);
+    $display("AXI errors: %0d faults answered, %0d stray beats sent", fault_answers, strays_sent);
+    if (strays_sent != sent)
+      report_error("the memory model sent fewer stray beats than asked");
+    register_expect(REG_STRAY_R, 32'(strays_sent), "STRAY_R");
+    register_write(REG_STRAY_R, 32'hFFFF_FFFF);
+    register_expect(REG_STRAY_R, 32'd0, "STRAY_R after a clearing write");
+    stray_id = 2'd3;
+    stray_requests = 1;
+    while (stray_requests > 0 || stray_in_flight)
+      @(posedge clk);
+    wait_edges(10);
+    register_expect(REG_STRAY_R, 32'd1, "STRAY_R after one more stray beat");
+  endtask
+
+  // rst_n alone in mid-traffic, with an access in the first cycle after it
+  task automatic test_core_reset();
+    int unsigned release_edge;
+    int unsigned accepted_before [PORT_COUNT];
+    bit waiting [PORT_COUNT];
+    logic [31:0] data;
+    memory_timing(20, 3, 2, 16);
+    configure();
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 30; i++)
+        make_page(p, 5, 15);
+    for (int i = 0; i < 40; i++)
+      make_page(4, 5, 15);
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      fill_pool(n, n % 4, 10, -1);
+      for (int i = 0; i < 6; i++) begin
+        page_t page;
+        page = partition_pages[4][test_random.below(partition_pages[4].size())];
+        page.partition = 2'(test_random.below(4));
+        pool[n].push_back(page);
+      end
+      traffic(n, 30, 80, 30, -1);
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      wait_edges(test_random.range(250, 450));
+      $display("core reset: round %0d", round);
+      #(period_ns * test_random.range(10, 90) / 100.0);
+      rst_n = 1'b0;
+      wheel_check_on = 1'b0;
+      mmu_ref::reset_registers();
+      fork
+        register_write(REG_SLOT_CYCLES, 32'd4 + 32'(round));
+      join_none
+      wait_edges(test_random.range(4, 12));
+      for (int n = 0; n < PORT_COUNT; n++) begin
+        if (!presenting[n])
+          issue(n, test_random.below(4), pool[n][0].ipa, 1'b0);
+      end
+      wait_edges(2);
+      #(period_ns * test_random.range(10, 90) / 100.0);
+      rst_n = 1'b1;
+      release_edge = edge_count;
+      for (int n = 0; n < PORT_COUNT; n++) begin
+        accepted_before[n] = accepted[n];
+        waiting[n] = presenting[n];
+      end
+      wait_edges(16);
+      for (int n = 0; n < PORT_COUNT; n++)
+        if (waiting[n] && accepted[n] == accepted_before[n])
+          report_error($sformatf("port %0d took no request within 16 cycles of the reset's end", n));
+      wait (!register_busy);
+      register_expect(REG_SLOT_CYCLES, 32'd4 + 32'(round), "SLOT_CYCLES written while rst_n was low");
+      wheel_restart();
+      wheel_check_on = 1'b1;
+      if (round == 1) begin
+        stop_traffic();
+        wait_idle(20000);
+        configure();
+        invalidate(SCOPE_ALL, 0, 40'd0);
+        for (int n = 0; n < PORT_COUNT; n++)
+          traffic(n, 30, 80, 30, -1);
+      end
+    end
+    wait_edges(300);
+    stop_traffic();
+    wait_idle(20000);
+  endtask
+
+  // reg_rst_n alone in mid-access, swept across the crossing
+  task automatic test_register_reset();
+    logic [31:0] current;
+    logic [31:0] interrupted;
+    logic [31:0] following;
+    logic [31:0] data;
+    memory_timing(20, 3, 2, 16);
+    configure();
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 20; i++)
+        make_page(p, 5, 15);
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      fill_pool(n, n % 4, 12, -1);
+      traffic(n, 40, 80, 30, -1);
+    end
+    current = 32'(test_random.next() & 32'h0FFF_FFFF);
+    register_write(REG_INV_PAGE, current);
+    for (int step = 0; step < 24; step++) begin
+      interrupted = 32'(test_random.next() & 32'h0FFF_FFFF);
+      following = 32'(test_random.next() & 32'h0FFF_FFFF);
+      @(posedge reg_clk);
+      reg_req <= #(HOLD_NS) 1'b1;
+      reg_write <= #(HOLD_NS) 1'b1;
+      reg_addr <= #(HOLD_NS) REG_INV_PAGE;
+      reg_wdata <= #(HOLD_NS) interrupted;
+      #(HOLD_NS + 0.5 + step * 5.3);
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      repeat (2 + step % 2) @(posedge reg_clk);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      if (step % 2 == 0) begin
+        register_read(REG_INV_PAGE, data);
+        if (data !== current && data !== interrupted)
+          report_error($sformatf("INV_PAGE read %h after a write of %h was cut by reg_rst_n (old %h)", data, interrupted, current));
+        current = data;
+      end else begin
+        register_write(REG_INV_PAGE, following);
+        register_expect(REG_INV_PAGE, following, "write in the first cycle after reg_rst_n");
+        current = following;
+      end
+      wait_edges(test_random.range(2, 20));
+      register_expect(REG_INV_PAGE, current, "INV_PAGE settled after reg_rst_n");
+      register_expect(REG_ID, ID_VALUE, "ID after reg_rst_n");
+    end
+    mmu_ref::inv_page = current[27:0];
+    stop_traffic();
+    wait_idle(20000);
+  endtask
+
+  // review cases: lookups around a fill, permission upgrade, cancelled walk with a waiter, same page twice
+  task automatic test_review();
+    page_t page;
+    page_t upgraded;
+    page_t others [3];
+    int unsigned mark;
+    logic [39:0] ipa;
+    memory_timing(0, 0, 12, 12);
+    configure();
+    register_write(partition_register(1, REG_WAY_MASK), 32'hF);
+    set_wheel(32'h5555_5555, 8'd1);
+    make_fresh(1, 120, 1'b1, 1'b1);
+
+    $display("review: lookups landing around a fill");
+    for (int delay = 0; delay < 20; delay++) begin
+      page = take_fresh(1);
+      issue(1, 1, page.ipa, 1'b0);
+      mark = accepted[1];
+      while (accepted[1] == mark)
+        @(posedge clk);
+      wait_edges(delay);
+      issue(2, 1, page.ipa | 40'h123, 1'b0);
+      wait_edges(1);
+      issue(3, 1, page.ipa | 40'h456, delay % 2 == 1);
+      wait_idle(4000);
+      issue(4 + delay % 8, 1, page.ipa, 1'b0);
+    end
+
+    $display("review: permission upgrade after a read");
+    set_wheel(32'hE4E4_E4E4, 8'd4);
+    upgraded = new_page(0, page_ipa(0, 7, 0, 77), 3, 40'hFFF);
+    set_leaf(0, 3, upgraded.ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b0, 1'b1));
+    register_write(partition_register(0, REG_WAY_MASK), 32'h2);
+    issue_and_wait(2, 0, upgraded.ipa, 1'b0);
+    register_write(partition_register(0, REG_WAY_MASK), 32'h3);
+    mmu_ref::open_change();
+    set_leaf(0, 3, upgraded.ipa, leaf_descriptor(3, {mmu_ref::read_word(leaf_address(0, 3, upgraded.ipa), 1'b0)[39:12], 12'd0},
+                                                 1'b1, 1'b1, 1'b1));
+    issue_and_wait(2, 0, upgraded.ipa | 40'h8, 1'b1);
+    mmu_ref::close_change();
+    issue_and_wait(2, 0, upgraded.ipa, 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      others[i] = new_page(0, page_ipa(0, 7, 1 + i, 77), 3, 40'hFFF);
+      set_leaf(0, 3, others[i].ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+    end
+    for (int i = 0; i < 6; i++) begin
+      issue_and_wait(8 + i, 0, upgraded.ipa, 1'b0);
+      issue_and_wait(12 - (i % 3), 0, others[i % 3].ipa, 1'b0);
+      issue_and_wait(14 - i, 0, upgraded.ipa, i % 2 == 0);
+    end
+
+    $display("review: walk cancelled by an invalidation while a second port waits");
+    set_wheel(32'h5555_5555, 8'd1);
+    memory_timing(0, 0, 60, 60);
+    for (int round = 0; round < 4; round++) begin
+      page = take_fresh(1);
+      issue(6, 1, page.ipa, 1'b0);
+      mark = accepted[6];
+      while (accepted[6] == mark)
+        @(posedge clk);
+      wait_edges(4 + round * 3);
+      issue(7, 1, page.ipa | 40'h10, round % 2 == 1);
+      wait_edges(6);
+      if (round >= 2) begin
+        mmu_ref::open_change();
+        change_page(page, round == 3);
+      end
+      invalidate(round == 1 ? SCOPE_ALL : SCOPE_PARTITION, 1, page.ipa);
+      wait_idle(6000);
+      issue_and_wait(10, 1, page.ipa, 1'b0);
+    end
+
+    $display("review: two ports on one page in one cycle");
+    set_wheel(32'hE4E4_E4E4, 8'd4);
+    memory_timing(0, 0, 12, 12);
+    for (int round = 0; round < 6; round++) begin
+      int first;
+      int second;
+      page = take_fresh(1);
+      first = test_random.below(8);
+      second = 8 + test_random.below(8);
+      wait_idle(4000);
+      issue(first, 1, page.ipa, 1'b0);
+      issue(second, 1, page.ipa | 40'hFF8, round % 2 == 1);
+      wait_idle(4000);
+      if (last_accept_edge[first] != last_accept_edge[second])
+        $display("review: ports %0d and %0d were accepted in different cycles", first, second);
+      ipa = page.ipa;
+      ipa[39] = 1'b1;
+      set_leaf(1, 3, ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b0));
+      issue(first, 1, ipa, 1'b0);
+      issue(second, 2, page.ipa, 1'b0);
+      wait_idle(4000);
+    end
+    set_wheel(32'hE4E4_E4E4, 8'd4);
+  endtask
+
+  // end of run
+  task automatic finish_run();
+    int unsigned total_accepted;
+    int unsigned total_answered;
+    total_accepted = 0;
+    total_answered = 0;
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      total_accepted += accepted[n];
+      total_answered += answered[n];
+    end
+    $display("mmu_tb: %0d requests, %0d responses, %0d reads, %0d register accesses, %0d old translations within change sets",
+             total_accepted, total_answered, reads_accepted, register_accesses, old_answers);
+    $display("FIGURE cycles %0d", edge_count);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  // run
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("quiet_port=%d", quiet_port));
+    test_random = new(64'(seed) * 64'd7919 + 64'd1);
+    port_random = new(64'(seed) * 64'd104729 + 64'd2);
+    memory_random = new(64'(seed) * 64'd1299709 + 64'd3);
+    mmu_ref::reset_registers();
+    for (int p = 0; p < 4; p++)
+      lost_expected[p] = 0;
+    for (int r = 0; r < 5; r++)
+      fresh_counter[r] = 0;
+    wheel_restart();
+    $display("mmu_tb: test %s seed %0d clk period %.3f ns", test_name, seed, period_ns);
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+      begin
+        #(300_000.0);
+        report_error("watchdog: the run did not end within 300 us");
+        finish_run();
+      end
+    join_none
+
+    // reset both domains; run both clocks first so that the synchronized resets fall with the pins
+    repeat (3) @(posedge clk);
+    repeat (3) @(posedge reg_clk);
+    #1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge clk);
+    repeat (2) @(posedge reg_clk);
+    checks_on = 1'b1;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (6) @(posedge clk);
+    wheel_check_on = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "walks": test_walks();
+      "invalidation": test_invalidation();
+      "faults": test_faults();
+      "budgets": test_budgets();
+      "registers": test_registers();
+      "axi_errors": test_axi_errors();
+      "core_reset": test_core_reset();
+      "register_reset": test_register_reset();
+      "review": test_review();
+      default: report_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
