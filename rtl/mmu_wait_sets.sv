@@ -37,6 +37,8 @@ module mmu_wait_sets
   logic [3:0]       start;
   logic [3:0][15:0] joining;
   logic [15:0]      released;
+  logic [3:0][15:0] retrying;
+  logic [3:0][15:0] reservable;
 
   function automatic logic [15:0] first_from(input logic [15:0] value, input logic [15:0] upper);
     logic [15:0] candidates;
@@ -105,10 +107,25 @@ module mmu_wait_sets
         joining[partition_b][port_b] = joining[partition_b][port_b] || miss_b;
       end
     end
+    retrying = '0;
+    if (miss_a && !start_a && releasing[partition_a]) begin
+      retrying[partition_a][port_a] = 1'b1;
+    end
+    if (miss_b && !start_b && releasing[partition_b]) begin
+      retrying[partition_b][port_b] = 1'b1;
+    end
     start = '0;
     start[partition_a] = start_a;
     if (start_b) begin
       start[partition_b] = 1'b1;
+    end
+  end
+
+  // A port sent to retry by a release counts as released, so it can be
+  // chosen for the reservation. A reservation still held is kept.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      reservable[p] = waiting[p] | retrying[p];
     end
   end
 
@@ -129,10 +146,10 @@ module mmu_wait_sets
         end else begin
           waiting[p] <= waiting[p] | joining[p];
         end
-        if (releasing[p] && waiting[p] != '0) begin
+        if (releasing[p] && !(reserved[p] && !hit_release[p]) && reservable[p] != '0) begin
           reserved[p] <= 1'b1;
-          reserved_port[p] <= encode(first_from(waiting[p], pointer_upper[p]));
-          pointer_upper[p] <= ~((16'd2 << encode(first_from(waiting[p], pointer_upper[p]))) - 16'd1);
+          reserved_port[p] <= encode(first_from(reservable[p], pointer_upper[p]));
+          pointer_upper[p] <= ~((16'd2 << encode(first_from(reservable[p], pointer_upper[p]))) - 16'd1);
         end else if (start[p] || hit_release[p]) begin
           reserved[p] <= 1'b0;
         end
