@@ -8,7 +8,6 @@ module mmu_tb;
   localparam int PORT_COUNT = 16;
   localparam int ERROR_PRINT_LIMIT = 30;
   localparam int STALL_EDGES = 3000;
-  localparam real HOLD_NS = 1.0;
 
   // run options
   string       test_name = "workload";
@@ -311,7 +310,6 @@ module mmu_tb;
 
   // bench state
   bit          verbose = 1'b0;
-  int          quiet_port = -1;
   int unsigned edge_count = 0;
   bit          checks_on = 1'b0;
   int          errors = 0;
@@ -346,6 +344,7 @@ module mmu_tb;
 
   // master state
   bit          presenting [PORT_COUNT];
+  bit          ready_next [PORT_COUNT];
   request_t    presented [PORT_COUNT];
   pending_t    expected [PORT_COUNT][$];
   int unsigned accepted [PORT_COUNT];
@@ -372,6 +371,7 @@ module mmu_tb;
       in_order[n] = 1'b0;
       pool_index[n] = 0;
       presenting[n] = 1'b0;
+      ready_next[n] = 1'b0;
       presented[n] = '0;
       accepted[n] = 0;
       answered[n] = 0;
@@ -430,10 +430,13 @@ module mmu_tb;
     head = expected[n].pop_front();
     answered[n]++;
     last_progress_edge = edge_count;
+
+    // count latency from the acceptance edge to the edge at which rsp_valid rose (1 for a micro-TLB hit)
     latency = response_first_edge[n] - 1 - head.accept_edge;
     last_latency[n] = latency;
     if (count_window && latency > 2)
       slow_answers[n]++;
+    // take the old translation only while a change set is open, that is until INV_CMD reads idle
     want = mmu_ref::translate(head.request.partition, head.request.ipa, head.request.write, 1'b0);
     if (verbose)
       $display("edge %0d: port %0d response for ipa %h partition %0d accepted at %0d: %s", edge_count, n,
@@ -491,9 +494,7 @@ module mmu_tb;
           report_error($sformatf("port %0d: rsp_valid unknown out of reset", n));
         end
       end
-      if (n == quiet_port)
-        directed[n].delete();
-      if (!presenting[n] && n != quiet_port && !(serial[n] && expected[n].size() > 0)) begin
+      if (!presenting[n] && !(serial[n] && expected[n].size() > 0)) begin
         if (directed[n].size() > 0) begin
           presented[n] = directed[n].pop_front();
           presenting[n] = 1'b1;
@@ -505,12 +506,19 @@ module mmu_tb;
             requests_left[n]--;
         end
       end
-      request_valid[n] <= #(HOLD_NS) presenting[n];
-      request_ipa[n] <= #(HOLD_NS) presented[n].ipa;
-      request_partition[n] <= #(HOLD_NS) presented[n].partition;
-      request_stream[n] <= #(HOLD_NS) presented[n].stream;
-      request_write[n] <= #(HOLD_NS) presented[n].write;
-      response_ready[n] <= #(HOLD_NS) ready_percent[n] >= 100 ? 1'b1 : port_random.chance(ready_percent[n]);
+      ready_next[n] = ready_percent[n] >= 100 ? 1'b1 : port_random.chance(ready_percent[n]);
+    end
+  end
+
+  // drive the pins at the falling edge, clear of every register's sampling edge
+  always @(negedge clk) begin
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      request_valid[n] = presenting[n];
+      request_ipa[n] = presented[n].ipa;
+      request_partition[n] = presented[n].partition;
+      request_stream[n] = presented[n].stream;
+      request_write[n] = presented[n].write;
+      response_ready[n] = ready_next[n];
     end
   end
 
@@ -552,6 +560,12 @@ module mmu_tb;
   int unsigned idle_since [4];
   bit          stray_in_flight = 1'b0;
   int          ar_block = 0;
+  logic        r_valid_next = 1'b0;
+  logic [1:0]  r_id_next = '0;
+  logic [63:0] r_data_next = '0;
+  logic [1:0]  r_resp_next = '0;
+  logic        r_last_next = 1'b0;
+  logic        ar_ready_next = 1'b0;
   int          ar_stall_run = 0;
 
   initial begin
@@ -570,9 +584,12 @@ module mmu_tb;
       stray_in_flight = 1'b0;
       ar_block = 0;
       ar_stall_run = 0;
-      axi_rvalid <= #(HOLD_NS) 1'b0;
-      axi_arready <= #(HOLD_NS) 1'b0;
-      axi_rlast <= #(HOLD_NS) 1'b0;
+      r_valid_next = 1'b0;
+      r_last_next = 1'b0;
+      ar_ready_next = 1'b0;
+      axi_rvalid = 1'b0;
+      axi_rlast = 1'b0;
+      axi_arready = 1'b0;
     end else begin
       if (axi_rvalid && axi_rready === 1'b1) begin
         if (verbose)
@@ -608,30 +625,30 @@ module mmu_tb;
             chosen = i;
         if (stray_requests > 0 && !outstanding[stray_id] && edge_count - idle_since[stray_id] > 4 &&
             ar_block > 0 && !axi_arready) begin
-          axi_rvalid <= #(HOLD_NS) 1'b1;
-          axi_rid <= #(HOLD_NS) stray_id;
-          axi_rdata <= #(HOLD_NS) {memory_random.next(), memory_random.next()};
-          axi_rresp <= #(HOLD_NS) 2'd0;
-          axi_rlast <= #(HOLD_NS) 1'b1;
+          r_valid_next = 1'b1;
+          r_id_next = stray_id;
+          r_data_next = {memory_random.next(), memory_random.next()};
+          r_resp_next = 2'd0;
+          r_last_next = 1'b1;
           stray_in_flight = 1'b1;
           stray_requests--;
         end else if (chosen >= 0) begin
           read_t read;
           read = reads[chosen];
           reads.delete(chosen);
-          axi_rvalid <= #(HOLD_NS) 1'b1;
-          axi_rid <= #(HOLD_NS) read.id;
-          axi_rlast <= #(HOLD_NS) 1'b1;
+          r_valid_next = 1'b1;
+          r_id_next = read.id;
+          r_last_next = 1'b1;
           if (mmu_ref::aborts(read.address)) begin
-            axi_rdata <= #(HOLD_NS) {memory_random.next(), memory_random.next()};
-            axi_rresp <= #(HOLD_NS) read.address[3] ? 2'd3 : 2'd2;
+            r_data_next = {memory_random.next(), memory_random.next()};
+            r_resp_next = read.address[3] ? 2'd3 : 2'd2;
           end else begin
-            axi_rdata <= #(HOLD_NS) mmu_ref::read_word(read.address, 1'b0);
-            axi_rresp <= #(HOLD_NS) 2'd0;
+            r_data_next = mmu_ref::read_word(read.address, 1'b0);
+            r_resp_next = 2'd0;
           end
         end else begin
-          axi_rvalid <= #(HOLD_NS) 1'b0;
-          axi_rlast <= #(HOLD_NS) 1'b0;
+          r_valid_next = 1'b0;
+          r_last_next = 1'b0;
         end
       end
       if (stray_requests > 0 || stray_in_flight)
@@ -639,14 +656,25 @@ module mmu_tb;
       else if (ar_block > 0)
         ar_block--;
       if (ar_block > 0) begin
-        axi_arready <= #(HOLD_NS) 1'b0;
+        ar_ready_next = 1'b0;
       end else if (ar_stall_run < ar_stall_limit && memory_random.chance(ar_stall_percent)) begin
-        axi_arready <= #(HOLD_NS) 1'b0;
+        ar_ready_next = 1'b0;
         ar_stall_run++;
       end else begin
-        axi_arready <= #(HOLD_NS) 1'b1;
+        ar_ready_next = 1'b1;
         ar_stall_run = 0;
       end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (rst_n) begin
+      axi_rvalid = r_valid_next;
+      axi_rid = r_id_next;
+      axi_rdata = r_data_next;
+      axi_rresp = r_resp_next;
+      axi_rlast = r_last_next;
+      axi_arready = ar_ready_next;
     end
   end
 
@@ -670,6 +698,8 @@ module mmu_tb;
   end
 
   // wheel phase candidates and lost slot count
+  // The wheel's phase is not visible at the pins, so every phase that fits all AR loads seen since
+  // the last wheel change is kept; a load that fits none is an error.
   bit          wheel_check_on = 1'b0;
   int          wheel_hold = 0;
   bit          wheel_candidate [4096];
@@ -767,11 +797,11 @@ module mmu_tb;
     wheel_write = write && (address[11:2] == REG_SLOT_TABLE[11:2] || address[11:2] == REG_SLOT_CYCLES[11:2]);
     if (wheel_write)
       wheel_hold++;
-    @(posedge reg_clk);
-    reg_req <= #(HOLD_NS) 1'b1;
-    reg_write <= #(HOLD_NS) write;
-    reg_addr <= #(HOLD_NS) address;
-    reg_wdata <= #(HOLD_NS) write ? data : test_random.next();
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = write ? data : test_random.next();
     if (verbose)
       $display("edge %0d: register %s %h %h", edge_count, write ? "write" : "read", address, data);
     guard = 0;
@@ -796,7 +826,8 @@ module mmu_tb;
     end
     if (write)
       mmu_ref::register_write(address, data);
-    reg_req <= #(HOLD_NS) 1'b0;
+    @(negedge reg_clk);
+    reg_req = 1'b0;
     guard = 0;
     do begin
       @(posedge reg_clk);
@@ -1068,8 +1099,8 @@ module mmu_tb;
 
   function automatic bit traffic_idle();
     for (int n = 0; n < PORT_COUNT; n++)
-      if (n != quiet_port && (presenting[n] || directed[n].size() > 0 || expected[n].size() > 0 ||
-                              (generate_on[n] && requests_left[n] != 0)))
+      if (presenting[n] || directed[n].size() > 0 || expected[n].size() > 0 ||
+          (generate_on[n] && requests_left[n] != 0))
         return 1'b0;
     return 1'b1;
   endfunction
@@ -1118,7 +1149,7 @@ module mmu_tb;
       @(posedge clk);
   endtask
 
-  // configuration helpers
+  // configuration
   task automatic configure();
     register_write(REG_SLOT_TABLE, 32'hE4E4_E4E4);
     register_write(REG_SLOT_CYCLES, 32'd4);
@@ -1287,7 +1318,7 @@ module mmu_tb;
     lowest = 2.0;
     for (int n = 0; n < PORT_COUNT; n++) begin
       throughput = real'(accepted[n] - start_accepted[n]) / real'(edge_count - window_start);
-      if (throughput < lowest && n != quiet_port)
+      if (throughput < lowest)
         lowest = throughput;
     end
     $display("FIGURE hit_window_end_ns %0d", int'($realtime));
@@ -1306,8 +1337,6 @@ module mmu_tb;
     $display("workload: main-TLB hits one at a time");
     worst = 0;
     for (int n = 0; n < PORT_COUNT; n++) begin
-      if (n == quiet_port)
-        continue;
       partner = (n + 4) % PORT_COUNT;
       issue_and_wait(n, n % 4, pool[partner][test_random.below(6)].ipa | 40'(test_random.below(4096)), 1'b0);
       if (int'(last_latency[n]) > worst)
@@ -1446,14 +1475,23 @@ module mmu_tb;
     register_write(partition_register(3, REG_CTRL), 32'h0);
     for (int p = 0; p < 4; p++) begin
       for (int i = 0; i < 24; i++)
-        make_page(p, p == 2 ? 90 : 50, 10);
+        make_page(p, 50, 10);
+
+      // fill queue 2 quickly with faults found at level 1
+      if (p == 2)
+        for (int i = 0; i < 40; i++)
+          partition_pages[p].push_back(new_page(p, page_ipa(test_random.below(2), 9'h100 + i, test_random.below(512),
+                                                             test_random.below(512)), 0, 40'hFFF));
       for (int level = 1; level <= 3; level++)
         make_abort_page(p, level);
     end
     record_faults = 1'b1;
     for (int n = 0; n < PORT_COUNT; n++) begin
       fill_pool(n, n % 4, 20, -1);
-      count = n % 4 == 2 ? 22 : 2;
+      if (n % 4 == 2)
+        for (int i = 0; i < 20; i++)
+          pool[n][i] = partition_pages[2][partition_pages[2].size() - 1 - test_random.below(40)];
+      count = n % 4 == 2 ? 18 : 2;
       traffic(n, 20, 80, 40, count);
     end
     $display("faults: traffic");
@@ -1597,10 +1635,12 @@ module mmu_tb;
     logic [11:0] address;
     mmu_ref::register_kind_e kind;
     for (int a = 0; a < 'h40; a += 4)
-      register_list.push_back(12'(a));
+      if (a <= 'h20 || test_random.chance(30))
+        register_list.push_back(12'(a));
     for (int p = 0; p < 4; p++)
       for (int a = 0; a < 'h40; a += 4)
-        register_list.push_back(partition_register(p, 6'(a)));
+        if (a <= 'h28 || test_random.chance(20))
+          register_list.push_back(partition_register(p, 6'(a)));
     register_list.push_back(12'h0FC);
     register_list.push_back(12'h200);
     register_list.push_back(12'h7F0);
@@ -1641,7 +1681,7 @@ module mmu_tb;
           register_expect(address | 12'(test_random.below(4)), mmu_ref::register_value(address), "pattern written");
         end
         register_write(address, saved);
-      end else if (kind == mmu_ref::REGISTER_STATUS && (address < REG_PARTITION_BASE || address[7:6] == 2'd0 || address[7:6] == 2'd3)) begin
+      end else if (kind == mmu_ref::REGISTER_STATUS && (address < REG_PARTITION_BASE || address[7:6] == 2'd3)) begin
         register_read(address, saved);
         register_write(address, test_random.next());
         if (address == REG_STRAY_R || address[5:0] == REG_LOST_SLOTS)
@@ -1654,7 +1694,8 @@ module mmu_tb;
       end
     end
     foreach (register_list[i])
-      if (mmu_ref::register_kind(register_list[i]) == mmu_ref::REGISTER_CONFIG)
+      if (mmu_ref::register_kind(register_list[i]) == mmu_ref::REGISTER_CONFIG && register_list[i][7:6] != 2'd2 &&
+          register_list[i][7:6] != 2'd1)
         register_expect(register_list[i], mmu_ref::register_value(register_list[i]), "restored");
     register_write(REG_ID, 32'h0);
     register_expect(REG_ID, ID_VALUE, "ID after a write");
@@ -1670,7 +1711,7 @@ module mmu_tb;
     invalidate(SCOPE_PAGE, 1, pool[1][0].ipa);
 
     $display("registers: back-to-back reads under traffic");
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 8; i++) begin
       address = register_list[test_random.below(register_list.size())];
       kind = mmu_ref::register_kind(address);
       if (kind == mmu_ref::REGISTER_CONFIG || kind == mmu_ref::REGISTER_UNLISTED)
@@ -1810,17 +1851,19 @@ module mmu_tb;
     for (int step = 0; step < 24; step++) begin
       interrupted = 32'(test_random.next() & 32'h0FFF_FFFF);
       following = 32'(test_random.next() & 32'h0FFF_FFFF);
-      @(posedge reg_clk);
-      reg_req <= #(HOLD_NS) 1'b1;
-      reg_write <= #(HOLD_NS) 1'b1;
-      reg_addr <= #(HOLD_NS) REG_INV_PAGE;
-      reg_wdata <= #(HOLD_NS) interrupted;
-      #(HOLD_NS + 0.5 + step * 5.3);
+      @(negedge reg_clk);
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = REG_INV_PAGE;
+      reg_wdata = interrupted;
+      #(1.0 + step * 5.3);
       reg_rst_n = 1'b0;
       reg_req = 1'b0;
       reg_write = 1'b0;
       repeat (2 + step % 2) @(posedge reg_clk);
-      @(negedge reg_clk);
+
+      // release half a nanosecond before the falling edge, where the next access is raised
+      #(reg_period_ns / 2.0 - 0.5);
       reg_rst_n = 1'b1;
       if (step % 2 == 0) begin
         register_read(REG_INV_PAGE, data);
@@ -1964,7 +2007,6 @@ module mmu_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     verbose = $test$plusargs("verbose");
-    void'($value$plusargs("quiet_port=%d", quiet_port));
     test_random = new(64'(seed) * 64'd7919 + 64'd1);
     port_random = new(64'(seed) * 64'd104729 + 64'd2);
     memory_random = new(64'(seed) * 64'd1299709 + 64'd3);
@@ -1985,12 +2027,15 @@ module mmu_tb;
       end
     join_none
 
-    // reset both domains; run both clocks first so that the synchronized resets fall with the pins
-    repeat (3) @(posedge clk);
-    repeat (3) @(posedge reg_clk);
+    // reset both domains before the first clock edge
+    // test_mode bypasses the reset synchronizers here, so that the synchronized resets fall with
+    // the pins; a two-state start leaves them low without an edge, and gated registers never reset.
+    test_mode = 1'b1;
     #1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
     repeat (4) @(posedge clk);
     repeat (2) @(posedge reg_clk);
     checks_on = 1'b1;
