@@ -1,7 +1,4 @@
 # Simulator commands for the testbench
-#
-# Verilator builds the bench as the sign-off does (--binary --timing); Poppy
-# runs the same sources for a second opinion and for four-state starts.
 
 BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 3
@@ -16,7 +13,7 @@ BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
 CELL_MODELS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog
 CELL_LIBRARY := -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
 
-# run name and plusargs, one per line of the sign-off bench entry
+# run name and plusargs, as in the bench entry of design.json
 BENCH_RUNS := \
   workload:+test=workload+seed=1 \
   walks:+test=walks+seed=2 \
@@ -31,7 +28,7 @@ BENCH_RUNS := \
 
 BENCH_PERIOD := +period_ns=9.615
 
-.PHONY: bench bench-build bench-poppy
+.PHONY: bench bench-build bench-one bench-poppy
 
 bench-build: $(BENCH_DIR)/obj/Vmmu_tb
 
@@ -41,7 +38,7 @@ $(BENCH_DIR)/obj/Vmmu_tb: $(BENCH_FILES) tools/sim.mk
 	  --top-module mmu_tb -j $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj $(CELL_LIBRARY) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
-# run every entry and stop on the first that does not end in BENCH PASS
+# run every entry; fails if any run does not end in BENCH PASS
 bench: bench-build
 	@status=0; for run in $(BENCH_RUNS); do \
 	  name=$${run%%:*}; args=$$(echo $${run#*:} | sed 's/+/ +/g'); \
@@ -49,17 +46,25 @@ bench: bench-build
 	  $(BENCH_DIR)/obj/Vmmu_tb $$args $(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$name.log | tail -1); \
-	  printf '%-16s %6.2f s  %s\n' $$name $$(echo "$$end - $$start" | bc) "$$last"; \
+	  printf '%-16s %6.2f s  %s\n' $$name $$(awk "BEGIN { print $$end - $$start }") "$$last"; \
 	  echo "$$last" | grep -qx 'BENCH PASS' || status=1; \
 	done; exit $$status
+
+# one run with a trace of requests, AXI beats and register accesses, for example
+# make -f tools/sim.mk bench-one TEST=walks SEED=2
+bench-one: bench-build
+	$(BENCH_DIR)/obj/Vmmu_tb +test=$(TEST) +seed=$(SEED) +verbose $(BENCH_PERIOD) > $(BENCH_DIR)/$(TEST).trace 2>&1; \
+	  grep -v '^edge' $(BENCH_DIR)/$(TEST).trace | grep -v '^- '
 
 # the same runs in Poppy
 bench-poppy:
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' --timescale 1ns/1ps $(CELL_LIBRARY) $(BENCH_FILES) > $(BENCH_DIR)/files.f
-	@for run in $(BENCH_RUNS); do \
+	@status=0; for run in $(BENCH_RUNS); do \
 	  name=$${run%%:*}; args=$$(echo $${run#*:} | sed 's/+/ +/g'); \
 	  poppy sim -f $(BENCH_DIR)/files.f --top mmu_tb --seed $(BENCH_SEED) $$args $(BENCH_PERIOD) \
 	    > $(BENCH_DIR)/$$name.poppy.log 2>&1; \
-	  printf '%-16s %s\n' $$name "$$(tail -1 $(BENCH_DIR)/$$name.poppy.log)"; \
-	done
+	  last=$$(grep 'BENCH' $(BENCH_DIR)/$$name.poppy.log | tail -1); \
+	  printf '%-16s %s\n' $$name "$$last"; \
+	  echo "$$last" | grep -qx 'BENCH PASS' || status=1; \
+	done; exit $$status
