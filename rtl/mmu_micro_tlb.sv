@@ -38,17 +38,26 @@ module mmu_micro_tlb
 
   logic [1:0]         key_partition;
   logic [39:12]       key_page;
+  logic [ENTRIES-1:0] same;
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] permitted;
   logic [ENTRIES-1:0] partition_match;
   logic [ENTRIES-1:0] clear;
-  logic [ENTRIES-1:0] first_invalid;
-  logic [ENTRIES-1:0] round_robin;
-  logic [ENTRIES-1:0] target;
   logic [ENTRIES-1:0] load;
+  logic [ENTRIES-1:0] valid_next;
   logic [INDEX_BITS-1:0] pointer;
-  logic               any_match;
-  logic               all_valid;
+  logic [INDEX_BITS-1:0] pointer_next;
+
+  // fill target, prepared a cycle ahead
+  logic [ENTRIES-1:0] lookup_same;
+  logic [ENTRIES-1:0] held_same;
+  logic [ENTRIES-1:0] next_match;
+  logic [ENTRIES-1:0] next_first_invalid;
+  logic [ENTRIES-1:0] next_round_robin;
+  logic [ENTRIES-1:0] next_target;
+  logic [ENTRIES-1:0] target;
+  logic               next_victim;
+  logic               victim;
 
   // Share the 30-bit comparators between lookup and page invalidation. No
   // lookup completes in an invalidation cycle, so the port holds its request.
@@ -58,13 +67,13 @@ module mmu_micro_tlb
   // compare every entry
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      match[i] = valid[i] && partition[i] == key_partition && page[i] == key_page;
+      same[i] = partition[i] == key_partition && page[i] == key_page;
+      match[i] = valid[i] && same[i];
       permitted[i] = lookup_write ? perm[i][PERM_WRITE] : perm[i][PERM_READ];
       partition_match[i] = partition[i] == inval_partition;
     end
   end
 
-  assign any_match = |match;
   assign lookup_hit = |(match & permitted);
 
   // read out the matching entry
@@ -89,48 +98,66 @@ module mmu_micro_tlb
     end
   end
 
-  // A matching entry still holds the page with too little permission, so the
-  // fill replaces it. Otherwise take the lowest invalid entry, else round robin.
-  assign all_valid = &valid;
-  assign first_invalid = ~valid & (valid + 1'b1);
+  // The clock-gate enables must settle before the gates' early clock, so the
+  // fill target is registered and the enables are only target AND fill. The
+  // target is built from next-cycle state. That is exact for a fill, because
+  // the port holds its request from the miss to the fill and nothing else
+  // writes an entry in that time.
+  assign load = target & {ENTRIES{fill}};
+  assign valid_next = (valid & ~clear) | load;
+
+  // An invalidation cycle uses the comparators for its own page, so the
+  // compare of the lookup key from the last other cycle is held instead.
+  assign lookup_same = inval ? held_same : same;
+  assign next_match = valid_next & lookup_same;
+  assign next_first_invalid = ~valid_next & (valid_next + 1'b1);
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      round_robin[i] = pointer == INDEX_BITS'(i);
+      next_round_robin[i] = pointer_next == INDEX_BITS'(i);
     end
   end
 
+  // A matching entry still holds the page with too little permission, so the
+  // fill replaces it. Otherwise take the lowest invalid entry, else round robin.
   always_comb begin
-    if (any_match) begin
-      target = match;
-    end else if (!all_valid) begin
-      target = first_invalid;
+    next_victim = 1'b0;
+    if (|next_match) begin
+      next_target = next_match;
+    end else if (!(&valid_next)) begin
+      next_target = next_first_invalid;
     end else begin
-      target = round_robin;
+      next_target = next_round_robin;
+      next_victim = 1'b1;
     end
   end
-
-  assign load = target & {ENTRIES{fill}};
 
   // advance the victim pointer
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pointer <= '0;
-    end else if (fill && !any_match && all_valid) begin
+  always_comb begin
+    pointer_next = pointer;
+    if (fill && victim) begin
       if (pointer == INDEX_BITS'(ENTRIES - 1)) begin
-        pointer <= '0;
+        pointer_next = '0;
       end else begin
-        pointer <= pointer + 1'b1;
+        pointer_next = pointer + 1'b1;
       end
     end
   end
 
-  // update valid bits
+  // update valid bits, pointer and fill target
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
+      pointer <= '0;
+      held_same <= '0;
+      target <= '0;
+      victim <= 1'b0;
     end else begin
-      valid <= (valid & ~clear) | load;
+      valid <= valid_next;
+      pointer <= pointer_next;
+      held_same <= lookup_same;
+      target <= next_target;
+      victim <= next_victim;
     end
   end
 
