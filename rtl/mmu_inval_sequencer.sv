@@ -54,10 +54,10 @@ module mmu_inval_sequencer
   assign inval_busy = state != STATE_IDLE;
 
   // The broadcast leaves lane A four cycles after the clear cycle, from the
-  // decision stage of pipe A, and is taken by the ports one cycle later, so
-  // the drain round starts no earlier than five cycles after the clear. It
-  // also waits until every port has lowered its drained flag from the
-  // previous round.
+  // decision stage of pipe A, and is registered at the ports and taken two
+  // cycles later. The drain request passes the same port register, so it
+  // still reaches every port after the broadcast. The round also waits until
+  // every port has lowered its drained flag from the previous round.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
