@@ -58,6 +58,7 @@ module mmu_axi_master
   logic             stray;
   logic [15:0]      stray_q;
   logic [3:0]       lost;
+  logic [3:0]       lost_event;
   logic [3:0][15:0] lost_q;
 
   // time wheel
@@ -188,14 +189,18 @@ module mmu_axi_master
     lost[next_owner] = slot_start && arvalid_q && !axi_arready && arid_q != next_owner;
   end
 
+  // Count a lost slot one cycle after it, so that axi_arready, which arrives
+  // late in the cycle, ends at a flop and not in the counters' adders.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      lost_event <= '0;
       lost_q <= '0;
     end else begin
+      lost_event <= lost;
       for (int p = 0; p < PARTITIONS; p++) begin
         if (lost_slots_clear[p]) begin
-          lost_q[p] <= {15'd0, lost[p]};
-        end else if (lost[p] && lost_q[p] != 16'hFFFF) begin
+          lost_q[p] <= {15'd0, lost_event[p]};
+        end else if (lost_event[p] && lost_q[p] != 16'hFFFF) begin
           lost_q[p] <= lost_q[p] + 16'd1;
         end
       end
