@@ -1,0 +1,22 @@
+# Test pins
+
+# Hold the test pins in each signed-off mode
+# In func both are low. In shift both are high, so every clock gate is open
+# through its test enable and the reset synchronizers pass the raw resets,
+# as on the tester. The flow's own mode leaves them free.
+if {$sdc_mode eq "func"} {
+  # Functional mode keeps scan and the reset bypass off.
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+if {$sdc_mode eq "shift"} {
+  # Shift mode selects the scan inputs, opens the clock gates and bypasses the reset synchronizers.
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# Bound test_mode like the resets in the flow's own mode
+# It only selects the raw resets in the reset synchronizers and is static on
+# the tester, so it needs a bound on its reset tree, not a port budget.
+if {$sdc_mode eq "flow"} {
+  set_max_delay -ignore_clock_latency $clock_period(clk) -from [get_ports test_mode]
+  set_false_path -hold -from [get_ports test_mode]
+}
