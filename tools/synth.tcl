@@ -21,13 +21,23 @@ set_design_rules -same_polarity
 # Group every cell under its module, for placement regions by instance name
 set_keep_hierarchy -all -across
 
-read_rtl -top $top {*}$env(SYNTH_RTL)
+# Override top parameters for a trial, such as MICRO_TLB_ENTRIES=12
+set parameters {}
+if {[info exists env(SYNTH_PARAMETERS)]} {
+    foreach setting $env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $setting
+    }
+}
+read_rtl -top $top {*}$parameters {*}$env(SYNTH_RTL)
 link_design $top
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 
-# Build and record the stages for the equivalence check
+# Build for speed at high effort
+# While one loop misses the clock by far, the default goal gives up the
+# whole clock and lets every other path slip by as much. The speed goal
+# keeps pressing on every path, and high effort keeps the better of two builds.
 file delete -force $env(SYNTH_STAGES)
-synthesize -stages $env(SYNTH_STAGES)
+synthesize -effort high -goal speed -stages $env(SYNTH_STAGES)
 
 report_results
 report_cell_usage
