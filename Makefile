@@ -6,14 +6,19 @@ BUILD := build/flow
 SIGNOFF_HOME ?= /opt/signoff
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
 
 # Kit views
 CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 TECH_LEF := $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef
+CELL_GDS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds
 SLOW_LIB := $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_LIB := $(CELL_KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 FAST_LIB := $(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_GDS := $(foreach macro,$(SRAMS),$(SRAM_KIT)/gds/$(macro).gds)
 VIEWS := $(BUILD)/views
 SRAM_LIBS := $(foreach macro,$(SRAMS),$(VIEWS)/$(macro)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach macro,$(SRAMS),$(VIEWS)/$(macro).lef)
@@ -21,51 +26,135 @@ SRAM_FAST_LIBS := $(foreach macro,$(SRAMS),$(VIEWS)/$(macro)_TT_1p8V_25C_fast.li
 DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
 
 # Design
-RTL ?= rtl/mmu_pkg.sv $(filter-out rtl/mmu_pkg.sv,$(wildcard rtl/*.sv))
+RTL ?= rtl/mmu_pkg.sv $(filter-out rtl/mmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC ?= constraints/mmu.sdc
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 NETLIST := $(BUILD)/synth/$(TOP).v
+SYNTH_PARAMETERS ?=
 
-FLOW_ENV := FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) \
+FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) \
 	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_SRAM_LEFS="$(SRAM_LEFS)" \
 	FLOW_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" FLOW_FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIBS)" \
-	FLOW_DONT_USE="$(DONT_USE)" FLOW_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+	FLOW_TYPICAL_LIBS="$(TYPICAL_LIB) $(SRAM_LIBS)" \
+	FLOW_DONT_USE="$(DONT_USE)" FLOW_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	FLOW_RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	FLOW_ROUTE_CONGESTED=$(ROUTE_CONGESTED) FLOW_ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
+	FLOW_CHECK_STAGE=$(CHECK_STAGE)
 
 include tools/tools.mk
 -include model/murphi/model.mk
 -include tools/sim.mk
+-include tools/checks.mk
 
-.PHONY: all synth floorplan place groute early picture check-floorplan test-check-floorplan clean
-all: place
+.PHONY: all synth size-trial floorplan place cts groute route final gds early picture clock-check \
+	test-clock-check check-floorplan test-check-floorplan equiv flow-checks ci-flow clean FORCE
+all: gds
+
+# Content stamps
+# A stage depends on the stamp of its inputs, which holds their hash and is
+# rewritten only when that hash changes. Make then redoes a stage for new
+# content and never for a new date alone. $(1) names the stage, $(2) lists
+# its input files and $(3) adds settings given on the command line.
+define content_stamp
+$(BUILD)/stamps/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $(1) changed"; fi
+endef
+FORCE:
+
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LEFS) $(SRAM_LIBS) $(SRAM_FAST_LIBS)
+
+$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) $(SRAM_LIBS) tools/synth.tcl,$(SYNTH_PARAMETERS)))
+$(eval $(call content_stamp,floorplan,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
+$(eval $(call content_stamp,place,$(BUILD)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl))
+$(eval $(call content_stamp,cts,$(BUILD)/3_place.def $(FLOW_COMMON) flow/cts.tcl))
+$(eval $(call content_stamp,groute,$(BUILD)/4_cts.def $(FLOW_COMMON) flow/groute.tcl))
+$(eval $(call content_stamp,route,$(BUILD)/5_1_groute.def $(FLOW_COMMON) flow/route.tcl,$(ROUTE_CONGESTED) $(ROUTE_TIME_LIMIT)))
+$(eval $(call content_stamp,final,$(BUILD)/5_2_route.def $(FLOW_COMMON) flow/final.tcl))
+$(eval $(call content_stamp,gds,$(BUILD)/6_final.def flow/gds.py))
 
 # Run-time SRAM views
 $(SRAM_LIBS) $(SRAM_FAST_LIBS) $(SRAM_LEFS) &: flow/sram_views.py
-	python3 flow/sram_views.py --out $(VIEWS)
+	$(PYTHON) flow/sram_views.py --out $(VIEWS)
 
 synth: $(NETLIST)
-$(NETLIST): $(RTL) $(SDC) $(SRAM_LIBS) tools/synth.tcl
-	$(call synthesize,$@)
+$(NETLIST): $(BUILD)/stamps/synth
+	$(call synthesize,$@,$(SYNTH_PARAMETERS))
 
+# Cell counts for the micro-TLB size, each a synthesis of its own
+TRIAL_ENTRIES ?= 8 10 12 16
+size-trial: $(SRAM_LIBS)
+	for entries in $(TRIAL_ENTRIES); do \
+		$(MAKE) --no-print-directory $(BUILD)/trial/$$entries/$(TOP).v || exit 1; \
+	done
+	@for entries in $(TRIAL_ENTRIES); do \
+		printf 'MICRO_TLB_ENTRIES %2d: %s\n' $$entries "$$(grep -m1 '^cells' $(BUILD)/trial/$$entries/synth.log)"; \
+	done
+$(BUILD)/trial/%/$(TOP).v: $(RTL) $(SDC_FILES) tools/synth.tcl
+	$(call synthesize,$@,MICRO_TLB_ENTRIES=$*)
+
+# Layout stages
 floorplan: $(BUILD)/2_floorplan.def
-$(BUILD)/2_floorplan.def: $(NETLIST) $(SRAM_LEFS) $(SRAM_FAST_LIBS) flow/setup.tcl flow/settings.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl
+$(BUILD)/2_floorplan.def: $(BUILD)/stamps/floorplan
 	$(call layout_stage,flow/floorplan.tcl,$(BUILD)/logs/2_floorplan.log)
 
 place: $(BUILD)/3_place.def
-$(BUILD)/3_place.def: $(BUILD)/2_floorplan.def flow/place.tcl flow/scan.tcl
+$(BUILD)/3_place.def: $(BUILD)/stamps/place
 	$(call layout_stage,flow/place.tcl,$(BUILD)/logs/3_place.log)
 
-# Global route, for congestion
-groute: $(BUILD)/4_groute.guide
-$(BUILD)/4_groute.guide: $(BUILD)/3_place.def flow/groute.tcl
-	$(call layout_stage,flow/groute.tcl,$(BUILD)/logs/4_groute.log)
+cts: $(BUILD)/4_cts.def
+$(BUILD)/4_cts.def: $(BUILD)/stamps/cts
+	$(call layout_stage,flow/cts.tcl,$(BUILD)/logs/4_cts.log)
+
+# Global route, with antenna repair, for congestion
+groute: $(BUILD)/5_1_groute.def
+$(BUILD)/5_1_groute.def: $(BUILD)/stamps/groute
+	$(call layout_stage,flow/groute.tcl,$(BUILD)/logs/5_1_groute.log)
+	$(call route_overflow,$(BUILD)/logs/5_1_groute.log,$(BUILD)/reports/5_1_groute_overflow.txt)
+
+# Detailed route stops on a congested global route unless ROUTE_CONGESTED=1
+route: $(BUILD)/5_2_route.def
+$(BUILD)/5_2_route.def: $(BUILD)/stamps/route
+	$(call layout_stage,flow/route.tcl,$(BUILD)/logs/5_2_route.log)
+
+final: $(BUILD)/6_final.def
+$(BUILD)/6_final.def: $(BUILD)/stamps/final
+	$(call layout_stage,flow/final.tcl,$(BUILD)/logs/6_final.log)
+
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/stamps/gds
+	$(PYTHON) flow/gds.py --def $(BUILD)/6_final.def --tech-lef $(TECH_LEF) --lef $(CELL_LEF) $(SRAM_LEFS) \
+		--gds $(CELL_GDS) $(SRAM_GDS) --top $(TOP) --out $@ 2>&1 | tee $(BUILD)/logs/6_gds.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+# Insertion delay and skew of the core clock at three corners
+CLOCK_DEF ?= $(BUILD)/4_cts.def
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_LIMITS ?=
+clock-check: $(CLOCK_DEF)
+	mkdir -p $(BUILD)/reports
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		$(FLOW_ENV) FLOW_CHECK_DEF=$(CLOCK_DEF) FLOW_CLOCK_CORNER=$$corner FLOW_CELL_LIB_DIR=$(CELL_KIT)/lib \
+			FLOW_SRAM_LIBS="$(SRAM_LIBS)" FLOW_CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+			openroad -no_splash -exit flow/clock_check.tcl > $(BUILD)/logs/clock_check_$$corner.log 2>&1 || status=1; \
+		grep '^clock_check:' $(BUILD)/logs/clock_check_$$corner.log || { tail -5 $(BUILD)/logs/clock_check_$$corner.log; status=1; }; \
+	done; exit $$status
+
+# The check must fail on a tree over tightened limits
+test-clock-check: $(CLOCK_DEF)
+	if $(MAKE) --no-print-directory clock-check CLOCK_LIMITS="insertion 0.5 skew 0.02"; then \
+		echo "clock_check passed a tree over its limits"; exit 1; fi
+	@echo "clock_check failed the tree over tightened limits, as it must"
 
 # Held to the floorplan and scan targets
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 check-floorplan: $(BUILD)/3_place.def $(BUILD)/2_floorplan.def
-	python3 scripts/check_floorplan.py --def $< --floorplan $(BUILD)/2_floorplan.def --settings flow/settings.tcl --lef $(CHECK_LEFS)
+	$(PYTHON) scripts/check_floorplan.py --def $< --floorplan $(BUILD)/2_floorplan.def --settings flow/settings.tcl --lef $(CHECK_LEFS)
 
 # The check must fail on a floorplan that breaks the targets
 test-check-floorplan: $(SRAM_LEFS)
-	if python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
+	if $(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --settings flow/settings.tcl \
 		--lef $(CHECK_LEFS); then echo "check_floorplan passed a bad floorplan"; exit 1; fi
 	@echo "check_floorplan failed the bad floorplan, as it must"
 
@@ -73,12 +162,45 @@ test-check-floorplan: $(SRAM_LEFS)
 early: $(BUILD)/3_place.def
 	signoff run signoff/$(TOP).toml --early $<
 
-picture: doc/images/placement.png
-doc/images/placement.png: $(BUILD)/3_place.def flow/picture.tcl
+# Equivalence of the last netlist of the flow with the RTL
+# The last is the newest, since a later stage of an older run may remain.
+STAGE_NETLISTS := 3_place 4_cts 5_1_groute 5_2_route 6_final
+LAST_NETLIST = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(STAGE_NETLISTS),$(BUILD)/$(stage).v)) 2>/dev/null))
+equiv: $(NETLIST)
+	$(call equivalence,$(LAST_NETLIST),$(BUILD)/equiv)
+
+# Checks of the last stage that the flow reached
+CHECK_STAGE = $(basename $(notdir $(LAST_NETLIST)))
+flow-checks:
+	$(call layout_stage,flow/checks.tcl,$(BUILD)/logs/checks.log)
+	$(PYTHON) scripts/flow_checks.py --build $(BUILD) --pending signoff/pending --top $(TOP)
+
+# The flow at full size, as far as it routes, then its checks
+# Detailed routing follows a global route that leaves no gcell edge short,
+# and stops after CI_ROUTE_TIME_LIMIT seconds with what violations are left.
+CI_ROUTE_TIME_LIMIT ?= 1200
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory groute || exit 1; \
+	if $(PYTHON) scripts/flow_checks.py --routable --build $(BUILD); then \
+		$(MAKE) --no-print-directory final ROUTE_CONGESTED=1 ROUTE_TIME_LIMIT=$(CI_ROUTE_TIME_LIMIT) || exit 1; \
+	else echo "ci-flow: global route is short of tracks, so detailed routing is left out"; fi; \
+	status=0; \
+	for target in flow-checks clock-check equiv check-floorplan test-check-floorplan early; do \
+		echo "ci-flow: $$target"; \
+		$(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target FAILED"; status=1; }; \
+	done; \
+	echo "ci-flow: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Picture of a placed layout, labelled with the run that made it
+PICTURE_DEF ?= $(BUILD)/3_place.def
+PICTURE_LABEL ?= placement
+picture: $(PICTURE_DEF) flow/picture.tcl
 	mkdir -p $(BUILD)/logs
-	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) FLOW_PICTURE_DEF=$< FLOW_PICTURE=$(BUILD)/placement_full.png \
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) FLOW_PICTURE_DEF=$(PICTURE_DEF) FLOW_PICTURE=$(BUILD)/placement_full.png \
 		openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
-	convert $(BUILD)/placement_full.png -resize 60% -colors 32 PNG8:$@
+	convert $(BUILD)/placement_full.png -resize 60% -gravity south -background black -splice 0x24 \
+		-fill white -font DejaVu-Sans -pointsize 16 -annotate +0+4 "$(PICTURE_LABEL)" -colors 32 PNG8:doc/images/placement.png
 
 clean:
 	rm -rf $(BUILD)

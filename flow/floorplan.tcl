@@ -124,8 +124,8 @@ if {$core_y1 - $north_y - $north_height < $short_row_limit + $macro_halo} {
 }
 
 # Spread the macro columns over the middle
-# Row 3 keeps the outer columns, so the centre column stays open from the
-# spine to the north band.
+# Row 2 keeps the outer columns only, so that the centre column is open
+# from the spine to the middle channel.
 set middle_x0 [expr {$core_x0 + $port_band_width}]
 set middle_x1 [expr {$core_x1 - $port_band_width}]
 set middle_width [expr {$middle_x1 - $middle_x0}]
@@ -141,14 +141,12 @@ puts [format "floorplan: middle %.0f um wide, channels %.0f um between TLB macro
 # Port 0 of the 512x32 macros faces south and port 1 north. Row 2 is mirrored
 # so that its port 1 faces the spine with row 1's port 1.
 set placements {}
-foreach column {0 1 2} macro [lrange $tlb_macros 0 2] {
-    lappend placements $macro $tlb_x($column) $row1_y [lindex $tlb_row_orients 0]
-}
-foreach column {0 1 2} macro [lrange $tlb_macros 3 5] {
-    lappend placements $macro $tlb_x($column) $row2_y [lindex $tlb_row_orients 1]
-}
-foreach column {0 2} macro [lrange $tlb_macros 6 7] {
-    lappend placements $macro $tlb_x($column) $row3_y [lindex $tlb_row_orients 2]
+set next_macro 0
+foreach columns $tlb_row_columns row_y [list $row1_y $row2_y $row3_y] orient $tlb_row_orients {
+    foreach column $columns {
+        lappend placements [lindex $tlb_macros $next_macro] $tlb_x($column) $row_y $orient
+        incr next_macro
+    }
 }
 for {set column 0} {$column < 4} {incr column} {
     set x [snap [expr {$middle_x0 + $north_gap + $column * ($north_width + $north_gap)}] $site_width]
@@ -163,7 +161,8 @@ foreach {macro x y orient} $placements {
 
 # Block the mouths of the channels between macros
 # The placer fills these first, and global routing then overflows there.
-foreach {y height count} [list $row1_y $tlb_height 3 $row2_y $tlb_height 3 $row3_y $tlb_height 2] {
+set height $tlb_height
+foreach y [list $row1_y $row2_y $row3_y] {
     set edges [list $middle_x0]
     foreach {macro x row_y orient} $placements {
         if {$row_y == $y} {
@@ -210,19 +209,28 @@ for {set port 0} {$port < 16} {incr port} {
 }
 
 # Make the spine region between TLB rows 1 and 2
+# It holds the arbiter, both pipes, the valid and owner store, the fill unit,
+# the sequencer, the wait sets and the lookup core's own logic, so that the
+# store's reads and the pipes' exchanges stay inside it.
 set region [odb::dbRegion_create $block spine]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [dbu $middle_x0] [dbu [expr {$row1_y + $tlb_height + $macro_halo}]] \
     [dbu $middle_x1] [dbu [expr {$row2_y - $macro_halo}]]
+
 set group [odb::dbGroup_create $region spine]
 set members 0
 foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set member [expr {[string first . [string range $name [string length $spine_own_cells.] end]] < 0
+        && [string match $spine_own_cells.* $name]}]
     foreach pattern $spine_patterns {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr members
-            break
+        if {[string match $pattern $name]} {
+            set member 1
         }
+    }
+    if {$member && ![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        incr members
     }
 }
 puts "floorplan: region spine holds $members cells"

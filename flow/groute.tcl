@@ -1,15 +1,47 @@
-# Global route of the placed mmu level
+# Global route of the mmu level
 
 source [file join [file dirname [info script]] setup.tcl]
-open_stage 3_place
+open_stage 4_cts
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build/reports
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Keep tie cells off their neighbours' poly
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Route and map the congestion
-global_route -congestion_iterations 30 -congestion_report_file $reports/4_groute_congestion.rpt -allow_congestion
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_groute_congestion.rpt -allow_congestion
+
+# Repair setup and hold on the global routes, then route the changed nets again
 estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_groute_congestion.rpt
+
+# Repair antennas on the SRAM inputs and long nets
+# The SRAM LEFs carry a gate area on every input, so the nets into the macros
+# are judged too.
+repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $reports/5_1_groute_antennas.rpt
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+report_design_area
+report_cell_count 5_1_groute
 report_wns -digits 3
 report_tns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -digits 3 \
-    > $reports/4_groute_setup.rpt
-write_guides $build/4_groute.guide
+    > $reports/5_1_groute_setup.rpt
+report_checks -path_delay max -corner slow -from [all_registers] -group_path_count 20 -endpoint_path_count 1 \
+    -digits 3 > $reports/5_1_groute_setup_registers.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 3 \
+    > $reports/5_1_groute_hold.rpt
+write_guides $build/5_1_groute.guide
+save_stage 5_1_groute

@@ -46,8 +46,9 @@ buffer_ports -inputs -outputs
 # and repair_design below adds what the limits need.
 global_placement -timing_driven -density $place_density -random_seed $place_seed -keep_resize_below_overflow 0
 
-# Stitch the scan chains by place
+# Stitch the scan chains by place, then join the new output buffers to the supplies
 scan_stitch
+global_connect
 
 # Repair slew, load and fanout, including the scan_en tree
 estimate_parasitics -placement
@@ -60,6 +61,7 @@ check_placement -verbose
 # Report timing at the slow corner, then hold at the fast one
 estimate_parasitics -placement
 report_design_area
+report_cell_count 3_place
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -max -digits 3

@@ -13,11 +13,11 @@ set row_height 2.72
 # Band heights below, in the macro rows and channels, are shares of what the
 # macro rows leave of the core height, from south to north.
 set band_shares {
-    south_channel 100
-    spine 300
-    middle_channel 100
+    south_channel 50
+    spine 560
+    middle_channel 80
     upper_channel 100
-    north_band 150
+    north_band 100
 }
 
 # Macro top edges sit 0.8 um above a multiple of 6.9 um, where SRAM columns
@@ -25,7 +25,9 @@ set band_shares {
 set macro_grid_step 6.9
 set macro_grid_offset 0.8
 
-# Orientation of the TLB macro rows from south to north, and of the north row
+# Columns and orientation of the TLB macro rows from south to north, and the
+# orientation of the north row
+set tlb_row_columns {{0 1 2} {0 2} {0 1 2}}
 set tlb_row_orients {R0 MX R0}
 set north_row_orient R0
 
@@ -34,7 +36,9 @@ set mouth_depth 30.0
 
 # Instances of each unit, as the flat netlist names them
 set port_pattern {u_port_%d.*}
-set spine_patterns {u_lookup_core.u_arbiter.* u_lookup_core.u_store.* u_lookup_core.u_fill.* u_lookup_core.u_sequencer.* u_lookup_core.u_wait_sets.*}
+set spine_patterns {u_lookup_core.u_arbiter.* u_lookup_core.u_store.* u_lookup_core.u_fill.* u_lookup_core.u_sequencer.*
+    u_lookup_core.u_wait_sets.* u_lookup_core.u_pipe_a.* u_lookup_core.u_pipe_b.*}
+set spine_own_cells u_lookup_core
 
 # Pins
 set side_pin_layer met3
@@ -79,8 +83,33 @@ set sync_first_stage_patterns {*_sync.stage*}
 set scan_out_buffer sky130_fd_sc_hd__buf_2
 
 # Placement
-set place_density 0.62
+# The spine holds cells on about half its area. A target density just above
+# that spreads them over its whole width instead of packing its centre.
+set place_density 0.50
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set place_seed 1
 set arbiter_pattern {u_lookup_core.u_arbiter.*}
+
+# Clock tree
+# The root buffer stands at the die centre, or at the nearest edge of the
+# macro halo that covers it, and drives a tree balanced from there.
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_skew 0.35
+# Clock wires run on met3 and met4, where a clkbuf_16 drives 800 um with
+# little loss, so fewer buffers stand in series on the way to a far corner.
+set clock_buffer_distance 800
+set clock_insertion_limit 4.0
+set clock_skew_limit 0.6
+
+# Timing repair after the tree
+set hold_margin 0.15
+set setup_margin 0.0
+
+# Global and detailed route
+# Capacity held back on met1 to met4, for pin access and the power grid.
+set routing_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

@@ -28,6 +28,10 @@ proc open_stage {stage} {
     } else {
         read_db $::build/$stage.odb
     }
+    # Read the constraints with propagated clocks once the tree stands
+    if {$stage in {4_cts 5_1_groute 5_2_route 6_final}} {
+        set ::clock_tree_built 1
+    }
     read_sdc $::env(FLOW_SDC)
     source $::env(FLOW_RC)
     set_dont_use $::env(FLOW_DONT_USE)
@@ -37,4 +41,15 @@ proc save_stage {stage} {
     write_def $::build/$stage.def
     write_db $::build/$stage.odb
     write_verilog $::build/$stage.v
+}
+
+# Count the placed cells, without taps, fill and macros
+proc report_cell_count {stage} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+        incr count
+    }
+    puts "$stage: $count cells"
 }

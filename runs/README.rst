@@ -2,30 +2,74 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, in the order they were
-made. Timing is at ss_100C_1v60 for setup and ff_n40C_1v95 for hold, with
-ideal clocks, scan flops, clock gates, the 5% derates (10% on the SRAMs) and
-0.3 ns of setup uncertainty, on wires estimated from the placement. Overflow
-is the share of the die where global routing asks for more tracks than
-detailed routing can fill. No run has reached detailed routing, so no run has
-a DRC count. Area is cells and macros as placed.
+made, with its figures at the last stage it reached. Setup is at
+ss_100C_1v60 and hold at ff_n40C_1v95, with the 5% derates (10% on the
+SRAMs) and 0.3 ns of setup uncertainty. Runs 1 to 5 stop at placement or
+global route with ideal clocks. From run 6 on the flow builds the clock
+tree and repairs timing before global route, so their timing is on
+propagated clocks and global-route parasitics. Overflow is the share of the
+die where global routing asks for more tracks than detailed routing can
+fill. DRC counts the router's markers after detailed routing. Area is cells
+and macros as placed, and cells are counted without taps, fill and macros.
 
-====  =====================  ==========  =========  ==========  ===========  ========  ===========  =========  ==============================
-Run   Stage reached          WNS (ns)    TNS (ns)   Hold (ns)   Overflow     DRC       Area (um2)   Cells      Record
-====  =====================  ==========  =========  ==========  ===========  ========  ===========  =========  ==============================
-1     placement              -10.081     -26,404    +0.008      not run      none      5,254,006    209,123    `place_buffers.rst`_
-2     placement              -15.630     -19,838    +0.057      not run      none      4,808,061    about      `place_buffers.rst`_
-                                                                                                    139,000
-3     placement              -15.863     -20,293    +0.114      not run      none      4,546,716    not        `place_regions.rst`_
-                                                                                                    counted
-4     global route           -6.416      -15,648    +0.105      18%          none      4,546,716    109,178    `place_regions.rst`_
-5     global route           -6.699      -14,745    +0.047      31%          none      4,583,017    about      `place_store.rst`_
-                                                                                                    113,000
-====  =====================  ==========  =========  ==========  ===========  ========  ===========  =========  ==============================
+====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
+Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     DRC       Area (um2)   Cells      Record
+====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
+1     placement              -10.081     -26,404      +0.008      not run      none      5,254,006    209,123    `place_buffers.rst`_
+2     placement              -15.630     -19,838      +0.057      not run      none      4,808,061    about      `place_buffers.rst`_
+                                                                                                      139,000
+3     placement              -15.863     -20,293      +0.114      not run      none      4,546,716    not        `place_regions.rst`_
+                                                                                                      counted
+4     global route           -6.416      -15,648      +0.105      18%          none      4,546,716    109,178    `place_regions.rst`_
+5     global route           -6.699      -14,745      +0.047      31%          none      4,583,017    about      `place_store.rst`_
+                                                                                                      113,000
+6     global route           -10.561     -2,814       +0.168      18%          none      4,739,840    not        `synth_speed.rst`_,
+                                                                                                      counted    `groute_spine.rst`_
+7     global route           -2.733      -2,794       +0.169      14%          none      4,741,881    not        `groute_spine.rst`_
+                                                                                                      counted
+8     global route           -3.122      -1,421       +0.169      11%          none      4,719,931    not        `groute_row2_open.rst`_
+                                                                                                      counted
+9     global route           -2.375      -616         +0.171      11%          none      4,764,516    not        `groute_density.rst`_
+                                                                                                      counted
+10    global route           -3.705      -384         +0.097      8%           none      4,776,384    not        `groute_spine_height.rst`_
+                                                                                                      counted
+11    global route           -4.856      -3,598       +0.167      8%           none      4,772,150    not        `groute_spine_height.rst`_
+                                                                                                      counted
+12    global route           -6.303      -14,258      +0.168      13%          none      4,779,039    not        `groute_spine_height.rst`_
+                                                                                                      counted
+13    detailed route         -5.419      -107,353     +0.169      5%           0         4,780,556    126,341    `clock_tree.rst`_,
+                                                                                                                 `route_first.rst`_
+14    detailed route,        -2.982      -5,444       -0.075      7%           338       4,730,418    124,391    `route_ci.rst`_
+      stopped
+15    global route           -2.817      -6,836       -0.383      12%          none      4,777,329    125,900    `route_ci.rst`_
+16    global route           -2.016      -4,164       +0.030      12%          none      4,876,224    133,243    `route_ci.rst`_
+17    global route           -2.016      -4,164       +0.030      12%          none      4,876,224    133,243    `route_ci.rst`_
+18    global route           -3.576      -3,338       -0.938      9%           none      4,858,788    132,286    `route_ci.rst`_
+====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
-The flow as committed gives run 4. Runs 1 and 2 were made on earlier states
-of the RTL (103,900 and 101,199 synthesized cells); runs 3 to 5 on one netlist
-of 94,802 cells.
+Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
+synthesized cells) and runs 3 to 5 on one netlist of 94,802 cells. From run
+6 on, synthesis builds for speed at high effort. The lookup core's RTL was
+being restructured during runs 6 to 18, so runs 6, 7, 8, 10, 14, 15 and 18
+each start from a netlist of their own (94,104, 95,720, 97,000, 94,741,
+97,104, 98,088 and 98,668 cells). Runs 9, 11, 12, 13, 16 and 17 reuse the
+netlist of the run before, to compare settings on equal terms.
+
+Up to run 13 the stages after the clock tree read the constraints without
+the tree, so the timing of runs 6 to 13 at global route and after routing is
+on ideal clocks. Run 13's DRC count is the router's at the end of detailed
+routing. Run 14's detailed route was stopped after 24 minutes with 338
+markers left after its last iteration, and its figures are those of its
+global route. The flow as committed gives runs 17 and 18.
 
 .. _place_buffers.rst: place_buffers.rst
 .. _place_regions.rst: place_regions.rst
 .. _place_store.rst: place_store.rst
+.. _synth_speed.rst: synth_speed.rst
+.. _groute_spine.rst: groute_spine.rst
+.. _groute_row2_open.rst: groute_row2_open.rst
+.. _groute_density.rst: groute_density.rst
+.. _groute_spine_height.rst: groute_spine_height.rst
+.. _clock_tree.rst: clock_tree.rst
+.. _route_first.rst: route_first.rst
+.. _route_ci.rst: route_ci.rst

@@ -1,0 +1,78 @@
+# Clock insertion delay and skew at one corner
+
+source [file join [file dirname [info script]] settings.tcl]
+set corner $env(FLOW_CLOCK_CORNER)
+
+# Take tighter limits from the command line, as in "insertion 1.0 skew 0.1"
+set limits [dict create insertion $clock_insertion_limit skew $clock_skew_limit]
+if {[info exists env(FLOW_CLOCK_LIMITS)] && $env(FLOW_CLOCK_LIMITS) ne ""} {
+    set limits [dict merge $limits $env(FLOW_CLOCK_LIMITS)]
+}
+
+# Read the layout and this corner's views
+read_lef $env(FLOW_TECH_LEF)
+read_lef $env(FLOW_CELL_LEF)
+foreach lef $env(FLOW_SRAM_LEFS) {
+    read_lef $lef
+}
+read_liberty $env(FLOW_CELL_LIB_DIR)/sky130_fd_sc_hd__$corner.lib
+foreach lib $env(FLOW_SRAM_LIBS) {
+    read_liberty $lib
+}
+read_def $env(FLOW_CHECK_DEF)
+set ::clock_tree_built 1
+read_sdc $env(FLOW_SDC)
+source $env(FLOW_RC)
+estimate_parasitics -placement
+
+# Collect every register and macro clock pin of clk
+set sinks [get_pins -quiet [all_registers -clock clk -clock_pins]]
+set macro_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "is_memory || ref_name =~ sky130_sram_*" *] -filter "name =~ clk*"]
+set macro_count 0
+foreach pin $macro_pins {
+    if {[lsearch -exact $sinks $pin] < 0} {
+        lappend sinks $pin
+    }
+    incr macro_count
+}
+if {[llength $sinks] == 0} {
+    error "clock_check: no clock pins of clk found"
+}
+
+# Measure the rising edge at each pin
+set latest 0.0
+set earliest 1e9
+set latest_pin ""
+set earliest_pin ""
+foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+        error "clock_check: no clock arrival at [get_full_name $pin]"
+    }
+    if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin [get_full_name $pin]
+    }
+    if {$arrival < $earliest} {
+        set earliest $arrival
+        set earliest_pin [get_full_name $pin]
+    }
+}
+set skew [expr {$latest - $earliest}]
+
+# Judge against the limits
+puts [format "clock_check: %s: %d clock pins, %d of them on macros" $corner [llength $sinks] $macro_count]
+puts [format "clock_check: %s: latest %.3f ns at %s" $corner $latest $latest_pin]
+puts [format "clock_check: %s: earliest %.3f ns at %s" $corner $earliest $earliest_pin]
+set failed 0
+foreach {figure value} [list insertion $latest skew $skew] {
+    set limit [dict get $limits $figure]
+    set verdict [expr {$value <= $limit ? "pass" : "FAIL"}]
+    puts [format "clock_check: %s: %s %.3f ns, limit %.3f ns: %s" $corner $figure $value $limit $verdict]
+    if {$verdict eq "FAIL"} {
+        set failed 1
+    }
+}
+if {$failed} {
+    error "clock_check: $corner over its limits"
+}
