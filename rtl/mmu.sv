@@ -2,7 +2,7 @@
 module mmu
   import mmu_pkg::*;
 #(
-  parameter int MICRO_TLB_ENTRIES = 16
+  parameter int MICRO_TLB_ENTRIES = 10
 ) (
   // clocks, resets and test
   input  logic        clk,
@@ -1140,7 +1140,6 @@ module mmu
   mmu_lookup_core u_lookup_core (
     .clk                  (clk),
     .rst_n                (core_rst_n),
-    .scan_en              (scan_en),
     .miss_valid           (miss_valid),
     .miss_ipa             (miss_ipa),
     .miss_partition       (miss_partition),

@@ -4,7 +4,6 @@ module mmu_lookup_core
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
   // miss registers of the ports
   input  logic [15:0]          miss_valid,
   input  logic [15:0][39:12]   miss_ipa,
@@ -155,7 +154,6 @@ module mmu_lookup_core
   mmu_tlb_store u_store (
     .clk             (clk),
     .rst_n           (rst_n),
-    .scan_en         (scan_en),
     .read_a_set      (read_a_set),
     .read_a_valid    (store_a_valid),
     .read_b_set      (read_b_set),

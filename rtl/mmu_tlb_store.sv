@@ -4,7 +4,6 @@ module mmu_tlb_store
 (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            scan_en,
   // lookup reads, registered
   input  logic [8:0]      read_a_set,
   output logic [3:0]      read_a_valid,
@@ -43,37 +42,31 @@ module mmu_tlb_store
   // takes both lanes, so the valid data bus is 0 in a clear cycle.
   assign valid_data = write_enable && write_valid;
 
-  // One clock gate per entry. A clear opens the gate of a valid entry of a
-  // cleared partition and loads the write bus, which carries valid = 0; the
-  // owner bits then take whatever the bus holds, which is harmless for an
-  // invalid entry.
+  // Update each entry through its own enable. The store holds no clock gate
+  // of its own, because 2,048 gates of three flops each left the clock tree
+  // unable to balance them against the ungated registers. A clear loads
+  // the write bus, which carries valid = 0 in a clear cycle.
   for (genvar s = 0; s < SETS; s++) begin : g_set
     for (genvar w = 0; w < 4; w++) begin : g_way
       logic       entry_enable;
-      logic       entry_clk;
       logic       entry_valid;
       logic [1:0] entry_owner;
 
       assign entry_enable = (set_write[s] && write_way[w])
                           || (entry_valid && set_clear[s] && clear_partition[entry_owner]);
 
-      mmu_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (entry_enable),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk or negedge rst_n) begin
+      always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           entry_valid <= 1'b0;
-        end else begin
+        end else if (entry_enable) begin
           entry_valid <= valid_data;
         end
       end
 
-      always_ff @(posedge entry_clk) begin
-        entry_owner <= write_owner;
+      always_ff @(posedge clk) begin
+        if (set_write[s] && write_way[w]) begin
+          entry_owner <= write_owner;
+        end
       end
 
       assign valid[s][w] = entry_valid;
