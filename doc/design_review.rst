@@ -40,8 +40,9 @@ First review
      - high
      - ``pN_rsp_ready`` and ``axi_arready`` drive their output registers'
        enables directly.
-     - Every bench run, with random stalls and the handshake checker,
-       sign-off port timing
+     - Every bench run, with random stalls and the handshake checker, the
+       port's assertion that a response is never presented again after its
+       transfer, sign-off port timing
    * - 3
      - A fill takes pipe B's cycle on port 0. A partition whose walks hit the
        walk cache takes up to 4 of 32 grants of a wheel turn from whichever
@@ -49,8 +50,8 @@ First review
      - high
      - A fill is a request of its own partition and takes one grant and one
        unit of that partition's budget.
-     - Bench run budgets, arbiter assertion that every grant is charged to
-       its own partition
+     - Bench run budgets, the arbiter's assertion that every grant is
+       charged to its own partition
    * - 4
      - A walker releases its waiting set at cycle 200 and its fill is written
        at 202. A lookup of the same page compares at 201, misses, and learns
@@ -62,7 +63,8 @@ First review
        releases the set including a port that joins in that cycle, the bypass
        covers fills from the macro read through the compare, and the walked
        port is never in its own walker's set.
-     - Murphi pipeline model, bench run fill_race
+     - Protocol models (pipeline model), bench run review (lookups landing
+       around a fill)
    * - 5
      - Page X of partition 0 is filled at t, invalidation of partition 0
        clears the valid bits at t+2, and a lookup granted at t+2 hits X
@@ -70,7 +72,7 @@ First review
      - high
      - The invalidation clears the bypass entries of affected partitions
        with the valid bits.
-     - Murphi pipeline model, bench run invalidate
+     - Protocol models (pipeline model), bench run invalidation
    * - 6
      - A read of ID 1 is outstanding when ``rst_n`` pulses. Walker 1 then
        issues a new read of ID 1 and takes the old beat as its answer. A
@@ -88,7 +90,8 @@ First review
      - The register is loaded at the edge that begins the owner's slot, may
        be reloaded at the edge of its acceptance, and lost slots are counted
        per partition in ``LOST_SLOTS``.
-     - Bench run wheel
+     - Bench run budgets, the AXI master's assertion that an AR is loaded
+       in its owner's slot
    * - 8
      - Way 1 holds page P read-only and way 0 is invalid. A write to P misses
        on permission, the walk finds P writable, and the fill writes P into
@@ -96,7 +99,8 @@ First review
      - medium
      - The lookup carries the way and the micro-TLB entry that hit, and the
        fill replaces exactly those. A walk that faults fills nothing.
-     - Murphi models (no page twice), bench run fill_race
+     - Protocol models (no page twice), bench run review (permission
+       upgrade after a read)
    * - 9
      - ``reg_rst_n`` asserts between the two synchronizer stages of a write
        request, and the ``clk`` side performs the write with reset values on
@@ -105,7 +109,7 @@ First review
      - The crossing's address and data flops have no reset and are captured
        when the request is first seen, and the first access after reset
        waits for the old acknowledge to fall.
-     - Bench run reg_reset
+     - Bench run register_reset
    * - 10
      - The reclaim ECO adds a 16-input any-request term and a select in
        series with the first grant, about 2.0 ns at ss, against a 1.0 ns
@@ -147,8 +151,9 @@ Second review
        A+3 through its A+5 and uses only the bypass. A walk cache read of an
        entry written in the same cycle is a miss, and fault records are
        bypassed into the head flops.
-     - Murphi pipeline model, bench runs fill_race and faults, X checks on
-       the SRAM models
+     - Protocol models (pipeline model), bench runs review and faults, the
+       fault queues' assertion that a macro word is never read in the cycle
+       it is written, X checks on the SRAM models
    * - 2
      - A master holds ``pN_rsp_ready`` low with a hit of partition 1 in its
        port's response queue. Software invalidates partition 1, the broadcast
@@ -157,7 +162,8 @@ Second review
      - high
      - Completion also waits for a drain round, in which every port delivers
        the responses already in its response path.
-     - Murphi message model, bench run invalidate
+     - Protocol models (message model), bench run invalidation (response
+       held across the command)
    * - 3
      - The slot length was not set. With slots shorter than the
        interconnect's AR acceptance time, a read accepted late runs into the
@@ -166,7 +172,8 @@ Second review
      - ``SLOT_CYCLES`` register (reset 4), which software sets at least to
        the interconnect's AR acceptance bound (integration notes, section
        Time wheel and the interconnect).
-     - Bench run wheel
+     - Bench run budgets (changes of ``SLOT_CYCLES`` and ``axi_arready``
+       stalls)
    * - 4
      - Ports 0 and 5 wait on walker 1 for different pages. At every release
        port 0's replay reaches the compare stage first and starts the walk,
@@ -175,7 +182,9 @@ Second review
      - high
      - Reservation by a rotating pointer at each release (specification,
        section Waiting sets, fills and bypass).
-     - Murphi pipeline model, bench run contention
+     - Protocol models (pipeline model, bounded wait), bench run walks. The
+       bench run loads several ports of one partition but does not measure
+       the wait.
    * - 5
      - Walker 2 raises its fill and software then clears ``WAY_MASK[2]``. The
        fill is dropped at its grant without a release, so the ports in
@@ -186,7 +195,9 @@ Second review
        waiting set in that cycle: invalidation, an empty mask at the grant,
        and a replace way that has left the mask (which still clears the
        entry).
-     - Murphi pipeline model, bench runs way_masks and invalidate
+     - Protocol models (pipeline model, invalidation only), bench runs
+       walks (an empty mask) and invalidation. No run covers a replace way
+       that has left the mask.
    * - 6
      - Three levels of 512 descriptors cover only IPA[38:0], so IPA[39] is
        left out of the walk and an IPA with bit 39 set gets the translation
@@ -194,4 +205,4 @@ Second review
      - medium
      - Level 1 is indexed by IPA[39:30], with 1,024 descriptors in an 8 KB
        aligned root.
-     - Bench run walks, reference model
+     - Bench runs walks and review, reference model

@@ -30,3 +30,7 @@ Integration notes
 Design review record
    The faults found by the reviews of the architecture, with their fixes and
    the runs that cover them.
+
+Protocol models
+   The two Murphi models of the lookup core, walkers and sequencer, how to
+   run them, what they check and leave out, and the rules they changed.

@@ -607,7 +607,8 @@ partition and scope page affect the partition in ``INV_CMD[5:4]``. Once a read
 of ``INV_CMD`` returns busy 0, no response that a master takes from then on
 carries a translation of an affected partition that was cached or walked
 before the command took effect. Responses of other partitions are not
-changed, although every lookup waits one cycle for the command.
+changed, although the arbiter makes no other grant in the two cycles that the
+command takes in the lookup stream.
 
 Completion waits for every port's master to take the responses that were in
 the port's response path when the drain round began. A master that holds its
@@ -625,16 +626,17 @@ Where requests meet
      - Outcome
    * - Two ports, one page, one cycle, same partition
      - Micro-TLB hits are independent. If both miss the main TLB in one
-       cycle, one starts the walk and the other waits. Which one walks is
-       free. Both get the same translation. If the walk faults, the waiting
+       cycle, one starts the walk and the other waits, or replays if the
+       walker's set is released in that cycle. Which one walks is free. Both
+       get the same translation. If the walk faults, the waiting
        port walks again itself, so both get the fault and each gets its own
        fault record.
    * - Two ports, one IPA, different partitions
      - Independent. An entry hits only the partition that owns it.
    * - A lookup and a fill on one set
-     - A lookup that compares before the fill's write misses, waits and is
-       released by the write. A lookup that compares at or after the write
-       edge hits the filled entry. The page is filled once.
+     - A lookup whose miss is decided before the fill's write waits and is
+       released by the write. A lookup decided in the cycle of the write or
+       later hits the filled entry. The page is filled once.
    * - Two fills on one set
      - Fills are granted one a cycle on lane B and written in grant order. A
        later fill may replace an earlier one by the way rules of the
@@ -661,6 +663,9 @@ Where requests meet
        with scope 0 is acknowledged and has no effect.
    * - Register write against traffic
      - See section When registers take effect.
+   * - Misses of two partitions that could both start a walk in one cycle
+     - One walk starts a cycle. The other port replays and starts its walk
+       later.
    * - Two walks of different partitions at the AR pins
      - Only the slot owner loads the AR register, so they never meet. A
        request that overruns its slot holds the register and counts lost

@@ -26,7 +26,7 @@ Units and data flow
 ===================
 
 A request enters one of sixteen ports. Each port holds a fully associative
-micro-TLB of ``MICRO_TLB_ENTRIES`` entries (16 by default, 8 to 20 allowed).
+micro-TLB of ``MICRO_TLB_ENTRIES`` entries (10 by default, 8 to 20 allowed).
 A request that hits its micro-TLB with the permission it needs is answered at
 once, so every port translates one request per cycle on hits. Any other
 request stalls its port and goes through the port's miss register to the main
@@ -140,10 +140,14 @@ Results on the lanes
 A port in WAIT goes back to its miss request when its bit of the registered
 vector ``release_ports`` is 1. On INVAL, scope all clears every micro-TLB
 entry, scope partition clears the entries of that partition, and scope page
-clears the entry of that partition and page. After a micro-TLB permission
-miss the port remembers the entry that hit, and an ANSWER with
-``cacheable`` = 1 replaces that entry. Otherwise a new entry takes the port's
-victim.
+clears the entry of that partition and page.
+
+Every micro-TLB fill, from a HIT or from an ANSWER with ``cacheable`` = 1,
+replaces the entry that holds the same partition and page if there is one.
+Such an entry is still valid after a permission miss. Otherwise the fill
+takes the lowest invalid entry, and when every entry is valid, the entry
+named by the port's round-robin pointer, which then advances. A page is
+therefore never present twice in a micro-TLB.
 
 Pipeline and latency
 ====================
@@ -164,27 +168,49 @@ loads its register at edge A+k.
      - Micro-TLB compare. A hit loads the response output register
        (``pN_rsp_valid`` rises). A miss sets the miss register.
    * - A+2
-     - Grant registered with the selected request (grant, budget decrement
-       and pointer update in one cycle). The set index leaves this register
-       for the macros' address pins.
+     - Miss valid registered by partition next to the arbiter.
    * - A+3
-     - The macros sample the set index. Valid and owner bits of the set are
-       registered.
+     - Grant registered with the selected request (grant, budget charge and
+       pointer update in one cycle). The set index leaves this register for
+       the macros' address pins.
    * - A+4
-     - Read data of all four ways captured in flops beside the macros.
+     - The macros sample the set index. Valid bits of the set are
+       registered.
    * - A+5
-     - Tag, owner and valid compare, fill bypass, way select. Result
-       registered on lane A or B.
+     - Read data of all four ways captured in flops beside the macros.
    * - A+6
-     - The port loads its response output register (``pN_rsp_valid`` rises).
+     - Compare of tag, owner and valid, fill bypass and way select. A HIT is
+       registered on lane A or B. The outcome of every lookup is registered
+       in the pipe's decision stage.
+   * - A+7
+     - Decision. WALK, WAIT or RETRY is registered on the lane, and
+       ``walk_start`` and the waiting sets are updated. The port registers
+       the HIT at its inputs.
+   * - A+8
+     - The port loads its response output register for a HIT
+       (``pN_rsp_valid`` rises). It registers a WALK, WAIT or RETRY at its
+       inputs.
+   * - A+9
+     - The port acts on a WALK, WAIT or RETRY.
 
 A micro-TLB hit therefore responds at A+1, and an uncontended main-TLB hit at
-A+6. The customer's limit for a main-TLB hit is 8 cycles, which leaves room for
-one more register on the miss path (port to arbiter) and one on the result
-path, if placement needs them. The macro timing sets A+3 and A+4. A macro
-registers its inputs at a rising edge and drives read data after the falling
-edge of that cycle, so an address launched at edge E is sampled at E+1 and
-its data is captured at E+2.
+A+8. The testbench measures this as 8 cycles from acceptance to response, the
+customer's limit being 8. Every port registers the result lanes, its release
+bit and the drain request at its inputs before it uses them, because the
+lanes run up to 1.5 mm from the spine to the port bands. This is the one
+extra register that the architecture allows on the result path, so no stage
+can be added to the hit path. A lane carries one result a cycle, so a HIT
+leaves from the compare stage only when the pipe's decision stage holds no
+result still to be sent. Otherwise it is sent from the decision stage, and the
+pipe's results leave one cycle later until its decision stage is free again.
+A HIT that meets a pending miss result on its pipe can therefore respond at
+A+9, which the limit allows because it applies to uncontended hits.
+
+The register at A+2 keeps the long wires from the port bands out of the
+arbiter's one-cycle loop. The macro timing sets A+4 and A+5. A macro registers
+its inputs at a rising edge and drives read data after the falling edge of
+that cycle, so an address launched at edge E is sampled at E+1 and its data is
+captured at E+2.
 
 A walk adds the walk cache lookups, up to three descriptor reads and the
 answer on lane W. Each read waits for a slot of its partition on the time
@@ -274,97 +300,173 @@ permissions 0. Faults are never cached.
 Budgets and arbitration
 =======================
 
-The arbiter has 20 requesters with a rotating round-robin pointer: the 16 port
-miss registers and the 4 walkers' fill requests (each a request of its
-partition). The invalidation sequencer is a 21st requester with priority over
-all others. The arbiter makes two grants a cycle. Lane A uses pipe A and macro
-port 1. Lane B uses pipe B and macro port 0, and a fill is granted only on
-lane B. An invalidation takes both lanes of one cycle and is charged to no
-partition.
+The arbiter takes the 16 port miss registers, the 4 walkers' fills (each a
+request of its partition) and the invalidation sequencer, and makes up to two
+grants a cycle. Lane A uses pipe A and macro port 1. Lane B uses pipe B and
+macro port 0.
 
+Each port's miss valid and partition are registered by partition next to the
+arbiter, so a port becomes eligible in the cycle after that register is set.
 The grant is registered and returned to the port as ``miss_grant[n]``, high
 for one cycle, the cycle after the decision. The port drops ``miss_valid`` at
-the end of that cycle, and the arbiter never grants a port whose
-``miss_grant`` is high.
+the end of that cycle. Because the arbiter's copy of ``miss_valid`` is one
+cycle late, the arbiter masks a port while its ``miss_grant`` is high and in
+the cycle after.
+
+Arbitration has two levels. Within a partition, its ports and its fill form a
+ring of 17 places with the partition's own pointer. Ports 0 to 15 take places
+0 to 15, of which only those asking for this partition take part, and the fill
+takes place 16. Across partitions, a turn pointer over the four partitions is
+used:
+
+#. The first partition at or after the turn that has an eligible requester
+   and a grant left leads, and its first requester from its pointer is
+   granted.
+#. The next such partition gets its first requester as the second grant.
+#. Only when no other partition can take a grant does the leading partition
+   get its second requester, and only if it has two grants left.
+
+The leading grant goes on lane A and the other on lane B, except that a fill
+always takes lane B, and the port granted with it then takes lane A. The fill
+unit offers one fill at a time, so at most one fill is granted a cycle. After
+a cycle with grants the turn moves past the last partition granted, and each
+granted partition's pointer moves past the last of its own requesters
+granted. This gives the following bounds.
+
+.. list-table:: Fairness
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Level
+     - Rule
+   * - Within a partition
+     - A requester that stays eligible is granted before its partition makes
+       16 other grants.
+   * - Across partitions
+     - A partition that has an eligible requester and a grant left is
+       granted within two cycles that have grants.
+
+The invalidation sequencer has priority over all other requesters. It takes
+both lanes of one cycle and is charged to no partition, and no grant is made
+in the cycle after it either, so that no lookup granted later can reach the
+ports together with INVAL.
 
 With ``BUDGET_PERIOD`` = N > 0, a period counter counts N cycles from reset.
 Each time it wraps, every partition's remaining budget is loaded from its
-``BUDGET``. Every grant, lookup or fill, takes one unit from its partition's
+``BUDGET``, and the grants decided in the wrap cycle are charged to the period
+that ends. Every grant, lookup or fill, takes one unit from its partition's
 remaining budget. A partition with 0 remaining gets no grant, and one with 1
-remaining gets at most one grant in that cycle. With N = 0 no budget applies.
-Because a fill is a request of its own partition, a partition whose walks are
-frequent spends its own budget and never takes a grant from another.
+remaining gets at most one grant in that cycle, on either lane. With N = 0 no
+budget applies. Because a fill is a request of its own partition, a partition
+whose walks are frequent spends its own budget and never takes a grant from
+another.
 
-The grant, the budget decrement and the pointer update complete in one cycle.
-The partitions' worst-case latency analysis is built on that loop, and it
-must close with at least 2.5 ns of setup slack at the slow corner in the base
-revision to leave room for the reclaim ECO (section ECO readiness).
+The grant, the budget charge and the pointer update complete in one cycle.
+The next budget state is prepared for a charge of zero, one and two from the
+state at the start of the cycle, so that the charge only selects among the
+three at the end of the loop. The partitions' worst-case latency analysis is
+built on that loop, and it must close with at least 2.5 ns of setup slack at
+the slow corner in the base revision to leave room for the reclaim ECO
+(section ECO readiness).
 
 Waiting sets, fills and bypass
 ==============================
 
-There is one walker per partition. A lookup of partition p that misses at the
-compare stage (A+5), by a plain miss or a permission miss, goes as follows:
+There is one walker per partition. The compare stage (A+6) registers the
+outcome of every lookup, and the waiting sets decide a lookup of partition p
+that missed, by a plain miss or a permission miss, in the next cycle, the
+decision cycle (A+7):
 
 * If walker p is idle and not reserved for another port, the lookup starts it
   (result WALK, ``walk_start[p]`` pulse).
-* Otherwise it joins p's waiting set (result WAIT).
-* If p's waiting set is being released in that same cycle, the result is
-  RETRY instead of WAIT.
+* Otherwise, if p's waiting set is released in the decision cycle, the result
+  is RETRY.
+* Otherwise the port joins p's waiting set (result WAIT).
+
+Only one walk starts a cycle, because the walk requests share one bus to the
+walkers, and pipe A decides first. A pipe B miss that could start a different
+walker in the cycle in which pipe A starts one gets RETRY. A pipe B miss of
+the partition whose walk pipe A starts is decided like any other miss on a
+busy walker.
 
 The walker answers the port it walked for directly on lane W, so that port is
-never in its own walker's waiting set. When both lanes miss in one cycle on
-the same idle walker, one starts it and the other waits. Which one walks is
-free.
-
-The lookup core keeps its own ``walker_busy[p]``. It is set on a start and
-cleared by ``walk_end_nofill[p]`` or by the fill's write or drop
-(``fill_done[p]``).
+never in its own walker's waiting set. The lookup core keeps its own
+``walker_busy[p]``. It is set on a start and cleared by ``walk_end_nofill[p]``
+or by the fill's write or drop (``fill_done[p]``).
 
 Fills
 -----
 
 A successful walk that was not cancelled raises ``fill_request[p]`` and holds
-it, with its ``fill_request_t``, until ``fill_done[p]``. The fill is an
-arbiter requester of partition p on lane B. At its grant the fill unit picks
-the way:
+it, with its ``fill_request_t``, through the cycle of ``fill_done[p]``. The
+fill unit prepares one fill at a time. It copies the request and reads the
+valid bits of its set through a third read port of the store, and only then
+offers the fill to the arbiter as a requester of partition p, so a fill waits
+at least two cycles before it can be granted. Every write of the main TLB
+comes through the fill unit, so those valid bits stay exact until the fill is
+written. An invalidation's clear is the one other change, and it restarts the
+preparation. At the grant the fill unit picks the way from these registers and
+the partition's current ``WAY_MASK``:
 
-#. The carried replace way, if ``replace_valid`` is set and the way is in
-   ``WAY_MASK[p]``.
-#. If ``replace_valid`` is set but the way has left the mask, the fill clears
-   that way's entry (valid 0) and writes nothing else.
-#. Otherwise the lowest invalid way of the mask.
-#. Otherwise the way named by p's round-robin pointer, which then advances
-   within the mask.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-With an empty mask the fill is dropped. A partition with an empty mask is
-still translated, but its results are cached only in the micro-TLBs.
+   * - Case
+     - Action
+   * - ``replace_valid`` and the way is in ``WAY_MASK[p]``
+     - Write that way.
+   * - ``replace_valid`` and the way has left the mask
+     - Clear that way's entry (valid 0), no macro write.
+   * - An invalid way in the mask
+     - Write the lowest such way.
+   * - Every way of the mask valid
+     - Write the first mask way at or after p's round-robin pointer, and
+       move the pointer past it.
+   * - Empty mask
+     - Drop the fill, no write.
+
+``fill_done[p]`` is the registered grant, high in the write, clear or drop
+cycle. A dropped fill still takes its grant and one unit of its partition's
+budget. A ``WAY_MASK`` write therefore applies to fills granted after it, and
+a fill granted in the cycle of the write may use either mask. A partition with
+an empty mask is still translated, but its results are cached only in the
+micro-TLBs.
 
 Release
 -------
 
-Every event that ends a walk or a pending fill releases p's waiting set in the
-cycle it happens, including a port that joins in that cycle:
+Every event that ends a walk or a pending fill releases p's waiting set in
+the cycle it happens:
 
 * the fill's write, clear or drop (``fill_done[p]``),
 * ``walk_end_nofill[p]`` (a fault, or a walk cancelled by an invalidation),
-* an invalidation that affects p, in its clear cycle.
+* an invalidation that affects p, in its clear cycle,
+* a HIT of the port for which walker p is reserved, in its decision cycle
+  (section Reservation).
 
-A cancelled walk still in flight keeps walker p busy until it ends, and
-releases the set again then. With these rules no port waits on a walker that
-has already finished.
+A miss of p whose decision cycle meets any of these releases, and that does
+not start the walker, gets RETRY. A cancelled walk still in flight keeps
+walker p busy until it ends, and releases the set again then. With these
+rules no port waits on a walker that has already finished.
 
 Reservation
 -----------
 
-Each walker has a rotating pointer over port numbers. When a waiting set is
-released, the walker is reserved for the first released port at or after the
-pointer, and the pointer moves past that port. While the walker is reserved,
-only that port's miss may start it, and other misses join the waiting set.
-The reservation ends when that port's replay starts the walk, or when its
-replay hits, in which case the waiting set is released again in that cycle.
-Every waiting port is therefore served within a bounded number of walks of its
-partition.
+Each walker has a rotating pointer over port numbers. When p's waiting set is
+released and walker p is not reserved, the walker is reserved for the first
+released port at or after the pointer, and the pointer moves past that port.
+A port that gets RETRY because of the release counts as released and can be
+chosen. A release does not move a reservation that is still held.
+
+While the walker is reserved, only that port's miss may start it, and other
+misses of p join the waiting set. The reservation ends when that port's
+replay starts the walk, or when the replay hits in its decision cycle (a hit
+on the fill written in that cycle included). Such a hit releases the set in
+the same cycle, so the next port is chosen from it. Every waiting port is
+therefore served within a bounded number of walks of its partition. A
+released port that did not replay would keep the walker reserved, so a port
+always replays after a release.
 
 Fill bypass
 -----------
@@ -372,12 +474,23 @@ Fill bypass
 A fill writes through port 0 while pipe A may read the same set through
 port 1. Read data of an address written in the same cycle is a mix of old and
 new bits in silicon (X in the behavioural model). Every lookup therefore
-compares against the fills written from its macro read edge (A+3) through its
-compare edge (A+5), both included. If such a fill wrote the lookup's set and
-way, the lookup ignores the macro data of that way and uses only the bypass
-entry. A lookup that compares before the fill's write misses and is released
-by the write, and one that compares in or after the write edge hits, so a
-page is never walked or filled twice for the same miss.
+compares against the fills written from its macro read cycle (A+4) through
+its compare cycle (A+6), both included. If such a fill wrote the lookup's set
+and way, the lookup ignores the macro data of that way and uses only the
+write, the newest of several to one way. A clear also counts as a write.
+
+A fill written in the lookup's decision cycle (A+7) is not seen by the
+compare. Its data stand in the fill unit's registers, so it is checked
+against the lookup's set, tag and partition, and a match with the needed
+permission gives HIT. Any other miss of the fill's partition decided in that
+cycle gets RETRY, because the write releases the set. A lookup that compares
+before the fill's write is thus released by it, and one whose decision cycle
+is at or after the write hits. A page is never walked or filled twice for the
+same miss, and no port joins a walker that has already finished.
+
+A fill written in the decision cycle can replace the way that the lookup hit
+in its compare. The lookup still returns that hit, as it does for a fill
+written after its decision.
 
 Invalidation and completion
 ===========================
@@ -385,43 +498,78 @@ Invalidation and completion
 Software writes ``INV_PAGE`` and then ``INV_CMD`` (scope all, partition or
 page). The sequencer accepts one command at a time and takes both grants of
 one cycle for it. Lookups granted before it finish with the old state, and
-lookups granted after it see the cleared state. In its clear cycle the
-sequencer:
+lookups granted after it see the cleared state.
 
-* clears the valid flops and the bypass entries of the affected entries
-  (all, every entry owned by the partition, or every entry of the partition in
-  the page's set),
-* sends the command to the walkers (``walker_inval``),
-* releases the waiting sets of the affected partitions.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
 
-The clear cycle falls after the write of any fill granted before the command,
-so such a fill is written and then cleared.
+   * - Cycle
+     - Event
+   * - 0
+     - ``inval_accept`` and the request to the arbiter. Both lanes are
+       granted to the invalidation at the end of the cycle.
+   * - 1
+     - Clear cycle. No grant is made and no fill is offered. The valid flops
+       of the affected entries are cleared at its end, ``walker_inval`` is
+       high, and the waiting sets of the affected partitions are released.
+   * - 2
+     - A held fill request of an affected partition has been dropped, and
+       ``walk_end_nofill[p]`` releases its set again.
+   * - 4
+     - Earliest cycle in which a fill can be granted again.
+   * - 5
+     - INVAL on lane A.
+   * - 6
+     - The ports clear their micro-TLB entries.
+   * - 7
+     - Earliest cycle with ``inval_drain`` high.
+
+The clear covers all entries, every entry owned by the partition, or every
+entry of the partition in the page's set. It also drops the hits of the
+recent writes (section Fill bypass) of the affected entries. The way of such
+a write still masks the macro data for lookups in flight, because that data
+is older than the write.
+
+The clear cycle falls after the write of any fill granted before the
+command, so such a fill is written and then cleared. No fill is granted in
+the invalidation's grant cycle or its clear cycle, and the clear restarts the
+fill unit's preparation, so no fill is written in the two cycles after the
+clear cycle. A walker holding a fill request of an affected partition drops
+it at the end of the clear cycle, so that fill is never granted.
 
 The walkers clear their walk cache entries (all of them for scope all, every
-entry of the partition otherwise). A walk in flight for an affected partition
-is marked cancelled. It still answers its port, with ``cacheable`` = 0, and
-fills nothing. A held fill request of an affected partition is dropped in the
-clear cycle, with ``walk_end_nofill[p]``. Any answer that leaves on lane W at
-or after the clear cycle carries ``cacheable`` = 0 for an affected partition.
+entry of the partition otherwise). A walk in flight for an affected
+partition, or one started in the clear cycle, is marked cancelled. It still
+answers its port, with ``cacheable`` = 0, and fills nothing. Any answer that
+leaves on lane W at or after the clear cycle carries ``cacheable`` = 0 for an
+affected partition.
 
-The INVAL result is sent on lane A in its place in the lookup stream, so no
-older result can fill a micro-TLB after it.
+INVAL always leaves from the decision stage of pipe A, four cycles after the
+clear cycle, in its place in the lookup stream. Every result of a lookup
+granted before the invalidation leaves before INVAL, and every result of a
+lookup granted after it leaves later, on both lanes, so no older result can
+fill a micro-TLB after INVAL.
 
 The command completes (``INV_CMD`` busy falls) after three steps in order:
 
 #. The INVAL broadcast has reached all 16 ports.
-#. No walk of an affected partition is in flight.
+#. No walk of an affected partition is in flight. The sequencer tracks every
+   affected partition from the clear cycle until it sees ``walk_active[p]``
+   and ``walk_start[p]`` both low in one cycle.
 #. A drain round has seen all 16 ports drained. The sequencer raises
    ``inval_drain``. Each port counts every response already in its response
    path (request stage hit, response queue, output register), and raises
    ``port_drained[n]`` once all of those have been taken by the master. It
    holds it until ``inval_drain`` falls.
 
-The drain round is needed because a response produced before the command can
-sit in a port's queue while its master holds ``pN_rsp_ready`` low. The result
-is the rule that the interface specification gives to software: once
-``INV_CMD`` reads not busy, no response carries a translation of an affected
-partition that was cached or walked before the clear cycle.
+A drain round starts only when every ``port_drained`` is 0, so a round cannot
+complete on the flags of the previous one. The drain round is needed because
+a response produced before the command can sit in a port's queue while its
+master holds ``pN_rsp_ready`` low. The result is the rule that the interface
+specification gives to software: once ``INV_CMD`` reads not busy, no response
+carries a translation of an affected partition that was cached or walked
+before the clear cycle.
 
 AXI master and time wheel
 =========================
@@ -454,7 +602,8 @@ partition's queue. At most one walker ends in a cycle (walkers that finish
 together are answered one per cycle), so the queues take at most one write a
 cycle. The four queues of 64 records sit in two 256x32 macros (low and high
 words), and partition p owns entries 64p to 64p+63. A record for a full queue
-is dropped.
+is dropped. A request carries only IPA[39:12] past the port, so the record's
+IPA field has [11:0] = 0.
 
 The head record of each queue is held in flops for the ``FAULT_LO`` and
 ``FAULT_HI`` reads, and ``FAULT_POP`` removes it. A record written to an empty
@@ -472,10 +621,23 @@ The walk cache holds 256 table descriptors of 64 bits in two 256x32 macros:
 level-1 table descriptors (pointers to a level-2 table) and level-2 table
 descriptors (pointers to a level-3 table). It is shared by the four walkers
 but split by partition, so that no partition evicts another's pointers.
-Partition p owns entries 64p to 64p+63, of which 32 are direct-mapped level-2
-pointers indexed by IPA[25:21] and 32 are direct-mapped level-1 pointers
-indexed by IPA[34:30]. The macros hold the rest of the key as a tag and the
-next table's address. The valid bit and the partition of every entry are in
+The cache is direct-mapped. Partition p owns entries 64p to 64p+63:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - Entries
+     - Index
+     - Contents
+   * - 64p to 64p+31
+     - IPA[34:30]
+     - Level-1 table descriptors (pointers to a level-2 table)
+   * - 64p+32 to 64p+63
+     - IPA[25:21]
+     - Level-2 table descriptors (pointers to a level-3 table)
+
+The macros hold the rest of the key as a tag and the next table's address. The valid bit and the partition of every entry are in
 flops, so that an invalidation clears them in one cycle.
 
 A walk looks up the level-2 pointer first, then the level-1 pointer, and
@@ -672,8 +834,9 @@ Channel mouths carry soft blockages where placement crowds them.
 Port bands and pins
 -------------------
 
-A port with 16 micro-TLB entries is about 2,900 cells and 1,400 flops before
-placement, about 0.048 mm2 after buffering. Its region of 400 x 316 um is
+A port with 10 micro-TLB entries is about 2,800 cells and 1,000 flops
+before placement (about 3,650 cells with 16 entries, 137 cells an entry), or
+about 0.045 mm2 after buffering. Its region of 400 x 316 um is
 0.126 mm2, so it fills to about 40%. The rest is for the port's 102 pin wires
 and the three result lanes (78 bits each) that run the length of the band.
 
@@ -849,70 +1012,109 @@ the testbench accepts a translation from either the old or the new tables.
    * - Run
      - What it covers
    * - workload
-     - Sustained micro-TLB hits on all ports, then uncontended main-TLB hits.
-       Prints ``FIGURE hit_throughput`` (accepted requests per cycle, lowest
-       port, in a window where every port hits) and
-       ``FIGURE main_hit_latency_cycles`` (largest A to ``pN_rsp_valid``
-       count of uncontended main-TLB hits), checked against section Pipeline
-       and latency. Gives the activity for power.
+     - Sustained micro-TLB hits on all ports, then uncontended main-TLB hits
+       one port at a time. Prints ``FIGURE hit_throughput`` (accepted
+       requests per cycle, lowest port, in a window where every port hits)
+       and ``FIGURE main_hit_latency_cycles`` (largest count from acceptance
+       to response of those main-TLB hits, 7 by section Pipeline and
+       latency). Gives the activity for power.
    * - walks
-     - Misses and walks at every level, blocks at levels 1 and 2, IPAs with
-       bit 39 set, walk cache hits at both levels.
-   * - fill_race
-     - Lookups of one set landed on every cycle from three before to three
-       after a fill, and a page whose permission is upgraded in memory after
-       a read.
-   * - contention
-     - Many ports of one partition on different pages, checking that every
-       waiting port is served.
-   * - way_masks
-     - Mask changes with fills pending, an empty mask, and a replace way that
-       leaves the mask.
-   * - invalidate
-     - Every scope in mid-traffic, invalidations one to three cycles after a
-       fill, ``INV_CMD`` written while busy, and masters that stall
-       ``pN_rsp_ready`` during the drain round.
-   * - budgets
-     - Grants per period against ``BUDGET``, with one partition walking
-       heavily while another's grants are counted.
-   * - wheel
-     - AR handshakes in the owner's slots with immediate ``axi_arready``,
-       stalls that overrun slots, ``LOST_SLOTS``, changes of ``SLOT_TABLE``
-       and ``SLOT_CYCLES``.
+     - Misses and walks at every level on all ports under random stalls,
+       blocks at levels 1 and 2, IPAs with bit 39 set, walk cache hits at
+       both levels, ports of one partition missing on different pages, and
+       way masks of one, two and no ways.
+   * - invalidation
+     - Every scope in mid-traffic with table changes, commands written one
+       to three cycles after a fill with the fill request still held, and a
+       master that holds ``pN_rsp_ready`` low with a response from before
+       the command.
    * - faults
-     - Every fault kind and level, full queues, pops, ``irq`` with its
-       enable.
-   * - axi_errors
-     - ``axi_rresp`` errors at each level and stray R beats (``STRAY_R``).
+     - Every fault kind and level, a full queue and its refill, pops,
+       records, and ``irq`` with its enable.
+   * - budgets
+     - The wheel phase from walks of every partition, AR handshakes with
+       ``axi_arready`` stalls that overrun slots, ``LOST_SLOTS``, changes of
+       ``SLOT_TABLE`` and ``SLOT_CYCLES``, and grants per period against
+       ``BUDGET`` with one partition walking while another's lookups are
+       counted.
    * - registers
      - Reset value and access of every register, unlisted addresses.
+   * - axi_errors
+     - ``axi_rresp`` errors at each level and stray R beats (``STRAY_R``).
    * - core_reset
      - ``rst_n`` alone in mid-traffic, with the memory model reset by it, and
        a register access and a request in the first cycle after.
-   * - reg_reset
-     - ``reg_rst_n`` alone across the synchronizer window of an access, and
-       an access in the first cycle after.
+   * - register_reset
+     - ``reg_rst_n`` alone, swept across the synchronizer window of an
+       access, and an access in the first cycle after.
+   * - review
+     - Directed cases of the design review: lookups of one page landing on
+       every cycle from before to well after its fill, a permission upgrade
+       after a read, a walk cancelled by an invalidation while a second port
+       waits on it, and two ports on one page in one cycle.
 
 Assertions in the RTL check that every grant, fill grants included, is charged
-to its own partition, that no logic uses macro read data of an address written
-in the same cycle, and that the fault queues take at most one write a cycle.
+to its own partition (arbiter), that an AR is loaded in its owner's slot and
+that each ID has at most one read outstanding (AXI master), that a response is
+never presented again after its transfer (port), and that the fault queue
+macros are never read at a word written in the same cycle.
 
-Two Murphi models check the invalidation, replay and fill rules before the RTL
-of the arbiter, pipes, walkers and sequencer is written. The message model
-covers the commands between ports, lookup core, walkers and sequencer, and
-treats a message that a state does not expect as an error. The pipeline model
-steps the lookup pipeline cycle by cycle, with the valid and owner store, the
-fill bypass, the waiting sets, the reservation and the fill grant. Both run at
-two ports, two partitions, one set of two ways and two pages, and check that
-no translation older than a completed invalidation is returned, that no page
-is present twice, that every request gets exactly one response in order, and
-that nothing deadlocks. They leave out budgets, the time wheel and AXI timing
-(a walk takes any number of cycles), the fault queues and the register port.
-``make model`` runs them outside CI. Each counterexample becomes a directed
-testbench case.
+The protocol models check the invalidation, replay and fill rules of the
+lookup core, walkers and sequencer. The message model covers the commands
+between the units and treats a message that a state does not expect as an
+error. The pipeline model steps the lookup pipeline cycle by cycle, with the
+valid and owner store, the fill bypass, the waiting sets, the reservation and
+the fill grant. Both run at two ports, two partitions, one set of two ways and
+two pages, and check that no translation older than a completed invalidation
+is returned, that no page is present twice, that every request gets exactly
+one response in order, and that nothing deadlocks. They leave out budgets, the
+time wheel and AXI timing (a walk takes any number of cycles), the fault
+queues and the register port, and each is cut further to finish in five
+minutes. The pipeline model steps the pipeline as it was before the miss
+path register and the decision stage were added. ``make model`` runs them
+outside CI. The document Protocol models gives the cuts, the results, the
+differences from the RTL and the bench run that covers each counterexample.
+The rules that the models decided are listed below.
 
 Besides the testbench, short project scripts run a scan shift simulation
 through every chain, a four-state simulation in which no control output is
 unknown after reset, and the floorplan and scan checks on the placed design.
 Timing, equivalence, layout and IR are judged by the sign-off command against
 the specification's limits.
+
+Decided by the models
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Question
+     - Rule
+   * - A walker's fill request is still held when an invalidation of its
+       partition is granted.
+     - No fill is granted in the invalidation's grant and clear cycles, and
+       the walker drops the request at the end of the clear cycle, so an
+       affected fill held at the clear is never written (section
+       Invalidation and completion).
+   * - A HIT answers a micro-TLB permission miss.
+     - Every micro-TLB fill replaces an entry of the same partition and
+       page, so the page is not held twice (section Results on the lanes).
+   * - A port's replay meets a release of its partition and gets RETRY.
+     - The port counts as released and can be chosen for the reservation.
+       Otherwise it can be passed over at every fill of another port
+       (section Reservation).
+   * - A release comes while the walker is still reserved.
+     - The reservation is kept until its port starts the walk or hits
+       (section Reservation).
+   * - A miss compares in the cycle in which a release of its partition
+       happens.
+     - The miss gets RETRY. It is never put in a set that is being emptied
+       (section Release).
+   * - Which results the ports see before the broadcast.
+     - The walkers see the command in the clear cycle and INVAL leaves four
+       cycles later, so every answer that leaves lane W after the walkers
+       saw it carries ``cacheable`` = 0 and reaches the port behind INVAL.
+   * - When a response already in a port counts as delivered.
+     - Only when the master has taken it, in a drain round after INVAL
+       (section Invalidation and completion).
