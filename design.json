@@ -74,7 +74,8 @@
       "+test=axi_errors +seed=7",
       "+test=core_reset +seed=8",
       "+test=register_reset +seed=9",
-      "+test=review +seed=10"
+      "+test=review +seed=10",
+      "+test=sets +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

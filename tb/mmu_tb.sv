@@ -9,6 +9,9 @@ module mmu_tb;
   localparam int ERROR_PRINT_LIMIT = 30;
   localparam int STALL_EDGES = 3000;
 
+  // entries of each micro-TLB, as the top is built
+  localparam int MICRO_TLB_DEPTH = 10;
+
   // run options
   string       test_name = "workload";
   int unsigned seed = 1;
@@ -355,6 +358,9 @@ module mmu_tb;
   bit          response_seen [PORT_COUNT];
   int unsigned response_first_edge [PORT_COUNT];
   int unsigned old_answers = 0;
+  int unsigned partition_reads [4];
+  int unsigned fair_reads = 0;
+  int unsigned most_waited_reads = 0;
   int unsigned fault_answers = 0;
   bit          count_window = 1'b0;
   bit          record_faults = 1'b0;
@@ -434,6 +440,12 @@ module mmu_tb;
     // count latency from the acceptance edge to the edge at which rsp_valid rose (1 for a micro-TLB hit)
     latency = response_first_edge[n] - 1 - head.accept_edge;
     last_latency[n] = latency;
+    if (fair_reads > 0 && partition_reads[head.request.partition] - head.partition_reads > fair_reads)
+      report_error($sformatf("port %0d ipa %h partition %0d waited through %0d descriptor reads of its partition",
+                             n, head.request.ipa, head.request.partition,
+                             partition_reads[head.request.partition] - head.partition_reads));
+    if (partition_reads[head.request.partition] - head.partition_reads > most_waited_reads)
+      most_waited_reads = partition_reads[head.request.partition] - head.partition_reads;
     if (count_window && latency > 2)
       slow_answers[n]++;
     // take the old translation only while a change set is open, that is until INV_CMD reads idle
@@ -473,7 +485,8 @@ module mmu_tb;
         response_seen[n] = 1'b0;
       end else if (checks_on) begin
         if (request_valid[n] && request_ready[n] === 1'b1) begin
-          expected[n].push_back('{request: presented[n], accept_edge: edge_count});
+          expected[n].push_back('{request: presented[n], accept_edge: edge_count,
+                                  partition_reads: partition_reads[presented[n].partition]});
           if (verbose)
             $display("edge %0d: port %0d accepted ipa %h partition %0d %s", edge_count, n, presented[n].ipa,
                      presented[n].partition, presented[n].write ? "write" : "read");
@@ -553,6 +566,8 @@ module mmu_tb;
   logic [1:0]  stray_id = '0;
   int unsigned strays_sent = 0;
   int unsigned reads_accepted = 0;
+  logic [3:0]  reads_forbidden = '0;
+  int unsigned leaf_reads [logic [36:0]];
 
   // memory model state
   read_t       reads [$];
@@ -576,6 +591,8 @@ module mmu_tb;
   end
 
   // AXI memory, reset with rst_n
+  // A read returns the descriptor as it was when its AR was taken, so that a
+  // walk can still bring back an old table after the tables change.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reads.delete();
@@ -605,6 +622,12 @@ module mmu_tb;
       end
       if (checks_on && axi_arvalid === 1'b1 && axi_arready) begin
         reads_accepted++;
+        partition_reads[axi_arid]++;
+        if (leaf_reads.exists(axi_araddr[39:3]))
+          leaf_reads[axi_araddr[39:3]]++;
+        if (reads_forbidden[axi_arid])
+          report_error($sformatf("AR of partition %0d at %h while every page asked for should hit the main TLB",
+                                 axi_arid, axi_araddr));
         if (axi_araddr[2:0] !== 3'd0 || axi_arlen !== 8'd0 || axi_arsize !== 3'd3 || axi_arburst !== 2'd1)
           report_error($sformatf("AR address %h len %0d size %0d burst %0d is not one aligned 8-byte beat",
                                  axi_araddr, axi_arlen, axi_arsize, axi_arburst));
@@ -614,7 +637,8 @@ module mmu_tb;
         outstanding[axi_arid] = 1'b1;
         if (verbose)
           $display("edge %0d: AR id %0d address %h", edge_count, axi_arid, axi_araddr);
-        reads.push_back('{id: axi_arid, address: axi_araddr,
+        reads.push_back('{id: axi_arid, address: axi_araddr, aborts: mmu_ref::aborts(axi_araddr),
+                          data: mmu_ref::read_word(axi_araddr, 1'b0),
                           due: edge_count + memory_random.range(r_latency_low, r_latency_high)});
       end
       if (!axi_rvalid || axi_rready === 1'b1) begin
@@ -639,11 +663,11 @@ module mmu_tb;
           r_valid_next = 1'b1;
           r_id_next = read.id;
           r_last_next = 1'b1;
-          if (mmu_ref::aborts(read.address)) begin
+          if (read.aborts) begin
             r_data_next = {memory_random.next(), memory_random.next()};
             r_resp_next = read.address[3] ? 2'd3 : 2'd2;
           end else begin
-            r_data_next = mmu_ref::read_word(read.address, 1'b0);
+            r_data_next = read.data;
             r_resp_next = 2'd0;
           end
         end else begin
@@ -1288,18 +1312,19 @@ module mmu_tb;
     logic [39:0] ipa;
     memory_timing(0, 0, 8, 8);
     configure();
+    // one page for every micro-TLB entry, so that the hit window uses them all
     for (int n = 0; n < PORT_COUNT; n++) begin
       pool[n].delete();
-      for (int k = 0; k < 6; k++) begin
-        ipa = page_ipa(0, 1, 0, (n / 4) * 8 + k);
+      for (int k = 0; k < MICRO_TLB_DEPTH; k++) begin
+        ipa = page_ipa(0, 1, 0, (n / 4) * 32 + k);
         set_leaf(n % 4, 3, ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
         pool[n].push_back(new_page(n % 4, ipa, 3, 40'hFFF));
       end
     end
 
-    $display("workload: warming %0d pages", PORT_COUNT * 6);
+    $display("workload: warming %0d pages", PORT_COUNT * MICRO_TLB_DEPTH);
     for (int n = 0; n < PORT_COUNT; n++)
-      for (int k = 0; k < 6; k++)
+      for (int k = 0; k < MICRO_TLB_DEPTH; k++)
         issue(n, n % 4, pool[n][k].ipa | 40'(test_random.below(4096)), 1'b0);
     wait_idle(8000);
 
@@ -1338,7 +1363,7 @@ module mmu_tb;
     worst = 0;
     for (int n = 0; n < PORT_COUNT; n++) begin
       partner = (n + 4) % PORT_COUNT;
-      issue_and_wait(n, n % 4, pool[partner][test_random.below(6)].ipa | 40'(test_random.below(4096)), 1'b0);
+      issue_and_wait(n, n % 4, pool[partner][test_random.below(MICRO_TLB_DEPTH)].ipa | 40'(test_random.below(4096)), 1'b0);
       if (int'(last_latency[n]) > worst)
         worst = int'(last_latency[n]);
       $display("workload: port %0d main-TLB hit in %0d cycles", n, last_latency[n]);
@@ -1349,6 +1374,21 @@ module mmu_tb;
     $display("FIGURE main_hit_latency_cycles %0d", worst);
     if (worst > 8)
       report_error($sformatf("main-TLB hit latency %0d exceeds 8 cycles", worst));
+
+    // Two misses of one partition alone in a cycle take both grants, so
+    // both answer as uncontended hits.
+    $display("workload: main-TLB hits two at a time");
+    for (int n = 0; n < PORT_COUNT / 2; n++) begin
+      partner = n + PORT_COUNT / 2;
+      issue(n, n % 4, pool[(n + 12) % PORT_COUNT][test_random.below(MICRO_TLB_DEPTH)].ipa, 1'b0);
+      issue(partner, n % 4, pool[(n + 4) % PORT_COUNT][test_random.below(MICRO_TLB_DEPTH)].ipa, 1'b0);
+      wait_idle(4000);
+      if (last_accept_edge[n] != last_accept_edge[partner])
+        $display("workload: ports %0d and %0d were accepted in different cycles", n, partner);
+      else if (last_latency[n] != 8 || last_latency[partner] != 8)
+        report_error($sformatf("ports %0d and %0d answered main-TLB hits taken together in %0d and %0d cycles",
+                               n, partner, last_latency[n], last_latency[partner]));
+    end
 
     for (int p = 0; p < 4; p++)
       register_expect(partition_register(p, REG_LOST_SLOTS), 32'd0, "LOST_SLOTS with arready always high");
@@ -1379,6 +1419,49 @@ module mmu_tb;
     $display("walks: %0d ports running", PORT_COUNT);
     wait_idle(40000);
     $display("walks: %0d reads, %0d faults answered", reads_accepted, fault_answers);
+
+    // walk a block and an invalid descriptor at levels 1 and 2 in every partition
+    $display("walks: blocks and invalid descriptors above level 3 in every partition");
+    memory_timing(0, 0, 2, 2);
+    for (int p = 0; p < 4; p++) begin
+      logic [39:0] ipa;
+      ipa = page_ipa(0, 9'h0C0 + 9'(p), test_random.below(512), test_random.below(512));
+      set_leaf(p, 1, ipa, leaf_descriptor(1, random_pa(), 1'b1, 1'b1, 1'b1));
+      issue_and_wait(p, p, ipa, 1'b0);
+      ipa = page_ipa(0, 9'h0C4 + 9'(p), 9'h55, test_random.below(512));
+      set_leaf(p, 2, ipa, leaf_descriptor(2, random_pa(), 1'b1, 1'b1, 1'b1));
+      issue_and_wait(p, p, ipa, 1'b0);
+      ipa = page_ipa(0, 9'h0C4 + 9'(p), 9'h56, test_random.below(512));
+      set_leaf(p, 2, ipa, invalid_descriptor());
+      issue_and_wait(p, p, ipa, 1'b0);
+      ipa = page_ipa(0, 9'h0C8 + 9'(p), test_random.below(512), test_random.below(512));
+      set_leaf(p, 1, ipa, invalid_descriptor());
+      issue_and_wait(p, p, ipa, 1'b0);
+    end
+
+    // For each index bit of the level-2 pointer cache, walk a page, then one
+    // whose entry differs in that bit, then one with the index and low tag
+    // bits of the first and the upper tag bits of the second. Only a pointer
+    // stored whole keeps the third off the first page's table.
+    $display("walks: level-2 pointer cache entries one index bit apart");
+    for (int index_bit = 0; index_bit < 5; index_bit++) begin
+      int partition;
+      logic [9:0] level3;
+      logic [39:0] first;
+      logic [39:0] second;
+      logic [39:0] third;
+      partition = index_bit % 3;
+      level3 = 10'(test_random.below(512));
+      first = {10'h0D0 + 10'(2 * index_bit), 4'h3, 5'd10, level3[8:0], 12'd0};
+      second = {10'h0D1 + 10'(2 * index_bit), 4'h9, 5'd10 ^ 5'(1 << index_bit), level3[8:0], 12'd0};
+      third = {10'h0D1 + 10'(2 * index_bit), 4'h3, 5'd10, level3[8:0], 12'd0};
+      set_leaf(partition, 3, first, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+      set_leaf(partition, 3, second, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+      set_leaf(partition, 3, third, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+      issue_and_wait(index_bit, partition, first, 1'b0);
+      issue_and_wait(index_bit, partition, second, 1'b0);
+      issue_and_wait(index_bit, partition, third, 1'b0);
+    end
   endtask
 
   // invalidations with table changes in mid-traffic, then directed cases
@@ -1623,6 +1706,65 @@ module mmu_tb;
     end
     register_write(REG_BUDGET_PERIOD, 32'd0);
     wait_idle(20000);
+
+    // Four ports of each partition miss their micro-TLBs on every request,
+    // and every lookup hits the main TLB, so each one is a single grant.
+    $display("budgets: grants per period in every partition");
+    set_wheel(32'hE4E4_E4E4, 8'd1);
+    memory_timing(0, 0, 3, 3);
+    for (int p = 0; p < 4; p++) begin
+      pool[p].delete();
+      for (int i = 0; i < MICRO_TLB_DEPTH + 2; i++)
+        pool[p].push_back(take_fresh(p));
+      foreach (pool[p][i])
+        issue(p, p, pool[p][i].ipa, 1'b0);
+    end
+    wait_idle(10000);
+    for (int n = 4; n < PORT_COUNT; n++) begin
+      pool[n].delete();
+      for (int i = 0; i < pool[n % 4].size(); i++)
+        pool[n].push_back(pool[n % 4][(i + 3 * (n / 4)) % pool[n % 4].size()]);
+    end
+    for (int p = 0; p < 4; p++)
+      register_write(partition_register(p, REG_BUDGET), 32'(3 + p));
+
+    // All partitions together, then each alone so that it takes both
+    // grants of a cycle, then all with the period off.
+    for (int round = 0; round < 6; round++) begin
+      bit limited;
+      limited = round < 5;
+      register_write(REG_BUDGET_PERIOD, limited ? 32'd32 : 32'd0);
+      for (int n = 0; n < PORT_COUNT; n++) begin
+        in_order[n] = 1'b1;
+        if (round == 0 || round == 5 || n % 4 == round - 1)
+          traffic(n, 0, 100, 0, -1);
+      end
+      wait_edges(96);
+      for (int n = 0; n < PORT_COUNT; n++)
+        slow_answers[n] = 0;
+      count_window = 1'b1;
+      periods = 6;
+      wait_edges(periods * 32);
+      count_window = 1'b0;
+      stop_traffic();
+      wait_idle(4000);
+      for (int p = 0; p < 4; p++) begin
+        if (round != 0 && round != 5 && p != round - 1)
+          continue;
+        lookups = 0;
+        for (int n = p; n < PORT_COUNT; n += 4)
+          lookups += int'(slow_answers[n]);
+        $display("budgets: partition %0d had %0d lookups in %0d cycles, budget %0d, period %0d", p, lookups,
+                 periods * 32, 3 + p, limited ? 32 : 0);
+        if (limited && (lookups > (periods + 1) * (3 + p) || lookups < (periods - 1) * (3 + p)))
+          report_error($sformatf("partition %0d had %0d lookups in %0d periods of budget %0d", p, lookups, periods, 3 + p));
+        if (!limited && lookups <= (periods + 1) * (3 + p))
+          report_error($sformatf("partition %0d had only %0d lookups in %0d cycles with budgets off", p, lookups,
+                                 periods * 32));
+      end
+    end
+    for (int n = 0; n < PORT_COUNT; n++)
+      in_order[n] = 1'b0;
     set_wheel(32'hE4E4_E4E4, 8'd4);
   endtask
 
@@ -1897,20 +2039,45 @@ module mmu_tb;
     set_wheel(32'h5555_5555, 8'd1);
     make_fresh(1, 120, 1'b1, 1'b1);
 
+    // Cached pages one bit away are looked up beside the page, two to a
+    // cycle so that one takes pipe B: two of the same set whose tags differ
+    // in one bit, then one in each neighbouring set with the same tag.
     $display("review: lookups landing around a fill");
-    for (int delay = 0; delay < 20; delay++) begin
-      page = take_fresh(1);
+    memory_timing(0, 0, 2, 2);
+    for (int delay = 0; delay < 25; delay++) begin
+      logic [39:0] near [4];
+      page = new_page(1, page_ipa(0, 9'h60 + 9'(delay), 0, (7 + 41 * delay) % 512), 3, 40'hFFF);
+      set_leaf(1, 3, page.ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+      near[0] = page.ipa ^ (40'h1 << (21 + delay % 9));
+      near[1] = page.ipa ^ (40'h1 << (21 + (delay + 4) % 9));
+      near[2] = page.ipa ^ 40'h2000;
+      near[3] = page.ipa ^ 40'h1000;
+      foreach (near[i]) begin
+        set_leaf(1, 3, near[i], leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+        issue_and_wait(14 + i % 2, 1, near[i], 1'b0);
+      end
+      leaf_reads[leaf_address(1, 3, page.ipa)[39:3]] = 0;
       issue(1, 1, page.ipa, 1'b0);
       mark = accepted[1];
       while (accepted[1] == mark)
         @(posedge clk);
       wait_edges(delay);
+      issue(12, 1, near[0] | 40'h8, 1'b0);
+      issue(13, 1, near[1] | 40'h10, delay % 2 == 0);
+      wait_edges(1);
       issue(2, 1, page.ipa | 40'h123, 1'b0);
+      issue(10, 1, near[2] | 40'h18, 1'b0);
       wait_edges(1);
       issue(3, 1, page.ipa | 40'h456, delay % 2 == 1);
+      issue(11, 1, near[3] | 40'h20, 1'b0);
       wait_idle(4000);
-      issue(4 + delay % 8, 1, page.ipa, 1'b0);
+      if (leaf_reads[leaf_address(1, 3, page.ipa)[39:3]] != 1)
+        report_error($sformatf("page %h was walked %0d times for lookups %0d cycles apart", page.ipa,
+                               leaf_reads[leaf_address(1, 3, page.ipa)[39:3]], delay));
+      leaf_reads.delete();
+      issue(4 + delay % 6, 1, page.ipa, 1'b0);
     end
+    memory_timing(0, 0, 12, 12);
 
     $display("review: permission upgrade after a read");
     set_wheel(32'hE4E4_E4E4, 8'd4);
@@ -1935,25 +2102,37 @@ module mmu_tb;
       issue_and_wait(14 - i, 0, upgraded.ipa, i % 2 == 0);
     end
 
+    // The leaf is read before the tables change and returns after the
+    // clear, so a walk that is not cancelled would cache the old page.
     $display("review: walk cancelled by an invalidation while a second port waits");
-    set_wheel(32'h5555_5555, 8'd1);
+    set_wheel(32'hE4E4_E4E4, 8'd1);
     memory_timing(0, 0, 60, 60);
-    for (int round = 0; round < 4; round++) begin
-      page = take_fresh(1);
-      issue(6, 1, page.ipa, 1'b0);
+    for (int p = 0; p < 4; p++)
+      if (p != 1)
+        register_write(partition_register(p, REG_WAY_MASK), 32'hF);
+    for (int round = 0; round < 8; round++) begin
+      int partition;
+      partition = (round + 1) % 4;
+
+      // cache the table pointers, so that the walk reads only the leaf
+      memory_timing(0, 0, 2, 2);
+      issue_and_wait(6, partition, take_fresh(partition).ipa, 1'b0);
+      memory_timing(0, 0, 60, 60);
+      page = take_fresh(partition);
+      issue(6, partition, page.ipa, 1'b0);
       mark = accepted[6];
       while (accepted[6] == mark)
         @(posedge clk);
-      wait_edges(4 + round * 3);
-      issue(7, 1, page.ipa | 40'h10, round % 2 == 1);
-      wait_edges(6);
-      if (round >= 2) begin
+      wait_edges(14 + (round / 4) * 6);
+      issue(7, partition, page.ipa | 40'h10, round % 2 == 1);
+      wait_edges(4);
+      if (round != 1) begin
         mmu_ref::open_change();
-        change_page(page, round == 3);
+        change_page(page, round % 4 == 3);
       end
-      invalidate(round == 1 ? SCOPE_ALL : SCOPE_PARTITION, 1, page.ipa);
+      invalidate(round == 1 ? SCOPE_ALL : round == 5 ? SCOPE_PAGE : SCOPE_PARTITION, partition, page.ipa);
       wait_idle(6000);
-      issue_and_wait(10, 1, page.ipa, 1'b0);
+      issue_and_wait(10, partition, page.ipa, 1'b0);
     end
 
     $display("review: two ports on one page in one cycle");
@@ -1979,6 +2158,175 @@ module mmu_tb;
       wait_idle(4000);
     end
     set_wheel(32'hE4E4_E4E4, 8'd4);
+  endtask
+
+  // main TLB over every set, way and owner
+  page_t       micro_pages [PORT_COUNT][$];
+  bit          sweep_faults [4][SETS];
+
+  function automatic logic [39:0] sweep_ipa(int set);
+    return page_ipa(0, 9, set % 32, set);
+  endfunction
+
+  function automatic void sweep_new_leaf(int partition, int set);
+    set_leaf(partition, 3, sweep_ipa(set), leaf_descriptor(3, random_pa(), 1'b1, test_random.chance(80), 1'b1));
+  endfunction
+
+  task automatic sweep_lookup(int n, int partition, int set, bit write);
+    issue(n, partition, sweep_ipa(set) | 40'(test_random.below(4096)), write);
+  endtask
+
+  // walk a page whose fill is dropped for an empty way mask, so that the
+  // fill unit holds that partition when a clear comes
+  task automatic sweep_drop_fill(int n, int partition);
+    register_write(partition_register(partition, REG_WAY_MASK), 32'h0);
+    issue_and_wait(n, partition, page_ipa(0, 10, partition, 0), 1'b0);
+    register_write(partition_register(partition, REG_WAY_MASK), 32'hF);
+  endtask
+
+  // invalidate two partitions back to back, after new tables for them
+  task automatic sweep_clear(int first, int second);
+    mmu_ref::open_change();
+    for (int s = 0; s < SETS; s++) begin
+      sweep_new_leaf(first, s);
+      sweep_new_leaf(second, s);
+    end
+    for (int n = 0; n < PORT_COUNT; n++)
+      foreach (micro_pages[n][i])
+        if (micro_pages[n][i].partition == first || micro_pages[n][i].partition == second)
+          set_leaf(micro_pages[n][i].partition, 3, micro_pages[n][i].ipa, invalid_descriptor());
+    close_on_idle = 1'b1;
+    register_write(REG_INV_CMD, {26'd0, 2'(first), 2'd0, 2'(SCOPE_PARTITION)});
+    register_write(REG_INV_CMD, {26'd0, 2'(second), 2'd0, 2'(SCOPE_PARTITION)});
+    invalidate(SCOPE_NONE, 0, 40'd0);
+    if (mmu_ref::change_open) begin
+      report_error($sformatf("invalidation of partitions %0d and %0d did not complete", first, second));
+      mmu_ref::close_change();
+    end
+  endtask
+
+  // Walk every page of the cleared partitions again, while every entry of
+  // the other two must still hit. An entry whose owner reads wrongly is
+  // either kept, and its old page comes back, or cleared, and read again.
+  // Only the ports whose micro-TLBs hold pages of the cleared partitions are
+  // used, so that the others keep theirs for the second pair.
+  task automatic sweep_recheck(int first, int second);
+    logic [3:0] kept;
+    int ports [$];
+    kept = 4'hF & ~(4'(1) << first) & ~(4'(1) << second);
+    for (int n = 0; n < PORT_COUNT; n++)
+      if ((n / 4 + 1) % 4 == first || (n / 4 + 1) % 4 == second)
+        ports.push_back(n);
+    reads_forbidden = kept;
+
+    // pages a micro-TLB held now fault, so no refill hides a stale entry
+    foreach (ports[j])
+      foreach (micro_pages[ports[j]][i]) begin
+        issue(ports[j], micro_pages[ports[j]][i].partition, micro_pages[ports[j]][i].ipa, 1'b0);
+        sweep_faults[micro_pages[ports[j]][i].partition][micro_pages[ports[j]][i].ipa[20:12]] = 1'b1;
+      end
+
+    for (int s = 0; s < SETS; s++)
+      for (int q = 0; q < 4; q++)
+        if (!(kept[q] && sweep_faults[q][s]))
+          sweep_lookup(ports[(s + 3 * q) % ports.size()], q, s, 1'b0);
+    wait_idle(40000);
+    reads_forbidden = '0;
+  endtask
+
+  task automatic test_sets();
+    int cleared_set [4];
+    int unsigned start;
+    memory_timing(0, 0, 1, 1);
+    configure();
+    set_wheel(32'hE4E4_E4E4, 8'd1);
+    for (int p = 0; p < 4; p++)
+      register_write(partition_register(p, REG_WAY_MASK), 32'hF);
+
+    // give every partition its own translation of the same IPA in each set
+    for (int s = 0; s < SETS; s++)
+      for (int p = 0; p < 4; p++)
+        set_leaf(p, 3, sweep_ipa(s), leaf_descriptor(3, random_pa(), 1'b1, 1'b1, test_random.chance(50)));
+    for (int p = 0; p < 4; p++)
+      set_leaf(p, 3, page_ipa(0, 10, p, 0), leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+
+    // Fill every entry, a quarter of the sets at a time. Every partition
+    // fills the same quarter with its own four ports, which rotate through the
+    // partitions, and fills take the lowest free way, so the owners of each
+    // way change from set to set.
+    $display("sets: filling %0d entries", SETS * 4);
+    start = edge_count;
+    fair_reads = 48;
+    for (int n = 0; n < PORT_COUNT; n++)
+      for (int i = 0; i < SETS / 4; i++)
+        sweep_lookup(n, (n / 4 + i / 32) % 4, 128 * (i / 32) + 4 * (i % 32) + n % 4, 1'b0);
+    wait_idle(40000);
+    fair_reads = 0;
+    $display("sets: filled in %0d cycles, %0d reads, longest wait %0d reads of a partition", edge_count - start,
+             reads_accepted, most_waited_reads);
+
+    // page scope on four sets, one partition each, written back to back
+    $display("sets: page invalidations back to back");
+    mmu_ref::open_change();
+    for (int p = 0; p < 4; p++) begin
+      cleared_set[p] = 4 * test_random.below(SETS / 4) + p;
+      set_leaf(p, 3, sweep_ipa(cleared_set[p]), leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+    end
+    close_on_idle = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      register_write(REG_INV_PAGE, {4'd0, sweep_ipa(cleared_set[p])[39:12]});
+      register_write(REG_INV_CMD, {26'd0, 2'(p), 2'd0, 2'(SCOPE_PAGE)});
+    end
+    invalidate(SCOPE_NONE, 0, 40'd0);
+    if (mmu_ref::change_open) begin
+      report_error("page invalidations did not complete");
+      mmu_ref::close_change();
+    end
+
+    // the other partitions keep their entries in those sets
+    reads_forbidden = 4'hF;
+    for (int p = 0; p < 4; p++)
+      for (int q = 0; q < 4; q++)
+        if (q != p)
+          sweep_lookup(4 * q + p, q, cleared_set[p], 1'b0);
+    wait_idle(4000);
+    reads_forbidden = '0;
+    for (int p = 0; p < 4; p++)
+      sweep_lookup(4 * p + 3, p, cleared_set[p], 1'b0);
+    wait_idle(4000);
+
+    // The lookups below make no fill, so the fill unit still holds partition
+    // 1 at the next clear. An entry whose owner follows the fill unit is then
+    // cleared with the wrong pair.
+    sweep_drop_fill(15, 1);
+
+    // look up every entry from ports whose micro-TLBs never held it
+    $display("sets: every entry hits without a walk");
+    start = edge_count;
+    reads_forbidden = 4'hF;
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      micro_pages[n].delete();
+      for (int k = n % 4; k < SETS; k += 4) begin
+        sweep_lookup(n, (n / 4 + 1) % 4, k, test_random.chance(30));
+        micro_pages[n].push_back(new_page((n / 4 + 1) % 4, sweep_ipa(k), 3, 40'hFFF));
+        if (micro_pages[n].size() > MICRO_TLB_DEPTH)
+          micro_pages[n].delete(0);
+      end
+    end
+    wait_idle(20000);
+    reads_forbidden = '0;
+    $display("sets: checked in %0d cycles", edge_count - start);
+
+    // odd partitions first, so that an even owner read as odd shows
+    $display("sets: partitions 1 and 3 invalidated");
+    start = edge_count;
+    sweep_clear(1, 3);
+    sweep_recheck(1, 3);
+    $display("sets: partitions 0 and 2 invalidated");
+    sweep_drop_fill(0, 0);
+    sweep_clear(0, 2);
+    sweep_recheck(0, 2);
+    $display("sets: rechecked in %0d cycles, %0d reads in all", edge_count - start, reads_accepted);
   endtask
 
   // end of run
@@ -2011,8 +2359,10 @@ module mmu_tb;
     port_random = new(64'(seed) * 64'd104729 + 64'd2);
     memory_random = new(64'(seed) * 64'd1299709 + 64'd3);
     mmu_ref::reset_registers();
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       lost_expected[p] = 0;
+      partition_reads[p] = 0;
+    end
     for (int r = 0; r < 5; r++)
       fresh_counter[r] = 0;
     wheel_restart();
@@ -2021,8 +2371,8 @@ module mmu_tb;
       forever #(period_ns / 2.0) clk = ~clk;
       forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
       begin
-        #(300_000.0);
-        report_error("watchdog: the run did not end within 300 us");
+        #(1_000_000.0);
+        report_error("watchdog: the run did not end within 1 ms");
         finish_run();
       end
     join_none
@@ -2058,6 +2408,7 @@ module mmu_tb;
       "core_reset": test_core_reset();
       "register_reset": test_register_reset();
       "review": test_review();
+      "sets": test_sets();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

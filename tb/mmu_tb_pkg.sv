@@ -13,6 +13,7 @@ package mmu_tb_pkg;
   typedef struct packed {
     request_t    request;
     int unsigned accept_edge;
+    int unsigned partition_reads;
   } pending_t;
 
   // page that a master may pick, with the offset it may add and the level of its leaf (0: none)
@@ -28,6 +29,8 @@ package mmu_tb_pkg;
   typedef struct packed {
     logic [1:0]  id;
     logic [39:0] address;
+    logic        aborts;
+    logic [63:0] data;
     int unsigned due;
   } read_t;
 
