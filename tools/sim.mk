@@ -24,7 +24,8 @@ BENCH_RUNS := \
   axi_errors:+test=axi_errors+seed=7 \
   core_reset:+test=core_reset+seed=8 \
   register_reset:+test=register_reset+seed=9 \
-  review:+test=review+seed=10
+  review:+test=review+seed=10 \
+  sets:+test=sets+seed=11
 
 BENCH_PERIOD := +period_ns=9.615
 
