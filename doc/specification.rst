@@ -1016,8 +1016,9 @@ the testbench accepts a translation from either the old or the new tables.
        one port at a time. Prints ``FIGURE hit_throughput`` (accepted
        requests per cycle, lowest port, in a window where every port hits)
        and ``FIGURE main_hit_latency_cycles`` (largest count from acceptance
-       to response of those main-TLB hits, 7 by section Pipeline and
-       latency). Gives the activity for power.
+       to response of those main-TLB hits, 8 by section Pipeline and
+       latency). Every micro-TLB entry is used, and two ports of one
+       partition are checked together. Gives the activity for power.
    * - walks
      - Misses and walks at every level on all ports under random stalls,
        blocks at levels 1 and 2, IPAs with bit 39 set, walk cache hits at
@@ -1051,7 +1052,12 @@ the testbench accepts a translation from either the old or the new tables.
      - Directed cases of the design review: lookups of one page landing on
        every cycle from before to well after its fill, a permission upgrade
        after a read, a walk cancelled by an invalidation while a second port
-       waits on it, and two ports on one page in one cycle.
+       waits on it, cancelled walks in all four partitions, and two ports on
+       one page in one cycle.
+   * - sets
+     - Fills all 2,048 main-TLB entries over every set, way and partition,
+       checks that each page then hits without a walk, and invalidates in
+       pairs to check what each command clears.
 
 Assertions in the RTL check that every grant, fill grants included, is charged
 to its own partition (arbiter), that an AR is loaded in its owner's slot and
