@@ -31,15 +31,20 @@ if {[info exists env(SYNTH_PARAMETERS)]} {
 read_rtl -top $top {*}$parameters {*}$env(SYNTH_RTL)
 link_design $top
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
+read_sdc $env(SYNTH_RESERVE)
 
-# Build for speed at high effort
-# While one loop misses the clock by far, the default goal gives up the
-# whole clock and lets every other path slip by as much. The speed goal
-# keeps pressing on every path, and high effort keeps the better of two builds.
+# Build for the clock at high effort
+# The reserve file holds the arbiter loop 2.5 ns inside the clock. The
+# balanced goal stops at the clock, where the speed goal went on to about
+# 6.9 ns and paid for it with a sixth more cells.
 file delete -force $env(SYNTH_STAGES)
-synthesize -effort high -goal speed -stages $env(SYNTH_STAGES)
+synthesize -effort high -stages $env(SYNTH_STAGES)
 
 report_results
 report_cell_usage
 report_checks -path_count 5 -format end
 write_netlist -flat -paths $out
+
+# Show the arbiter loop under its reserve
+set arbiter_loop [get_cells u_lookup_core/u_arbiter/*]
+report_checks -from $arbiter_loop -to $arbiter_loop -path_count 3
