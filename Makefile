@@ -29,10 +29,11 @@ DONT_USE := sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_
 RTL ?= rtl/mmu_pkg.sv $(filter-out rtl/mmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC ?= constraints/mmu.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+RESERVE_SDC := flow/reserve.sdc
 NETLIST := $(BUILD)/synth/$(TOP).v
 SYNTH_PARAMETERS ?=
 
-FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) \
+FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_RESERVE=$(RESERVE_SDC) \
 	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_SRAM_LEFS="$(SRAM_LEFS)" \
 	FLOW_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" FLOW_FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIBS)" \
 	FLOW_TYPICAL_LIBS="$(TYPICAL_LIB) $(SRAM_LIBS)" \
@@ -47,7 +48,7 @@ include tools/tools.mk
 -include tools/checks.mk
 
 .PHONY: all synth size-trial floorplan place cts groute route final gds early picture clock-check \
-	test-clock-check check-floorplan test-check-floorplan equiv flow-checks ci-flow clean FORCE
+	test-clock-check check-floorplan test-check-floorplan equiv flow-checks ci-flow signoff clean FORCE
 all: gds
 
 # Content stamps
@@ -63,12 +64,12 @@ $(BUILD)/stamps/$(1): $(2) FORCE
 endef
 FORCE:
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(SRAM_LEFS) $(SRAM_LIBS) $(SRAM_FAST_LIBS)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(RESERVE_SDC) $(SRAM_LEFS) $(SRAM_LIBS) $(SRAM_FAST_LIBS)
 
-$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) $(SRAM_LIBS) tools/synth.tcl,$(SYNTH_PARAMETERS)))
+$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) $(RESERVE_SDC) $(SRAM_LIBS) tools/synth.tcl,$(SYNTH_PARAMETERS)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
-$(eval $(call content_stamp,place,$(BUILD)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl))
-$(eval $(call content_stamp,cts,$(BUILD)/3_place.def $(FLOW_COMMON) flow/cts.tcl))
+$(eval $(call content_stamp,place,$(BUILD)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/tree.tcl))
+$(eval $(call content_stamp,cts,$(BUILD)/3_place.def $(FLOW_COMMON) flow/cts.tcl flow/tree.tcl))
 $(eval $(call content_stamp,groute,$(BUILD)/4_cts.def $(FLOW_COMMON) flow/groute.tcl))
 $(eval $(call content_stamp,route,$(BUILD)/5_1_groute.def $(FLOW_COMMON) flow/route.tcl,$(ROUTE_CONGESTED) $(ROUTE_TIME_LIMIT)))
 $(eval $(call content_stamp,final,$(BUILD)/5_2_route.def $(FLOW_COMMON) flow/final.tcl))
@@ -91,7 +92,7 @@ size-trial: $(SRAM_LIBS)
 	@for entries in $(TRIAL_ENTRIES); do \
 		printf 'MICRO_TLB_ENTRIES %2d: %s\n' $$entries "$$(grep -m1 '^cells' $(BUILD)/trial/$$entries/synth.log)"; \
 	done
-$(BUILD)/trial/%/$(TOP).v: $(RTL) $(SDC_FILES) tools/synth.tcl
+$(BUILD)/trial/%/$(TOP).v: $(RTL) $(SDC_FILES) $(RESERVE_SDC) tools/synth.tcl
 	$(call synthesize,$@,MICRO_TLB_ENTRIES=$*)
 
 # Layout stages
@@ -170,15 +171,21 @@ equiv: $(NETLIST)
 	$(call equivalence,$(LAST_NETLIST),$(BUILD)/equiv)
 
 # Checks of the last stage that the flow reached
+PENDING ?= signoff/pending
 CHECK_STAGE = $(basename $(notdir $(LAST_NETLIST)))
 flow-checks:
 	$(call layout_stage,flow/checks.tcl,$(BUILD)/logs/checks.log)
-	$(PYTHON) scripts/flow_checks.py --build $(BUILD) --pending signoff/pending --top $(TOP)
+	$(PYTHON) scripts/flow_checks.py --build $(BUILD) --pending $(PENDING) --top $(TOP)
 
 # The flow at full size, as far as it routes, then its checks
 # Detailed routing follows a global route that leaves no gcell edge short,
 # and stops after CI_ROUTE_TIME_LIMIT seconds with what violations are left.
+# A failing check of the project's own passes only while the pending list
+# has a row for it, keyed by its name without a colon (clock_check for
+# clock-check). The stage checks and the early sign-off run judge their
+# items against the list themselves.
 CI_ROUTE_TIME_LIMIT ?= 1200
+OWN_CHECKS := clock-check equiv check-floorplan test-check-floorplan
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory groute || exit 1; \
@@ -186,11 +193,29 @@ ci-flow:
 		$(MAKE) --no-print-directory final ROUTE_CONGESTED=1 ROUTE_TIME_LIMIT=$(CI_ROUTE_TIME_LIMIT) || exit 1; \
 	else echo "ci-flow: global route is short of tracks, so detailed routing is left out"; fi; \
 	status=0; \
-	for target in flow-checks clock-check equiv check-floorplan test-check-floorplan early; do \
+	for target in flow-checks $(OWN_CHECKS) early; do \
 		echo "ci-flow: $$target"; \
-		$(MAKE) --no-print-directory $$target || { echo "ci-flow: $$target FAILED"; status=1; }; \
+		$(MAKE) --no-print-directory $$target PENDING=$(PENDING) && continue; \
+		if [[ " $(OWN_CHECKS) " == *" $$target "* ]] && \
+			$(PYTHON) scripts/flow_checks.py --pending $(PENDING) --listed $${target//-/_}; then \
+			echo "ci-flow: $$target failed as listed in $(PENDING)"; \
+		else echo "ci-flow: $$target FAILED"; status=1; fi; \
 	done; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Sign-off from a clean checkout, to GDS, with the project's own checks
+# One whole run of the sign-off command takes about an hour and 30 GB, so
+# this stays out of CI. Detailed routing runs on a congested global route
+# too, so that sign-off judges whatever layout the flow reaches.
+signoff:
+	$(MAKE) --no-print-directory clean
+	$(MAKE) --no-print-directory gds ROUTE_CONGESTED=1
+	@status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	for target in scan-shift four-state clock-check check-floorplan; do \
+		echo "signoff: $$target"; \
+		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; exit $$status
 
 # Picture of a placed layout, labelled with the run that made it
 PICTURE_DEF ?= $(BUILD)/3_place.def
@@ -204,3 +229,22 @@ picture: $(PICTURE_DEF) flow/picture.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# Documents build without warnings
+DOCS := $(wildcard doc/*.rst) $(wildcard runs/*.rst) README.rst tools/README.rst
+docs:
+	@mkdir -p build/doc
+	@for file in $(DOCS); do \
+		python3 -m docutils --halt=warning $$file build/doc/$$(echo $$file | tr / _).html || exit 1; \
+	done; echo "docs: $(words $(DOCS)) documents built"
+
+# Continuous integration, the README's test command
+# The function checks run first, then the flow at full size with its own
+# checks, then the project's scan and four-state simulations and the documents.
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory scan-shift four-state test-scan-shift test-four-state
+	$(MAKE) --no-print-directory docs
+	@echo "ci: every step passed"
+.PHONY: docs ci

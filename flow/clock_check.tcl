@@ -60,6 +60,41 @@ foreach pin $sinks {
 }
 set skew [expr {$latest - $earliest}]
 
+# Split the arrivals by kind of leaf, to show how the gated branches stand
+set gated {}
+foreach gate [get_cells -quiet -filter "ref_name =~ *lclkp*" *] {
+    set nets [get_nets -quiet -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
+    while {[llength $nets]} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match *__clk* [get_property $cell ref_name]] || [string match *__buf* [get_property $cell ref_name]]} {
+                lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+                dict set gated [get_full_name $pin] 1
+            }
+        }
+        set nets $next
+    }
+}
+foreach kind {gated free macro} {
+    set range($kind) {}
+}
+foreach pin $sinks {
+    set name [get_full_name $pin]
+    set kind [expr {[dict exists $gated $name] ? "gated" : "free"}]
+    if {[lsearch -exact $macro_pins $pin] >= 0} {
+        set kind macro
+    }
+    lappend range($kind) [get_property $pin arrival_max_rise]
+}
+foreach kind {gated free macro} {
+    if {[llength $range($kind)]} {
+        puts [format "clock_check: %s: %d %s leaves from %.3f to %.3f ns" $corner [llength $range($kind)] $kind \
+            [tcl::mathfunc::min {*}$range($kind)] [tcl::mathfunc::max {*}$range($kind)]]
+    }
+}
+
 # Judge against the limits
 puts [format "clock_check: %s: %d clock pins, %d of them on macros" $corner [llength $sinks] $macro_count]
 puts [format "clock_check: %s: latest %.3f ns at %s" $corner $latest $latest_pin]

@@ -2,49 +2,146 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 open_stage 3_place
+read_reserve
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build/reports
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+source [file join [file dirname [info script]] tree.tcl]
+
 # Keep tie cells off their neighbours' poly
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Find the root's place at the die centre
-# A macro and its halo may cover the centre, so the root then moves straight
-# up or down to the nearer edge of that halo.
+# Find the die centre
 set die [$block getDieArea]
-set root_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set root_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] / double($dbu) - $macro_halo}]
-    set x1 [expr {[$box xMax] / double($dbu) + $macro_halo}]
-    set y0 [expr {[$box yMin] / double($dbu) - $macro_halo}]
-    set y1 [expr {[$box yMax] / double($dbu) + $macro_halo}]
-    if {$root_x > $x0 && $root_x < $x1 && $root_y > $y0 && $root_y < $y1} {
-        set root_y [expr {$root_y - $y0 < $y1 - $root_y ? $y0 - $row_height : $y1 + $row_height}]
+lassign [clear_of_macros [expr {([$die xMin] + [$die xMax]) / 2.0}] [expr {([$die yMin] + [$die yMax]) / 2.0}]] root_x root_y
+puts [format "cts: clock tree rooted at (%.1f, %.1f) um" [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+
+# Collect the sinks of clk, with the clock gates apart
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+set gates {}
+foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match *lclkp* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates [sink_place $iterm]
+    } else {
+        lappend sinks [sink_place $iterm]
     }
 }
-puts [format "cts: clock root at (%.1f, %.1f) um" $root_x $root_y]
+puts "cts: [llength $sinks] sinks and [llength $gates] clock gates on clk"
 
-# Put the root buffer behind the clk pin
-# Every sink of clk, gated or not, then hangs below the root, and the wire
-# from the north pin down to the root is buffered as the trunk.
-set root [insert_buffer -buffer_cell $clock_root_cell -net [get_nets clk] -location [list $root_x $root_y] \
-    -buffer_name clock_root -net_name clock_root]
-$root setPlacementStatus FIRM
+# Buffer the pin and hang every sink on it
+# The input port's own driver would else drive the whole way to the centre,
+# and its slow edge would slow every level below. The pin buffer drives the
+# wire to the centre, where the first level of the tree stands.
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set root_net [tree_buffer $clock_buffer_cell clock_root [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {[[$block getCoreArea] yMax] - $row_height * $dbu}] $clock_net CLOCK]
+hang_sinks [concat $sinks $gates] $root_net
 
-# Build the tree
-clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_tree_buffers -max_skew $clock_max_skew \
-    -distance_between_buffers $clock_buffer_distance
-$root setPlacementStatus PLACED
+# Grow the tree from the centre
+# A clock gate adds its own delay and one buffer level behind it, so the
+# gates hang on the nets two levels above the leaves.
+set tree [dict create cell $clock_buffer_cell levels $clock_tree_levels type CLOCK]
+grow $root_net $sinks $gates 0 clock_tree $root_x $root_y
+set leaf_buffers $tree_leaves
+puts "cts: [llength [get_cells clock_tree_*]] buffers in $clock_tree_levels levels below the pin buffer"
+
+# Put one level of buffers behind each clock gate
+# They stand at the gate and share its registers out by place, so that a
+# gated register sees the gate and one buffer where others see two buffers.
+set gated_buffers 0
+set gated_branch {}
+set gate_index 0
+foreach gate $gates {
+    set net [[[[lindex $gate 2] getInst] findITerm GCLK] getNet]
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend leaves [sink_place $iterm]
+        }
+    }
+    set groups [list $leaves]
+    while {[llength [lindex $groups 0]] > $clock_leaf_limit} {
+        set groups [concat {*}[lmap group $groups { lrange [halve $group] 2 3 }]]
+    }
+    set feeder [[[[[lindex $gate 2] getNet] getFirstOutput] getInst] getName]
+    set index 0
+    foreach group $groups {
+        set leaf [tree_buffer $clock_buffer_cell clock_gated_${gate_index}_$index {*}[lrange $gate 0 1] $net CLOCK]
+        lappend leaf_buffers clock_gated_${gate_index}_$index
+        dict set gated_branch clock_gated_${gate_index}_$index $feeder
+        hang_sinks $group $leaf
+        incr index
+        incr gated_buffers
+    }
+    incr gate_index
+}
+global_connect
+puts "cts: $gated_buffers buffers behind [llength $gates] clock gates"
+
+# Even out the branches by delay cells in front of the early ones
+# The tree is balanced by levels but not by load. Each branch at
+# clock_balance_level is timed by the latest of its leaves, gated ones
+# included, and one that ends more than a step before the latest branch
+# gets delay cells at its input, the longest first, for a few rounds. A
+# delay cell must stand at the branch buffer, since it is too weak to drive
+# the branch's wire, and each round is timed after legalizing.
+set_propagated_clock [get_clocks clk]
+set branch_of {}
+foreach leaf $leaf_buffers {
+    if {[dict exists $gated_branch $leaf]} {
+        set branch [dict get $gated_branch $leaf]
+    } else {
+        set branch $leaf
+    }
+    dict set branch_of $leaf [join [lrange [split $branch _] 0 [expr {1 + $clock_balance_level}]] _]
+}
+for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    detailed_placement
+    estimate_parasitics -placement
+    set branch_end {}
+    dict for {leaf branch} $branch_of {
+        set arrival [get_property [get_pins $leaf/X] arrival_max_rise]
+        if {![dict exists $branch_end $branch] || $arrival > [dict get $branch_end $branch]} {
+            dict set branch_end $branch $arrival
+        }
+    }
+    set target [tcl::mathfunc::max {*}[dict values $branch_end]]
+    set earliest [tcl::mathfunc::min {*}[dict values $branch_end]]
+    set padded 0
+    dict for {branch end} $branch_end {
+        set gap [expr {$target - $end}]
+        foreach {cell delay} $clock_delay_cells {
+            while {$gap - $delay > -$clock_balance_step / 2 && $gap > $clock_balance_step} {
+                set index [llength [get_cells -quiet ${branch}_delay_*]]
+                set inst [$block findInst $branch]
+                insert_buffer -buffer_cell $cell -load_pins [get_pins $branch/A] \
+                    -buffer_name ${branch}_delay_$index -net_name ${branch}_delay_$index
+                [[[[$inst findITerm A] getNet] getFirstOutput] getInst] setLocation {*}[$inst getLocation]
+                set gap [expr {$gap - $delay}]
+                incr padded
+            }
+        }
+    }
+    puts [format "cts: balance round %d: %d branches end from %.3f to %.3f ns, %d delay cells added" \
+        $round [dict size $branch_end] $earliest $target $padded]
+    if {$padded == 0} break
+}
+global_connect
+
+# Build reg_clk's own small tree
+clock_tree_synthesis -clk_nets [get_nets [[[$block findBTerm reg_clk] getNet] getName]] \
+    -buf_list $clock_tree_buffers -max_slew $clock_max_slew
+detailed_placement
 
 # Read the constraints again with the tree built
 # The port budgets then count from the clock's mean arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
+read_reserve
 
 # Keep the scan_en buffer tree as repair_design built it
 set scan_tree {}

@@ -361,6 +361,129 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Insert taps, with rows cut back from the macros by the halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# Find the registers that capture a macro's read data
+# They lie behind the dout net, at most a few gates on (the fault queues
+# choose between a write and the macro in front of their head registers).
+proc capture_registers {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        if {[$master isSequential]} {
+            lappend found $inst
+            continue
+        }
+        if {$depth == 0} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend found {*}[capture_registers [$output getNet] [expr {$depth - 1}]]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Note the rows and what the taps take of them
+set row_spans {}
+set row_orients {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    dict set row_orients [$box yMin] [$row getOrient]
+}
+set taken {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Give a register the free place nearest the x it asks for, in the first row
+# of the list that has one within reach, or nothing
+proc capture_slot {inst want_x rows reach} {
+    set width [[$inst getMaster] getWidth]
+    set site [dbu $::site_width]
+    foreach y $rows {
+        set near {}
+        if {[dict exists $::taken $y]} {
+            foreach item [dict get $::taken $y] {
+                if {[lindex $item 1] > $want_x - $reach - $width && [lindex $item 0] < $want_x + $reach + $width} {
+                    lappend near $item
+                }
+            }
+        }
+        foreach span [dict get $::row_spans $y] {
+            lassign $span row_x0 row_x1
+            for {set step 0} {$step <= $reach / $site} {incr step} {
+                foreach sign {1 -1} {
+                    set x [expr {$row_x0 + round(double($want_x + $sign * $step * $site - $row_x0) / $site) * $site}]
+                    if {$x < $row_x0 || $x + $width > $row_x1} continue
+                    set free 1
+                    foreach item $near {
+                        if {$x < [lindex $item 1] && [lindex $item 0] < $x + $width} {
+                            set free 0
+                            break
+                        }
+                    }
+                    if {$free} {
+                        dict lappend ::taken $y [list $x [expr {$x + $width}]]
+                        return [list $x $y]
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Put the read capture registers in the rows in front of each macro's dout pins
+# Read data leaves the macros after the falling edge, and the dout pins may
+# drive 27.6 fF. The registers are placed there and held (FIRM), so that
+# placement and repair build the rest around them.
+set captured 0
+set capture_seen {}
+set capture_reach [dbu 60.0]
+foreach macro $macros {
+    set box [$macro getBBox]
+    set halo [dbu $macro_halo]
+    set wanted {}
+    foreach iterm [$macro getITerms] {
+        if {![string match {dout*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set south [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax]}]
+        foreach inst [capture_registers [$iterm getNet] 2] {
+            if {[dict exists $capture_seen $inst]} continue
+            dict set capture_seen $inst 1
+            lappend wanted [list $pin_x $south $inst]
+        }
+    }
+    foreach item [lsort -integer -index 0 $wanted] {
+        lassign $item pin_x south inst
+        set width [[$inst getMaster] getWidth]
+        set rows {}
+        foreach y [dict keys $row_spans] {
+            set row_top [expr {$y + [dbu $row_height]}]
+            if {($south && $row_top <= [$box yMin] - $halo) || (!$south && $y >= [$box yMax] + $halo)} {
+                lappend rows [list [expr {$south ? [$box yMin] - $row_top : $y - [$box yMax]}] $y]
+            }
+        }
+        set rows [lmap pair [lsort -integer -index 0 $rows] { lindex $pair 1 }]
+        set slot [capture_slot $inst [expr {$pin_x - $width / 2}] $rows $capture_reach]
+        if {$slot eq ""} {
+            error "floorplan: no room for [$inst getName] at [$macro getName]"
+        }
+        $inst setLocation {*}$slot
+        $inst setOrient [dict get $row_orients [lindex $slot 1]]
+        $inst setPlacementStatus FIRM
+        incr captured
+    }
+    puts [format "floorplan: %d read capture registers at %s" [llength $wanted] [$macro getName]]
+}
+puts "floorplan: $captured read capture registers placed at their macros"
+
 # Build the power grid
 source [file join [file dirname [info script]] pdn.tcl]
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 open_stage 4_cts
+read_reserve
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build/reports
 foreach {layer adjustment} $routing_adjustments {

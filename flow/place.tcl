@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 open_stage 2_floorplan
+read_reserve
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build/reports
 
@@ -46,11 +47,70 @@ buffer_ports -inputs -outputs
 # and repair_design below adds what the limits need.
 global_placement -timing_driven -density $place_density -random_seed $place_seed -keep_resize_below_overflow 0
 
+# Free the read capture registers that the floorplan held at the macros
+# From here on repair may size them, and the legalizer must then be able to
+# move them by a site or two.
+set freed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        incr freed
+    }
+}
+puts "place: $freed read capture registers freed"
+
 # Stitch the scan chains by place, then join the new output buffers to the supplies
 scan_stitch
 global_connect
 
+# Build the reset tree
+# The synchronized reset reaches every register with an asynchronous reset
+# or set, across the whole die. Repair chained 28 buffers in series for it,
+# so it gets a tree of quarters from the middle of its loads instead. The
+# tree's cells and nets are kept out of later repair, which prices long
+# signal wires as met1 and would cut every branch into short pieces.
+source [file join [file dirname [info script]] tree.tcl]
+set block [ord::get_db_block]
+set reset_pins {}
+foreach inst [$block getInsts] {
+    foreach pin {RESET_B SET_B} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict incr reset_pins [[$iterm getNet] getName]
+        }
+    }
+}
+set reset_net [lindex [lsort -integer -stride 2 -index 1 -decreasing $reset_pins] 0]
+set reset_net [$block findNet $reset_net]
+set loads {}
+foreach iterm [$reset_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend loads [sink_place $iterm]
+    }
+}
+set root_net [tree_buffer $reset_buffer_cell reset_root {*}[centroid $loads] $reset_net]
+hang_sinks $loads $root_net
+set tree [dict create cell $reset_buffer_cell levels $reset_tree_levels type SIGNAL]
+grow $root_net $loads {} 0 reset_tree {*}[centroid $loads]
+global_connect
+set reset_tree [get_cells {reset_root reset_tree_*}]
+set_dont_touch $reset_tree
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $reset_tree]]
+puts "place: reset net [$reset_net getName] reaches [llength $loads] pins through [llength $reset_tree] buffers"
+
 # Repair slew, load and fanout, including the scan_en tree
+estimate_parasitics -placement
+repair_design
+join_regions
+detailed_placement
+
+# Repair setup on the placement, held to the arbiter's reserve
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+join_regions
+detailed_placement
+
+# Repair what sizing and legalizing left over the limits
 estimate_parasitics -placement
 repair_design
 join_regions
@@ -58,34 +118,27 @@ detailed_placement
 improve_placement
 check_placement -verbose
 
-# Report timing at the slow corner, then hold at the fast one
+# Report the arbiter's loop against its reserve
 estimate_parasitics -placement
+report_checks -path_delay max -corner slow -from $arbiter_loop -to $arbiter_loop \
+    -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/3_place_arbiter.rpt
+
+# Report timing at the slow corner against the constraints alone, then hold at the fast one
+unset_path_exceptions -setup -from $arbiter_loop -to $arbiter_loop
 report_design_area
 report_cell_count 3_place
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+set loop_path [find_timing_paths -path_delay max -from $arbiter_loop -to $arbiter_loop -sort_by_slack]
+puts [format "place: arbiter loop slack %.3f ns" [get_property $loop_path slack]]
+report_checks -path_delay max -corner slow -from $arbiter_loop -to $arbiter_loop \
+    -group_path_count 5 -format full_clock_expanded -digits 3 >> $reports/3_place_arbiter.rpt
 report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
     -fields {slew cap fanout} -format full_clock_expanded -digits 3 > $reports/3_place_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 -digits 3 \
     > $reports/3_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_drv.rpt
-
-# Report the arbiter's one-cycle loop
-set arbiter_cells [get_cells -quiet $arbiter_pattern]
-set arbiter_registers {}
-foreach cell [all_registers -cells] {
-    if {[string match $arbiter_pattern [get_full_name $cell]]} {
-        lappend arbiter_registers $cell
-    }
-}
-puts "place: [llength $arbiter_registers] arbiter registers"
-if {[llength $arbiter_registers]} {
-    report_checks -path_delay max -corner slow -from $arbiter_registers -to $arbiter_registers \
-        -group_path_count 5 -format full_clock_expanded -digits 3 > $reports/3_place_arbiter.rpt
-    report_checks -path_delay max -corner slow -to $arbiter_registers -group_path_count 5 -digits 3 \
-        >> $reports/3_place_arbiter.rpt
-}
 
 save_stage 3_place

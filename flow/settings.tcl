@@ -89,17 +89,36 @@ set place_density 0.50
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set place_seed 1
-set arbiter_pattern {u_lookup_core.u_arbiter.*}
+
+# Reset tree
+# Four levels of quarters give 256 leaves of about 16 reset pins.
+set reset_buffer_cell sky130_fd_sc_hd__buf_12
+set reset_tree_levels 4
 
 # Clock tree
 # The root buffer stands at the die centre, or at the nearest edge of the
-# macro halo that covers it, and drives a tree balanced from there.
-set clock_root_cell sky130_fd_sc_hd__clkbuf_16
-set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_max_skew 0.35
-# Clock wires run on met3 and met4, where a clkbuf_16 drives 800 um with
-# little loss, so fewer buffers stand in series on the way to a far corner.
-set clock_buffer_distance 800
+# macro halo that covers it, behind a buffer at the clk pin. Five levels of
+# quarters give 1,024 leaves of about 14 registers each, every leaf five
+# buffers below the root. Behind a clock gate the registers are shared out
+# to buffers of at most clock_leaf_limit each.
+set clock_buffer_cell sky130_fd_sc_hd__clkbuf_16
+set clock_tree_levels 5
+set clock_leaf_limit 16
+# Delay cells even out the 64 branches of the third level, longest first,
+# by their delay at the slow corner into a clock buffer.
+set clock_balance_level 3
+set clock_delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2 0.85
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.52
+    sky130_fd_sc_hd__clkdlybuf4s15_2 0.40
+    sky130_fd_sc_hd__clkbuf_2 0.22
+}
+set clock_balance_step 0.12
+set clock_balance_rounds 3
+# reg_clk's small tree is left to the tree builder, at the slow corner's
+# slew that gives 150 ps at typical.
+set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_max_slew 0.22
 set clock_insertion_limit 4.0
 set clock_skew_limit 0.6
 

@@ -37,6 +37,12 @@ proc open_stage {stage} {
     set_dont_use $::env(FLOW_DONT_USE)
 }
 
+# Read the flow's own timing reserve, for the steps that repair
+proc read_reserve {} {
+    uplevel #0 [list source $::env(FLOW_RESERVE)]
+    puts "setup: [llength $::arbiter_loop] arbiter registers held to their reserve"
+}
+
 proc save_stage {stage} {
     write_def $::build/$stage.def
     write_db $::build/$stage.odb

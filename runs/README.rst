@@ -45,6 +45,23 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
 16    global route           -2.016      -4,164       +0.030      12%          none      4,876,224    133,243    `route_ci.rst`_
 17    global route           -2.016      -4,164       +0.030      12%          none      4,876,224    133,243    `route_ci.rst`_
 18    global route           -3.576      -3,338       -0.938      9%           none      4,858,788    132,286    `route_ci.rst`_
+19    synthesis              not run     not run      not run     not run      none      4,108,038    96,624     `place_reserve.rst`_
+20    placement              +0.811      0            +0.108      not run      none      4,521,035    109,273    `place_reserve.rst`_
+21    clock tree             +0.070      0            +0.150      not run      none      4,577,900    113,824    `place_reserve.rst`_,
+                                                                                                                 `clock_quarters.rst`_
+22    clock tree             +0.018      0            +0.149      not run      none      4,645,059    119,994    `clock_quarters.rst`_
+23    clock tree             -0.013      -0.013       +0.150      not run      none      4,619,740    118,560    `clock_quarters.rst`_
+24    clock tree             +0.347      0            +0.149      not run      none      4,588,070    113,712    `clock_quarters.rst`_
+25    clock tree             +0.123      0            +0.149      not run      none      4,599,296    114,366    `clock_quarters.rst`_
+26    clock tree             +0.019      0            +0.143      not run      none      4,726,172    138,650    `clock_quarters.rst`_,
+                                                                                                                 `reset_tree.rst`_
+27    clock tree             +0.120      0            +0.150      not run      none      4,597,201    114,703    `clock_quarters.rst`_
+28    clock tree             +0.313      0            +0.150      not run      none      4,599,089    115,487    `clock_quarters.rst`_,
+                                                                                                                 `reset_tree.rst`_
+29    global route           -1.347      -94          +0.096      21%          none      4,642,452    116,723    `route_spine.rst`_
+30    global route           -0.905      -181         -0.069      29%          none      4,734,473    128,982    `route_spine.rst`_
+31    detailed route,        -1.247      -66          +0.026      21%          160,959   4,642,452    116,723    `route_spine.rst`_
+      stopped
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -55,12 +72,23 @@ each start from a netlist of their own (94,104, 95,720, 97,000, 94,741,
 97,104, 98,088 and 98,668 cells). Runs 9, 11, 12, 13, 16 and 17 reuse the
 netlist of the run before, to compare settings on equal terms.
 
+Runs 19 to 29 start from the RTL with about 200 clock gates and 10
+micro-TLB entries. Run 19 is a synthesis alone, and its figures are those
+of synthesis. From run 20 on, synthesis builds for the clock with the
+arbiter reserve, and placement repairs setup. Runs 21 to 28 show the
+figures of the stage after the clock tree, on placement parasitics with
+propagated clocks. Runs 20 to 28 share one netlist of 88,515 cells.
+
 Up to run 13 the stages after the clock tree read the constraints without
 the tree, so the timing of runs 6 to 13 at global route and after routing is
 on ideal clocks. Run 13's DRC count is the router's at the end of detailed
 routing. Run 14's detailed route was stopped after 24 minutes with 338
 markers left after its last iteration, and its figures are those of its
-global route. The flow as committed gives runs 17 and 18.
+global route. Runs 17 and 18 were made by the flow as committed before run
+19, and runs 29 and 31 by the flow as it stands. Run 30 fenced the walk
+unit north of row 3 and was taken back. Run 31 was routed with
+``ROUTE_CONGESTED=1`` although its global route overflows, and its figures
+are those of the routed and extracted layout.
 
 .. _place_buffers.rst: place_buffers.rst
 .. _place_regions.rst: place_regions.rst
@@ -73,3 +101,7 @@ global route. The flow as committed gives runs 17 and 18.
 .. _clock_tree.rst: clock_tree.rst
 .. _route_first.rst: route_first.rst
 .. _route_ci.rst: route_ci.rst
+.. _place_reserve.rst: place_reserve.rst
+.. _clock_quarters.rst: clock_quarters.rst
+.. _reset_tree.rst: reset_tree.rst
+.. _route_spine.rst: route_spine.rst

@@ -302,7 +302,9 @@ def check_scan(report, layout, masters, settings):
         return [pin for pin, direction in master["pins"].items() if direction == "OUTPUT"]
 
     def is_buffer(instance):
-        return re.search(r"__(clk)?buf_\d+$", components[instance][0]) is not None
+        # Repair and hold fixing put plain, double and delay buffers on the chains
+        return re.search(r"__(clkbuf|buf|bufbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$",
+                         components[instance][0]) is not None
 
     def follow(net, seen_buffers=0):
         # Return the scan loads of a net, looking through repair buffers

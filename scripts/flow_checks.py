@@ -34,6 +34,17 @@ def read_pending(path):
     return keys
 
 
+def own_row(path, key):
+    # The project's own checks stand under a bare key, without a colon.
+    if path and os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                fields = line.split(None, 1)
+                if fields and fields[0] == key and ":" not in key:
+                    return line.strip()
+    return None
+
+
 def listed(keys, top, check, item):
     full = f"{top}:{check}:{item}"
     for key in keys:
@@ -106,12 +117,19 @@ def drc_rules(build):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", required=True)
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--top", default="mmu")
     parser.add_argument("--routable", action="store_true")
+    parser.add_argument("--listed", metavar="KEY")
+    parser.add_argument("--build")
     args = parser.parse_args()
 
+    if args.listed:
+        row = own_row(args.pending, args.listed)
+        print(f"flow_checks: {args.listed} {'is pending: ' + row if row else 'is not in ' + args.pending}")
+        sys.exit(0 if row else 1)
+    if not args.build:
+        sys.exit("flow_checks: --build is needed")
     if args.routable:
         sys.exit(0 if routable(args.build) else 1)
 

@@ -1,0 +1,119 @@
+# Buffer trees of quarters, for the clock and the reset
+
+# Move a point out of any macro and its halo, straight up or down to the nearer edge
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set halo [expr {$macro_halo * $dbu}]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+proc clear_of_macros {x y} {
+    foreach box $::macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            set y [expr {$y - $y0 < $y1 - $y ? $y0 - $::row_height * $::dbu : $y1 + $::row_height * $::dbu}]
+        }
+    }
+    return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+# Make a tree buffer at a place, driven from a net, with a net of its own
+proc tree_buffer {cell name x y input {type SIGNAL}} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    lassign [clear_of_macros $x $y] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+# Move a list of sinks onto a net
+proc hang_sinks {sinks net} {
+    foreach sink $sinks {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc centroid {sinks} {
+    set count [llength $sinks]
+    list [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / double($count)}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double($count)}]
+}
+
+# Cut sinks in two at the median of the longer side of their box
+# The cut is returned with the halves, so that other lists can follow it.
+proc halve {sinks} {
+    set xs [lmap sink $sinks { lindex $sink 0 }]
+    set ys [lmap sink $sinks { lindex $sink 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set ordered [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $ordered] / 2}]
+    list $axis [lindex $ordered $half $axis] [lrange $ordered 0 $half-1] [lrange $ordered $half end]
+}
+
+proc follow_cut {items axis cut} {
+    set parts [list {} {}]
+    foreach item $items {
+        lset parts [expr {[lindex $item $axis] >= $cut}] end+1 $item
+    }
+    return $parts
+}
+
+# Find where a sink stands: its pin, or the middle of its cell
+proc sink_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y $iterm
+}
+
+# Grow a tree in quarters, level by level, down to the leaves
+# Each node cuts its sinks into four parts of equal count, and the four
+# buffers that drive the parts stand together where the node's own net
+# arrives. Every buffer then drives one wire to the middle of its part and
+# the four buffers there, and every leaf is the same number of levels from
+# the root. Gates, if any, hang on the nets two levels above the leaves,
+# since a clock gate adds its own delay and one buffer level behind it.
+# The tree's cell, depth and net type are in the dict tree, and the leaf
+# buffers' names are gathered in tree_leaves.
+set tree_leaves {}
+proc grow {net sinks gates level name x y} {
+    set levels [dict get $::tree levels]
+    if {$level == $levels - 2} {
+        hang_sinks $gates $net
+        set gates {}
+    }
+    if {$level == $levels} {
+        hang_sinks $sinks $net
+        lappend ::tree_leaves $name
+        return
+    }
+    lassign [halve $sinks] axis cut west east
+    set index 0
+    foreach half [list $west $east] gate_half [follow_cut $gates $axis $cut] {
+        lassign [halve $half] axis cut first second
+        foreach part [list $first $second] gate_part [follow_cut $gate_half $axis $cut] {
+            if {![llength $part]} {
+                hang_sinks $gate_part $net
+                continue
+            }
+            set child [tree_buffer [dict get $::tree cell] ${name}_$index $x $y $net [dict get $::tree type]]
+            grow $child $part $gate_part [expr {$level + 1}] ${name}_$index {*}[centroid [concat $part $gate_part]]
+            incr index
+        }
+    }
+}
