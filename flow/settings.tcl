@@ -96,11 +96,11 @@ set reset_buffer_cell sky130_fd_sc_hd__buf_12
 set reset_tree_levels 4
 
 # Clock tree
-# The root buffer stands at the die centre, or at the nearest edge of the
-# macro halo that covers it, behind a buffer at the clk pin. Five levels of
-# quarters give 1,024 leaves of about 14 registers each, every leaf five
-# buffers below the root. Behind a clock gate the registers are shared out
-# to buffers of at most clock_leaf_limit each.
+# A buffer at the clk pin drives the wire to the die centre, or to the
+# nearest edge of the macro halo that covers it, where the first of five
+# levels of quarters stands. They give 1,024 leaves of about 14 registers
+# each, every leaf six buffers from the pin. Behind a clock gate the
+# registers are shared out to buffers of at most clock_leaf_limit each.
 set clock_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set clock_tree_levels 5
 set clock_leaf_limit 16

@@ -62,6 +62,7 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
 30    global route           -0.905      -181         -0.069      29%          none      4,734,473    128,982    `route_spine.rst`_
 31    detailed route,        -1.247      -66          +0.026      21%          160,959   4,642,452    116,723    `route_spine.rst`_
       stopped
+32    clock tree             +0.046      0            +0.150      not run      none      4,592,963    121,941    `clock_quarters.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -88,7 +89,9 @@ global route. Runs 17 and 18 were made by the flow as committed before run
 19, and runs 29 and 31 by the flow as it stands. Run 30 fenced the walk
 unit north of row 3 and was taken back. Run 31 was routed with
 ``ROUTE_CONGESTED=1`` although its global route overflows, and its figures
-are those of the routed and extracted layout.
+are those of the routed and extracted layout. Run 32 tried a finer step
+for the clock tree's delay cells and was taken back, and run 33 rebuilt
+the committed flow to global route with the figures of run 29.
 
 .. _place_buffers.rst: place_buffers.rst
 .. _place_regions.rst: place_regions.rst

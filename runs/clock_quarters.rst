@@ -90,11 +90,18 @@ Run   Tree                         ss (ns)      tt (ns)      ff (ns)
       cells away from the branch
 28    quarters, branch delay       4.50, 1.08   2.64, 0.61   1.86, 0.44
       cells at the branch
+32    same, half the step          5.72, 2.27   3.30, 1.30   2.29, 0.92
 ====  ===========================  ===========  ===========  ===========
 
 Each cell gives the insertion delay and the skew. Run 28 is the committed
-tree, and run 31 rebuilt it with the same figures. It passes at ff, and
-misses at tt by 14 ps of skew.
+tree, and runs 31 and 33 rebuilt it with the same figures. It passes at
+ff, and misses at tt by 14 ps of skew. Run 32 halved the balancing step
+(0.06 ns) to close that gap, but the smallest delay cell (0.22 ns) then no
+longer fitted the last gaps, the branches ended 0.19 ns apart instead of
+0.16, and the layout after the tree held 121,941 cells against run 28's
+115,487. The clock check then read a far slower tree than the balancing
+had timed, which was not traced further, so the step went back to
+0.12 ns.
 
 What fails
 ----------

@@ -91,6 +91,33 @@ written, but neither KLayout's DRC nor LVS was run on it.
 CI leaves detailed routing out while any gcell edge is short of tracks,
 so in CI this layout stops at global route.
 
+The CI flow
+-----------
+
+``make ci-flow`` on run 29 failed once on a miss that the pending list did
+not hold: ``check-floorplan`` found 34 of 48 scan chains broken, because
+repair had put ``bufbuf_8`` cells on the long ``scan_in`` wires and the
+check followed plain buffers only. The check now follows every buffer and
+delay cell that repair and hold fixing use, and finds all 48 chains whole.
+On run 31 it passed (exit 0, 338 s without routing, since the global route
+is short of tracks), with the clock check failing as listed under its own
+key and the stage checks judging the routed layout against the pending
+rows::
+
+    ci-flow: clock-check failed as listed in signoff/pending
+    flow_checks: router DRC Short: 123653 (pending: mmu:routing:rules/*)
+    flow_checks: setup_slack_ns -1.247 (pending: mmu:slack:setup/func/ss_100C_1v60)
+    flow_checks: PASS at stage 6_final
+
+Given a pending list without the ``clock_check`` row (``PENDING=``), the
+same run failed (make exits 2)::
+
+    flow_checks: clock_check is not in /tmp/pending_without_clock
+    ci-flow: clock-check FAILED
+
+In a fresh checkout CI stops at global route, where the stage checks read
+-2.01 ns of setup slack (listed) and +0.089 ns of hold.
+
 What is next
 ------------
 
