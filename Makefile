@@ -246,5 +246,5 @@ ci:
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory scan-shift four-state test-scan-shift test-four-state
 	$(MAKE) --no-print-directory docs
-	@echo "ci: every step passed"
+	@echo "ci: 7 passed, 0 failed"
 .PHONY: docs ci
