@@ -131,3 +131,16 @@ reason = "Every descriptor read is a single beat, so each R beat is the last and
 what = "unread_input"
 names = ["reg_addr[0]", "reg_addr[1]"]
 reason = "Registers are 32-bit words and the byte offset within a word is ignored."
+
+# Unused state codes
+# Both state machines have three-bit codes with fewer states than codes, and
+# no input leads to an unused one. Their default branches return to idle.
+[[coverage.exclude]]
+module = "mmu_inval_sequencer"
+text = ["default: begin"]
+reason = "no input leads to one of the three unused state codes, so the default branch back to idle cannot be reached"
+
+[[coverage.exclude]]
+module = "mmu_walker"
+text = ["default: begin"]
+reason = "no input leads to an unused state code, so the default branch back to idle cannot be reached"
