@@ -92,17 +92,15 @@ set north_width [um [[[lindex $north_macros 0] getMaster] getWidth]]
 set north_height [um [[[lindex $north_macros 0] getMaster] getHeight]]
 
 # Share the height between the bands
-set free_height [expr {$core_height - 3 * $tlb_height - $north_height}]
+set free_height [expr {$core_height - 2 * $tlb_height - $north_height}]
 set share_total [tcl::mathop::+ {*}[dict values $band_shares]]
 foreach {band share} $band_shares {
     set band_height($band) [expr {$free_height * $share / $share_total}]
 }
-puts [format "floorplan: bands south %.0f, spine %.0f, middle %.0f, upper %.0f, north %.0f um" \
-    $band_height(south_channel) $band_height(spine) $band_height(middle_channel) \
-    $band_height(upper_channel) $band_height(north_band)]
+puts [format "floorplan: bands south %.0f, spine %.0f, middle %.0f, north %.0f um" \
+    $band_height(south_channel) $band_height(spine) $band_height(middle_channel) $band_height(north_band)]
 
-# Put a row's top edge on the routing-friendly grid, and flush with the core
-# edge where the band beside it would be too short for tapped rows
+# Put a row's top edge on the routing-friendly grid
 proc row_bottom {bottom height} {
     set top [expr {$bottom + $height}]
     set steps [expr {round(($top - $::macro_grid_offset) / $::macro_grid_step)}]
@@ -110,46 +108,49 @@ proc row_bottom {bottom height} {
     return [expr {$top - $height}]
 }
 
-set row1_y [expr {$core_y0 + $band_height(south_channel)}]
-if {$band_height(south_channel) < $short_row_limit + $macro_halo} {
-    set row1_y $core_y0
-} else {
-    set row1_y [row_bottom $row1_y $tlb_height]
-}
+set row1_y [row_bottom [expr {$core_y0 + $band_height(south_channel)}] $tlb_height]
 set row2_y [row_bottom [expr {$row1_y + $tlb_height + $band_height(spine)}] $tlb_height]
-set row3_y [row_bottom [expr {$row2_y + $tlb_height + $band_height(middle_channel)}] $tlb_height]
-set north_y [row_bottom [expr {$row3_y + $tlb_height + $band_height(upper_channel)}] $north_height]
-if {$core_y1 - $north_y - $north_height < $short_row_limit + $macro_halo} {
-    set north_y [expr {$core_y1 - $north_height}]
-}
+set north_y [row_bottom [expr {$row2_y + $tlb_height + $band_height(middle_channel)}] $north_height]
+set spine_y0 [expr {$row1_y + $tlb_height + $macro_halo}]
+set spine_y1 [expr {$row2_y - $macro_halo}]
 
-# Spread the macro columns over the middle
-# Row 2 keeps the outer columns only, so that the centre column is open
-# from the spine to the middle channel.
-set middle_x0 [expr {$core_x0 + $port_band_width}]
-set middle_x1 [expr {$core_x1 - $port_band_width}]
-set middle_width [expr {$middle_x1 - $middle_x0}]
-set tlb_gap [expr {($middle_width - 3 * $tlb_width) / 4}]
-set north_gap [expr {($middle_width - 4 * $north_width) / 5}]
-for {set column 0} {$column < 3} {incr column} {
-    set tlb_x($column) [snap [expr {$middle_x0 + $tlb_gap + $column * ($tlb_width + $tlb_gap)}] $site_width]
+# Spread four TLB macros over each row's whole width
+# The outer channels carry the west and east pins of the end macros, the
+# inner ones the wires that go round the rows.
+set inner_width [expr {$core_width - 4 * $tlb_width - 2 * $tlb_edge_gap}]
+foreach row {1 2} shares $tlb_gap_shares {
+    set x [expr {$core_x0 + $tlb_edge_gap}]
+    set total [tcl::mathop::+ {*}$shares]
+    set gaps($row) {}
+    for {set column 0} {$column < 4} {incr column} {
+        set tlb_x($row,$column) [snap $x $site_width]
+        set gap [expr {$inner_width * [lindex $shares $column] / double($total)}]
+        lappend gaps($row) [format %.0f $gap]
+        set x [expr {$x + $tlb_width + $gap}]
+    }
 }
-puts [format "floorplan: middle %.0f um wide, channels %.0f um between TLB macros, %.0f um between north macros" \
-    $middle_width $tlb_gap $north_gap]
+set north_span [expr {4 * $north_width + 2 * $north_gap + $north_centre_gap}]
+set north_x0 [expr {$core_x0 + ($core_width - $north_span) / 2}]
+puts [format "floorplan: channels between TLB macros %s um in row 1 and %s um in row 2, %.0f um at the ends; north row %.0f um wide" \
+    [lrange $gaps(1) 0 2] [lrange $gaps(2) 0 2] $tlb_edge_gap $north_span]
 
-# Face each macro's pins to its channel
-# Port 0 of the 512x32 macros faces south and port 1 north. Row 2 is mirrored
-# so that its port 1 faces the spine with row 1's port 1.
+# Face port 0 of both TLB rows to the spine
+# Port 0 carries the fill's writes and pipe B's reads, port 1 only pipe A's
+# reads, so port 1 is the one whose wires go round the rows.
 set placements {}
 set next_macro 0
-foreach columns $tlb_row_columns row_y [list $row1_y $row2_y $row3_y] orient $tlb_row_orients {
-    foreach column $columns {
-        lappend placements [lindex $tlb_macros $next_macro] $tlb_x($column) $row_y $orient
+foreach row {1 2} row_y [list $row1_y $row2_y] orient $tlb_row_orients {
+    for {set column 0} {$column < 4} {incr column} {
+        lappend placements [lindex $tlb_macros $next_macro] $tlb_x($row,$column) $row_y $orient
         incr next_macro
     }
 }
 for {set column 0} {$column < 4} {incr column} {
-    set x [snap [expr {$middle_x0 + $north_gap + $column * ($north_width + $north_gap)}] $site_width]
+    set x [expr {$north_x0 + $column * ($north_width + $north_gap)}]
+    if {$column >= 2} {
+        set x [expr {$x + $north_centre_gap - $north_gap}]
+    }
+    set x [snap $x $site_width]
     lappend placements [lindex $north_macros $column] $x $north_y $north_row_orient
 }
 foreach {macro x y orient} $placements {
@@ -159,38 +160,40 @@ foreach {macro x y orient} $placements {
     puts [format "floorplan: %s at (%.2f, %.2f) %s" [$macro getName] $x $y $orient]
 }
 
-# Block the mouths of the channels between macros
-# The placer fills these first, and global routing then overflows there.
-set height $tlb_height
-foreach y [list $row1_y $row2_y $row3_y] {
-    set edges [list $middle_x0]
-    foreach {macro x row_y orient} $placements {
-        if {$row_y == $y} {
-            lappend edges $x [expr {$x + $tlb_width}]
-        }
+# Block the channels between macros for placement
+# The placer fills them with logic whose wires then crowd the channels.
+# Repair and the legalizer may still put buffers there.
+foreach row {1 2} y [list $row1_y $row2_y] {
+    set edges [list $core_x0]
+    for {set column 0} {$column < 4} {incr column} {
+        lappend edges $tlb_x($row,$column) [expr {$tlb_x($row,$column) + $tlb_width}]
     }
-    lappend edges $middle_x1
+    lappend edges $core_x1
     foreach {left right} $edges {
         if {$right - $left < 1.0} continue
-        foreach mouth_y [list $y [expr {$y + $height - $mouth_depth}]] {
+        foreach mouth_y [list $y [expr {$y + $tlb_height - $mouth_depth}]] {
             set mouth [odb::dbBlockage_create $block [dbu $left] [dbu $mouth_y] [dbu $right] [dbu [expr {$mouth_y + $mouth_depth}]]]
             $mouth setSoft
         }
     }
 }
 
-# Make one placement region for each port
-# Ports 0 to 7 stack down the west band from its north end, 8 to 15 the east band.
-set section_height [expr {$core_height / 8}]
+# Give each port a slot of the west or east edge
+# The ports stack down the spine's ends, from the north, so that the buses
+# that reach every port stay in the spine.
+set lower_y0 [expr {$spine_y0 + $port_slot_margin}]
+set lower_y1 [expr {$spine_y1 - $port_slot_margin}]
+set height [expr {($lower_y1 - $lower_y0) / 8}]
+set width $port_band_width
 for {set port 0} {$port < 16} {incr port} {
-    set slot [expr {$port % 8}]
-    set top [expr {$core_y1 - $slot * $section_height}]
-    set bottom [expr {$top - $section_height}]
+    set top [expr {$lower_y1 - ($port % 8) * $height}]
+    set bottom [expr {$top - $height}]
+    set port_slot($port) [list $bottom $top]
     if {$port < 8} {
         set left $core_x0
-        set right $middle_x0
+        set right [expr {$core_x0 + $width}]
     } else {
-        set left $middle_x1
+        set left [expr {$core_x1 - $width}]
         set right $core_x1
     }
     set region [odb::dbRegion_create $block port_$port]
@@ -205,18 +208,18 @@ for {set port 0} {$port < 16} {incr port} {
             incr members
         }
     }
-    puts "floorplan: region port_$port holds $members cells"
+    puts [format "floorplan: region port_%d holds %d cells in %.0f x %.0f um" $port $members $width $height]
 }
 
 # Make the spine region between TLB rows 1 and 2
 # It holds the arbiter, both pipes, the valid and owner store, the fill unit,
 # the sequencer, the wait sets and the lookup core's own logic, so that the
 # store's reads and the pipes' exchanges stay inside it.
+set middle_x0 [expr {$core_x0 + $port_band_width}]
+set middle_x1 [expr {$core_x1 - $port_band_width}]
 set region [odb::dbRegion_create $block spine]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [dbu $middle_x0] [dbu [expr {$row1_y + $tlb_height + $macro_halo}]] \
-    [dbu $middle_x1] [dbu [expr {$row2_y - $macro_halo}]]
-
+odb::dbBox_create $region [dbu $middle_x0] [dbu $spine_y0] [dbu $middle_x1] [dbu $spine_y1]
 set group [odb::dbGroup_create $region spine]
 set members 0
 foreach inst [$block getInsts] {
@@ -280,12 +283,10 @@ proc port_group_pins {port} {
 
 # Place the port pins, each port in its own section of its edge
 # Within a section the pins run from north to south in field order.
-set section_height [expr {$die_height / 8}]
 for {set port 0} {$port < 16} {incr port} {
-    set slot [expr {$port % 8}]
-    set top [expr {$die_height - $slot * $section_height}]
+    lassign $port_slot($port) bottom top
     set names [lreverse [port_group_pins $port]]
-    place_pin_run $names [expr {$port < 8 ? "west" : "east"}] $side_pin_layer [expr {$top - $section_height}] $top
+    place_pin_run $names [expr {$port < 8 ? "west" : "east"}] $side_pin_layer $bottom $top
 }
 
 # List the north pins, group by group
@@ -341,9 +342,9 @@ foreach group $north_groups {
 }
 set centre [expr {$die_width / 2}]
 set clock_span [expr {20.0 * [llength $clock_names]}]
-place_pin_run $west_names north $north_pin_layer $port_band_width [expr {$centre - $clock_span / 2}]
+place_pin_run $west_names north $north_pin_layer $north_x0 [expr {$centre - $clock_span / 2}]
 place_pin_run $clock_names north $north_pin_layer [expr {$centre - $clock_span / 2}] [expr {$centre + $clock_span / 2}]
-place_pin_run $east_names north $north_pin_layer [expr {$centre + $clock_span / 2}] [expr {$die_width - $port_band_width}]
+place_pin_run $east_names north $north_pin_layer [expr {$centre + $clock_span / 2}] [expr {$north_x0 + $north_span}]
 set unplaced 0
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {

@@ -4,7 +4,9 @@
 set utilization 0.54
 set outline_ratio 1.25
 set core_margin 10.0
-set port_band_width 400.0
+set port_band_width 520.0
+# Room kept between the port slots and the macro rows
+set port_slot_margin 40.0
 set macro_halo 10.0
 set short_row_limit 14.0
 set site_width 0.46
@@ -14,10 +16,9 @@ set row_height 2.72
 # macro rows leave of the core height, from south to north.
 set band_shares {
     south_channel 50
-    spine 560
-    middle_channel 80
-    upper_channel 100
-    north_band 100
+    spine 930
+    middle_channel 150
+    north_band 130
 }
 
 # Macro top edges sit 0.8 um above a multiple of 6.9 um, where SRAM columns
@@ -25,14 +26,20 @@ set band_shares {
 set macro_grid_step 6.9
 set macro_grid_offset 0.8
 
-# Columns and orientation of the TLB macro rows from south to north, and the
-# orientation of the north row
-set tlb_row_columns {{0 1 2} {0 2} {0 1 2}}
-set tlb_row_orients {R0 MX R0}
+# Orientation of the two TLB rows from south to north, and of the north row
+set tlb_row_orients {MX R0}
 set north_row_orient R0
+# Channels at the ends of each TLB row, and shares of the rest between the
+# macros of rows 1 and 2; row 2's wide centre channel carries the walk unit's
+# and the register file's wires to the spine
+set tlb_edge_gap 40.0
+set tlb_gap_shares {{1 1 1 0} {2 5 2 0}}
+set north_gap 40.0
+set north_centre_gap 300.0
 
-# Soft blockage over each mouth of the channels between macros of a row
-set mouth_depth 30.0
+# Soft blockages over the channels between macros of a row, from both ends;
+# half the macro height or more covers the whole channel
+set mouth_depth 210.0
 
 # Instances of each unit, as the flat netlist names them
 set port_pattern {u_port_%d.*}
@@ -83,9 +90,9 @@ set sync_first_stage_patterns {*_sync.stage*}
 set scan_out_buffer sky130_fd_sc_hd__buf_2
 
 # Placement
-# The spine holds cells on about half its area. A target density just above
-# that spreads them over its whole width instead of packing its centre.
-set place_density 0.50
+# The spine holds cells on about a quarter of its area. A low target density
+# spreads the valid and owner store over it, which thins out its wiring.
+set place_density 0.30
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set place_seed 1
