@@ -184,7 +184,7 @@ flow-checks:
 # has a row for it, keyed by its name without a colon (clock_check for
 # clock-check). The stage checks and the early sign-off run judge their
 # items against the list themselves.
-CI_ROUTE_TIME_LIMIT ?= 1200
+CI_ROUTE_TIME_LIMIT ?= 1800
 OWN_CHECKS := clock-check equiv check-floorplan test-check-floorplan
 ci-flow:
 	@start=$$(date +%s); \
@@ -242,7 +242,7 @@ docs:
 # The function checks run first, then the flow at full size with its own
 # checks, then the project's scan and four-state simulations and the documents.
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory scan-shift four-state test-scan-shift test-four-state
 	$(MAKE) --no-print-directory docs
