@@ -10,8 +10,8 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 source [file join [file dirname [info script]] tree.tcl]
 
-# Keep tie cells off their neighbours' poly
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Keep tie cells and and2_0 off their neighbours' poly
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Find the die centre
 set die [$block getDieArea]

@@ -9,8 +9,8 @@ foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Keep tie cells off their neighbours' poly
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Keep tie cells and and2_0 off their neighbours' poly
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Route and map the congestion
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_groute_congestion.rpt -allow_congestion

@@ -35,8 +35,8 @@ proc join_regions {} {
     puts "place: $joined cells joined the group of the region they stand in"
 }
 
-# Keep tie cells off their neighbours' poly
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Keep tie cells and and2_0 off their neighbours' poly
+set_placement_padding -masters $padded_cells -left 1 -right 1
 
 # Buffer the ports, so that every pin that switches has a driver of the library
 buffer_ports -inputs -outputs

@@ -17,7 +17,7 @@ if {$overflow > 0 && $env(FLOW_ROUTE_CONGESTED) ne "1"} {
 
 # Route on met1 to met4
 read_guides $build/5_1_groute.guide
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 # A time limit, when given, ends a dirty first pass with its violations left.
 set limit {}
 if {$env(FLOW_ROUTE_TIME_LIMIT) ne ""} {

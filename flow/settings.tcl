@@ -96,6 +96,9 @@ set place_density 0.30
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set place_seed 1
+# Cells kept a site clear of their neighbours: tie cells, and and2_0,
+# whose poly came too close to an o21ai_0 abutting it on the left (npc.2)
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # Reset tree
 # Four levels of quarters give 256 leaves of about 16 reset pins.

@@ -29,7 +29,9 @@ proc tree_buffer {cell name x y input {type SIGNAL}} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input
-    set net [odb::dbNet_create $block $name]
+    # The net takes a name of its own: a netlist may not give a net and an
+    # instance one name.
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType $type
     [$inst findITerm X] connect $net
     return $net
