@@ -63,6 +63,14 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
 31    detailed route,        -1.247      -66          +0.026      21%          160,959   4,642,452    116,723    `route_spine.rst`_
       stopped
 32    clock tree             +0.046      0            +0.150      not run      none      4,592,963    121,941    `clock_quarters.rst`_
+34    global route           -0.75       not kept     not kept    9%           none      not kept     not kept   `route_rows.rst`_
+35    global route           -0.27       not kept     not kept    7%           none      not kept     not kept   `route_rows.rst`_
+36    global route           not kept    not kept     not kept    4%           none      not kept     not kept   `route_rows.rst`_
+37    global route           -0.888      -154         not kept    3%           none      not kept     not kept   `route_rows.rst`_
+38    global route           not kept    not kept     not kept    3%           none      not kept     not kept   `route_rows.rst`_
+39    global route           -1.24       not kept     not kept    7%           none      not kept     not kept   `route_rows.rst`_
+40    GDS                    -0.594      -64.5        -0.051      3%           0         4,646,476    120,524    `route_rows.rst`_
+41    GDS, sign-off          -0.178      -2.2         -0.080      3%           0         4,632,718    121,386    `route_rows.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -91,7 +99,10 @@ unit north of row 3 and was taken back. Run 31 was routed with
 ``ROUTE_CONGESTED=1`` although its global route overflows, and its figures
 are those of the routed and extracted layout. Run 32 tried a finer step
 for the clock tree's delay cells and was taken back, and run 33 rebuilt
-the committed flow to global route with the figures of run 29.
+the committed flow to global route with the figures of run 29. Runs 34 to 41 are on the two-row floorplan: runs 34
+to 39 stop after global route, and runs 40 and 41 reach GDS, with the
+figures of their extracted routes. Run 41 had the first whole sign-off run
+that read its layout through.
 
 .. _place_buffers.rst: place_buffers.rst
 .. _place_regions.rst: place_regions.rst
@@ -108,3 +119,4 @@ the committed flow to global route with the figures of run 29.
 .. _clock_quarters.rst: clock_quarters.rst
 .. _reset_tree.rst: reset_tree.rst
 .. _route_spine.rst: route_spine.rst
+.. _route_rows.rst: route_rows.rst
