@@ -15,9 +15,11 @@ define synthesize
 endef
 
 # One layout stage: $(1) is the flow script, $(2) the log
+# The router's own commands, which flow/setup.tcl sources over its plain ones
+FLOW_HOOKS ?= tools/hooks.tcl
 define layout_stage
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	$(FLOW_ENV) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2); test $${PIPESTATUS[0]} -eq 0
+	$(FLOW_ENV) FLOW_HOOKS=$(FLOW_HOOKS) $(PNR_TOOL) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | tee $(2); test $${PIPESTATUS[0]} -eq 0
 endef
 
 # Global-route overflow figures from the router's log: $(1) is the log, $(2) the figures

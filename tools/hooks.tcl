@@ -1,0 +1,32 @@
+# The router's own commands for the layout stages
+#
+# flow/setup.tcl sources this file, when the make include names it, after
+# its own plain versions of these procedures, which use OpenROAD's commands
+# alone. The versions here use commands and options of the router's own.
+
+# Extract the routed wires and hand them to the timer
+proc time_routed_wires {} {
+    extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX_RULES)
+}
+
+# Count opens, shorts and dangling wires of the routed layout
+proc wiring_faults {} {
+    check_wiring
+}
+
+# Repair on the routed layout by the router's routed-repair command
+# It repairs slew, capacitance, setup and hold on extracted wires, routes and
+# extracts each round again, repairs the antennas of the new wires and takes
+# back a round that loses. The clock tree changes of the last setup steps
+# are left out, since the tree is balanced by the flow's own script.
+proc eco_repair {} {
+    set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
+    if {$::env(FLOW_ROUTE_TIME_LIMIT) ne ""} {
+        lappend route_args -droute_time_limit $::env(FLOW_ROUTE_TIME_LIMIT)
+    }
+    repair_routed_timing -rounds $::eco_rounds -setup_margin $::setup_margin -hold_margin $::eco_hold_margin \
+        -extract_args [list -ext_model_file $::env(FLOW_RCX_RULES)] \
+        -design_args [list -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin] \
+        -repair_args [list -skip_last_gasp] \
+        -route_args $route_args
+}
