@@ -12,6 +12,13 @@ PYTHON ?= python3
 CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 TECH_LEF := $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEF := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef
+# The antenna check reads the layout platform's views, which sign-off reads.
+# The kit's cell LEF gives the antenna diode a gate area as well as its
+# diffusion, so that checks on it passed 178 nets of layout run 42 that
+# sign-off found over the ratio. The layout keeps the kit's views: with the
+# platform's, the placement of layout run 44 overflowed global routing.
+ANTENNA_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+ANTENNA_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 CELL_GDS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds
 SLOW_LIB := $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TYPICAL_LIB := $(CELL_KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
@@ -31,6 +38,7 @@ SDC ?= constraints/mmu.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 RESERVE_SDC := flow/reserve.sdc
 NETLIST := $(BUILD)/synth/$(TOP).v
+ANTENNA_REPORT := $(BUILD)/reports/5_3_eco_antenna_check.rpt
 SYNTH_PARAMETERS ?=
 
 FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_RESERVE=$(RESERVE_SDC) \
@@ -40,14 +48,14 @@ FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=
 	FLOW_DONT_USE="$(DONT_USE)" FLOW_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
 	FLOW_RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
 	FLOW_ROUTE_CONGESTED=$(ROUTE_CONGESTED) FLOW_ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
-	FLOW_CHECK_STAGE=$(CHECK_STAGE)
+	FLOW_CHECK_STAGE=$(CHECK_STAGE) FLOW_ANTENNA_REPORT=$(ANTENNA_REPORT)
 
 include tools/tools.mk
 -include model/murphi/model.mk
 -include tools/sim.mk
 -include tools/checks.mk
 
-.PHONY: all synth size-trial floorplan place cts groute route final gds early picture clock-check \
+.PHONY: all synth size-trial floorplan place cts groute route eco antenna final gds early picture clock-check \
 	test-clock-check check-floorplan test-check-floorplan equiv flow-checks ci-flow signoff clean FORCE
 all: gds
 
@@ -64,7 +72,7 @@ $(BUILD)/stamps/$(1): $(2) FORCE
 endef
 FORCE:
 
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(RESERVE_SDC) $(SRAM_LEFS) $(SRAM_LIBS) $(SRAM_FAST_LIBS)
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_HOOKS) $(SDC_FILES) $(RESERVE_SDC) $(SRAM_LEFS) $(SRAM_LIBS) $(SRAM_FAST_LIBS)
 
 $(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) $(RESERVE_SDC) $(SRAM_LIBS) tools/synth.tcl,$(SYNTH_PARAMETERS)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
@@ -72,7 +80,9 @@ $(eval $(call content_stamp,place,$(BUILD)/2_floorplan.def $(FLOW_COMMON) flow/p
 $(eval $(call content_stamp,cts,$(BUILD)/3_place.def $(FLOW_COMMON) flow/cts.tcl flow/tree.tcl))
 $(eval $(call content_stamp,groute,$(BUILD)/4_cts.def $(FLOW_COMMON) flow/groute.tcl))
 $(eval $(call content_stamp,route,$(BUILD)/5_1_groute.def $(FLOW_COMMON) flow/route.tcl,$(ROUTE_CONGESTED) $(ROUTE_TIME_LIMIT)))
-$(eval $(call content_stamp,final,$(BUILD)/5_2_route.def $(FLOW_COMMON) flow/final.tcl))
+$(eval $(call content_stamp,eco,$(BUILD)/5_2_route.def $(FLOW_COMMON) flow/eco.tcl,$(ROUTE_TIME_LIMIT)))
+$(eval $(call content_stamp,antenna,$(BUILD)/5_3_eco.def $(ANTENNA_REPORT) $(FLOW_COMMON) flow/antenna.tcl,$(ROUTE_TIME_LIMIT)))
+$(eval $(call content_stamp,final,$(BUILD)/5_4_antenna.def $(FLOW_COMMON) flow/final.tcl))
 $(eval $(call content_stamp,gds,$(BUILD)/6_final.def flow/gds.py))
 
 # Run-time SRAM views
@@ -119,6 +129,21 @@ route: $(BUILD)/5_2_route.def
 $(BUILD)/5_2_route.def: $(BUILD)/stamps/route
 	$(call layout_stage,flow/route.tcl,$(BUILD)/logs/5_2_route.log)
 
+# Repair on the routed wires, and route what changed
+eco: $(BUILD)/5_3_eco.def
+$(BUILD)/5_3_eco.def: $(BUILD)/stamps/eco
+	$(call layout_stage,flow/eco.tcl,$(BUILD)/logs/5_3_eco.log)
+
+# Antennas as sign-off's views give them, then buffers at the pins listed
+$(ANTENNA_REPORT): $(BUILD)/5_3_eco.def flow/antenna_check.tcl
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(FLOW_ENV) FLOW_CHECK_DEF=$< FLOW_TECH_LEF=$(ANTENNA_TECH_LEF) FLOW_CELL_LEF=$(ANTENNA_CELL_LEF) \
+		openroad -no_splash -exit flow/antenna_check.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco_antenna_check.log; \
+		test $${PIPESTATUS[0]} -eq 0 && test -f $@
+antenna: $(BUILD)/5_4_antenna.def
+$(BUILD)/5_4_antenna.def: $(BUILD)/stamps/antenna
+	$(call layout_stage,flow/antenna.tcl,$(BUILD)/logs/5_4_antenna.log)
+
 final: $(BUILD)/6_final.def
 $(BUILD)/6_final.def: $(BUILD)/stamps/final
 	$(call layout_stage,flow/final.tcl,$(BUILD)/logs/6_final.log)
@@ -130,14 +155,17 @@ $(BUILD)/6_final.gds: $(BUILD)/stamps/gds
 		test $${PIPESTATUS[0]} -eq 0
 
 # Insertion delay and skew of the core clock at three corners
+# By default on the tree's stage with estimated wires; with CLOCK_SPEF_DIR,
+# on the routed layout with the wires that the sign-off run extracted.
 CLOCK_DEF ?= $(BUILD)/4_cts.def
+CLOCK_SPEF_DIR ?=
 CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_LIMITS ?=
 clock-check: $(CLOCK_DEF)
 	mkdir -p $(BUILD)/reports
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 		$(FLOW_ENV) FLOW_CHECK_DEF=$(CLOCK_DEF) FLOW_CLOCK_CORNER=$$corner FLOW_CELL_LIB_DIR=$(CELL_KIT)/lib \
-			FLOW_SRAM_LIBS="$(SRAM_LIBS)" FLOW_CLOCK_LIMITS="$(CLOCK_LIMITS)" \
+			FLOW_SRAM_LIBS="$(SRAM_LIBS)" FLOW_CLOCK_LIMITS="$(CLOCK_LIMITS)" FLOW_CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
 			openroad -no_splash -exit flow/clock_check.tcl > $(BUILD)/logs/clock_check_$$corner.log 2>&1 || status=1; \
 		grep '^clock_check:' $(BUILD)/logs/clock_check_$$corner.log || { tail -5 $(BUILD)/logs/clock_check_$$corner.log; status=1; }; \
 	done; exit $$status
@@ -165,7 +193,7 @@ early: $(BUILD)/3_place.def
 
 # Equivalence of the last netlist of the flow with the RTL
 # The last is the newest, since a later stage of an older run may remain.
-STAGE_NETLISTS := 3_place 4_cts 5_1_groute 5_2_route 6_final
+STAGE_NETLISTS := 3_place 4_cts 5_1_groute 5_2_route 5_3_eco 5_4_antenna 6_final
 LAST_NETLIST = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(STAGE_NETLISTS),$(BUILD)/$(stage).v)) 2>/dev/null))
 equiv: $(NETLIST)
 	$(call equivalence,$(LAST_NETLIST),$(BUILD)/equiv)
@@ -211,10 +239,11 @@ signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds ROUTE_CONGESTED=1
 	@status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml --out build/signoff/full || status=1; \
 	for target in scan-shift four-state clock-check check-floorplan; do \
 		echo "signoff: $$target"; \
-		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+		$(MAKE) --no-print-directory $$target CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF_DIR=build/signoff/full/parasitics || \
+			{ echo "signoff: $$target FAILED"; status=1; }; \
 	done; exit $$status
 
 # Picture of a placed layout, labelled with the run that made it

@@ -71,7 +71,7 @@ foreach net {VDD VSS} {
 figure unconnected_supplies $open_supplies
 
 # Count signal nets without wires, once routed
-if {[string match 5_2_* $stage] || [string match 6_* $stage]} {
+if {[string match {5_[234]_*} $stage] || [string match 6_* $stage]} {
     set unrouted 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -85,8 +85,8 @@ if {[string match 5_2_* $stage] || [string match 6_* $stage]} {
 }
 
 # Take the worst slack at each corner
-if {[string match 5_2_* $stage] || [string match 6_* $stage]} {
-    extract_parasitics -for_timing -ext_model_file $env(FLOW_RCX_RULES)
+if {[string match {5_[234]_*} $stage] || [string match 6_* $stage]} {
+    time_routed_wires
 } elseif {[string match 5_1_* $stage]} {
     estimate_parasitics -global_routing
 } else {

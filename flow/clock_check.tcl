@@ -23,7 +23,20 @@ read_def $env(FLOW_CHECK_DEF)
 set ::clock_tree_built 1
 read_sdc $env(FLOW_SDC)
 source $env(FLOW_RC)
-estimate_parasitics -placement
+
+# Read the routed wires from the sign-off run's extraction of this corner
+# where a folder of them is given, else estimate them from the placement
+if {[info exists env(FLOW_CHECK_SPEF_DIR)] && $env(FLOW_CHECK_SPEF_DIR) ne ""} {
+    set spef $env(FLOW_CHECK_SPEF_DIR)/$corner.spef
+    if {![file exists $spef]} {
+        error "clock_check: no extracted wires for $corner in $env(FLOW_CHECK_SPEF_DIR)"
+    }
+    read_spef $spef
+    puts "clock_check: $corner: wires read from $spef"
+} else {
+    estimate_parasitics -placement
+    puts "clock_check: $corner: wires estimated from the placement"
+}
 
 # Collect every register and macro clock pin of clk
 set sinks [get_pins -quiet [all_registers -clock clk -clock_pins]]

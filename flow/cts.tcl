@@ -42,16 +42,21 @@ set root_net [tree_buffer $clock_buffer_cell clock_root [expr {([$pin_box xMin] 
 hang_sinks [concat $sinks $gates] $root_net
 
 # Grow the tree from the centre
-# A clock gate adds its own delay and one buffer level behind it, so the
-# gates hang on the nets two levels above the leaves.
-set tree [dict create cell $clock_buffer_cell levels $clock_tree_levels type CLOCK]
+# A clock gate adds its own delay and two buffer levels behind it, so the
+# gates stand in for three levels of buffers, on drivers of their own.
+set tree [dict create cell $clock_buffer_cell levels $clock_tree_levels type CLOCK \
+    leaf_span $clock_leaf_span gate_group $clock_gate_group gate_span $clock_gate_span \
+    gate_depth $clock_gate_depth]
 grow $root_net $sinks $gates 0 clock_tree $root_x $root_y
 set leaf_buffers $tree_leaves
 puts "cts: [llength [get_cells clock_tree_*]] buffers in $clock_tree_levels levels below the pin buffer"
 
-# Put one level of buffers behind each clock gate
-# They stand at the gate and share its registers out by place, so that a
-# gated register sees the gate and one buffer where others see two buffers.
+# Put two levels of buffers behind each clock gate
+# The gate's weak output drives one buffer beside it, and that buffer drives
+# the wires to the leaf buffers, which share the gate's registers out by
+# place, at most clock_leaf_limit each within clock_leaf_span, and stand in
+# the middle of their registers. A gated register so sees the gate and two
+# buffers where others see three buffers.
 set gated_buffers 0
 set gated_branch {}
 set gate_index 0
@@ -63,20 +68,19 @@ foreach gate $gates {
             lappend leaves [sink_place $iterm]
         }
     }
-    set groups [list $leaves]
-    while {[llength [lindex $groups 0]] > $clock_leaf_limit} {
-        set groups [concat {*}[lmap group $groups { lrange [halve $group] 2 3 }]]
-    }
+    set groups [split_span $leaves $clock_leaf_span $clock_leaf_limit]
     set feeder [[[[[lindex $gate 2] getNet] getFirstOutput] getInst] getName]
+    set gate_net [tree_buffer $clock_buffer_cell clock_gated_$gate_index {*}[lrange $gate 0 1] $net CLOCK]
     set index 0
     foreach group $groups {
-        set leaf [tree_buffer $clock_buffer_cell clock_gated_${gate_index}_$index {*}[lrange $gate 0 1] $net CLOCK]
+        set leaf [tree_buffer $clock_gated_buffer_cell clock_gated_${gate_index}_$index {*}[centroid $group] $gate_net CLOCK]
         lappend leaf_buffers clock_gated_${gate_index}_$index
         dict set gated_branch clock_gated_${gate_index}_$index $feeder
         hang_sinks $group $leaf
         incr index
         incr gated_buffers
     }
+    incr gated_buffers
     incr gate_index
 }
 global_connect
@@ -84,9 +88,10 @@ puts "cts: $gated_buffers buffers behind [llength $gates] clock gates"
 
 # Even out the branches by delay cells in front of the early ones
 # The tree is balanced by levels but not by load. Each branch at
-# clock_balance_level is timed by the latest of its leaves, gated ones
-# included, and one that ends more than a step before the latest branch
-# gets delay cells at its input, the longest first, for a few rounds. A
+# clock_balance_level is timed by the latest clock pin of its leaves, gated
+# ones included, and one that ends more than a step before the latest branch
+# gets delay cells at its input, the longest first, for a few rounds, up to
+# the latest end of the first round. A
 # delay cell must stand at the branch buffer, since it is too weak to drive
 # the branch's wire, and each round is timed after legalizing.
 set_propagated_clock [get_clocks clk]
@@ -100,17 +105,24 @@ foreach leaf $leaf_buffers {
     dict set branch_of $leaf [join [lrange [split $branch _] 0 [expr {1 + $clock_balance_level}]] _]
 }
 for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
+    join_regions
     detailed_placement
     estimate_parasitics -placement
     set branch_end {}
     dict for {leaf branch} $branch_of {
-        set arrival [get_property [get_pins $leaf/X] arrival_max_rise]
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $leaf/X]] -filter "direction == input"]
+        set arrival [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin arrival_max_rise }]]
         if {![dict exists $branch_end $branch] || $arrival > [dict get $branch_end $branch]} {
             dict set branch_end $branch $arrival
         }
     }
-    set target [tcl::mathfunc::max {*}[dict values $branch_end]]
+    set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $branch_end] 0]
     set earliest [tcl::mathfunc::min {*}[dict values $branch_end]]
+    # The target stays that of the first round, so that a branch that a
+    # delay cell took past it does not raise the others
+    if {$round == 1} {
+        set target [dict get $branch_end $latest]
+    }
     set padded 0
     dict for {branch end} $branch_end {
         set gap [expr {$target - $end}]
@@ -126,8 +138,8 @@ for {set round 1} {$round <= $clock_balance_rounds} {incr round} {
             }
         }
     }
-    puts [format "cts: balance round %d: %d branches end from %.3f to %.3f ns, %d delay cells added" \
-        $round [dict size $branch_end] $earliest $target $padded]
+    puts [format "cts: balance round %d: %d branches end from %.3f to %.3f ns (%s), %d delay cells added" \
+        $round [dict size $branch_end] $earliest [dict get $branch_end $latest] $latest $padded]
     if {$padded == 0} break
 }
 global_connect
@@ -135,6 +147,7 @@ global_connect
 # Build reg_clk's own small tree
 clock_tree_synthesis -clk_nets [get_nets [[[$block findBTerm reg_clk] getNet] getName]] \
     -buf_list $clock_tree_buffers -max_slew $clock_max_slew
+join_regions
 detailed_placement
 
 # Read the constraints again with the tree built
@@ -166,6 +179,7 @@ puts "cts: [llength $scan_tree] scan_en buffers kept"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_regions
 detailed_placement
 check_placement -verbose
 

@@ -1,7 +1,7 @@
 # Fill and final views of the mmu level
 
 source [file join [file dirname [info script]] setup.tcl]
-open_stage 5_2_route
+open_stage 5_4_antenna
 set reports $build/reports
 
 # Fill the rows
@@ -21,7 +21,7 @@ write_db $build/6_final.odb
 write_verilog -remove_cells $fill_cells $build/6_final.v
 
 # Report timing on the routed wires
-extract_parasitics -for_timing -ext_model_file $env(FLOW_RCX_RULES)
+time_routed_wires
 report_design_area
 report_cell_count 6_final
 report_wns -digits 3

@@ -15,11 +15,15 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 # Route and map the congestion
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_groute_congestion.rpt -allow_congestion
 
-# Repair setup and hold on the global routes, then route the changed nets again
+# Repair setup and hold on the global routes, then route the changed nets
+# again. Slew and load wait for the routed wires: a repair of them here
+# (layout run 43) put buffers into the channel mouths, and the incremental
+# route overflowed.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+join_regions
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_groute_congestion.rpt
 

@@ -7,34 +7,6 @@ read_reserve
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build/reports
 
-# Put every cell that stands in a region but belongs to no group into that
-# region's group. Repair buffers join no group, and the legalizer would else
-# move them out of the region, hundreds of microns from their loads.
-proc join_regions {} {
-    set block [ord::get_db_block]
-    set boxes {}
-    foreach region [$block getRegions] {
-        set group [lindex [$region getGroups] 0]
-        foreach box [$region getBoundaries] {
-            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
-        }
-    }
-    set joined 0
-    foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
-        lassign [$inst getLocation] x y
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1 group
-            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-                $group addInst $inst
-                incr joined
-                break
-            }
-        }
-    }
-    puts "place: $joined cells joined the group of the region they stand in"
-}
-
 # Keep tie cells and and2_0 off their neighbours' poly
 set_placement_padding -masters $padded_cells -left 1 -right 1
 
@@ -62,6 +34,35 @@ puts "place: $freed read capture registers freed"
 # Stitch the scan chains by place, then join the new output buffers to the supplies
 scan_stitch
 global_connect
+
+# Move each input port's buffer to its pin
+# The placer pulls a port buffer towards its loads, and the wire from the pin
+# to the buffer's input then runs far on met4 with nothing but a gate on it,
+# over the antenna ratio. Beside the pin, the buffer drives that wire instead.
+proc buffers_to_pins {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        set loads [$net getITerms]
+        if {[llength $loads] != 1} continue
+        set inst [[lindex $loads 0] getInst]
+        set master [$inst getMaster]
+        if {![string match *buf* [$master getName]]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+        set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "place: $moved input buffers moved to their pins"
+}
+buffers_to_pins
 
 # Build the reset tree
 # The synchronized reset reaches every register with an asynchronous reset

@@ -28,5 +28,5 @@ detailed_route -output_drc $reports/5_2_route_drc.rpt -bottom_routing_layer met1
 
 # Report
 check_antennas -report_file $reports/5_2_route_antennas.rpt
-puts "route: [check_wiring] wiring faults"
+puts "route: [wiring_faults] wiring faults"
 save_stage 5_2_route

@@ -194,7 +194,14 @@ proc scan_connect_chain {block index flops} {
             }
         }
     }
-    set net [scan_port_net $block "scan_in\[$index\]"]
+    # Take the input port through a buffer, which the placement then moves
+    # to the pin
+    set net [odb::dbNet_create $block "scan_in_buffer_${index}_net"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_out_buffer] "scan_in_buffer_$index"]
+    [$buffer findITerm A] connect [scan_port_net $block "scan_in\[$index\]"]
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[[lindex $flops 0] getLocation]
+    $buffer setPlacementStatus PLACED
     foreach inst $flops {
         set pin [$inst findITerm SCD]
         $pin disconnect

@@ -109,19 +109,39 @@ set reset_tree_levels 4
 # A buffer at the clk pin drives the wire to the die centre, or to the
 # nearest edge of the macro halo that covers it, where the first of five
 # levels of quarters stands. They give 1,024 leaves of about 14 registers
-# each, every leaf six buffers from the pin. Behind a clock gate the
-# registers are shared out to buffers of at most clock_leaf_limit each.
+# each, every leaf six buffers from the pin. A leaf whose registers spread
+# over more than clock_leaf_span um (half the perimeter of their box) is
+# split by place, each part with a buffer of its own in its middle. Behind
+# a clock gate a buffer beside it drives leaf buffers of at most
+# clock_leaf_limit registers each, within the same span. The gates get
+# drivers of their own at the third level (clock_gate_depth levels above the
+# leaves), each for at most clock_gate_group gates within clock_gate_span.
+# A gated register so sees one buffer more than others, which the delay
+# cells below make up for; with the gates a level higher (layout trial of
+# the tree alone), their drivers loaded the first level's nets and the
+# tree's estimated insertion rose from 4.57 to 5.07 ns at ss.
 set clock_buffer_cell sky130_fd_sc_hd__clkbuf_16
+# The leaf buffers behind a gate; with clkbuf_8 standing at the gate, the
+# routed wires to their registers of layout run 42 gave 4,328 register
+# clock pins a slew over 150 ps at typical.
+set clock_gated_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set clock_tree_levels 5
 set clock_leaf_limit 16
-# Delay cells even out the 64 branches of the third level, longest first,
-# by their delay at the slow corner into a clock buffer.
-set clock_balance_level 3
+set clock_leaf_span 200.0
+set clock_gate_group 8
+set clock_gate_span 400.0
+set clock_gate_depth 3
+# Delay cells even out the branches of the fourth level (256 of the tree,
+# and the gates' drivers, whose branches end higher up), longest first, by their delay at the slow
+# corner into a clock buffer. At the third level, the fourth-level branches
+# below one buffer spread by up to 0.4 ns, where their leaves were split.
+set clock_balance_level 4
+# The delays are those that the cells showed in layout run 41's tree.
 set clock_delay_cells {
-    sky130_fd_sc_hd__clkdlybuf4s50_2 0.85
-    sky130_fd_sc_hd__clkdlybuf4s25_2 0.52
+    sky130_fd_sc_hd__clkdlybuf4s50_2 0.95
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.55
     sky130_fd_sc_hd__clkdlybuf4s15_2 0.40
-    sky130_fd_sc_hd__clkbuf_2 0.22
+    sky130_fd_sc_hd__clkbuf_2 0.19
 }
 set clock_balance_step 0.12
 set clock_balance_rounds 3
@@ -140,5 +160,17 @@ set setup_margin 0.0
 # Capacity held back on met1 to met4, for pin access and the power grid.
 set routing_adjustments {met1 0.2 met2 0.2 met3 0.2 met4 0.2}
 set diode_cell sky130_fd_sc_hd__diode_2
+# Buffer put at a gate whose pin breaks an antenna ratio after repair: its
+# input's gate area (0.74 um2) is 5.9 times that of a small gate's input
+# (0.126 um2) and 12 times an SRAM input's (0.06 um2)
+set antenna_buffer_cell sky130_fd_sc_hd__buf_8
 set antenna_margin 30
+
+# Repair on the routed layout
+# Slew and capacitance are repaired to a fifth under their limits, and hold
+# to a margin for the difference between the flow's extraction and sign-off's.
+set eco_slew_margin 20
+set eco_cap_margin 20
+set eco_hold_margin 0.05
+set eco_rounds 6
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

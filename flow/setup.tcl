@@ -11,10 +11,13 @@ foreach lef $env(FLOW_SRAM_LEFS) {
     read_lef $lef
 }
 
-# Load both corners, so that repair sees slow setup and fast hold
-define_corners slow fast
+# Load the three corners, so that repair sees slow setup and hold at each
+define_corners slow typical fast
 foreach lib $env(FLOW_SLOW_LIBS) {
     read_liberty -corner slow $lib
+}
+foreach lib $env(FLOW_TYPICAL_LIBS) {
+    read_liberty -corner typical $lib
 }
 foreach lib $env(FLOW_FAST_LIBS) {
     read_liberty -corner fast $lib
@@ -29,12 +32,29 @@ proc open_stage {stage} {
         read_db $::build/$stage.odb
     }
     # Read the constraints with propagated clocks once the tree stands
-    if {$stage in {4_cts 5_1_groute 5_2_route 6_final}} {
+    if {$stage in {4_cts 5_1_groute 5_2_route 5_3_eco 5_4_antenna 6_final}} {
         set ::clock_tree_built 1
     }
     read_sdc $::env(FLOW_SDC)
     source $::env(FLOW_RC)
     set_dont_use $::env(FLOW_DONT_USE)
+}
+
+# Extract the routed wires and hand them to the timer
+proc time_routed_wires {} {
+    extract_parasitics -ext_model_file $::env(FLOW_RCX_RULES)
+    write_spef $::build/extracted.spef
+    read_spef $::build/extracted.spef
+}
+
+# Count faults of the routed wiring; plain OpenROAD has no such count
+proc wiring_faults {} {
+    return "uncounted"
+}
+
+# The tools' own versions of these, where the make include names them
+if {[info exists env(FLOW_HOOKS)] && $env(FLOW_HOOKS) ne ""} {
+    source $env(FLOW_HOOKS)
 }
 
 # Read the flow's own timing reserve, for the steps that repair
@@ -47,6 +67,34 @@ proc save_stage {stage} {
     write_def $::build/$stage.def
     write_db $::build/$stage.odb
     write_verilog $::build/$stage.v
+}
+
+# Put every cell that stands in a region but belongs to no group into that
+# region's group. Repair buffers join no group, and the legalizer would else
+# move them out of the region, hundreds of microns from their loads.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set group [lindex [$region getGroups] 0]
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "regions: $joined cells joined the group of the region they stand in"
 }
 
 # Count the placed cells, without taps, fill and macros

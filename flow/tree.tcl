@@ -83,20 +83,54 @@ proc sink_place {iterm} {
     list $x $y $iterm
 }
 
+# Split sinks by place until each group spans at most a limit (half the
+# perimeter of its box, in microns) or holds at most a count
+proc split_span {sinks span count} {
+    set groups [list $sinks]
+    set done {}
+    while {[llength $groups]} {
+        set group [lindex $groups 0]
+        set groups [lrange $groups 1 end]
+        set xs [lmap sink $group { lindex $sink 0 }]
+        set ys [lmap sink $group { lindex $sink 1 }]
+        set extent [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($::dbu)}]
+        if {[llength $group] > 1 && ($extent > $span || [llength $group] > $count)} {
+            lappend groups {*}[lrange [halve $group] 2 3]
+        } else {
+            lappend done $group
+        }
+    }
+    return $done
+}
+
 # Grow a tree in quarters, level by level, down to the leaves
 # Each node cuts its sinks into four parts of equal count, and the four
 # buffers that drive the parts stand together where the node's own net
 # arrives. Every buffer then drives one wire to the middle of its part and
 # the four buffers there, and every leaf is the same number of levels from
-# the root. Gates, if any, hang on the nets two levels above the leaves,
-# since a clock gate adds its own delay and one buffer level behind it.
-# The tree's cell, depth and net type are in the dict tree, and the leaf
-# buffers' names are gathered in tree_leaves.
+# the root. The tree's cell, depth and net type are in the dict tree, and
+# the leaf buffers' names are gathered in tree_leaves.
+# With leaf_span in the dict, a leaf buffer stands in the middle of its own
+# sinks instead, and a part that spreads wider than leaf_span gets one leaf
+# buffer for each group of sinks within it.
+# Gates, if any, are driven from the nets gate_depth levels above the
+# leaves, through buffers of their own, each for at most gate_group gates
+# within gate_span and in the middle of them, beside the node's four buffers
+# of the next level, so that the gates load no net that also drives the
+# tree. The buffers behind each gate are the caller's.
 set tree_leaves {}
 proc grow {net sinks gates level name x y} {
     set levels [dict get $::tree levels]
-    if {$level == $levels - 2} {
-        hang_sinks $gates $net
+    set cell [dict get $::tree cell]
+    set type [dict get $::tree type]
+    set index 0
+    if {[llength $gates] && $level == $levels - [dict get $::tree gate_depth]} {
+        foreach group [split_span $gates [dict get $::tree gate_span] [dict get $::tree gate_group]] {
+            set driver [tree_buffer $cell ${name}_[expr {4 + $index}] {*}[centroid $group] $net $type]
+            hang_sinks $group $driver
+            incr index
+        }
         set gates {}
     }
     if {$level == $levels} {
@@ -104,8 +138,8 @@ proc grow {net sinks gates level name x y} {
         lappend ::tree_leaves $name
         return
     }
-    lassign [halve $sinks] axis cut west east
     set index 0
+    lassign [halve $sinks] axis cut west east
     foreach half [list $west $east] gate_half [follow_cut $gates $axis $cut] {
         lassign [halve $half] axis cut first second
         foreach part [list $first $second] gate_part [follow_cut $gate_half $axis $cut] {
@@ -113,7 +147,16 @@ proc grow {net sinks gates level name x y} {
                 hang_sinks $gate_part $net
                 continue
             }
-            set child [tree_buffer [dict get $::tree cell] ${name}_$index $x $y $net [dict get $::tree type]]
+            if {$level == $levels - 1 && [dict exists $::tree leaf_span]} {
+                foreach group [split_span $part [dict get $::tree leaf_span] 1000000] {
+                    set leaf [tree_buffer $cell ${name}_$index {*}[centroid $group] $net $type]
+                    hang_sinks $group $leaf
+                    lappend ::tree_leaves ${name}_$index
+                    incr index
+                }
+                continue
+            }
+            set child [tree_buffer $cell ${name}_$index $x $y $net $type]
             grow $child $part $gate_part [expr {$level + 1}] ${name}_$index {*}[centroid [concat $part $gate_part]]
             incr index
         }
