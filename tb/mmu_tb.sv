@@ -1464,12 +1464,15 @@ module mmu_tb;
     end
   endtask
 
+  bit          queued_written = 1'b0;
+
   // invalidations with table changes in mid-traffic, then directed cases
   task automatic test_invalidation();
     int scope;
     int partition;
     page_t page;
     page_t held;
+    page_t queued;
     int unsigned mark;
     logic [31:0] data;
     memory_timing(20, 3, 2, 16);
@@ -1544,6 +1547,44 @@ module mmu_tb;
     issue(10, 1, held.ipa, 1'b0);
     wait_idle(4000);
     set_wheel(32'hE4E4_E4E4, 8'd4);
+
+    // The second write must not be acknowledged while port 5 keeps the first
+    // command in its drain round, and must still clear partition 2 after it.
+    $display("invalidation: command written while another runs");
+    held = take_fresh(1);
+    queued = take_fresh(2);
+    issue_and_wait(9, 1, held.ipa, 1'b0);
+    issue_and_wait(6, 2, queued.ipa, 1'b0);
+    ready_percent[5] = 0;
+    issue(5, 1, held.ipa, 1'b0);
+    wait_edges(40);
+    mmu_ref::open_change();
+    change_page(held, 1'b0);
+    change_page(queued, 1'b0);
+    close_on_idle = 1'b1;
+    register_write(REG_INV_CMD, {26'd0, 2'd1, 2'd0, 2'(SCOPE_PARTITION)});
+    queued_written = 1'b0;
+    fork
+      begin
+        register_write(REG_INV_CMD, {26'd0, 2'd2, 2'd0, 2'(SCOPE_PARTITION)});
+        queued_written = 1'b1;
+      end
+    join_none
+    wait_edges(300);
+    if (queued_written)
+      report_error("INV_CMD written during a running command was acknowledged before that command completed");
+    ready_percent[5] = 100;
+    wait (queued_written);
+    invalidate(SCOPE_NONE, 0, 40'd0);
+    close_on_idle = 1'b0;
+    if (mmu_ref::change_open) begin
+      report_error("a command written during another did not complete");
+      mmu_ref::close_change();
+    end
+    issue(5, 1, held.ipa, 1'b0);
+    issue(6, 2, queued.ipa, 1'b0);
+    issue(10, 2, queued.ipa, 1'b0);
+    wait_idle(4000);
   endtask
 
   // translation, permission and external faults, a full queue, records and irq
