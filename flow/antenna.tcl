@@ -80,18 +80,20 @@ if {[dict size $pins]} {
         lappend touched [$net getName]
         incr index
     }
+    # Taps stand LOCKED already and must stay so, so only the cells locked
+    # here are freed again.
+    set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_buffers [$inst getName]]} {
             $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
     global_connect
     join_regions
     detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} {
-            $inst setPlacementStatus PLACED
-        }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
     check_placement -verbose
 
