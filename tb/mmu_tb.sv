@@ -2020,6 +2020,8 @@ module mmu_tb;
     logic [31:0] interrupted;
     logic [31:0] following;
     logic [31:0] data;
+    page_t held;
+    page_t kept;
     memory_timing(20, 3, 2, 16);
     configure();
     for (int p = 0; p < 4; p++)
@@ -2065,6 +2067,60 @@ module mmu_tb;
     mmu_ref::inv_page = current[27:0];
     stop_traffic();
     wait_idle(20000);
+
+    // The second command waits in the register file while port 5 keeps the
+    // first one in its drain round. Cutting it with reg_rst_n must leave the
+    // port free for the next access, and the command may run only with the
+    // page it was written with, so page 0x2222 must stay cached.
+    $display("register reset: INV_CMD write held behind a running command");
+    held = take_fresh(1);
+    kept = new_page(2, page_ipa(0, 0, 9'h011, 9'h022), 3, 40'hFFF);
+    set_leaf(2, 3, kept.ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+    issue_and_wait(9, 1, held.ipa, 1'b0);
+    issue_and_wait(6, 2, kept.ipa, 1'b0);
+    ready_percent[5] = 0;
+    issue(5, 1, held.ipa, 1'b0);
+    wait_edges(40);
+    register_write(REG_INV_PAGE, 32'h0000_1111);
+    register_write(REG_INV_CMD, {26'd0, 2'd1, 2'd0, 2'(SCOPE_PARTITION)});
+
+    // present the second command and hold it
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = REG_INV_CMD;
+    reg_wdata = {26'd0, 2'd2, 2'd0, 2'(SCOPE_PAGE)};
+    repeat (30) @(posedge reg_clk);
+    if (reg_ack !== 1'b0)
+      report_error("INV_CMD written during a running command was acknowledged before that command completed");
+
+    // cut it with reg_rst_n for three cycles
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    repeat (3) @(posedge reg_clk);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+
+    // Release port 5 late, so that a register port still tied to the held
+    // command shows as a slow acknowledge rather than a missing one.
+    fork
+      begin
+        wait_edges(300);
+        ready_percent[5] = 100;
+      end
+    join_none
+    register_write(REG_INV_PAGE, 32'h0000_2222);
+    register_expect(REG_INV_PAGE, 32'h0000_2222, "INV_PAGE written after a held INV_CMD was cut by reg_rst_n");
+    wait (ready_percent[5] == 100);
+    invalidate(SCOPE_NONE, 0, 40'd0);
+
+    // look the kept page up from a port that never held it
+    reads_forbidden[2] = 1'b1;
+    issue_and_wait(10, 2, kept.ipa, 1'b0);
+    wait_idle(4000);
+    reads_forbidden[2] = 1'b0;
   endtask
 
   // review cases: lookups around a fill, permission upgrade, cancelled walk with a waiter, same page twice
