@@ -103,10 +103,12 @@ module mmu_reg_file
 
   // Perform the access in the cycle after capture. A command write waits in
   // inval_request until the sequencer accepts it, and only then acknowledges.
+  // If the request falls first (reg_rst_n), the command is dropped, so that
+  // the access after the reset is not kept waiting behind it.
   assign perform = active && !inval_request;
   assign command_start = perform && write && global_area && {address[7:2], 2'b00} == REG_INV_CMD[7:0] &&
                          wdata[1:0] != SCOPE_NONE;
-  assign done = (perform && !command_start) || (inval_request && inval_accept);
+  assign done = (perform && !command_start) || (inval_request && (inval_accept || !request_sync));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -116,7 +118,7 @@ module mmu_reg_file
     end else begin
       active <= capture || (active && !done);
       acknowledge <= done || (acknowledge && request_sync);
-      inval_request <= command_start || (inval_request && !inval_accept);
+      inval_request <= command_start || (inval_request && !done);
     end
   end
 
