@@ -677,6 +677,12 @@ and are captured on the ``clk`` side when it first sees the synchronized
 request. Read data is held in ``clk`` flops while the acknowledge is high.
 These are the only crossings.
 
+An ``INV_CMD`` write waits in the register file until the sequencer accepts
+it. If the synchronized request falls before that, which only
+``reg_rst_n`` can cause, the command is dropped and has no effect, so that
+the first access after the reset is captured at once instead of waiting
+behind a command that a port may hold up for any time.
+
 Clock gates use the wrapper ``mmu_clock_gate`` around
 ``sky130_fd_sc_hd__sdlclkp_4``, with its test enable on ``scan_en``. There is
 one gate for each micro-TLB entry and for each register group with a common
@@ -1047,7 +1053,10 @@ the testbench accepts a translation from either the old or the new tables.
        a register access and a request in the first cycle after.
    * - register_reset
      - ``reg_rst_n`` alone, swept across the synchronizer window of an
-       access, and an access in the first cycle after.
+       access, and an access in the first cycle after. Last, an ``INV_CMD``
+       write held behind a running command is cut by ``reg_rst_n``, and the
+       ``INV_PAGE`` write after it must be acknowledged in time and read
+       back.
    * - review
      - Directed cases of the design review: lookups of one page landing on
        every cycle from before to well after its fill, a permission upgrade
@@ -1064,6 +1073,26 @@ to its own partition (arbiter), that an AR is loaded in its owner's slot and
 that each ID has at most one read outstanding (AXI master), that a response is
 never presented again after its transfer (port), and that the fault queue
 macros are never read at a word written in the same cycle.
+
+The sign-off command's mutation check draws 30 mutants over all modules and
+20 in the control logic and runs the bench on each. Two survive. Neither
+has a test, for the reasons below, which come from reading the RTL. For the
+first, a count of the case in every bench run agreed (lane A met it twice,
+lane B never). These are reasoned, not proved by a formal check:
+
+- ``mmu_lookup_pipe``, the tag compare of the third recent write stuck at
+  1 in lane B. That slot holds a fill written in the lookup's SRAM read
+  cycle, and the arbiter never grants lane B in a cycle that grants a fill,
+  so whenever lane B holds a valid lookup at its compare the slot is empty.
+  The mutant is equivalent at the ports.
+- ``mmu_inval_sequencer``, the idle condition of the command capture
+  inverted. It differs only if ``INV_CMD`` or ``INV_PAGE`` change within
+  about seven ``clk`` cycles after a command is accepted. The register
+  port's round trip takes at least about 14 cycles, and since a held
+  command is dropped on ``reg_rst_n`` (section Clocks, resets and modes), the
+  first access after a cut comes at least about 12 cycles after an
+  acceptance. Only test mode, which bypasses the reset synchronizers, could
+  shorten that, and the bench checks functional operation alone.
 
 The protocol models check the invalidation, replay and fill rules of the
 lookup core, walkers and sequencer. The message model covers the commands
