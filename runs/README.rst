@@ -71,6 +71,17 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
 39    global route           -1.24       not kept     not kept    7%           none      not kept     not kept   `route_rows.rst`_
 40    GDS                    -0.594      -64.5        -0.051      3%           0         4,646,476    120,524    `route_rows.rst`_
 41    GDS, sign-off          -0.178      -2.2         -0.080      3%           0         4,632,718    121,386    `route_rows.rst`_
+42    GDS, sign-off subset   +0.036      0            +0.074      0%           0         4,638,105    123,679    `eco_antenna.rst`_
+43    global route,          -0.758      not kept     not kept    not kept     none      not kept     not kept   `eco_antenna.rst`_
+      stopped
+44    detailed route,        -1.682      not kept     not kept    4%           219,519   not kept     not kept   `eco_antenna.rst`_
+      stopped
+45    GDS, sign-off subset   +0.035      0            +0.053      0%           0         4,640,690    120,116    `eco_antenna.rst`_
+46    GDS, sign-off          +0.039      0            +0.081      0%           0         4,660,133    122,210    `eco_antenna.rst`_
+47    GDS                    +0.036      0            +0.107      0%           0         4,660,135    122,212    `eco_antenna.rst`_
+48    global route,          +0.126      0            +0.148      congested    none      4,673,287    123,634    `eco_antenna.rst`_
+      stopped
+49    GDS, sign-off          +0.007      0            +0.080      0%           0         4,653,295    120,926    `eco_antenna.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -102,7 +113,14 @@ for the clock tree's delay cells and was taken back, and run 33 rebuilt
 the committed flow to global route with the figures of run 29. Runs 34 to 41 are on the two-row floorplan: runs 34
 to 39 stop after global route, and runs 40 and 41 reach GDS, with the
 figures of their extracted routes. Run 41 had the first whole sign-off run
-that read its layout through.
+that read its layout through. From run 42 on the flow repairs timing on the
+routed wires and buffers the gates of long antenna runs. Runs 42 and 45
+were checked by the sign-off command's slack, electrical, clocks and
+antenna checks alone, and runs 46 and 49 by a whole sign-off run. Run 47
+redid the antenna and final stages of run 46 with the taps kept in place,
+run 48 tried a new clock tree and was stopped after global route, and run
+49 is the first layout of the RTL after its fix of the register file. The
+TNS of runs 43, 44 and 48 is that of their global route.
 
 .. _place_buffers.rst: place_buffers.rst
 .. _place_regions.rst: place_regions.rst
@@ -120,3 +138,4 @@ that read its layout through.
 .. _reset_tree.rst: reset_tree.rst
 .. _route_spine.rst: route_spine.rst
 .. _route_rows.rst: route_rows.rst
+.. _eco_antenna.rst: eco_antenna.rst
