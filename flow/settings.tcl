@@ -101,11 +101,9 @@ set place_seed 1
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # Reset tree
-# Four levels of quarters give 256 leaves of about 16 reset pins. A tree
-# wire longer than reset_repeat_span um gets repeaters along its way.
+# Four levels of quarters give 256 leaves of about 16 reset pins.
 set reset_buffer_cell sky130_fd_sc_hd__buf_12
 set reset_tree_levels 4
-set reset_repeat_span 450.0
 
 # Clock tree
 # A buffer at the clk pin drives the wire to the die centre, or to the
