@@ -1,7 +1,7 @@
 Repair on routed wires, antenna buffers and the gated branches
 ==============================================================
 
-Runs 42 to 49. The flow, settings and RTL are those of the commits that
+Runs 42 to 50. The flow, settings and RTL are those of the commits that
 each run names below, and every figure here comes from the run that it
 names.
 
@@ -100,10 +100,17 @@ Runs
      - +0.080
      - 120,926
      - GDS, whole sign-off
+   * - 50
+     - commit 34fb39f (repeaters on the reset tree's long wires), from
+       synthesis, taken back in commit c436269
+     - +0.161
+     - +0.076
+     - 121,451
+     - GDS, sign-off stopped at a setup miss
 
 Setup and hold are the flow's own figures at ss and ff on the wires that it
 extracted itself: after the final stage for runs 42 and 45, after the
-antenna stage for runs 46, 47 and 49, and at the stage where runs 43, 44
+antenna stage for runs 46, 47, 49 and 50, and at the stage where runs 43, 44
 and 48 were stopped.
 
 Run 42's detailed route ended with 0 router violations. Its sign-off
@@ -274,6 +281,38 @@ wires::
     clock_check: ff_n40C_1v95: skew 0.304 ns, limit 0.600 ns: pass
 
 Each miss stands in ``signoff/pending`` with its figure.
+
+Repeaters on the reset tree (run 50)
+------------------------------------
+
+The reset tree's nets are signal nets, which the router lays on any layer,
+so its longest wires are slow at ss. Commit 34fb39f put buffers every
+450 um along each tree wire that runs further than that from its driver to
+the middle of its loads, 25 in all, and run 50 built the flow with it from
+synthesis. Its whole sign-off run was stopped after the slack check::
+
+    OPEN  electrical   9 of 19 items passed
+    FAIL  slack        44 of 45 items passed
+    fail setup/func/ss_100C_1v60: -0.017401 ns (at least 0), u_lookup_core.u_ram.data_a[148]$_DFF_P_/Q to u_lookup_core.u_pipe_a.lane_valid$_DFF_PP0_/D; 1 of 60453 endpoints miss, by 0.0174 ns in all
+
+=====================  ============  ============
+Figure                 Run 49        Run 50
+=====================  ============  ============
+Slew pins at ss        152           94
+Worst slew at ss (ns)  1.512         1.175
+Slew pins at tt, ff    8, 4          9, 0
+Setup at sign-off      +0.029        -0.017
+Flow's setup (ns)      +0.007        +0.161
+=====================  ============  ============
+
+The worst slews moved from the tree's buffers to register reset pins at
+the ends of its leaf wires. The setup miss is on an SRAM capture path of
+lane A that the repeaters do not touch, and the flow read it 0.18 ns better
+than sign-off did: the placement changed with the repeaters, and the
+flow's routed repair keeps too little margin against sign-off's
+extraction. Commit c436269 takes the repeaters back out, since run 49
+passes setup. LVS, DRC, routing and the clocks checks were not run on run
+50.
 
 Not run or not judged
 ---------------------
