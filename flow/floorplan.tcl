@@ -42,20 +42,15 @@ foreach inst $macros {
 }
 puts [format "floorplan: cells %.0f um2, %d macros %.0f um2" $cell_area [llength $macros] $macro_area]
 
-# Size the die
-# Utilization counts cells and macros over the core. The die is 1.25 times
-# as wide as it is tall, with the core a whole number of sites and rows inside it.
+# Place the frozen outline
+# The die was sized at RTL freeze from the netlist of that time at 54%
+# utilization, and stays fixed so that later netlists land in the same
+# floorplan. The core is a whole number of sites and rows inside it.
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a $outline_ratio
-set b [expr {-(2 * $margin_x + 2 * $a * $margin_y)}]
-set c [expr {4 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set core_width [snap [expr {$a * $die_height - 2 * $margin_x}] $site_width]
-set core_height [snap [expr {$die_height - 2 * $margin_y}] $row_height]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+lassign $die_size die_width die_height
+set core_width [expr {round(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

@@ -1,8 +1,8 @@
 # Layout settings of the mmu level
 
 # Floorplan
-set utilization 0.54
-set outline_ratio 1.25
+# Outline frozen at RTL freeze; the specification's floorplan section derives it
+set die_size {3145.94 2516.00}
 set core_margin 10.0
 set port_band_width 520.0
 # Room kept between the port slots and the macro rows

@@ -150,13 +150,23 @@ def check_outline(report, layout, masters, limits, settings, floorplan):
         report.check("outline ratio", goal["min"] <= ratio <= goal["max"],
                      f"{width:.2f} x {height:.2f} um is {ratio:.4f}:1, goal {goal['min']} to {goal['max']}")
 
+    # Frozen outline
+    size = [float(value) for value in settings["die_size"].split()]
+    report.check("frozen outline", abs(width - size[0]) < 0.005 and abs(height - size[1]) < 0.005,
+                 f"die {width:.2f} x {height:.2f} um, frozen at {size[0]:.2f} x {size[1]:.2f} um")
+    goal = next((goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"), None)
+    if goal is None:
+        report.check("die area", False, "no die_area_um2 goal in the limits")
+    else:
+        report.check("die area", goal["min"] <= width * height <= goal["max"],
+                     f"{width * height:,.0f} um2, goal {goal['min']:,} to {goal['max']:,}")
+
     # Utilization of the scan netlist before placement, cells and macros over the core
     rows = floorplan["rows"]
     row_height = round(float(settings["row_height"]) * dbu)
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[0] + row[2] * row[3] for row in rows), max(row[1] for row in rows) + row_height)
     core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu / dbu
-    target = float(settings["utilization"])
     for label, source in (("floorplan", floorplan), ("placed", layout)):
         cells = 0.0
         for master, *_ in source["components"].values():
@@ -165,12 +175,9 @@ def check_outline(report, layout, masters, limits, settings, floorplan):
                 continue
             cells += masters[master]["size"][0] * masters[master]["size"][1]
         share = cells / core_area
-        if label == "floorplan":
-            report.check("utilization", abs(share - target) <= 0.005,
-                         f"{100 * share:.2f}% of a {core_area / 1e6:.3f} mm2 core on the scan netlist, target {100 * target:.0f}%")
-        else:
-            print(f"INFO placed utilization {100 * share:.2f}%, "
-                  f"{sum(1 for master, *_ in source['components'].values() if masters[master]['class'].startswith('CORE') and not masters[master]['class'].startswith('CORE WELLTAP'))} cells")
+        count = sum(1 for master, *_ in source["components"].values()
+                    if masters[master]["class"].startswith("CORE") and not masters[master]["class"].startswith("CORE WELLTAP"))
+        print(f"INFO {label} utilization {100 * share:.2f}% of a {core_area / 1e6:.3f} mm2 core, {count} cells")
     return core
 
 

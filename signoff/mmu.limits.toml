@@ -87,6 +87,13 @@ value = "die_width_um / die_height_um"
 min = 1.245
 max = 1.255
 
+# Outline at RTL freeze: 54% of the core taken by cells and macros,
+# 3,145.94 x 2,516.00 um (7,915,185 um2)
+[[goal]]
+figure = "die_area_um2"
+min = 7900000
+max = 7930000
+
 # Throughput on micro-TLB hits, requests per cycle on the slowest port
 [[goal]]
 figure = "bench_hit_throughput"
