@@ -23,6 +23,11 @@ CELL_GDS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds
 SLOW_LIB := $(CELL_KIT)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 TYPICAL_LIB := $(CELL_KIT)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 FAST_LIB := $(CELL_KIT)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+# Routed wires are extracted with the kit's max rules, which sign-off reads
+# at the slow corner. With the layout platform's rules the flow read the 50
+# worst setup ends of layout run 50 0.18 ns better than sign-off on average
+# (runs/setup_correlation.rst).
+RCX_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_GDS := $(foreach macro,$(SRAMS),$(SRAM_KIT)/gds/$(macro).gds)
@@ -46,7 +51,7 @@ FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=
 	FLOW_SLOW_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" FLOW_FAST_LIBS="$(FAST_LIB) $(SRAM_FAST_LIBS)" \
 	FLOW_TYPICAL_LIBS="$(TYPICAL_LIB) $(SRAM_LIBS)" \
 	FLOW_DONT_USE="$(DONT_USE)" FLOW_RC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
-	FLOW_RCX_RULES=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	FLOW_RCX_RULES=$(RCX_RULES) \
 	FLOW_ROUTE_CONGESTED=$(ROUTE_CONGESTED) FLOW_ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT) \
 	FLOW_CHECK_STAGE=$(CHECK_STAGE) FLOW_ANTENNA_REPORT=$(ANTENNA_REPORT)
 

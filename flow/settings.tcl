@@ -167,10 +167,14 @@ set antenna_buffer_cell sky130_fd_sc_hd__buf_8
 set antenna_margin 30
 
 # Repair on the routed layout
-# Slew and capacitance are repaired to a fifth under their limits, and hold
-# to a margin for the difference between the flow's extraction and sign-off's.
+# Slew and capacitance are repaired to a fifth under their limits.
 set eco_slew_margin 20
 set eco_cap_margin 20
-set eco_hold_margin 0.05
+# Setup and hold keep margins for what the flow's one extraction, on the max
+# rules, reads better than sign-off at ss and ff. On layout run 50 that was
+# at most 0.046 ns for setup and 0.115 ns for hold, on port inputs
+# (runs/setup_correlation.rst).
+set eco_setup_margin 0.05
+set eco_hold_margin 0.12
 set eco_rounds 6
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
