@@ -24,7 +24,7 @@ proc eco_repair {} {
     if {$::env(FLOW_ROUTE_TIME_LIMIT) ne ""} {
         lappend route_args -droute_time_limit $::env(FLOW_ROUTE_TIME_LIMIT)
     }
-    repair_routed_timing -rounds $::eco_rounds -setup_margin $::setup_margin -hold_margin $::eco_hold_margin \
+    repair_routed_timing -rounds $::eco_rounds -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
         -extract_args [list -ext_model_file $::env(FLOW_RCX_RULES)] \
         -design_args [list -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin] \
         -repair_args [list -skip_last_gasp] \
