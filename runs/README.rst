@@ -123,7 +123,9 @@ redid the antenna and final stages of run 46 with the taps kept in place,
 run 48 tried a new clock tree and was stopped after global route, and run
 49 is the first layout of the RTL after its fix of the register file. Run
 50 added repeaters to the reset tree, and its sign-off run was stopped at a
-setup miss, so the change was taken back. The
+setup miss, so the change was taken back. Its final layout was then
+timed end by end against its sign-off (`setup_correlation.rst`_), which
+set the extraction rules and margins of the repair on routed wires. The
 TNS of runs 43, 44 and 48 is that of their global route.
 
 .. _place_buffers.rst: place_buffers.rst
@@ -143,3 +145,4 @@ TNS of runs 43, 44 and 48 is that of their global route.
 .. _route_spine.rst: route_spine.rst
 .. _route_rows.rst: route_rows.rst
 .. _eco_antenna.rst: eco_antenna.rst
+.. _setup_correlation.rst: setup_correlation.rst
