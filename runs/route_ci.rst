@@ -59,7 +59,7 @@ Equivalence and the other CI checks
 -----------------------------------
 
 ``make equiv`` proved the global-route netlist of run 15 equal to the RTL
-in 15 s (eqcheck exit 0, mode replace, registers free, ``scan_en`` and
+in 15 s (the equivalence checker exited 0, with registers matched freely, ``scan_en`` and
 ``test_mode`` held at 0). In run 17 it failed, after 11 minutes, at the
 address of a TLB macro in frame 30: the micro-TLB and port RTL had been
 edited after the netlist was synthesized and before the reference was
