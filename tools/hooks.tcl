@@ -4,6 +4,15 @@
 # its own plain versions of these procedures, which use OpenROAD's commands
 # alone. The versions here use commands and options of the router's own.
 
+# Estimate wires on placement from the extraction rules
+# The router's estimate then foretells its extraction. From the layout
+# platform's layer values it priced the clock tree's trunks at 0.167 fF/um,
+# against 0.215 fF/um in OpenROAD and about 0.26 fF/um in sign-off's
+# extraction of the routed tree, and set_wire_rc -clock does not reach it.
+proc estimate_by_rules {} {
+    set_extraction_rules_file -flow $::env(FLOW_RCX_RULES)
+}
+
 # Extract the routed wires and hand them to the timer
 proc time_routed_wires {} {
     extract_parasitics -for_timing -ext_model_file $::env(FLOW_RCX_RULES)
