@@ -471,8 +471,12 @@ foreach macro $macros {
         if {$slot eq ""} {
             error "floorplan: no room for [$inst getName] at [$macro getName]"
         }
-        $inst setLocation {*}$slot
+        # Set the orientation first, since the database turns a placed cell
+        # about its origin: the other way round, every register in a flipped
+        # row came out a row lower, inside the halo, and the legalizer then
+        # moved it off its pin (up to 170 um on layout run 50)
         $inst setOrient [dict get $row_orients [lindex $slot 1]]
+        $inst setLocation {*}$slot
         $inst setPlacementStatus FIRM
         incr captured
     }
