@@ -14,7 +14,7 @@ timing, so every shared resource is either budgeted or time-sliced per
 partition.
 
 The block is one flat level, ``mmu``, built on sky130hd with twelve SRAM macros
-and about 90,000 placed cells. The core clock ``clk`` runs at 104 MHz
+and about 90,000 placed cells (about 109,000 as built, see Floorplan). The core clock ``clk`` runs at 104 MHz
 (9.615 ns) at the slow corner. The register port runs on its own asynchronous
 ``reg_clk`` at 40 MHz.
 
@@ -746,105 +746,109 @@ Floorplan
 Outline
 -------
 
-Utilization is standard-cell area plus macro area over core area, taken on
-the scan netlist before placement. The start is 54% with about 1.3 mm2 of
-cells, which is about 14.5 um2 for each of 90,000 cells and is an estimate.
-The measured area replaces it when the RTL is frozen.
+The outline is frozen at 3,145.94 x 2,516.00 um (7.915 mm2). It was derived
+once, at RTL freeze, from the scan netlist of that time (layout run 49):
+cells and macros over the core at 54% utilization, with the die 1.25 times
+as wide as it is tall. Later netlists, spare cells and both ECO revisions
+are placed into the same outline, and the floorplan check holds every
+layout to it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - Quantity
      - Value
-   * - Cells (estimate)
-     - 1.30 mm2
+   * - Cells of the scan netlist before placement
+     - 1.172 mm2 (88,490 cells)
    * - Macros
-     - 3.04 mm2
-   * - Core at 54%
-     - 8.04 mm2
+     - 3.039 mm2
+   * - Core for 54%, cells and macros over 0.54
+     - 7.799 mm2
+   * - Core, a whole number of sites and rows inside margins of 10.12 um
+       (22 sites) and 10.88 um (4 rows)
+     - 3,125.70 x 2,494.24 um (7.796 mm2, 54.0%)
    * - Die, 1.25:1
-     - 3,193 x 2,554 um
-   * - Core, margins of 10.12 um (22 sites) and 10.88 um (4 rows)
-     - 3,173 x 2,532 um (8.03 mm2, 54.0%)
+     - 3,145.94 x 2,516.00 um
 
-To redo the outline from a measured cell area, divide the cell area plus
-3.04 mm2 by 0.54 for the core area. The die is then the rectangle of ratio
-1.25 whose core, after the margins, has that area, rounded to whole sites
-and rows.
+The plan's estimate was 1.30 mm2 of cells for 90,000 placed cells. The block
+measures about 109,000 cells after placement and about 121,000 after the
+clock tree, repair and antenna buffers (layout run 49), at 10 micro-TLB
+entries a port. The difference is the valid and owner store of the main TLB
+(2,048 entries of valid bit, owner partition and recent-write tags kept in
+flops for the single-cycle lookup), about 27,000 cells that the plan counted
+at about 12,300, and the buffers that placement and the tree add. Cells are
+small, so the cell area stays under the estimate.
 
 Bands
 -----
 
-The die is split into a west port band, a middle and an east port band. The
-port bands are 400 um wide and hold ports 0 to 7 (west) and 8 to 15 (east),
-each in its own placement region of 316 um height next to its pins, port 0 at
-the north end of the west band and port 8 at the north end of the east band.
-The middle is about 2,370 um wide. From south to north it is divided into
-bands. The macro rows take 1,647 um of the core height, and the 885 um left
-is shared among the other bands in the ratio 100 : 300 : 100 : 100 : 150.
-The halos lie inside the channels.
+The middle of the die holds two rows of four 512x32 macros and a north row of
+four 256x32 macros. The height that the three macro rows leave (1,264 um) is
+shared among the other bands in the ratio 50 : 930 : 150 : 130, which the
+global-route trials of layout runs 6 to 12 arrived at: the spine between the
+TLB rows carries the valid and owner store, and a tall spine spreads it
+thinly enough to route.
+Each macro row's top edge sits 0.8 um above a multiple of 6.9 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 68
+   :widths: 22 12 66
 
-   * - Band
+   * - Band, south to north
      - Height (um)
      - Contents
    * - South channel
-     - 118
-     - Pipe B capture and compare for TLB row 1
+     - 50
+     - Pipe B capture registers of TLB row 1
    * - TLB row 1
      - 417
-     - Three 512x32 macros (R0), port 0 facing south
+     - Four 512x32 macros, mirrored (MX), port 0 facing the spine
    * - Spine
-     - 354
-     - Arbiter, pipe A capture and compare for rows 1 and 2, valid and owner
-       store, fill unit
+     - 933
+     - Lookup arbiter, pipes A and B, valid and owner store, fill unit,
+       waiting sets, invalidation sequencer, and the port regions at its
+       west and east ends
    * - TLB row 2
      - 417
-     - Three 512x32 macros flipped (MX), port 1 facing the spine
-   * - Channel
-     - 118
-     - Pipe B for rows 2 and 3
-   * - TLB row 3
-     - 417
-     - Two 512x32 macros (R0), port 0 facing south
-   * - Channel
-     - 118
-     - Pipe A for row 3, walk cache and fault queue write paths
+     - Four 512x32 macros (R0), port 0 facing the spine
+   * - Middle channel
+     - 150
+     - Walk return, walk cache and fault queue write paths
    * - North macro row
      - 398
-     - Walk cache and fault queue macros (R0), port 1 facing north
+     - Walk cache and fault queue macros (R0)
    * - North band
-     - 177
-     - Walkers, AXI master, register port, fault queue control, under their
+     - 130
+     - Walkers, AXI master, register file, fault queue control, under their
        pins
 
-The bands add up to the core height of 2,532 um. A row of three 512x32 macros
-is 2,049 um, which leaves four gaps of 80 um for the north-south channels. The
-north row of four 256x32 macros is 1,919 um, with five gaps of 90 um. The two
-macros of row 3 sit at the west and east ends, which leaves a central opening
-of about 840 um for the clock trunk and the wires between the spine and the
-north band. The spine runs the full width of the middle, so miss requests
-enter it from both port bands and results leave to both without crossing a
-macro. The assignment of ways to macros is set from a trial placement and its
-congestion map.
+The macros of each TLB row are spread over the whole core width, with 40 um
+channels at the core edges. Row 1 has three inner channels of 104 um. Row 2
+has 70, 174 and 70 um, so that its wide centre channel carries the walk
+unit's and the register file's wires and the clock trunk to the spine. The
+north row is 2,299 um wide, with 40 um between the macros of each pair and
+300 um in its centre. Soft blockages cover the channels between the macros
+of a row, 210 um deep from both ends, since the placer otherwise fills them
+with logic whose wires crowd the channels.
 
-Macros block met1 to met4, so no signal crosses one, and every macro face
-with pins faces a channel. Each macro has a 10 um halo, sits on the
-manufacturing grid, and the rows beside it are at least 14 um tall or blocked.
-Channel mouths carry soft blockages where placement crowds them.
+The sixteen ports stand in placement regions of 520 x 104 um at the west
+(ports 0 to 7) and east (ports 8 to 15) ends of the spine, stacked from its
+north end, next to their pins.
+
+Macros block met1 to met4, so no signal crosses one. Each macro has a 10 um
+halo, sits on the manufacturing grid, and is either flush with the core edge
+or leaves rows at least 14 um tall beside it. The registers that capture a
+macro's read data are placed in the rows in front of its data pins by the
+floorplan script, because the data pins may drive only 27.6 fF.
 
 Port bands and pins
 -------------------
 
 A port with 10 micro-TLB entries is about 2,800 cells and 1,000 flops
 before placement (about 3,650 cells with 16 entries, 137 cells an entry), or
-about 0.045 mm2 after buffering. Its region of 400 x 316 um is
-0.126 mm2, so it fills to about 40%. The rest is for the port's 102 pin wires
-and the three result lanes (78 bits each) that run the length of the band.
+about 0.045 mm2 after buffering. Its region of 520 x 104 um (0.054 mm2) holds
+about 2,300 cells of the port after placement.
 
 Each of the west and east edges carries 816 pins, 102 for each of its eight
 ports. A port's pins sit on met3 at a pitch of 2.72 um (four met3 tracks), so
