@@ -75,7 +75,8 @@
       "+test=core_reset +seed=8",
       "+test=register_reset +seed=9",
       "+test=review +seed=10",
-      "+test=sets +seed=11"
+      "+test=sets +seed=11",
+      "+test=contention +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -182,9 +182,9 @@ Second review
      - high
      - Reservation by a rotating pointer at each release (specification,
        section Waiting sets, fills and bypass).
-     - Protocol models (pipeline model, bounded wait), bench run walks. The
-       bench run loads several ports of one partition but does not measure
-       the wait.
+     - Protocol models (pipeline model, bounded wait), bench run contention,
+       which measures the longest wait against the bound of the
+       specification, section Wait bound.
    * - 5
      - Walker 2 raises its fill and software then clears ``WAY_MASK[2]``. The
        fill is dropped at its grant without a release, so the ports in
@@ -196,8 +196,8 @@ Second review
        and a replace way that has left the mask (which still clears the
        entry).
      - Protocol models (pipeline model, invalidation only), bench runs
-       walks (an empty mask) and invalidation. No run covers a replace way
-       that has left the mask.
+       walks (an empty mask), invalidation and contention (a replace way
+       that has left the mask, with a second port waiting on the walk).
    * - 6
      - Three levels of 512 descriptors cover only IPA[38:0], so IPA[39] is
        left out of the walk and an IPA with bit 39 set gets the translation

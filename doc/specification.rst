@@ -468,6 +468,69 @@ therefore served within a bounded number of walks of its partition. A
 released port that did not replay would keep the walker reserved, so a port
 always replays after a release.
 
+Wait bound
+----------
+
+Let K be the number of other ports that miss on partition p while a port
+waits for walker p. The port waits for at most K + 1 walks of those ports:
+the walk that is in flight at its decision, or that starts in its decision
+cycle because pipe A decides first, and then one walk for each port that the
+rotating pointer can choose before it. Each release with the walker
+unreserved chooses the first released port after the last one chosen, and a
+port that is in the set, or gets RETRY at the release, is a candidate, so no
+other port is chosen twice before the waiting port. This holds while the
+ports miss on pages that no other waiting port asks for and no invalidation
+ends a walk. A released port whose replay hits leaves the set without a walk.
+
+In cycles, from the acceptance edge to the edge before ``pN_rsp_valid``
+rises, the wait is at most::
+
+   8 + K + (K + 1) * (W + 12 + 2K) + W + 1
+
+with W the time of one walk from ``walk_start[p]`` to its answer on lane W.
+The terms come from the pipeline and the walk unit as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Step
+     - Cycles
+     - Reason
+   * - Acceptance to the start of the walk in flight
+     - 8 + K
+     - Decision at A+7, ``walk_start`` registered one cycle later, behind
+       at most K grants to other ports of the partition.
+   * - Walk that reads only its leaf (W)
+     - 12 + G + L
+     - Walker start and a walk cache lookup (6 cycles, and up to 3 more
+       while other walkers look up, since lookups are granted round robin),
+       the wait for a slot start of the partition (G, the longest distance
+       between two slot starts of p on the wheel), the memory's latency from
+       AR acceptance to the R beat (L), and 3 cycles from the beat at the
+       pins to lane W.
+   * - Answer to fill write and release
+     - 3 + K
+     - The fill unit copies the request and reads the valid bits of its set
+       before it offers the fill, which then waits behind at most K grants
+       of the partition's ring.
+   * - Release to the next walk start
+     - 9 + K
+     - Release vector and the port's input register, the miss register, the
+       arbiter's register, grant, the pipe to the decision at A+7 and
+       ``walk_start``, behind at most K grants.
+   * - Own walk to the response
+     - W + 1
+     - The port registers lane W and raises ``pN_rsp_valid``.
+
+With ``SLOT_TABLE`` = 0xE4E4E4E4 and ``SLOT_CYCLES`` = 4, G is 16 cycles. A
+walk whose level-2 pointer is not cached adds a walk cache lookup and a read
+(G + L + 3 more cycles), and one whose level-1 pointer is not cached adds
+another, so the bound grows by those for each walk that misses. An AR that
+the interconnect does not accept at once adds its acceptance time to each
+read, and budgets, which may hold the partition's grants until the period
+wraps, add their stall to every step that waits for a grant.
+
 Fill bypass
 -----------
 
@@ -1071,6 +1134,16 @@ the testbench accepts a translation from either the old or the new tables.
      - Fills all 2,048 main-TLB entries over every set, way and partition,
        checks that each page then hits without a walk, and invalidates in
        pairs to check what each command clears.
+   * - contention
+     - Ports of partition 1 that miss on new pages while others keep walker
+       1 busy, two and then four at a time, and one port presented at every
+       offset from another's walks. Prints each port's longest wait and
+       fails it over the bound of section Wait bound (``+wait_bound=N``
+       sets another bound), and fails a request that waits through more
+       than K + 3 descriptor reads of its partition. Also a permission miss
+       in a way that then leaves ``WAY_MASK`` while a second port waits on
+       the walk, and a permission upgrade filled through a second port,
+       with the occupancy of the first port's micro-TLB checked.
 
 Assertions in the RTL check that every grant, fill grants included, is charged
 to its own partition (arbiter), that an AR is loaded in its owner's slot and

@@ -362,6 +362,8 @@ module mmu_tb;
   int unsigned fair_reads = 0;
   int unsigned most_waited_reads = 0;
   int unsigned fault_answers = 0;
+  int unsigned longest_wait [PORT_COUNT];
+  int unsigned last_answer_edge [PORT_COUNT];
   bit          count_window = 1'b0;
   bit          record_faults = 1'b0;
   logic [63:0] fault_log [4][$];
@@ -386,6 +388,8 @@ module mmu_tb;
       slow_answers[n] = 0;
       response_seen[n] = 1'b0;
       response_first_edge[n] = 0;
+      longest_wait[n] = 0;
+      last_answer_edge[n] = 0;
       request_valid[n] = 1'b0;
       request_ipa[n] = '0;
       request_partition[n] = '0;
@@ -440,6 +444,9 @@ module mmu_tb;
     // count latency from the acceptance edge to the edge at which rsp_valid rose (1 for a micro-TLB hit)
     latency = response_first_edge[n] - 1 - head.accept_edge;
     last_latency[n] = latency;
+    last_answer_edge[n] = edge_count;
+    if (latency > longest_wait[n])
+      longest_wait[n] = latency;
     if (fair_reads > 0 && partition_reads[head.request.partition] - head.partition_reads > fair_reads)
       report_error($sformatf("port %0d ipa %h partition %0d waited through %0d descriptor reads of its partition",
                              n, head.request.ipa, head.request.partition,
@@ -2426,6 +2433,217 @@ module mmu_tb;
     $display("sets: rechecked in %0d cycles, %0d reads in all", edge_count - start, reads_accepted);
   endtask
 
+  // walker contention: waits behind other ports, a replace way out of the
+  // mask, and a permission upgrade through a second port
+  int unsigned wait_bound = 0;
+
+  int          contention_pages = 0;
+
+  // cycle counts of section Wait bound in the specification
+  localparam int START_CYCLES = 8;
+  localparam int WALK_CYCLES = 12;
+  localparam int FILL_CYCLES = 3;
+  localparam int RESTART_CYCLES = 9;
+  localparam int ANSWER_CYCLES = 1;
+
+  // longest distance in cycles between two slot starts of a partition
+  function automatic int slot_gap(int partition);
+    int first;
+    int previous;
+    int gap;
+    first = -1;
+    previous = -1;
+    gap = 0;
+    for (int slot = 0; slot < 16; slot++)
+      if (mmu_ref::slot_owner(slot) == partition) begin
+        if (first < 0)
+          first = slot;
+        else if (slot - previous > gap)
+          gap = slot - previous;
+        previous = slot;
+      end
+    if (first < 0)
+      return 0;
+    if (first + 16 - previous > gap)
+      gap = first + 16 - previous;
+    return gap * mmu_ref::slot_length();
+  endfunction
+
+  // The bound of section Wait bound, for walks that read only their leaf:
+  // the start of the walk in flight at the decision, one turn of the walker
+  // for it and one for each other port, then the port's own walk.
+  function automatic int unsigned contention_bound(int partition, int others);
+    int walk;
+    int turn;
+    walk = WALK_CYCLES + slot_gap(partition) + r_latency_high;
+    turn = walk + FILL_CYCLES + RESTART_CYCLES + 2 * others;
+    return START_CYCLES + others + (others + 1) * turn + walk + ANSWER_CYCLES;
+  endfunction
+
+  // new page of partition 1, all in one level-3 table
+  function automatic logic [39:0] contention_page();
+    logic [39:0] ipa;
+    ipa = page_ipa(0, 13, contention_pages / 512, contention_pages % 512);
+    contention_pages++;
+    set_leaf(1, 3, ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+    return ipa;
+  endfunction
+
+  task automatic check_waits(string what, int ports [$], int partition, int others);
+    int unsigned bound;
+    bound = wait_bound > 0 ? wait_bound : contention_bound(partition, others);
+    foreach (ports[i]) begin
+      $display("contention: %s, port %0d longest wait %0d cycles, bound %0d", what, ports[i],
+               longest_wait[ports[i]], bound);
+      if (longest_wait[ports[i]] > bound)
+        report_error($sformatf("port %0d waited %0d cycles on walker %0d (%s), over the bound of %0d",
+                               ports[i], longest_wait[ports[i]], partition, what, bound));
+    end
+  endtask
+
+  // every port streams new pages of partition 1, one request at a time
+  task automatic contention_stream(string what, int ports [$], int requests);
+    foreach (ports[i]) begin
+      serial[ports[i]] = 1'b1;
+      longest_wait[ports[i]] = 0;
+      for (int k = 0; k < requests; k++)
+        issue(ports[i], 1, contention_page(), 1'b0);
+    end
+    fair_reads = ports.size() + 2;
+    wait_idle(40000);
+    fair_reads = 0;
+    foreach (ports[i])
+      serial[ports[i]] = 1'b0;
+    check_waits(what, ports, 1, ports.size() - 1);
+  endtask
+
+  task automatic test_contention();
+    int ports [$];
+    int unsigned mark;
+    page_t upgraded;
+    page_t others [9];
+    page_t spare;
+    page_t moved;
+    page_t waiter;
+    logic [39:0] moved_leaf;
+    memory_timing(0, 0, 12, 12);
+    configure();
+    set_wheel(32'hE4E4_E4E4, 8'd4);
+    for (int p = 0; p < 4; p++)
+      register_write(partition_register(p, REG_WAY_MASK), 32'hF);
+
+    // Port 3 holds eight pages, then the read-only page, so that a second
+    // copy of it would take the last free entry and the next fill would
+    // push out the first page.
+    $display("contention: permission upgrade through a second port");
+    upgraded = new_page(0, page_ipa(0, 12, 0, 3), 3, 40'hFFF);
+    set_leaf(0, 3, upgraded.ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b0, 1'b1));
+    for (int i = 0; i < 9; i++) begin
+      others[i] = new_page(0, page_ipa(0, 12, 1, 20 + i), 3, 40'hFFF);
+      set_leaf(0, 3, others[i].ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+    end
+    for (int i = 0; i < 8; i++)
+      issue_and_wait(3, 0, others[i].ipa, 1'b0);
+    issue_and_wait(3, 0, upgraded.ipa, 1'b0);
+    mmu_ref::open_change();
+    set_leaf(0, 3, upgraded.ipa, leaf_descriptor(3, {mmu_ref::read_word(leaf_address(0, 3, upgraded.ipa), 1'b0)[39:12], 12'd0},
+                                                 1'b1, 1'b1, 1'b1));
+    issue_and_wait(7, 0, upgraded.ipa | 40'h40, 1'b1);
+    issue_and_wait(3, 0, upgraded.ipa | 40'h80, 1'b1);
+    if (last_latency[3] <= 1)
+      report_error("port 3 wrote a read-only page without a main-TLB lookup");
+    mmu_ref::close_change();
+    issue_and_wait(3, 0, others[8].ipa, 1'b0);
+    for (int i = 0; i < 9; i++) begin
+      issue_and_wait(3, 0, others[i].ipa | 40'h8, 1'b0);
+      if (last_latency[3] != 1)
+        report_error($sformatf("page %h left port 3's micro-TLB after a permission upgrade (%0d cycles)",
+                               others[i].ipa, last_latency[3]));
+    end
+    issue_and_wait(3, 0, upgraded.ipa, 1'b1);
+    if (last_latency[3] != 1)
+      report_error("the upgraded page missed port 3's micro-TLB");
+
+    // cache the level-2 pointer of the pages below, so that every walk reads its leaf alone
+    contention_pages = 511;
+    issue_and_wait(1, 1, contention_page(), 1'b0);
+    contention_pages = 0;
+
+    $display("contention: ports 0 and 5 on walker 1");
+    ports = '{0, 5};
+    contention_stream("two ports", ports, 40);
+
+    $display("contention: four ports on walker 1");
+    ports = '{0, 5, 10, 15};
+    contention_stream("four ports", ports, 30);
+
+    // Port 0 streams new pages while each request of port 5 is presented
+    // one cycle later than the one before, relative to port 0's acceptance,
+    // so that port 5 meets every point of the walk, the fill and its release.
+    $display("contention: port 5 at every offset from port 0's walks");
+    for (int k = 0; k < 200; k++)
+      issue(0, 1, contention_page(), 1'b0);
+    serial[0] = 1'b1;
+    longest_wait[5] = 0;
+    fair_reads = 4;
+    for (int offset = 0; offset < 64; offset++) begin
+      mark = accepted[0];
+      while (accepted[0] == mark)
+        @(posedge clk);
+      wait_edges(offset);
+      issue_and_wait(5, 1, contention_page(), 1'b0);
+    end
+    directed[0].delete();
+    wait_idle(4000);
+    fair_reads = 0;
+    serial[0] = 1'b0;
+    ports = '{5};
+    check_waits("every offset", ports, 1, 1);
+
+    // The write misses on permission in way 2, which then leaves the mask,
+    // so its fill clears the entry. Port 6 waits on the walk meanwhile.
+    $display("contention: replace way that has left the mask");
+    moved = new_page(2, page_ipa(0, 12, 2, 9), 3, 40'hFFF);
+    waiter = new_page(2, page_ipa(0, 12, 2, 10), 3, 40'hFFF);
+    set_leaf(2, 3, moved.ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b0, 1'b1));
+    set_leaf(2, 3, waiter.ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+    moved_leaf = leaf_address(2, 3, moved.ipa);
+    register_write(partition_register(2, REG_WAY_MASK), 32'h4);
+    issue_and_wait(2, 2, moved.ipa, 1'b0);
+    register_write(partition_register(2, REG_WAY_MASK), 32'h3);
+    mmu_ref::open_change();
+    set_leaf(2, 3, moved.ipa, leaf_descriptor(3, {mmu_ref::read_word(moved_leaf, 1'b0)[39:12], 12'd0}, 1'b1, 1'b1, 1'b1));
+    memory_timing(0, 0, 40, 40);
+    leaf_reads[moved_leaf[39:3]] = 0;
+    issue(2, 2, moved.ipa | 40'h10, 1'b1);
+    mark = accepted[2];
+    while (accepted[2] == mark)
+      @(posedge clk);
+    wait_edges(12);
+    longest_wait[6] = 0;
+    issue(6, 2, waiter.ipa, 1'b0);
+    wait_idle(4000);
+    mmu_ref::close_change();
+    if (leaf_reads[moved_leaf[39:3]] != 1)
+      report_error($sformatf("the permission miss in way 2 read the leaf %0d times", leaf_reads[moved_leaf[39:3]]));
+    if (last_answer_edge[6] <= last_answer_edge[2])
+      report_error("port 6 was answered before the walk that it waited on");
+    ports = '{6};
+    check_waits("replace way out of the mask", ports, 2, 1);
+
+    // the cleared entry must not hit, and the walk after it fills a mask way
+    memory_timing(0, 0, 12, 12);
+    issue_and_wait(9, 2, moved.ipa, 1'b0);
+    if (leaf_reads[moved_leaf[39:3]] != 2)
+      report_error("page in a way that left the mask still hit after its fill cleared the entry");
+    reads_forbidden[2] = 1'b1;
+    issue_and_wait(14, 2, moved.ipa | 40'h20, 1'b1);
+    issue_and_wait(13, 2, waiter.ipa, 1'b0);
+    wait_idle(4000);
+    reads_forbidden[2] = 1'b0;
+    leaf_reads.delete();
+  endtask
+
   // end of run
   task automatic finish_run();
     int unsigned total_accepted;
@@ -2451,6 +2669,7 @@ module mmu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("wait_bound=%d", wait_bound));
     verbose = $test$plusargs("verbose");
     test_random = new(64'(seed) * 64'd7919 + 64'd1);
     port_random = new(64'(seed) * 64'd104729 + 64'd2);
@@ -2506,6 +2725,7 @@ module mmu_tb;
       "register_reset": test_register_reset();
       "review": test_review();
       "sets": test_sets();
+      "contention": test_contention();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
