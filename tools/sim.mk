@@ -25,11 +25,12 @@ BENCH_RUNS := \
   core_reset:+test=core_reset+seed=8 \
   register_reset:+test=register_reset+seed=9 \
   review:+test=review+seed=10 \
-  sets:+test=sets+seed=11
+  sets:+test=sets+seed=11 \
+  contention:+test=contention+seed=12
 
 BENCH_PERIOD := +period_ns=9.615
 
-.PHONY: bench bench-build bench-one bench-poppy
+.PHONY: bench bench-build bench-one bench-poppy test-wait-bound
 
 bench-build: $(BENCH_DIR)/obj/Vmmu_tb
 
@@ -50,6 +51,16 @@ bench: bench-build
 	  printf '%-16s %6.2f s  %s\n' $$name $$(awk "BEGIN { print $$end - $$start }") "$$last"; \
 	  echo "$$last" | grep -qx 'BENCH PASS' || status=1; \
 	done; exit $$status
+
+# The wait check must fail the contention run under a bound below its waits
+TIGHT_WAIT_BOUND ?= 100
+test-wait-bound: bench-build
+	$(BENCH_DIR)/obj/Vmmu_tb +test=contention +seed=12 +wait_bound=$(TIGHT_WAIT_BOUND) $(BENCH_PERIOD) \
+	  > $(BENCH_DIR)/contention_tight.log 2>&1; \
+	  if grep -qx 'BENCH PASS' $(BENCH_DIR)/contention_tight.log; then \
+	    echo "the contention run passed a wait bound of $(TIGHT_WAIT_BOUND) cycles"; exit 1; fi
+	grep -m1 'over the bound of $(TIGHT_WAIT_BOUND)' $(BENCH_DIR)/contention_tight.log
+	@echo "the contention run failed a wait bound of $(TIGHT_WAIT_BOUND) cycles, as it must"
 
 # one run with a trace of requests, AXI beats and register accesses, for example
 # make -f tools/sim.mk bench-one TEST=walks SEED=2
