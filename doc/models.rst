@@ -47,17 +47,18 @@ run. A variant that finds no error fails the target.
    * - ``messages.m``
      - 13,485,042
      - 58,108,003
-     - 160 s
+     - 138 s
      - no error
    * - ``pipeline.m``
-     - 13,315,380
-     - 29,707,842
-     - 228 s
+     - 14,277,179
+     - 28,955,062
+     - 249 s
      - no error
 
 The times are those the verifier reports, with state packing off and other
-jobs running on the same host (load about 8 on 15 cores). With packed state
-the pipeline model took 238 seconds. The message model is the cut-down
+jobs running on the same host (load about 7 on 15 cores). The pipeline
+model is the cut-down version described in section Cutting the pipeline
+model, and it leaves less than a minute of the limit. The message model is the cut-down
 version described in section Cutting the message model, and the run before
 it was stopped at 300 seconds with 36 million states explored and 7 million
 queued.
@@ -105,9 +106,9 @@ What is checked
        a unit leave a message untaken for ever, so any port can be starved
        there). While a port has been told WAIT or RETRY and has
        not yet been served, every walk that another port starts on its
-       partition is counted against it, and more than one such walk is an
-       error. A walk started in the cycle in which the waiting port itself
-       hits or starts is not counted.
+       partition is counted against it, and more than two such walks are an
+       error (section Passed-over bound). A walk started in the cycle in
+       which the waiting port itself hits or starts is not counted.
 
 Rumur's ``liveness`` property means that from every reachable state some
 state satisfying the property can be reached. That rules out a port stuck for
@@ -226,44 +227,60 @@ that cycle. Between edges, a master can present a request to an idle port
 (compared in its micro-TLB at once), take a response, and software can remap
 and invalidate.
 
-The model follows the pipeline as it was before the miss path register and
-the decision stage were added, with the compare and the decision in one
-cycle. The table gives its timing. Section Differences from the RTL lists
-what changed since.
+The model follows the pipeline as built, with the miss valid registered next
+to the arbiter and the decision stage after the compare. The table gives its
+timing in the specification's edges, counted from the acceptance edge A.
 
-.. list-table:: Timing in the model, in edges after acceptance A
+.. list-table:: Timing in the model
    :header-rows: 1
 
    * - edge
      - lookup
      - fill granted at F
      - invalidation granted at G
+   * - A+1
+     - micro-TLB compare, miss register set (the request rule)
+     -
+     -
    * - A+2
+     - miss valid registered next to the arbiter
+     -
+     -
+   * - A+3
      - grant registered
      - F: way chosen from the valid bits and mask
      - G: takes both lanes
-   * - A+3
+   * - A+4
      - valid, owner and macro data of the set taken as they were before the
        edge; a way written at this edge is marked as written
      - F+1: valid, owner and macros written, ``fill_done``, waiting set
        released, ``walker_busy`` cleared
-     - G+1: valid bits of affected entries cleared, hits of bypass entries
-       of the affected partitions in flight dropped (the ways stay marked as
-       written), waiting sets released, ``walker_inval`` pulsed
-   * - A+4
+     - G+1: no grant; valid bits of affected entries cleared, hits of
+       bypass entries of the affected partitions in flight dropped (the
+       ways stay marked as written), waiting sets released,
+       ``walker_inval`` pulsed
+   * - A+5
      - a way written at this edge is marked as written
      -
      - G+2: walkers cancel walks in flight and drop held fill requests
        (``walk_end_nofill``)
-   * - A+5
-     - compare with the fills of A+3 through A+5; result registered on the
-       lane; walk start, join or RETRY decided
-     -
-     - G+3: INVAL registered on lane A
    * - A+6
+     - compare with the fills of A+4 through A+6; a HIT is registered on
+       the lane when the decision stage holds no result to send; the
+       outcome is registered in the decision stage
+     -
+     - G+3: INVAL in the decision stage
+   * - A+7
+     - decision: a fill written at this edge that matches with the needed
+       permission gives HIT, a HIT of the reserved port releases the set,
+       and WALK, WAIT or RETRY is registered on the lane, with one walk
+       start an edge and pipe A first
+     -
+     - G+4: INVAL registered on lane A
+   * - A+8
      - port takes the result
      -
-     - G+4: ports clear their micro-TLBs
+     - G+5: ports clear their micro-TLBs
 
 A walk ends at any edge after it starts. Its answer is registered on lane W at
 that edge and taken by the port at the next one. ``walk_end_nofill`` is a
@@ -273,7 +290,7 @@ set one edge after the walk ends.
 Decisions the model makes
 -------------------------
 
-* A way written by a fill from A+3 through A+5 is read from the bypass only.
+* A way written by a fill from A+4 through A+6 is read from the bypass only.
   Any bypass entry of the lookup's partition and page in that window hits,
   even if a later fill in the window wrote another page to the same way.
 * The invalidation clears at G+1, the lookup-stream position at which the
@@ -287,61 +304,74 @@ Decisions the model makes
   not for walks that start later and read the new tables.
 * Within one edge, the port applies a fill from lane W or a HIT before the
   INVAL of the same edge.
-* When both lanes miss on one partition in one cycle and the walker is free,
-  lane A starts it and lane B joins or retries.
-* The arbiter never grants a fill that is already granted and not yet written.
+* When both decision stages miss and the walker of the lane A miss is free,
+  lane A starts it. A lane B miss on the same partition then joins or
+  retries, and one on another partition whose walker is free gets RETRY
+  without becoming a candidate for the reservation.
+* The arbiter never grants a fill that is already granted and not yet
+  written.
 
 Abstractions
 ------------
 
-* Budgets. The arbiter grants every pending miss at once while a lane is
-  free, and a single miss goes on lane A. A fill may wait any number of
-  cycles, which stands for an exhausted budget of its partition. Budget
-  stalls of a port's own miss are not modelled. The timing freedom they
-  would add is covered in part by the master presenting a request at any
-  cycle and a walk ending at any cycle.
+* Arbiter and budgets. The arbiter grants every eligible miss at once while
+  a lane is free, and a single miss goes on lane A, so the two-level ring
+  and its fairness bounds are not modelled. A fill may wait any number of
+  cycles, which stands for an exhausted budget of its partition and for the
+  fill unit's preparation of two cycles. Budget stalls of a port's own miss
+  are not modelled. The timing freedom they would add is covered in part by
+  the master presenting a request at any cycle and a walk ending at any
+  cycle.
 * Walks take any number of cycles, so the walk cache, AXI master and time
   wheel are not modelled.
 * One page table generation bit stands for the mapping of partition 0,
   page 0 (generation 1 is writable, generation 0 read-only), and a response
   records how many remaps old it is.
+* A hit in the decision stage keeps only its port and partition, which is
+  all that the reservation reads.
 
 Differences from the RTL
 ------------------------
-
-The RTL changed after the pipeline model was checked. The model was not
-updated, so the following rules of the specification are not covered by it.
 
 .. list-table::
    :header-rows: 1
 
    * - RTL (specification)
      - pipeline model
-   * - Miss valid registered next to the arbiter at A+2, grant at A+3,
-       compare at A+6, decision at A+7
-     - grant at A+2, compare and decision at A+5
-   * - A HIT leaves from the compare stage, every other result one cycle
-       later from the decision stage
-     - every result leaves from the compare stage
-   * - A fill written in the decision cycle is checked against the lookup
-       and gives HIT on a match with the needed permission
-     - no decision cycle; a fill written in the compare cycle is in the
-       bypass window
-   * - Two-level arbiter with its fairness bounds, no grant in the cycle
-       after the invalidation's grant
-     - every pending miss granted while a lane is free
-   * - One walk start a cycle; a pipe B miss that could start another
-       walker in the same cycle gets RETRY
-     - both lanes can start walkers of different partitions in one cycle
-   * - INVAL on lane A four cycles after the clear cycle
-     - INVAL two edges after the clear (G+3)
-   * - The fill unit prepares a fill for two cycles before it can be
-       granted, and restarts after a clear
-     - a fill may be granted in any cycle after its request, which covers
-       the delay
+   * - Every port registers the result lanes, its release bit and the drain
+       request at its inputs, and acts one cycle later
+     - the port acts at the edge after the lane register (A+8 for a WALK,
+       WAIT or RETRY, against A+9). Every input of the port passes the same
+       register, so their order at the port is kept, and only the time from
+       a result to the port's next miss is one cycle shorter.
+   * - Two-level arbiter with its fairness bounds and budgets
+     - every eligible miss granted while a lane is free
+   * - The fill unit prepares one fill at a time for two cycles, and
+       restarts after a clear
+     - a fill may be granted in any cycle after its request, except in the
+       invalidation's grant and clear cycles and, for an affected partition,
+       the cycle after the clear
+   * - No grant at all in the invalidation's grant and clear cycles
+     - the same for lookups; a fill is held in the clear cycle only while
+       ``MASK_FILLS_AT_INVAL`` is set, so that the original rule can still
+       be checked
 
-The message model has no cycle timing and is not affected by these changes,
-except that its micro-TLB fill follows the RTL.
+The message model has no cycle timing and is not affected by the pipeline's
+timing, except that its micro-TLB fill follows the RTL.
+
+Passed-over bound
+-----------------
+
+The bounded invariant allows two walks of another port while a port waits,
+where the model before the decision stage allowed one. Both come from the
+RTL's rules and not from a fault. A pipe B miss whose walker is free gets
+RETRY when pipe A starts another walker in the same cycle, and is not a
+candidate for the reservation. Its replay can then meet a miss of the other
+port in the same cycle, which pipe A decides first and which starts the
+walk. The pointer can still stand before the other port at the next release,
+so that port is chosen once more. The pointer then moves past it, so the
+waiting port is chosen at the release after that. This is the bound of K + 1
+walks of the specification's section Wait bound, with K = 1.
 
 What the cut-down models leave out
 ==================================
@@ -381,24 +411,58 @@ are cut down as follows, and the list is what the checks do not cover.
      - none
      - not applicable
    * - invalidation scopes
-     - all, partition, page
+     - all, page
      - all, page
    * - masters that hold a response
-     - both
+     - port 0 (port 1's master takes each response at once)
      - port 0 (port 1's master takes each response at once)
    * - liveness properties
      - none
      - none
 
 So a page present twice in a micro-TLB is only checked at port 0 of the
-message model, the drain round of the message model waits on a held response
-at port 0 only, the fill unit's clear of a replace way that left the mask and
-its drop with an empty mask (second review case 5) are not checked, and a
-reservation that is lost to a second invalidation cannot occur.
+message model, the drain round of both models waits on a held response at
+port 0 only, the fill unit's clear of a replace way that left the mask and
+its drop with an empty mask (second review case 5) are not checked by the
+models, and a reservation that is lost to a second invalidation cannot occur.
+The bench covers the clear in run contention and the drop in run walks.
 
 The message model also leaves out the cycle timing of the lookup (the fill
 bypass window, the valid-bit snapshot and the RETRY window), which the
 pipeline model has.
+
+Cutting the pipeline model
+--------------------------
+
+With the miss valid registered next to the arbiter and the decision stage,
+the pipeline model at the size of the earlier run (both masters holding
+responses, all three scopes) explored 21,071,331 states in 343 seconds, with
+a build of the bench on the same host. Two cuts bring it back under the
+limit, the same two that the message model makes:
+
+* Scope partition is left out (``PARTITION_SCOPE``). In the model it clears,
+  besides what scope page clears, only page 1 of partition 0, which is never
+  remapped, so it adds no stale translation to look for.
+* Only port 0's master holds a response (``HOLDING_PORTS``). A response held
+  across the drain round is still checked at port 0, and port 1's responses
+  are checked against the stale rule when they are produced.
+
+.. list-table:: Pipeline model runs, 2 threads, unpacked state
+   :header-rows: 1
+
+   * - run
+     - states
+     - time
+   * - both masters hold, all scopes
+     - 21,071,331
+     - 343 s, with a bench build on the host
+   * - scope partition left out
+     - 15,999,997
+     - 272 s
+   * - scope partition left out, port 1 takes each response at once
+       (``make model``)
+     - 14,277,179
+     - 249 s
 
 Cutting the message model
 -------------------------
@@ -513,8 +577,10 @@ Three rules of the first specification's lookup core section gave
 counterexamples (1 to 3), and one more change was made without one (4). All
 four are in the RTL, and the specification gives them as its rules. Each case
 below is the shortest trace the model found, written as a testbench case.
-Cycle numbers are clock edges from the first grant, in the pipeline model's
-timing.
+Cycle numbers are clock edges from the first grant, in the timing of the
+pipeline model before the decision stage was added (grant at A+2, compare
+and decision at A+5), in which the traces were found. Section Bench cases
+gives the counterexamples of the current model.
 
 1. A fill granted right after an invalidation
 ---------------------------------------------
@@ -681,35 +747,61 @@ run yet makes two invalidations meet one reservation.
 Bench cases
 ===========
 
+Every counterexample of ``make model-counterexamples`` is replayed at the
+ports by a sub-case of a bench run. The run's log prints the sub-case's
+name, given in quotes below.
+
 .. list-table::
    :header-rows: 1
+   :widths: 20 34 30 16
 
-   * - case
+   * - model and rule set back
      - stimulus
      - expected
      - bench run
-   * - fill after invalidation
+   * - ``pipeline.m``, ``MASK_FILLS_AT_INVAL``
      - a walk that ends one to three cycles before an INV_CMD of its
        partition is accepted, with the fill request still held
      - no fill written after the clear, one ``fill_done`` or one
-       ``walk_end_nofill`` per walk, and no old translation after completion
-     - invalidation (command one to three cycles after a fill)
-   * - permission upgrade
-     - read a page, make it writable in memory, fill it writable through a
-       second port, then write it through the first port
-     - the write is translated and the page is in the first port's micro-TLB
-       once
-     - review (permission upgrade after a read), with the write through the
-       same port, so the fill through a second port is not covered
-   * - retry starvation
-     - two ports of one partition, one repeatedly missing on new pages, the
-       other landing its compare on each fill write of the first
-     - the second port starts a walk or hits after at most one walk of the
-       first
-     - none; walks loads several ports of one partition but does not
-       measure the wait
-   * - reservation under invalidation
-     - as above, with invalidations of the partition between releases
+       ``walk_end_nofill`` per walk (the walker's and the fill unit's
+       assertions), and no old translation after completion
+     - invalidation, "command one to three cycles after a fill"
+   * - ``messages.m``, ``HOLD_FILLS_AT_INVAL``
+     - the same race, a fill request that crosses the walker's command
      - as above
-     - none; review cancels a walk while a second port waits, with one
-       invalidation
+     - invalidation, "command one to three cycles after a fill"
+   * - ``messages.m``, ``HIT_REPLACES_REMEMBERED``
+     - port 3 holds eight pages and then a read-only page, the page is made
+       writable in memory, port 7 writes it, so that the main TLB holds it
+       writable, and port 3 then writes it
+     - port 3's write misses its micro-TLB and hits the main TLB, and a
+       tenth page then takes the last free entry, so the eight pages, the
+       tenth and the upgraded page all hit in port 3's micro-TLB
+     - contention, "permission upgrade through a second port"
+   * - ``pipeline.m``, ``RETRY_RESERVES``
+     - port 0 misses on new pages of partition 1 one after another, and
+       port 5 presents a new page at every offset from 0 to 63 cycles after
+       each acceptance at port 0, so that its decision meets the release of
+       port 0's fill
+     - port 5 waits no longer than the bound of the specification, section
+       Wait bound, and through at most K + 3 descriptor reads of its
+       partition (K = 1)
+     - contention, "port 5 at every offset from port 0's walks"
+
+Each check was run once on a local build of the bench whose RTL had the
+rule set back behind a plusarg. The upgrade check fails when a micro-TLB fill
+takes a free entry instead of the entry of the same page (eight errors, one
+for each page pushed out). The same build also kept the entry of a replace
+way that has left the mask, and the contention run's check of that case
+(second review case 5) failed on it, because the page still hit after its
+fill. The retry case does not fail. A probe on the waiting sets saw port 5
+sent to RETRY by a release twice in the contention run, so the landing is
+reached, but with the RETRY port left out of the reservation the run still
+passes. The model's starvation needs the port's replay to meet the next
+release as well, and at the ports a walk with its fill takes longer than a
+replay, so the second meeting does not come. The two invalidation cases were
+not run with their rules set back.
+
+The rule kept without a counterexample (``KEEP_RESERVATION``, a reservation
+under two invalidations) has no bench case. The review run cancels a walk
+while a second port waits on it, with one invalidation.

@@ -1182,9 +1182,10 @@ is returned, that no page is present twice, that every request gets exactly
 one response in order, and that nothing deadlocks. They leave out budgets, the
 time wheel and AXI timing (a walk takes any number of cycles), the fault
 queues and the register port, and each is cut further to finish in five
-minutes. The pipeline model steps the pipeline as it was before the miss
-path register and the decision stage were added. ``make model`` runs them
-outside CI. The document Protocol models gives the cuts, the results, the
+minutes. The pipeline model steps the pipeline as built, with the miss
+valid registered next to the arbiter and the decision stage, but leaves out
+the ports' input register, the arbiter's ring and the fill unit's
+preparation time. ``make model`` runs them outside CI. The document Protocol models gives the cuts, the results, the
 differences from the RTL and the bench run that covers each counterexample.
 The rules that the models decided are listed below.
 

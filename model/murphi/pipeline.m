@@ -10,9 +10,11 @@ const
   REMAPPED_PAGE: 0;
   GENERATIONS: 2;
   NO_HIT: 2;
-  WAIT_BOUND: 1;
+  WAIT_BOUND: 2;
   MASK_CHANGES: 0;
   REMAPS: 1;
+  PARTITION_SCOPE: false;
+  HOLDING_PORTS: 1;
 
   -- rule changes found by this model (false gives the original rule)
   MASK_FILLS_AT_INVAL: true;
@@ -76,6 +78,7 @@ type
     drain_pending: boolean;
     waiting: boolean;
     passed: 0..WAIT_BOUND;
+    eligible: boolean;
   end;
 
   StageKind: enum { STAGE_EMPTY, STAGE_LOOKUP, STAGE_FILL, STAGE_INVAL };
@@ -91,6 +94,21 @@ type
     action: FillAction;
     way: Way;
     generation: Generation;
+    command: Command;
+  end;
+
+  DecideKind: enum { DECIDE_EMPTY, DECIDE_LOOKUP, DECIDE_INVAL };
+  Decide: record
+    kind: DecideKind;
+    port: Port;
+    partition: Partition;
+    page: Page;
+    write: boolean;
+    hit: boolean;
+    generation: Generation;
+    replace_valid: boolean;
+    replace_way: Way;
+    sent: boolean;
     command: Command;
   end;
 
@@ -144,6 +162,7 @@ var
   grant_stage: array[Lane] of Stage;
   read_stage: array[Lane] of Stage;
   data_stage: array[Lane] of Stage;
+  decide_stage: array[Lane] of Decide;
   result: array[Lane] of Result;
   busy: array[Partition] of boolean;
   waiting: array[Partition] of array[Port] of boolean;
@@ -196,7 +215,7 @@ begin
   if !MASK_FILLS_AT_INVAL then
     return false;
   end;
-  return (grant_stage[0].kind = STAGE_INVAL & AffectsPartition(grant_stage[0].command, p))
+  return grant_stage[0].kind = STAGE_INVAL
        | (read_stage[0].kind = STAGE_INVAL & AffectsPartition(read_stage[0].command, p));
 end;
 
@@ -209,6 +228,12 @@ procedure ClearStage(var s: Stage);
 begin
   undefine s;
   s.kind := STAGE_EMPTY;
+end;
+
+procedure ClearDecide(var d: Decide);
+begin
+  undefine d;
+  d.kind := DECIDE_EMPTY;
 end;
 
 procedure ClearResult(var r: Result);
@@ -273,6 +298,17 @@ begin
   end;
 end;
 
+procedure TakeResponse(n: Port);
+begin
+  alias r: ports[n].response do
+    assert r.age = 0 | (r.age = 1 & stale_allowed[REMAPPED_PARTITION][REMAPPED_PAGE])
+         "translation older than a completed invalidation";
+  end;
+  undefine ports[n].response;
+  ports[n].response.valid := false;
+  ports[n].drain_pending := false;
+end;
+
 procedure Respond(n: Port; generation: Generation; fault: boolean);
 begin
   alias port: ports[n] do
@@ -293,6 +329,11 @@ begin
     port.waiting := false;
     port.passed := 0;
     ClearRequest(n);
+  end;
+
+  -- the masters of the other ports take each response at once
+  if n >= HOLDING_PORTS then
+    TakeResponse(n);
   end;
 end;
 
@@ -389,23 +430,23 @@ begin
   end;
 end;
 
-procedure StartWalk(p: Partition; s: Stage; replace_valid: boolean; replace_way: Way);
+procedure StartWalk(p: Partition; s: Decide);
 begin
   assert walkers[p].phase = WALKER_IDLE "walk start while walker is not idle";
   walkers[p].phase := WALKER_WALK;
   walkers[p].port := s.port;
   walkers[p].page := s.page;
   walkers[p].write := s.write;
-  walkers[p].replace_valid := replace_valid;
-  if replace_valid then
-    walkers[p].replace_way := replace_way;
+  walkers[p].replace_valid := s.replace_valid;
+  if s.replace_valid then
+    walkers[p].replace_way := s.replace_way;
   end;
   walkers[p].cancelled := false;
   busy[p] := true;
 end;
 
 -- count a walk start against every other port still waiting on that walker
-procedure PassOver(p: Partition; starter: Port; lookups: array[Lane] of Stage; answers: array[Lane] of Result);
+procedure PassOver(p: Partition; starter: Port; lookups: array[Lane] of Decide; answers: array[Lane] of ResultKind);
 var
   served: boolean;
 begin
@@ -414,8 +455,8 @@ begin
       if ports[m].partition = p then
         served := false;
         for l: Lane do
-          if lookups[l].kind = STAGE_LOOKUP then
-            if lookups[l].port = m & (answers[l].kind = RESULT_HIT | answers[l].kind = RESULT_WALK) then
+          if lookups[l].kind = DECIDE_LOOKUP then
+            if lookups[l].port = m & (answers[l] = RESULT_HIT | answers[l] = RESULT_WALK) then
               served := true;
             end;
           end;
@@ -475,6 +516,12 @@ var
   old_tlb: TlbSet;
   old_walkers: array[Partition] of Walker;
   old_data: array[Lane] of Stage;
+  old_decide: array[Lane] of Decide;
+  decided: array[Lane] of ResultKind;
+  pending: array[Lane] of boolean;
+  was_miss: array[Port] of boolean;
+  started: boolean;
+  started_partition: Partition;
   old_result: array[Lane] of Result;
   old_lane_w: Answer;
   old_nofill: array[Partition] of boolean;
@@ -500,6 +547,10 @@ begin
   old_tlb := tlb;
   old_walkers := walkers;
   old_data := data_stage;
+  old_decide := decide_stage;
+  for n: Port do
+    was_miss[n] := ports[n].phase = PORT_MISS;
+  end;
   old_result := result;
   old_lane_w := lane_w;
   old_nofill := nofill;
@@ -669,7 +720,7 @@ begin
     end;
   end;
 
-  -- compare at A+5, with the fill written in this cycle
+  -- compare at A+6, with the fill written in this cycle
   for l: Lane do
     hit[l] := false;
     perm_valid[l] := false;
@@ -693,9 +744,26 @@ begin
       if hit[l] then
         perm_valid[l] := false;
         undefine perm_way[l];
-        p := old_data[l].partition;
+      end;
+    end;
+  end;
+
+  -- decision at A+7: a fill written in this cycle is checked here, and a
+  -- hit of the reserved port ends its reservation and releases the set
+  for l: Lane do
+    alias d: old_decide[l] do
+      pending[l] := d.kind != DECIDE_EMPTY & !d.sent;
+      if d.kind = DECIDE_LOOKUP & !d.hit & fill.kind = STAGE_FILL then
+        if fill.action = FILL_WRITE & fill.partition = d.partition & fill.page = d.page
+           & (!d.write | Writable(fill.generation)) then
+          d.hit := true;
+          d.generation := fill.generation;
+        end;
+      end;
+      if d.kind = DECIDE_LOOKUP & d.hit then
+        p := d.partition;
         if reserved_valid[p] then
-          if reserved[p] = old_data[l].port then
+          if reserved[p] = d.port then
             reserved_valid[p] := false;
             undefine reserved[p];
             releasing[p] := true;
@@ -705,38 +773,98 @@ begin
     end;
   end;
 
-  -- hit, walk, wait or retry
+  -- hit, walk, wait or retry; one walk starts a cycle, pipe A first
+  started := false;
+  undefine started_partition;
   for l: Lane do
-    ClearResult(result[l]);
-    alias s: old_data[l] do
-      if s.kind = STAGE_LOOKUP then
-        result[l].port := s.port;
-        p := s.partition;
-        if hit[l] then
-          result[l].kind := RESULT_HIT;
-          result[l].generation := hit_generation[l];
-        elsif !old_busy[p] & !busy[p] & (!reserved_valid[p] | reserved[p] = s.port) then
-          StartWalk(p, s, perm_valid[l], perm_way[l]);
+    decided[l] := RESULT_NONE;
+    alias d: old_decide[l] do
+      if d.kind = DECIDE_LOOKUP then
+        p := d.partition;
+        if d.hit then
+          decided[l] := RESULT_HIT;
+        elsif !started & !old_busy[p] & !busy[p] & (!reserved_valid[p] | reserved[p] = d.port) then
+          StartWalk(p, d);
           reserved_valid[p] := false;
           undefine reserved[p];
-          result[l].kind := RESULT_WALK;
+          decided[l] := RESULT_WALK;
+          started := true;
+          started_partition := p;
         elsif releasing[p] then
-          result[l].kind := RESULT_RETRY;
-          retried[p][s.port] := RETRY_RESERVES;
+          decided[l] := RESULT_RETRY;
+          retried[p][d.port] := RETRY_RESERVES;
+        elsif started & started_partition != p & !old_busy[p]
+              & (!reserved_valid[p] | reserved[p] = d.port) then
+          decided[l] := RESULT_RETRY;
         else
-          waiting[p][s.port] := true;
-          result[l].kind := RESULT_WAIT;
+          waiting[p][d.port] := true;
+          decided[l] := RESULT_WAIT;
         end;
-      elsif s.kind = STAGE_INVAL & l = 0 then
-        result[l].kind := RESULT_INVAL;
-        result[l].command := s.command;
+      elsif d.kind = DECIDE_INVAL then
+        decided[l] := RESULT_INVAL;
       end;
     end;
   end;
 
   for l: Lane do
-    if result[l].kind = RESULT_WALK then
-      PassOver(old_data[l].partition, old_data[l].port, old_data, result);
+    if decided[l] = RESULT_WALK then
+      PassOver(old_decide[l].partition, old_decide[l].port, old_decide, decided);
+    end;
+  end;
+
+  -- a lane takes the decision stage's result, or else a hit of the compare
+  for l: Lane do
+    ClearResult(result[l]);
+    if pending[l] then
+      result[l].kind := decided[l];
+      if decided[l] = RESULT_INVAL then
+        result[l].command := old_decide[l].command;
+      else
+        result[l].port := old_decide[l].port;
+      end;
+      if decided[l] = RESULT_HIT then
+        result[l].generation := old_decide[l].generation;
+      end;
+    elsif old_data[l].kind = STAGE_LOOKUP & hit[l] then
+      result[l].kind := RESULT_HIT;
+      result[l].port := old_data[l].port;
+      result[l].generation := hit_generation[l];
+    end;
+  end;
+
+  -- register the outcome of the compare in the decision stage
+  for l: Lane do
+    ClearDecide(decide_stage[l]);
+    alias s: old_data[l] do
+      if s.kind = STAGE_LOOKUP then
+        decide_stage[l].kind := DECIDE_LOOKUP;
+        decide_stage[l].port := s.port;
+        decide_stage[l].partition := s.partition;
+        decide_stage[l].page := s.page;
+        decide_stage[l].write := s.write;
+        decide_stage[l].hit := hit[l];
+        if hit[l] then
+          decide_stage[l].generation := hit_generation[l];
+        end;
+        decide_stage[l].replace_valid := perm_valid[l];
+        if perm_valid[l] then
+          decide_stage[l].replace_way := perm_way[l];
+        end;
+        decide_stage[l].sent := !pending[l] & hit[l];
+
+        -- a hit needs only its port and partition, for the reservation
+        if hit[l] then
+          undefine decide_stage[l].page;
+          undefine decide_stage[l].write;
+          if decide_stage[l].sent then
+            undefine decide_stage[l].generation;
+          end;
+        end;
+      elsif s.kind = STAGE_INVAL & l = 0 then
+        decide_stage[l].kind := DECIDE_INVAL;
+        decide_stage[l].command := s.command;
+        decide_stage[l].sent := false;
+      end;
     end;
   end;
 
@@ -806,6 +934,11 @@ begin
     end;
   end;
 
+  -- miss valid registered next to the arbiter
+  for n: Port do
+    ports[n].eligible := was_miss[n] & ports[n].phase = PORT_MISS;
+  end;
+
   -- sequencer waits for cancelled walks, then for the drain round
   switch sequencer
   case SEQ_WALKS:
@@ -847,12 +980,13 @@ begin
     return false;
   end;
   if choice_a != PORTS then
-    if ports[choice_a].phase != PORT_MISS then
+    if ports[choice_a].phase != PORT_MISS | !ports[choice_a].eligible | grant_stage[0].kind = STAGE_INVAL then
       return false;
     end;
   end;
   if choice_b < PORTS then
-    if ports[choice_b].phase != PORT_MISS | choice_b = choice_a then
+    if ports[choice_b].phase != PORT_MISS | !ports[choice_b].eligible | choice_b = choice_a
+       | grant_stage[0].kind = STAGE_INVAL then
       return false;
     end;
   elsif choice_b < PORTS + PARTITIONS then
@@ -870,16 +1004,16 @@ begin
   -- grant every pending miss while a lane is free
   misses := 0;
   for n: Port do
-    if ports[n].phase = PORT_MISS then
+    if ports[n].phase = PORT_MISS & ports[n].eligible then
       misses := misses + 1;
     end;
   end;
   lanes := 2;
   granted := 0;
-  if sequencer = SEQ_REQUEST then
+  if sequencer = SEQ_REQUEST | grant_stage[0].kind = STAGE_INVAL then
     lanes := 0;
   end;
-  if choice_b >= PORTS & choice_b < PORTS + PARTITIONS then
+  if choice_b >= PORTS & choice_b < PORTS + PARTITIONS & lanes > 0 then
     lanes := lanes - 1;
   end;
   if choice_a != PORTS then
@@ -931,6 +1065,7 @@ begin
     ports[n].drain_pending := false;
     ports[n].waiting := false;
     ports[n].passed := 0;
+    ports[n].eligible := false;
   end;
   for w: Way do
     ClearWay(w);
@@ -939,6 +1074,7 @@ begin
     ClearStage(grant_stage[l]);
     ClearStage(read_stage[l]);
     ClearStage(data_stage[l]);
+    ClearDecide(decide_stage[l]);
     ClearResult(result[l]);
   end;
   undefine lane_w;
@@ -995,13 +1131,7 @@ ruleset n: Port do
   rule "response taken"
     ports[n].response.valid
   ==>
-    alias r: ports[n].response do
-      assert r.age = 0 | (r.age = 1 & stale_allowed[REMAPPED_PARTITION][REMAPPED_PAGE])
-           "translation older than a completed invalidation";
-    end;
-    undefine ports[n].response;
-    ports[n].response.valid := false;
-    ports[n].drain_pending := false;
+    TakeResponse(n);
   end;
 end;
 
@@ -1009,6 +1139,7 @@ end;
 ruleset p: Partition; x: Page; s: Scope do
   rule "remap and invalidate"
     remaps < REMAPS & sequencer = SEQ_IDLE & p = REMAPPED_PARTITION & x = REMAPPED_PAGE
+    & (PARTITION_SCOPE | s != SCOPE_PARTITION)
   ==>
     table[p][x] := (table[p][x] + 1) % GENERATIONS;
     stale_allowed[p][x] := true;
