@@ -69,13 +69,19 @@ queued.
    * - model and rule set back
      - first error
    * - ``messages.m``, ``HOLD_FILLS_AT_INVAL``
-     - assertion "walk end while walker is not busy" (18,663 states)
+     - assertion "walk end while walker is not busy" (10,677 states)
    * - ``messages.m``, ``HIT_REPLACES_REMEMBERED``
-     - invariant "no page twice in a micro-TLB" (879,244 states)
+     - invariant "no page twice in a micro-TLB" (1,007,784 states)
    * - ``pipeline.m``, ``MASK_FILLS_AT_INVAL``
-     - assertion "fill write without a granted fill"
+     - assertion "fill write without a granted fill" (755 states)
    * - ``pipeline.m``, ``RETRY_RESERVES``
-     - assertion "waiting port passed over too often"
+     - assertion "waiting port passed over too often" (2,389,986 states,
+       37 s)
+
+The message model did not change, but its counts differ from the earlier
+run's (18,663 and 879,244 states), since the search on two threads need not
+reach an error in the same order. The pipeline model's counterexamples are those of the model
+with the decision stage and its bound of two passes.
 
 What is checked
 ===============
