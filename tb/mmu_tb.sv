@@ -2436,7 +2436,6 @@ module mmu_tb;
   // walker contention: waits behind other ports, a replace way out of the
   // mask, and a permission upgrade through a second port
   int unsigned wait_bound = 0;
-
   int          contention_pages = 0;
 
   // cycle counts of section Wait bound in the specification
@@ -2522,7 +2521,6 @@ module mmu_tb;
     int unsigned mark;
     page_t upgraded;
     page_t others [9];
-    page_t spare;
     page_t moved;
     page_t waiter;
     logic [39:0] moved_leaf;
