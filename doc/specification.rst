@@ -482,8 +482,8 @@ other port is chosen twice before the waiting port. This holds while the
 ports miss on pages that no other waiting port asks for and no invalidation
 ends a walk. A released port whose replay hits leaves the set without a walk.
 
-In cycles, from the acceptance edge to the edge before ``pN_rsp_valid``
-rises, the wait is at most::
+In cycles, counted as the testbench counts latency (8 for an uncontended
+main-TLB hit, section Pipeline and latency), the wait is at most::
 
    8 + K + (K + 1) * (W + 12 + 2K) + W + 1
 
@@ -521,12 +521,15 @@ The terms come from the pipeline and the walk unit as follows.
        ``walk_start``, behind at most K grants.
    * - Own walk to the response
      - W + 1
-     - The port registers lane W and raises ``pN_rsp_valid``.
+     - The port registers the answer from lane W and loads its response
+       register.
 
 With ``SLOT_TABLE`` = 0xE4E4E4E4 and ``SLOT_CYCLES`` = 4, G is 16 cycles. A
-walk whose level-2 pointer is not cached adds a walk cache lookup and a read
-(G + L + 3 more cycles), and one whose level-1 pointer is not cached adds
-another, so the bound grows by those for each walk that misses. An AR that
+walk whose level-2 pointer is not cached adds a second walk cache lookup and
+a read of up to G + L + 3 cycles, and one whose level-1 pointer is not cached
+adds one more read, so W grows by those for each such walk. The contention
+run caches the pointer before it measures, so its walks read only the leaf.
+An AR that
 the interconnect does not accept at once adds its acceptance time to each
 read, and budgets, which may hold the partition's grants until the period
 wraps, add their stall to every step that waits for a grant.
