@@ -35,6 +35,9 @@ puts "place: $freed read capture registers freed"
 scan_stitch
 global_connect
 
+# Put spare cells beside the arbiter and the fault queues
+source [file join [file dirname [info script]] spares.tcl]
+
 # Move each input port's buffer to its pin
 # The placer pulls a port buffer towards its loads, and the wire from the pin
 # to the buffer's input then runs far on met4 with nothing but a gate on it,

@@ -100,6 +100,35 @@ set place_seed 1
 # whose poly came too close to an o21ai_0 abutting it on the left (npc.2)
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
+# Spare cells
+# Each region gets its cells around the centroid of the instances that its
+# pattern names, each with a tie cell of its own. The counts are derived in
+# the specification's ECO readiness section. The flops have an asynchronous
+# reset, like the registers beside them that the two ECOs extend.
+set spare_regions {
+    arbiter {u_lookup_core.u_arbiter.*}
+    faults {u_walk_unit.u_fault_queues.*}
+}
+set spare_counts {
+    arbiter {
+        sky130_fd_sc_hd__dfrtp_1 8
+        sky130_fd_sc_hd__mux2_1 4
+        sky130_fd_sc_hd__a21o_1 4
+        sky130_fd_sc_hd__nor4_1 4
+        sky130_fd_sc_hd__nand4_1 4
+    }
+    faults {
+        sky130_fd_sc_hd__dfrtp_1 8
+        sky130_fd_sc_hd__mux2_1 4
+        sky130_fd_sc_hd__a21o_1 8
+        sky130_fd_sc_hd__nor4_1 4
+        sky130_fd_sc_hd__nand4_1 4
+    }
+}
+set spare_tie_cell sky130_fd_sc_hd__conb_1
+set spare_columns 4
+set spare_column_pitch 14.0
+
 # Reset tree
 # Four levels of quarters give 256 leaves of about 16 reset pins.
 set reset_buffer_cell sky130_fd_sc_hd__buf_12
