@@ -1064,10 +1064,92 @@ tree, and with at most 400 cells added or moved.
      - ``FAULT_STATUS[16]`` is reserved and reads 0. The full-queue drop in
        the fault queues is the point where the flag is set.
 
-Spare cells (flops, mux2, a21o, nor4 and nand4) are placed on the grant nets
-near the arbiter and near the fault queue and interrupt logic. The clock
-leaves there keep spare fanout, and the scan chains there have room for the
-new flops.
+Spare cells
+-----------
+
+Spare cells are placed in two groups, one beside the arbiter's grant logic
+(``u_lookup_core.u_arbiter``) and one beside the fault queues
+(``u_walk_unit.u_fault_queues``), which also hold the interrupt registers
+``irq_q``. Each group stands around the cell of its unit that is nearest the
+unit's centroid, since the centroid of the fault queues falls on the halo of
+their SRAMs. The placement step makes the spares right after the scan chains
+are stitched, and repair and legalization then place them like other cells.
+
+Every spare has a tie cell (``conb_1``) of its own. All its inputs but the
+clock are tied low, so a spare flop is held in reset and no spare output
+switches. The outputs are left open. The flops are clocked from ``clk``, so the clock
+tree puts them on its leaves like any register. The gates and tie cells are
+kept from repair (dont_touch). The flops are not, because the clock tree
+builder moves every register's clock pin and refuses a cell under dont_touch.
+The instances are named ``spare_arbiter_*`` and ``spare_faults_*`` with the
+cell type and a number, for example ``spare_faults_a21o_3`` and its tie cell
+``spare_faults_a21o_3_tie``.
+
+The counts follow from the four partitions, each of which gets one new
+register in each ECO. The flops have an asynchronous reset, as the registers
+next to them do, so that the new bits reset off in the same way as the RTL
+and the proof can match their reset state. Twice the needed flops are
+placed, so that each ECO keeps four in reserve for a later fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 34 8
+
+   * - Cell
+     - Slot reclaim needs
+     - Placed
+     - Queue overflow needs
+     - Placed
+   * - ``dfrtp_1``
+     - 4, the reclaim bits
+     - 8
+     - 4, the overflow flags
+     - 8
+   * - ``mux2_1``
+     - 4, a bit loaded from a ``CTRL`` write or held
+     - 4
+     - 3, ``FAULT_STATUS[16]`` selected by partition
+     - 4
+   * - ``a21o_1``
+     - 4, a partition in budget, or reclaiming with no request in budget
+     - 4
+     - 8, a flag set or held, and each flag ORed into ``irq``
+     - 8
+   * - ``nor4_1``
+     - 4, first level of the 16-input any-request term
+     - 4
+     - 4, a record dropped on a full queue
+     - 4
+   * - ``nand4_1``
+     - 1, second level of the any-request term
+     - 4
+     - 4, a flag cleared by a register write
+     - 4
+
+A nand4 or nor4 also serves as a gate of two or three inputs, with its other
+inputs on its tie cell's high or low output, so the gates beyond the counts
+above cover the decoding and inversions that the ECOs' netlists may need.
+
+Scan, clock leaves and equivalence
+----------------------------------
+
+The spare flops are plain flops and are in no chain, so the floorplan check,
+which counts the scan flops in chains, sees none of them. A spare flop that
+an ECO takes is swapped in place for its scan twin (``sdfrtp_1``, five sites
+wider) and linked into the nearest chain of ``clk`` between two of its flops,
+as every new flop must join an existing chain. Each ``clk`` chain that
+passes within 100 um of the two groups holds 637 or 638 flops, so each has
+room for more than 360.
+
+Each spare flop already hangs on a clock leaf, so an ECO that uses it adds
+no clock sink. The leaves nearest the two groups drive 2 to 14 registers,
+against 16 on the largest leaf of the tree, so a new flop beyond the spares
+also finds a leaf with room.
+
+The spares drive nothing, so they lie outside every cone that the equivalence
+proofs compare, of the layout netlist against the RTL and against the
+synthesized netlist. The spare flops appear there as extra registers with no
+partner, and no entry of the sign-off configuration names them.
 
 Verification plan
 =================
