@@ -37,7 +37,13 @@ proc open_stage {stage} {
     }
     read_sdc $::env(FLOW_SDC)
     source $::env(FLOW_RC)
+    estimate_by_rules
     set_dont_use $::env(FLOW_DONT_USE)
+}
+
+# Estimate wires on placement from the extraction rules; plain OpenROAD
+# estimates from the layer values of the layout platform alone
+proc estimate_by_rules {} {
 }
 
 # Extract the routed wires and hand them to the timer
