@@ -94,8 +94,45 @@ foreach iterm [$reset_net getITerms] {
 }
 set root_net [tree_buffer $reset_buffer_cell reset_root {*}[centroid $loads] $reset_net]
 hang_sinks $loads $root_net
-set tree [dict create cell $reset_buffer_cell levels $reset_tree_levels type SIGNAL]
+set tree [dict create cell $reset_buffer_cell levels $reset_tree_levels type SIGNAL \
+    leaf_span $reset_leaf_span cluster_span $reset_cluster_span]
 grow $root_net $loads {} 0 reset_tree {*}[centroid $loads]
+
+# Put repeaters on the tree's long wires
+# A tree net that runs further than reset_repeat_span from its driver to the
+# middle of its loads gets buffers spaced along the way. The tree's nets are
+# routed on any layer, and on met1 or met2 a wire of 800 um or more gave
+# slews of over 1.5 ns at ss.
+proc repeat_long {net name} {
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] x0 y0
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [sink_place $iterm]
+        }
+    }
+    lassign [centroid $loads] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($::dbu)}]
+    set count [expr {int($distance / $::reset_repeat_span)}]
+    if {$count == 0} {
+        return 0
+    }
+    set tail $net
+    for {set index 1} {$index <= $count} {incr index} {
+        set share [expr {$index / double($count + 1)}]
+        set tail [tree_buffer $::reset_buffer_cell ${name}_repeat_$index \
+            [expr {$x0 + ($x1 - $x0) * $share}] [expr {$y0 + ($y1 - $y0) * $share}] $tail]
+    }
+    hang_sinks $loads $tail
+    return $count
+}
+set repeaters [repeat_long $reset_net reset_tree_feed]
+foreach inst [get_cells {reset_root reset_tree_*}] {
+    set name [get_full_name $inst]
+    incr repeaters [repeat_long [[[$block findInst $name] findITerm X] getNet] $name]
+}
+puts "place: $repeaters repeaters on the reset tree's long wires"
 global_connect
 set reset_tree [get_cells {reset_root reset_tree_*}]
 set_dont_touch $reset_tree

@@ -130,9 +130,20 @@ set spare_columns 4
 set spare_column_pitch 14.0
 
 # Reset tree
-# Four levels of quarters give 256 leaves of about 16 reset pins.
+# Four levels of quarters give 256 parts of about 16 reset pins. As in the
+# clock tree below, a part is split into leaves within reset_leaf_span, each
+# leaf buffer in the middle of its pins, and the leaves are shared out in
+# clusters among copies of the last level's buffer. A tree wire longer than
+# reset_repeat_span um gets repeaters along its way. The tree's nets are
+# signal nets, routed on any layer: on layout run 49 leaf buffers that stood
+# at their parent's node drove stars of up to 0.44 pF, and the wire from the
+# test-mode reset multiplexer to the root ran 1,257 um, with slews up to
+# 1.5 ns at ss.
 set reset_buffer_cell sky130_fd_sc_hd__buf_12
 set reset_tree_levels 4
+set reset_leaf_span 200.0
+set reset_cluster_span 300.0
+set reset_repeat_span 450.0
 
 # Clock tree
 # A buffer at the clk pin drives the wire to the die centre, or to the
