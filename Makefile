@@ -83,7 +83,7 @@ $(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) $(RESERVE_SDC) $(SRAM_LIBS
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
 $(eval $(call content_stamp,place,$(BUILD)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/tree.tcl))
 $(eval $(call content_stamp,cts,$(BUILD)/3_place.def $(FLOW_COMMON) flow/cts.tcl flow/tree.tcl))
-$(eval $(call content_stamp,groute,$(BUILD)/4_cts.def $(FLOW_COMMON) flow/groute.tcl))
+$(eval $(call content_stamp,groute,$(BUILD)/4_cts.def $(FLOW_COMMON) flow/groute.tcl flow/balance.tcl))
 $(eval $(call content_stamp,route,$(BUILD)/5_1_groute.def $(FLOW_COMMON) flow/route.tcl,$(ROUTE_CONGESTED) $(ROUTE_TIME_LIMIT)))
 $(eval $(call content_stamp,eco,$(BUILD)/5_2_route.def $(FLOW_COMMON) flow/eco.tcl,$(ROUTE_TIME_LIMIT)))
 $(eval $(call content_stamp,antenna,$(BUILD)/5_3_eco.def $(ANTENNA_REPORT) $(FLOW_COMMON) flow/antenna.tcl,$(ROUTE_TIME_LIMIT)))

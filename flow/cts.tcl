@@ -18,8 +18,31 @@ set die [$block getDieArea]
 lassign [clear_of_macros [expr {([$die xMin] + [$die xMax]) / 2.0}] [expr {([$die yMin] + [$die yMax]) / 2.0}]] root_x root_y
 puts [format "cts: clock tree rooted at (%.1f, %.1f) um" [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 
-# Collect the sinks of clk, with the clock gates apart
+# Move each clock gate to the middle of its registers
+# The placer puts a gate by its enable logic, up to a millimetre from the
+# registers it clocks (the fault queues' write gate on layout run 51), and
+# the buffer beside the gate then drove that whole distance. The enable has
+# the cycle to travel instead.
 set clock_net [[$block findBTerm clk] getNet]
+set moved 0
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match *lclkp* [[$inst getMaster] getName]]} continue
+    set registers {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend registers [sink_place $load]
+        }
+    }
+    lassign [clear_of_macros {*}[centroid $registers]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    incr moved
+}
+join_regions
+detailed_placement
+puts "cts: $moved clock gates moved to their registers"
+
+# Collect the sinks of clk, with the clock gates apart
 set sinks {}
 set gates {}
 foreach iterm [$clock_net getITerms] {
@@ -45,18 +68,19 @@ hang_sinks [concat $sinks $gates] $root_net
 # A clock gate adds its own delay and two buffer levels behind it, so the
 # gates stand in for three levels of buffers, on drivers of their own.
 set tree [dict create cell $clock_buffer_cell levels $clock_tree_levels type CLOCK \
-    leaf_span $clock_leaf_span gate_group $clock_gate_group gate_span $clock_gate_span \
-    gate_depth $clock_gate_depth]
+    leaf_span $clock_leaf_span cluster_span $clock_cluster_span gate_group $clock_gate_group \
+    gate_span $clock_gate_span gate_depth $clock_gate_depth]
 grow $root_net $sinks $gates 0 clock_tree $root_x $root_y
 set leaf_buffers $tree_leaves
 puts "cts: [llength [get_cells clock_tree_*]] buffers in $clock_tree_levels levels below the pin buffer"
 
 # Put two levels of buffers behind each clock gate
-# The gate's weak output drives one buffer beside it, and that buffer drives
-# the wires to the leaf buffers, which share the gate's registers out by
-# place, at most clock_leaf_limit each within clock_leaf_span, and stand in
-# the middle of their registers. A gated register so sees the gate and two
-# buffers where others see three buffers.
+# The gate's weak output drives buffers beside it, one for each cluster of
+# its leaf buffers within clock_cluster_span, and each of those drives the
+# wire to its leaf buffers. The leaf buffers share the gate's registers out
+# by place, at most clock_leaf_limit each within clock_leaf_span, and stand
+# in the middle of their registers. A gated register so sees the gate and
+# two buffers where others see three buffers.
 set gated_buffers 0
 set gated_branch {}
 set gate_index 0
@@ -68,19 +92,27 @@ foreach gate $gates {
             lappend leaves [sink_place $iterm]
         }
     }
-    set groups [split_span $leaves $clock_leaf_span $clock_leaf_limit]
+    set groups [lmap group [split_span $leaves $clock_leaf_span $clock_leaf_limit] {
+        list {*}[centroid $group] $group
+    }]
     set feeder [[[[[lindex $gate 2] getNet] getFirstOutput] getInst] getName]
-    set gate_net [tree_buffer $clock_buffer_cell clock_gated_$gate_index {*}[lrange $gate 0 1] $net CLOCK]
-    set index 0
-    foreach group $groups {
-        set leaf [tree_buffer $clock_gated_buffer_cell clock_gated_${gate_index}_$index {*}[centroid $group] $gate_net CLOCK]
-        lappend leaf_buffers clock_gated_${gate_index}_$index
-        dict set gated_branch clock_gated_${gate_index}_$index $feeder
-        hang_sinks $group $leaf
-        incr index
+    set cluster_index 0
+    foreach cluster [split_span $groups $clock_cluster_span 1000000] {
+        set name clock_gated_${gate_index}_$cluster_index
+        set gate_net [tree_buffer $clock_buffer_cell $name {*}[lrange $gate 0 1] $net CLOCK]
+        set index 0
+        foreach item $cluster {
+            lassign $item group_x group_y group
+            set leaf [tree_buffer $clock_gated_buffer_cell ${name}_$index $group_x $group_y $gate_net CLOCK]
+            lappend leaf_buffers ${name}_$index
+            dict set gated_branch ${name}_$index $feeder
+            hang_sinks $group $leaf
+            incr index
+            incr gated_buffers
+        }
         incr gated_buffers
+        incr cluster_index
     }
-    incr gated_buffers
     incr gate_index
 }
 global_connect
@@ -182,6 +214,14 @@ repair_timing -hold -hold_margin $hold_margin
 join_regions
 detailed_placement
 check_placement -verbose
+
+# Free the scan_en tree for the later repairs
+# Held, it stopped the routed repair of layout run 52 (RSZ-3017), which
+# wanted a hold buffer in front of one of its buffers.
+unset_dont_touch $scan_tree
+foreach cell $scan_tree {
+    [$block findInst [get_full_name $cell]] setDoNotTouch 0
+}
 
 # Report
 estimate_parasitics -placement

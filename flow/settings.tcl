@@ -148,18 +148,20 @@ set reset_repeat_span 450.0
 # Clock tree
 # A buffer at the clk pin drives the wire to the die centre, or to the
 # nearest edge of the macro halo that covers it, where the first of five
-# levels of quarters stands. They give 1,024 leaves of about 14 registers
-# each, every leaf six buffers from the pin. A leaf whose registers spread
+# levels of quarters stands. They give 1,024 parts of about 14 registers
+# each, every leaf six buffers from the pin. A part whose registers spread
 # over more than clock_leaf_span um (half the perimeter of their box) is
-# split by place, each part with a buffer of its own in its middle. Behind
-# a clock gate a buffer beside it drives leaf buffers of at most
-# clock_leaf_limit registers each, within the same span. The gates get
-# drivers of their own at the third level (clock_gate_depth levels above the
-# leaves), each for at most clock_gate_group gates within clock_gate_span.
-# A gated register so sees one buffer more than others, which the delay
-# cells below make up for; with the gates a level higher (layout trial of
-# the tree alone), their drivers loaded the first level's nets and the
-# tree's estimated insertion rose from 4.57 to 5.07 ns at ss.
+# split by place, each piece with a leaf buffer of its own in its middle.
+# A buffer of the last level drives the leaves within clock_cluster_span of
+# each other, and copies of it beside it drive the other clusters: on
+# layout run 50 one such buffer drove twelve leaves over 1,205 um and took
+# 0.94 ns at ss where others took 0.45 ns. Behind a clock gate a buffer
+# beside it drives leaf buffers of at most clock_leaf_limit registers each,
+# within the same spans. The gates get drivers of their own at the third
+# level (clock_gate_depth levels above the leaves), each for at most
+# clock_gate_group gates within clock_gate_span, standing beside the level's
+# buffers. Standing among their gates, they had loaded the level's net with
+# a star of wires up to 1.8 mm across (0.88 ns at ss on run 50).
 set clock_buffer_cell sky130_fd_sc_hd__clkbuf_16
 # The leaf buffers behind a gate; with clkbuf_8 standing at the gate, the
 # routed wires to their registers of layout run 42 gave 4,328 register
@@ -168,9 +170,10 @@ set clock_gated_buffer_cell sky130_fd_sc_hd__clkbuf_16
 set clock_tree_levels 5
 set clock_leaf_limit 16
 set clock_leaf_span 200.0
+set clock_cluster_span 300.0
 set clock_gate_group 8
 set clock_gate_span 400.0
-set clock_gate_depth 3
+set clock_gate_depth 4
 # Delay cells even out the branches of the fourth level (256 of the tree,
 # and the gates' drivers, whose branches end higher up), longest first, by their delay at the slow
 # corner into a clock buffer. At the third level, the fourth-level branches

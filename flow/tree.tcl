@@ -48,8 +48,8 @@ proc hang_sinks {sinks net} {
 
 proc centroid {sinks} {
     set count [llength $sinks]
-    list [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / double($count)}] \
-        [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double($count)}]
+    list [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 0 }]] / double($count))}] \
+        [expr {round([tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / double($count))}]
 }
 
 # Cut sinks in two at the median of the longer side of their box
@@ -113,13 +113,17 @@ proc split_span {sinks span count} {
 # the leaf buffers' names are gathered in tree_leaves.
 # With leaf_span in the dict, a leaf buffer stands in the middle of its own
 # sinks instead, and a part that spreads wider than leaf_span gets one leaf
-# buffer for each group of sinks within it.
+# buffer for each group of sinks within it. The leaves of one buffer of the
+# last level are then cut into clusters within cluster_span, and each
+# cluster past the first gets a copy of that buffer beside it, on the same
+# input, so that no buffer drives a star of wires across its whole part.
 # Gates, if any, are driven from the nets gate_depth levels above the
 # leaves, through buffers of their own, each for at most gate_group gates
-# within gate_span and in the middle of them, beside the node's four buffers
-# of the next level, so that the gates load no net that also drives the
-# tree. The buffers behind each gate are the caller's.
+# within gate_span. These stand beside the node's four buffers of the next
+# level, so that the node's net stays one wire, and each drives one wire to
+# the middle of its gates. The buffers behind each gate are the caller's.
 set tree_leaves {}
+set tree_copies {}
 proc grow {net sinks gates level name x y} {
     set levels [dict get $::tree levels]
     set cell [dict get $::tree cell]
@@ -127,7 +131,7 @@ proc grow {net sinks gates level name x y} {
     set index 0
     if {[llength $gates] && $level == $levels - [dict get $::tree gate_depth]} {
         foreach group [split_span $gates [dict get $::tree gate_span] [dict get $::tree gate_group]] {
-            set driver [tree_buffer $cell ${name}_[expr {4 + $index}] {*}[centroid $group] $net $type]
+            set driver [tree_buffer $cell ${name}_[expr {4 + $index}] $x $y $net $type]
             hang_sinks $group $driver
             incr index
         }
@@ -139,6 +143,7 @@ proc grow {net sinks gates level name x y} {
         return
     }
     set index 0
+    set leaf_groups {}
     lassign [halve $sinks] axis cut west east
     foreach half [list $west $east] gate_half [follow_cut $gates $axis $cut] {
         lassign [halve $half] axis cut first second
@@ -149,15 +154,38 @@ proc grow {net sinks gates level name x y} {
             }
             if {$level == $levels - 1 && [dict exists $::tree leaf_span]} {
                 foreach group [split_span $part [dict get $::tree leaf_span] 1000000] {
-                    set leaf [tree_buffer $cell ${name}_$index {*}[centroid $group] $net $type]
-                    hang_sinks $group $leaf
-                    lappend ::tree_leaves ${name}_$index
-                    incr index
+                    lappend leaf_groups [list {*}[centroid $group] $group]
                 }
                 continue
             }
             set child [tree_buffer $cell ${name}_$index $x $y $net $type]
             grow $child $part $gate_part [expr {$level + 1}] ${name}_$index {*}[centroid [concat $part $gate_part]]
+            incr index
+        }
+    }
+    if {![llength $leaf_groups]} {
+        return
+    }
+
+    # Hang the leaves in clusters, each past the first on a copy of this level's buffer
+    set driver [[$net getFirstOutput] getInst]
+    set parent [join [lrange [split $name _] 0 end-1] _]
+    set clusters [split_span $leaf_groups [dict get $::tree cluster_span] 1000000]
+    foreach cluster $clusters {
+        set owner $name
+        set owner_net $net
+        if {$cluster ne [lindex $clusters 0]} {
+            dict incr ::tree_copies $parent
+            set owner ${parent}_[expr {3 + [dict get $::tree_copies $parent]}]
+            lassign [$driver getLocation] copy_x copy_y
+            set owner_net [tree_buffer $cell $owner $copy_x $copy_y [[$driver findITerm A] getNet] $type]
+        }
+        set index 0
+        foreach item $cluster {
+            lassign $item group_x group_y group
+            set leaf [tree_buffer $cell ${owner}_$index $group_x $group_y $owner_net $type]
+            hang_sinks $group $leaf
+            lappend ::tree_leaves ${owner}_$index
             incr index
         }
     }

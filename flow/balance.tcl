@@ -1,0 +1,128 @@
+# Branch balance of the clock tree on the timed layout
+
+# Name the branches: buffers of the balance level and the gates' drivers
+proc clock_branches {} {
+    set pattern "^clock_tree(_\\d+){$::clock_balance_level}\$"
+    set gate_pattern "^clock_tree(_\\d+){[expr {$::clock_tree_levels - $::clock_gate_depth}]}_(\[4-9\]|\\d\\d+)\$"
+    set branches {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp $pattern $name] || [regexp $gate_pattern $name]} {
+            lappend branches $inst
+        }
+    }
+    return $branches
+}
+
+# Find the latest register clock pin below a branch buffer
+proc branch_end {inst} {
+    set latest 0.0
+    set stack [list $inst]
+    while {[llength $stack]} {
+        set driver [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set output [expr {[string match *lclkp* [[$driver getMaster] getName]] ? "GCLK" : "X"}]
+        foreach iterm [[[$driver findITerm $output] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match *__clkbuf* $master] || [string match *__clkdly* $master] ||
+                ([string match *lclkp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+                lappend stack $load
+                continue
+            }
+            set arrival [get_property [get_pins [$load getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+            if {$arrival ne "" && $arrival > $latest} {
+                set latest $arrival
+            }
+        }
+    }
+    return $latest
+}
+
+# Collect the delay cells in front of a branch buffer, nearest first, with their delays
+proc branch_padding {inst} {
+    set cells {}
+    set current $inst
+    while 1 {
+        set driver [[[$current findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {![string match [$inst getName]_delay_* [$cell getName]]} break
+        set name [$cell getName]
+        lappend cells [list $cell [expr {[get_property [get_pins $name/X] arrival_max_rise] -
+            [get_property [get_pins $name/A] arrival_max_rise]}]]
+        set current $cell
+    }
+    return $cells
+}
+
+# Take a delay cell out, hanging its loads on its input net
+proc remove_delay_cell {cell} {
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+}
+
+# Even out the branches once, and say whether anything changed
+set balance_count 0
+proc balance_branches {round} {
+    set ends {}
+    set floors {}
+    set paddings {}
+    foreach inst [clock_branches] {
+        set end [branch_end $inst]
+        set padding [branch_padding $inst]
+        set total 0.0
+        foreach item $padding {
+            set total [expr {$total + [lindex $item 1]}]
+        }
+        dict set ends $inst $end
+        dict set paddings $inst $padding
+        lappend floors [expr {$end - $total}]
+    }
+    # The target stays that of the first round, so that a branch that kept
+    # more delay than its cells' own figures does not raise the others
+    if {$round == 1} {
+        set ::balance_target [tcl::mathfunc::max {*}$floors]
+    }
+    set target $::balance_target
+    set latest [tcl::mathfunc::max {*}[dict values $ends]]
+    set earliest [tcl::mathfunc::min {*}[dict values $ends]]
+    set removed 0
+    set added 0
+    set step $::clock_balance_step
+    dict for {inst end} $ends {
+        set excess [expr {$end - $target}]
+        foreach item [lsort -real -index 1 -decreasing [dict get $paddings $inst]] {
+            lassign $item cell delay
+            if {$excess > $step && $delay < $excess + $step / 2} {
+                remove_delay_cell $cell
+                set excess [expr {$excess - $delay}]
+                incr removed
+            }
+        }
+        set gap [expr {-$excess}]
+        set name [$inst getName]
+        foreach {cell delay} $::clock_delay_cells {
+            while {$gap - $delay > -$step / 2 && $gap > $step} {
+                incr ::balance_count
+                insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] \
+                    -buffer_name ${name}_delay_r$::balance_count -net_name ${name}_delay_r$::balance_count
+                [[[[$inst findITerm A] getNet] getFirstOutput] getInst] setLocation {*}[$inst getLocation]
+                set gap [expr {$gap - $delay}]
+                incr added
+            }
+        }
+    }
+    puts [format "balance: round %d: %d branches end from %.3f to %.3f ns, target %.3f ns, %d delay cells taken out, %d added" \
+        $round [dict size $ends] $earliest $latest $target $removed $added]
+    return [expr {$removed + $added}]
+}
