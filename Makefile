@@ -61,7 +61,7 @@ include tools/tools.mk
 -include tools/checks.mk
 
 .PHONY: all synth size-trial floorplan place cts groute route eco antenna final gds early picture clock-check \
-	test-clock-check check-floorplan test-check-floorplan equiv flow-checks ci-flow signoff clean FORCE
+	test-clock-check arbiter-check test-arbiter-check check-floorplan test-check-floorplan equiv flow-checks ci-flow signoff clean FORCE
 all: gds
 
 # Content stamps
@@ -175,6 +175,21 @@ clock-check: $(CLOCK_DEF)
 		grep '^clock_check:' $(BUILD)/logs/clock_check_$$corner.log || { tail -5 $(BUILD)/logs/clock_check_$$corner.log; status=1; }; \
 	done; exit $$status
 
+# Slack of the arbiter's loop at the slow corner against its reserve
+ARBITER_RESERVE ?=
+arbiter-check: $(CLOCK_DEF)
+	mkdir -p $(BUILD)/logs
+	@$(FLOW_ENV) FLOW_CHECK_DEF=$(CLOCK_DEF) FLOW_CLOCK_CORNER=ss_100C_1v60 FLOW_CELL_LIB_DIR=$(CELL_KIT)/lib \
+		FLOW_SRAM_LIBS="$(SRAM_LIBS)" FLOW_ARBITER_RESERVE=$(ARBITER_RESERVE) FLOW_CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
+		openroad -no_splash -exit flow/arbiter_check.tcl > $(BUILD)/logs/arbiter_check.log 2>&1; status=$$?; \
+		grep '^arbiter_check:' $(BUILD)/logs/arbiter_check.log || tail -5 $(BUILD)/logs/arbiter_check.log; exit $$status
+
+# The check must fail on a loop held to a reserve it cannot keep
+test-arbiter-check: $(CLOCK_DEF)
+	if $(MAKE) --no-print-directory arbiter-check ARBITER_RESERVE=9.0; then \
+		echo "arbiter_check passed a loop under its reserve"; exit 1; fi
+	@echo "arbiter_check failed the loop held to 9.0 ns, as it must"
+
 # The check must fail on a tree over tightened limits
 test-clock-check: $(CLOCK_DEF)
 	if $(MAKE) --no-print-directory clock-check CLOCK_LIMITS="insertion 0.5 skew 0.02"; then \
@@ -218,7 +233,7 @@ flow-checks:
 # clock-check). The stage checks and the early sign-off run judge their
 # items against the list themselves.
 CI_ROUTE_TIME_LIMIT ?= 1800
-OWN_CHECKS := clock-check equiv check-floorplan test-check-floorplan
+OWN_CHECKS := clock-check arbiter-check test-arbiter-check equiv check-floorplan test-check-floorplan
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory groute || exit 1; \
@@ -245,7 +260,7 @@ signoff:
 	$(MAKE) --no-print-directory gds ROUTE_CONGESTED=1
 	@status=0; \
 	signoff run signoff/$(TOP).toml --out build/signoff/full || status=1; \
-	for target in scan-shift four-state clock-check check-floorplan; do \
+	for target in scan-shift four-state clock-check arbiter-check check-floorplan; do \
 		echo "signoff: $$target"; \
 		$(MAKE) --no-print-directory $$target CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF_DIR=build/signoff/full/parasitics || \
 			{ echo "signoff: $$target FAILED"; status=1; }; \

@@ -195,6 +195,10 @@ set clock_max_slew 0.22
 set clock_insertion_limit 4.0
 set clock_skew_limit 0.6
 
+# Slack that the arbiter's loop keeps at ss for the slot reclaim change,
+# checked on the routed layout
+set arbiter_reserve 2.5
+
 # Timing repair after the tree
 set hold_margin 0.15
 set setup_margin 0.0
