@@ -84,6 +84,7 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
 49    GDS, sign-off          +0.007      0            +0.080      0%           0         4,653,295    120,926    `eco_antenna.rst`_
 50    GDS, sign-off          +0.161      0            +0.076      0%           0         4,659,844    121,451    `eco_antenna.rst`_
       stopped
+55    GDS, sign-off subset   +0.033      0            +0.111      0%           0         4,645,368    120,529    `spares.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -125,7 +126,10 @@ run 48 tried a new clock tree and was stopped after global route, and run
 50 added repeaters to the reset tree, and its sign-off run was stopped at a
 setup miss, so the change was taken back. Its final layout was then
 timed end by end against its sign-off (`setup_correlation.rst`_), which
-set the extraction rules and margins of the repair on routed wires. The
+set the extraction rules and margins of the repair on routed wires. Runs
+51 to 54 rebuilt the clock and reset trees (`clock_closure.rst`_), and run
+55 added the spare cells beside runs 51 to 54, from the flow of commit
+c93f0b1 (`spares.rst`_). The
 TNS of runs 43, 44 and 48 is that of their global route.
 
 .. _place_buffers.rst: place_buffers.rst
@@ -146,3 +150,5 @@ TNS of runs 43, 44 and 48 is that of their global route.
 .. _route_rows.rst: route_rows.rst
 .. _eco_antenna.rst: eco_antenna.rst
 .. _setup_correlation.rst: setup_correlation.rst
+.. _spares.rst: spares.rst
+.. _clock_closure.rst: clock_closure.rst
