@@ -722,3 +722,154 @@ asynchronously and released after two edges of their own clock (bypassed when
 A request or register access presented in the first cycle after a reset ends
 is taken normally once ``pN_req_ready`` rises or the front end is free. No
 port accepts a transfer while the logic behind it is in reset.
+
+Revision reclaim
+================
+
+The reclaim revision lets a partition that has spent its budget take a
+lookup grant that the partitions in budget leave unused. In the base
+revision ``CTRL[1]`` is reserved: it reads 0, ignores writes, and no
+partition is granted with 0 remaining. Everything else in this document
+applies unchanged to this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 12 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x110
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] interrupt enable. [1] reclaim.
+
+A partition is in budget while ``BUDGET_PERIOD`` is 0 or its remaining budget
+is not 0, and spent otherwise. The arbiter first makes the grants of the
+section Budgets and arbitration of the specification among the partitions in
+budget, exactly as in the base revision. A lane that those grants leave empty
+then goes to a spent partition whose reclaim bit is 1:
+
+#. If no partition in budget is granted, the first spent partition from the
+   turn pointer that has an eligible requester and reclaim set leads, the
+   next such partition takes the other lane, and only when there is none
+   does the leading one take its second requester.
+#. If the partitions in budget make exactly one grant, the first spent
+   partition from the turn pointer that has an eligible requester and
+   reclaim set takes the other lane with its first requester.
+#. If they make two grants, no partition reclaims.
+
+A partition in budget is never a reclaiming partition in the same cycle, even
+with reclaim set, so a partition with 1 remaining still gets at most one
+grant. Reclaimed grants follow the lane rule of the base revision (a fill
+takes lane B) and move the partition's pointer and the turn pointer as any
+grant does. An invalidation blocks them as it blocks every grant.
+
+A reclaimed grant is charged to no budget. The spent partition's remaining
+budget stays 0 until the next wrap of the period counter loads it from
+``BUDGET`` in full, whether or not the partition reclaimed in the period
+before, and a grant reclaimed in the wrap cycle is not carried into the
+next period. With reclaim set, a partition whose ``BUDGET`` is 0 while
+``BUDGET_PERIOD`` is not 0 is served from reclaimed grants alone. With
+``BUDGET_PERIOD`` = 0 every partition is in budget and the bit has no
+effect.
+
+The latency bounds of the base revision hold for every partition in budget.
+A grant is reclaimed only in a cycle in which every partition in budget with
+an eligible requester is also granted and takes every grant its budget
+allows, so no partition in budget loses or waits for a grant because of
+reclaim, and the two bounds of the table Fairness of the specification count
+only cycles in which that partition has a requester. The pipes take one
+lookup a lane every cycle, so a reclaimed lookup delays no later lookup in
+the arbiter. Its result shares its lane as any other lookup does, which can
+move a later HIT on that pipe from A+8 to A+9, the contended case that the
+specification already allows. A reclaimed miss starts or waits on the walker
+of its own partition and reads memory in its own wheel slots only. The walk
+cache port is shared round-robin among the walkers, so its wait does not
+grow with the number of walks.
+
+The reclaim bit applies to grants decided from the edge after the rise of
+``reg_ack``, and traffic in the window before may see either value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - A spent partition with reclaim set, and no partition in budget with a
+       requester
+     - Its requesters are granted as if it were in budget, up to two a cycle.
+   * - A partition in budget and a spent partition with reclaim set, one
+       cycle
+     - The partition in budget is granted. The spent partition takes the
+       other lane only if the partition in budget makes one grant.
+   * - Two spent partitions with reclaim set, one lane left
+     - The first from the turn pointer takes it.
+   * - A grant reclaimed in the wrap cycle
+     - The new period's budget is loaded in full.
+   * - ``CTRL`` write against traffic
+     - See section When registers take effect. ``CTRL[1]`` applies to
+       grants, ``CTRL[0]`` to ``irq``.
+
+Revision overflow
+=================
+
+The overflow revision keeps a sticky flag for each partition that records a
+fault record dropped for a full queue. In the base revision
+``FAULT_STATUS[16]`` is reserved: it reads 0 and the register ignores
+writes. Everything else in this document applies unchanged to this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 14 12 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x114
+     - ``FAULT_STATUS``
+     - RO, [16] write 1 to clear
+     - 0
+     - [6:0] records in the queue (0 to 64). [16] overflow.
+
+The flag of partition p is set at the edge that ends the cycle in which a
+record of p is dropped because queue p holds 64 records, and it stays set
+until software clears it. A write to ``FAULT_STATUS`` of p with bit 16 set
+clears the flag. A write with bit 16 clear, and every other bit of the write,
+has no effect. The count field is not changed by a write. Queue fullness is
+judged on the count at the start of the cycle, so a record that arrives in
+the cycle of a pop of a full queue is dropped and sets the flag.
+
+``irq[p]`` is 1 while queue p is not empty or its overflow flag is set, and
+``CTRL[0]`` of p is 1. It stays a registered output, so it follows the flag
+one edge later. Popping every record therefore leaves ``irq[p]`` high until
+the flag is cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Drop and clearing write of one partition in one cycle
+     - The flag is set after that edge, so no drop goes unreported.
+   * - Drop in a cycle after the clearing write
+     - The flag is set again.
+   * - Clearing write of one partition, drop of another
+     - Independent.
+   * - Pop of the last record with the flag set
+     - ``FAULT_STATUS`` reads 0x00010000 and ``irq[p]`` stays high while
+       enabled.
+   * - ``rst_n`` alone
+     - Every flag is cleared with the queues. A read in the first cycle
+       after the reset reads 0.
+   * - ``reg_rst_n`` alone
+     - The flags keep their values. A clearing write in flight either clears
+       the flag or has no effect, and the access after the release reads the
+       result.
