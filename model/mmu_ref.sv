@@ -30,6 +30,12 @@ package mmu_ref;
   logic [7:0]  budget [PARTITIONS];
   logic [3:0]  way_mask [PARTITIONS];
   logic        irq_enable [PARTITIONS];
+`ifdef ECO_RECLAIM
+  logic        reclaim [PARTITIONS];
+`endif
+`ifdef ECO_OVERFLOW
+  logic        overflow [PARTITIONS];
+`endif
 
   // descriptor memory access
   function automatic logic [63:0] read_word(logic [39:0] address, bit old);
@@ -156,6 +162,12 @@ package mmu_ref;
       budget[p] = '0;
       way_mask[p] = 4'(1 << p);
       irq_enable[p] = 1'b0;
+`ifdef ECO_RECLAIM
+      reclaim[p] = 1'b0;
+`endif
+`ifdef ECO_OVERFLOW
+      overflow[p] = 1'b0;
+`endif
     end
   endfunction
 
@@ -200,7 +212,11 @@ package mmu_ref;
         REG_TABLE_BASE_HI: return {24'd0, table_base[p][39:32]};
         REG_BUDGET: return {24'd0, budget[p]};
         REG_WAY_MASK: return {28'd0, way_mask[p]};
+`ifdef ECO_RECLAIM
+        REG_CTRL: return {30'd0, reclaim[p], irq_enable[p]};
+`else
         REG_CTRL: return {31'd0, irq_enable[p]};
+`endif
         default: return 32'd0;
       endcase
     end
@@ -235,7 +251,15 @@ package mmu_ref;
         REG_TABLE_BASE_HI: table_base[p][39:32] = data[7:0];
         REG_BUDGET: budget[p] = data[7:0];
         REG_WAY_MASK: way_mask[p] = data[3:0];
-        REG_CTRL: irq_enable[p] = data[0];
+        REG_CTRL: begin
+          irq_enable[p] = data[0];
+`ifdef ECO_RECLAIM
+          reclaim[p] = data[1];
+`endif
+        end
+`ifdef ECO_OVERFLOW
+        REG_FAULT_STATUS: if (data[16]) overflow[p] = 1'b0;
+`endif
         default: ;
       endcase
       return;
@@ -248,6 +272,40 @@ package mmu_ref;
       default: ;
     endcase
   endfunction
+
+  // records that a queue holds after a number of faults with no pop; more
+  // than 64 drop the rest, which the overflow revision records
+  function automatic int queue_records(int p, int faults);
+`ifdef ECO_OVERFLOW
+    if (faults > FAULT_QUEUE_DEPTH)
+      overflow[p] = 1'b1;
+`endif
+    return faults > FAULT_QUEUE_DEPTH ? FAULT_QUEUE_DEPTH : faults;
+  endfunction
+
+  function automatic logic [31:0] fault_status(int p, int records);
+`ifdef ECO_OVERFLOW
+    return {15'd0, overflow[p], 9'd0, 7'(records)};
+`else
+    return {25'd0, 7'(records)};
+`endif
+  endfunction
+
+  function automatic logic irq_expected(int p, int records);
+`ifdef ECO_OVERFLOW
+    return (records != 0 || overflow[p]) && irq_enable[p];
+`else
+    return records != 0 && irq_enable[p];
+`endif
+  endfunction
+
+`ifdef ECO_OVERFLOW
+  // flag after a drop and a clearing write at the given edges; a drop in the
+  // clearing edge wins
+  function automatic logic overflow_after(int drop_edge, int clear_edge);
+    return drop_edge >= clear_edge;
+  endfunction
+`endif
 
   // wheel slot owner and length
   function automatic logic [1:0] slot_owner(int slot);

@@ -1266,13 +1266,13 @@ module mmu_tb;
     bit found;
     register_read(partition_register(p, REG_FAULT_STATUS), status);
     count = int'(status[6:0]);
-    want = fault_log[p].size() > 64 ? 64 : fault_log[p].size();
+    want = mmu_ref::queue_records(p, fault_log[p].size());
     $display("fault queue %0d: %0d records, %0d faults answered", p, count, fault_log[p].size());
-    if (status[31:7] !== 25'd0)
-      report_error($sformatf("FAULT_STATUS of partition %0d read %h, reserved bits not 0", p, status));
+    if (status[31:7] !== mmu_ref::fault_status(p, 0)[31:7])
+      report_error($sformatf("FAULT_STATUS of partition %0d read %h, expected %h", p, status, mmu_ref::fault_status(p, want)));
     if (count != want)
       report_error($sformatf("fault queue %0d holds %0d records, expected %0d", p, count, want));
-    if (irq[p] !== (count != 0 && mmu_ref::irq_enable[p]))
+    if (irq[p] !== mmu_ref::irq_expected(p, count))
       report_error($sformatf("irq[%0d] is %b with %0d records and enable %0d", p, irq[p], count, mmu_ref::irq_enable[p]));
     for (int i = 0; i < count; i++) begin
       if (i >= 4 && i < count - 1) begin
@@ -1296,14 +1296,15 @@ module mmu_tb;
       end
       register_write(partition_register(p, REG_FAULT_POP), test_random.next());
     end
-    register_expect(partition_register(p, REG_FAULT_STATUS), 32'd0, "FAULT_STATUS after popping");
+    register_expect(partition_register(p, REG_FAULT_STATUS), mmu_ref::fault_status(p, 0), "FAULT_STATUS after popping");
     register_expect(partition_register(p, REG_FAULT_LO), 32'd0, "FAULT_LO of an empty queue");
     register_expect(partition_register(p, REG_FAULT_HI), 32'd0, "FAULT_HI of an empty queue");
     register_write(partition_register(p, REG_FAULT_POP), 32'd1);
-    register_expect(partition_register(p, REG_FAULT_STATUS), 32'd0, "FAULT_STATUS after popping an empty queue");
+    register_expect(partition_register(p, REG_FAULT_STATUS), mmu_ref::fault_status(p, 0),
+                    "FAULT_STATUS after popping an empty queue");
     wait_edges(4);
-    if (irq[p] !== 1'b0)
-      report_error($sformatf("irq[%0d] high with an empty queue", p));
+    if (irq[p] !== mmu_ref::irq_expected(p, 0))
+      report_error($sformatf("irq[%0d] is %b with an empty queue", p, irq[p]));
     fault_log[p].delete();
   endtask
 
@@ -1890,7 +1891,8 @@ module mmu_tb;
     register_write(REG_ID, 32'h0);
     register_expect(REG_ID, ID_VALUE, "ID after a write");
     register_write(partition_register(2, REG_CTRL), 32'h3);
-    register_expect(partition_register(2, REG_CTRL), 32'h1, "CTRL with the reserved reclaim bit written");
+    register_expect(partition_register(2, REG_CTRL), mmu_ref::register_value(partition_register(2, REG_CTRL)),
+                    "CTRL with bit 1 written");
     register_write(partition_register(2, REG_CTRL), 32'h0);
 
     $display("registers: invalidation commands");
@@ -2642,6 +2644,13 @@ module mmu_tb;
     leaf_reads.delete();
   endtask
 
+`ifdef ECO_RECLAIM
+  `include "mmu_tb_reclaim.svh"
+`endif
+`ifdef ECO_OVERFLOW
+  `include "mmu_tb_overflow.svh"
+`endif
+
   // end of run
   task automatic finish_run();
     int unsigned total_accepted;
@@ -2724,6 +2733,12 @@ module mmu_tb;
       "review": test_review();
       "sets": test_sets();
       "contention": test_contention();
+`ifdef ECO_RECLAIM
+      "reclaim": test_reclaim();
+`endif
+`ifdef ECO_OVERFLOW
+      "overflow": test_overflow();
+`endif
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
