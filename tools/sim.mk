@@ -4,10 +4,16 @@ BENCH_DIR ?= build/bench
 BENCH_JOBS ?= 3
 BENCH_SEED ?= 1
 
-BENCH_RTL := rtl/mmu_pkg.sv $(filter-out rtl/mmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL_DIR ?= rtl
+BENCH_RTL := $(BENCH_RTL_DIR)/mmu_pkg.sv $(filter-out $(BENCH_RTL_DIR)/mmu_pkg.sv,$(sort $(wildcard $(BENCH_RTL_DIR)/*.sv)))
 BENCH_MODELS := model/sky130_sram_2kbyte_1rw1r_32x512_8.sv model/sky130_sram_1kbyte_1rw1r_32x256_8.sv
 BENCH_SOURCES := model/mmu_ref.sv tb/mmu_tb_pkg.sv tb/mmu_tb.sv
 BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+BENCH_INCLUDES := $(wildcard tb/*.svh)
+
+# revision defines, such as ECO_RECLAIM, which also select the bench's own runs
+BENCH_DEFINES ?=
+BENCH_OPTIONS := $(addprefix +define+,$(BENCH_DEFINES)) +incdir+tb
 
 # standard cells instantiated in RTL (the clock gate) come from the PDK's models
 CELL_MODELS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog
@@ -26,7 +32,8 @@ BENCH_RUNS := \
   register_reset:+test=register_reset+seed=9 \
   review:+test=review+seed=10 \
   sets:+test=sets+seed=11 \
-  contention:+test=contention+seed=12
+  contention:+test=contention+seed=12 \
+  $(BENCH_EXTRA_RUNS)
 
 BENCH_PERIOD := +period_ns=9.615
 
@@ -34,10 +41,10 @@ BENCH_PERIOD := +period_ns=9.615
 
 bench-build: $(BENCH_DIR)/obj/Vmmu_tb
 
-$(BENCH_DIR)/obj/Vmmu_tb: $(BENCH_FILES) tools/sim.mk
+$(BENCH_DIR)/obj/Vmmu_tb: $(BENCH_FILES) $(BENCH_INCLUDES) tools/sim.mk
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module mmu_tb -j $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj $(CELL_LIBRARY) $(BENCH_FILES) \
+	  --top-module mmu_tb -j $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj $(CELL_LIBRARY) $(BENCH_OPTIONS) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 # run every entry; fails if any run does not end in BENCH PASS
@@ -71,7 +78,7 @@ bench-one: bench-build
 # the same runs in Poppy
 bench-poppy:
 	mkdir -p $(BENCH_DIR)
-	printf '%s\n' --timescale 1ns/1ps $(CELL_LIBRARY) $(BENCH_FILES) > $(BENCH_DIR)/files.f
+	printf '%s\n' --timescale 1ns/1ps $(CELL_LIBRARY) $(BENCH_OPTIONS) $(BENCH_FILES) > $(BENCH_DIR)/files.f
 	@status=0; for run in $(BENCH_RUNS); do \
 	  name=$${run%%:*}; args=$$(echo $${run#*:} | sed 's/+/ +/g'); \
 	  poppy sim -f $(BENCH_DIR)/files.f --top mmu_tb --seed $(BENCH_SEED) $$args $(BENCH_PERIOD) \
