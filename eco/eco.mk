@@ -55,13 +55,14 @@ eco-patches:
 		"eco/overflow.patch eco/reclaim.patch"; do \
 		for tool in patch git; do \
 			rm -rf $(ECO_DIR)/check && mkdir -p $(ECO_DIR)/check && cp -r rtl $(ECO_DIR)/check/rtl; \
+			applied=1; \
 			for file in $$order; do \
 				if [ $$tool = patch ]; then patch -d $(ECO_DIR)/check -p1 --fuzz=0 --batch -s < $$file; \
-				else (cd $(ECO_DIR)/check && git apply -p1 $(CURDIR)/$$file); fi || \
-					{ echo "eco-patches: $$file FAILED with $$tool after '$$order'"; status=1; }; \
+				else (cd $(ECO_DIR)/check && git apply -p1 $(CURDIR)/$$file); fi || applied=0; \
 			done; \
+			if [ $$applied = 1 ]; then echo "eco-patches: '$$order' applied with $$tool"; \
+			else echo "eco-patches: '$$order' FAILED with $$tool"; status=1; fi; \
 		done; \
-		echo "eco-patches: $$order applied with patch and git"; \
 	done; rm -rf $(ECO_DIR)/check; exit $$status
 
 # Design description of a revision for the sign-off command
