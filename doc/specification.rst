@@ -1151,6 +1151,67 @@ proofs compare, of the layout netlist against the RTL and against the
 synthesized netlist. The spare flops appear there as extra registers with no
 partner, and no entry of the sign-off configuration names them.
 
+Each revision's behaviour at the pins and registers is given in the
+interface specification, sections Revision reclaim and Revision overflow.
+Its RTL change is a patch in ``eco/`` against the frozen RTL, which stays as
+it is. ``make eco-rtl-NAME`` applies the patch to a copy in
+``build/eco/NAME/rtl``, for NAME ``reclaim``, ``overflow`` or ``both``, and
+``make eco-bench-NAME`` builds the testbench on that copy and runs every
+base run and the revision's own. The reference model and the testbench take
+each revision under a define (``ECO_RECLAIM``, ``ECO_OVERFLOW``) that only
+the revision's build sets, so the base build is unchanged. ``make
+eco-patches`` applies each patch alone and both in either order, with
+``patch`` and with ``git apply``.
+
+Each revision is to be signed off as a variant of the ``mmu`` configuration,
+so that the locked limits apply to it unchanged. ``eco/signoff.patch`` is the
+proposed change: ``signoff/mmu.toml`` takes a ``revision`` variable (``base``
+by default) and includes ``signoff/mmu-REVISION.toml``, which names the
+design description, the revision's netlist and layout, and for an ECO a
+[frozen] table against the base revision's routed layout and a goal of at
+most 400 cells added and moved. Once it is applied, ``make eco-design-NAME``
+followed by ``signoff run signoff/mmu.toml -D revision=NAME`` checks a
+revision.
+
+The reclaim revision keeps the arbiter's search for the partitions in budget
+as it is and runs a second search over the spent partitions beside it.
+Whether the partitions in budget leave a lane empty is taken from their
+request flags directly, so the loop gains only the final select on
+``allow_one``, a register, in front of the charge, pointer and grant
+registers. A synthesis of the whole design, each with the flow's script and
+the 2.5 ns reserve, gave these estimates for the loop (ideal clock, wires
+by fanout, before any repair).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Base
+     - Reclaim
+     - Change
+   * - Loop slack inside the reserve
+     - -1.33 ns
+     - -1.83 ns
+     - 0.50 ns longer
+   * - Loop slack against the clock
+     - 1.17 ns
+     - 0.67 ns
+     -
+   * - Arbiter cells
+     - 1,974
+     - 2,331
+     - +357
+   * - Design cells
+     - 88,502
+     - 89,112
+     - +610
+
+The cell figures include the difference between two syntheses of the whole
+arbiter, so they overstate what the ECO adds to the routed layout. The added
+function is four reclaim flops, the second search over four partitions, two
+request flags per partition and about twenty two-input selects.
+
 Verification plan
 =================
 
