@@ -71,6 +71,39 @@
         traffic(n, 0, 100, 0, -1);
   endtask
 
+  // A spent partition alone takes both lanes of a cycle, first and second
+  // requester from its pointer. Port p+8 takes a grant alone, so the order
+  // after it is p+12, p, p+4, and the third of three misses taken together
+  // answers one cycle late.
+  task automatic reclaim_ring_order(int p);
+    page_t lone;
+    page_t pages [3];
+    int order [3];
+    set_reclaim(p, 1'b1);
+    lone = take_fresh(p);
+    issue_and_wait(p + 4, p, lone.ipa, 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      pages[i] = take_fresh(p);
+      issue_and_wait(p + 8, p, pages[i].ipa, 1'b0);
+    end
+    wait_idle(4000);
+    issue_and_wait(p + 8, p, lone.ipa, 1'b0);
+    wait_idle(4000);
+    order = '{p + 12, p, p + 4};
+    for (int i = 0; i < 3; i++)
+      issue(order[i], p, pages[i].ipa, 1'b0);
+    wait_idle(4000);
+    $display("reclaim: partition %0d alone, ports %0d %0d %0d answered in %0d %0d %0d cycles", p, order[0], order[1],
+             order[2], last_latency[order[0]], last_latency[order[1]], last_latency[order[2]]);
+    if (last_accept_edge[order[0]] != last_accept_edge[order[1]] || last_accept_edge[order[0]] != last_accept_edge[order[2]])
+      report_error($sformatf("partition %0d: the three misses were not accepted together", p));
+    else if (last_latency[order[0]] != 8 || last_latency[order[1]] != 8 || last_latency[order[2]] != 9)
+      report_error($sformatf("partition %0d, spent and reclaiming alone: ports %0d %0d %0d answered in %0d %0d %0d cycles, expected 8 8 9",
+                             p, order[0], order[1], order[2], last_latency[order[0]], last_latency[order[1]],
+                             last_latency[order[2]]));
+    set_reclaim(p, 1'b0);
+  endtask
+
   task automatic test_reclaim();
     int periods;
     int unlimited;
@@ -129,20 +162,20 @@
     for (int p = 1; p < 4; p++)
       expect_budget(p, periods, 3 + p, "in budget beside a reclaiming partition");
 
-    $display("reclaim: partitions 0 and 1 reclaiming");
+    $display("reclaim: partitions 0 to 2 reclaiming");
     set_reclaim(1, 1'b1);
+    set_reclaim(2, 1'b1);
     wait_edges(64);
     count_lookups(periods * 32);
-    for (int p = 0; p < 2; p++)
-      expect_reclaimed(p, periods, 3 + p, (periods + 1) * (3 + p) + periods, "two reclaiming partitions");
-    for (int p = 2; p < 4; p++)
-      expect_budget(p, periods, 3 + p, "in budget beside two reclaiming partitions");
+    for (int p = 0; p < 3; p++)
+      expect_reclaimed(p, periods, 3 + p, (periods + 1) * (3 + p) + periods, "three reclaiming partitions");
+    expect_budget(3, periods, 6, "in budget beside three reclaiming partitions");
 
     // Reclaimed grants are charged to no budget, so every period after the
     // bits clear gives the full budget again.
     $display("reclaim: bits cleared in mid-traffic, across the refill");
-    set_reclaim(0, 1'b0);
-    set_reclaim(1, 1'b0);
+    for (int p = 0; p < 3; p++)
+      set_reclaim(p, 1'b0);
     wait_edges(40);
     count_lookups(periods * 32);
     for (int p = 0; p < 4; p++)
@@ -208,6 +241,14 @@
       in_order[n] = 1'b0;
       serial[n] = 1'b0;
     end
+
+    $display("reclaim: one spent partition alone takes both lanes");
+    register_write(REG_BUDGET_PERIOD, 32'd32);
+    for (int p = 0; p < 4; p++)
+      register_write(partition_register(p, REG_BUDGET), 32'd0);
+    wait_edges(64);
+    for (int p = 0; p < 4; p++)
+      reclaim_ring_order(p);
     register_write(REG_BUDGET_PERIOD, 32'd0);
     for (int p = 0; p < 4; p++)
       set_reclaim(p, 1'b0);
