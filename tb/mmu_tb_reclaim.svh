@@ -104,6 +104,36 @@
     set_reclaim(p, 1'b0);
   endtask
 
+  // After a lone grant to port 12 the pointer stands past it, so port 13
+  // comes before ports 0 and 4 even though all four carry one partition.
+  task automatic reclaim_pointer_past(int p);
+    page_t lone;
+    page_t pages [3];
+    int order [3];
+    set_reclaim(p, 1'b1);
+    lone = take_fresh(p);
+    issue_and_wait(9, p, lone.ipa, 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      pages[i] = take_fresh(p);
+      issue_and_wait(8, p, pages[i].ipa, 1'b0);
+    end
+    wait_idle(4000);
+    issue_and_wait(12, p, lone.ipa, 1'b0);
+    wait_idle(4000);
+    order = '{13, 0, 4};
+    for (int i = 0; i < 3; i++)
+      issue(order[i], p, pages[i].ipa, 1'b0);
+    wait_idle(4000);
+    $display("reclaim: partition %0d after port 12, ports 13 0 4 answered in %0d %0d %0d cycles", p,
+             last_latency[13], last_latency[0], last_latency[4]);
+    if (last_accept_edge[13] != last_accept_edge[0] || last_accept_edge[13] != last_accept_edge[4])
+      report_error($sformatf("partition %0d: the three misses after port 12 were not accepted together", p));
+    else if (last_latency[13] != 8 || last_latency[0] != 8 || last_latency[4] != 9)
+      report_error($sformatf("partition %0d after a lone grant to port 12: ports 13 0 4 answered in %0d %0d %0d cycles, expected 8 8 9",
+                             p, last_latency[13], last_latency[0], last_latency[4]));
+    set_reclaim(p, 1'b0);
+  endtask
+
   task automatic test_reclaim();
     int periods;
     int unlimited;
@@ -249,6 +279,8 @@
     wait_edges(64);
     for (int p = 0; p < 4; p++)
       reclaim_ring_order(p);
+    for (int p = 0; p < 4; p++)
+      reclaim_pointer_past(p);
     register_write(REG_BUDGET_PERIOD, 32'd0);
     for (int p = 0; p < 4; p++)
       set_reclaim(p, 1'b0);
