@@ -1212,6 +1212,55 @@ arbiter, so they overstate what the ECO adds to the routed layout. The added
 function is four reclaim flops, the second search over four partitions, two
 request flags per partition and about twenty two-input selects.
 
+Both revisions pass every base run and their own, alone and together
+(``make eco-bench``). The sign-off command's function checks were run on
+each revision with the proposed variants applied, as ``signoff run
+signoff/mmu.toml -D revision=NAME --only lock,design,bench,mutants,coverage``.
+There was no locked copy to compare, so lock did not apply. The overflow
+run was also seen to fail on a copy of the overflow RTL in which the clearing
+write wins over a drop in the same cycle: only the sweep step that drops in
+the clearing cycle failed (``FAULT_STATUS`` read 0x00000040, expected
+0x00010040). ``make eco-patches`` was seen to fail on an overflow patch with
+one context line changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Check
+     - Base
+     - Reclaim
+     - Overflow
+   * - Bench runs
+     - 11 pass
+     - 12 pass
+     - 12 pass
+   * - Lines, branches
+     - 100%, 100%
+     - 100%, 100%
+     - 100%, 100%
+   * - Mutants, all
+     - 96.7% (29 of 30)
+     - 96.7% (29 of 30)
+     - 96.7% (29 of 30)
+   * - Mutants, control
+     - 95% (19 of 20)
+     - 90% (18 of 20)
+     - 95% (19 of 20)
+
+The two exclusions of the base apply unchanged. The reclaim revision keeps
+the base's two survivors and has one more in the control draw, so its
+control figure is below the base's. The sign-off command describes it as
+the term ``one[2*n] || one[2*n+1]`` stuck at 1 where it enters
+``one[2*n] && one[2*n+1]`` in the two-requester count (``several``) of the
+reclaim search, in the logic of ``spare_two``. The count decides only
+whether a spent partition alone takes a second grant, and the grant and the
+ring pointer then follow from the real ring search. The reclaim run's
+checks of a spent partition taking both lanes, and of the ring order after
+a lone grant from port 8 and from port 12 in every partition, pass with
+this mutant on, so the cause is not yet found and the survivor stands as a
+miss of the reclaim revision.
+
 Verification plan
 =================
 
