@@ -15,7 +15,9 @@ def main():
     summaries = re.findall(r"GRT-9012\] (\d+)% of the die .*?up to (\d+)% .*?and (\d+) gcell edges short", log)
     if summaries:
         share, worst, short = summaries[-1]
-    elif "GRT-0115" in log:
+    elif log.rfind("GRT-0115") > log.rfind("GRT-9010"):
+        # A later route that ends within capacity (GRT-9010) clears the
+        # congestion of an earlier one, as the clock balance's routes do
         sys.exit("route_overflow: the router reports congestion without its summary")
     else:
         share, worst, short = 0, 0, 0
