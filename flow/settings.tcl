@@ -143,7 +143,7 @@ set reset_buffer_cell sky130_fd_sc_hd__buf_12
 set reset_tree_levels 4
 set reset_leaf_span 200.0
 set reset_cluster_span 300.0
-set reset_repeat_span 450.0
+set reset_repeat_span 300.0
 
 # Clock tree
 # A buffer at the clk pin drives the wire to the die centre, or to the
@@ -214,14 +214,17 @@ set antenna_buffer_cell sky130_fd_sc_hd__buf_8
 set antenna_margin 30
 
 # Repair on the routed layout
-# Slew and capacitance are repaired to a fifth under their limits.
-set eco_slew_margin 20
+# Slew is repaired to 30% under its limit and capacitance to a fifth: on
+# layout run 53, with 20% for both, sign-off still found 35 pins over the
+# slew limit at ss.
+set eco_slew_margin 30
 set eco_cap_margin 20
 # Setup and hold keep margins for what the flow's one extraction, on the max
 # rules, reads better than sign-off at ss and ff. On layout run 50 that was
-# at most 0.046 ns for setup and 0.115 ns for hold, on port inputs
-# (runs/setup_correlation.rst).
-set eco_setup_margin 0.05
+# at most 0.046 ns for setup and 0.115 ns for hold, on port inputs, and on
+# run 53 the flow's +0.078 ns of setup came out +0.001 ns at sign-off. The
+# setup margin also holds about 0.1 ns in hand at sign-off for the ECOs.
+set eco_setup_margin 0.15
 set eco_hold_margin 0.12
 set eco_rounds 6
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

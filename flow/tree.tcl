@@ -55,6 +55,9 @@ proc centroid {sinks} {
 # Cut sinks in two at the median of the longer side of their box
 # The cut is returned with the halves, so that other lists can follow it.
 proc halve {sinks} {
+    if {[llength $sinks] < 2} {
+        return [list 0 0 {} $sinks]
+    }
     set xs [lmap sink $sinks { lindex $sink 0 }]
     set ys [lmap sink $sinks { lindex $sink 1 }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
