@@ -928,42 +928,71 @@ Clocking and clock-tree targets
 The ``clk`` tree must keep insertion delay at or below 4.0 ns and skew at or
 below 0.6 ns at every corner, over every register and macro clock pin, because
 the fabric and CPU cluster beside the block are balanced to that figure. The
-clock enters at the centre of the north edge. A trunk runs south through the
-middle gap of the north macro row and the central opening of row 3 to a tap
-point in the channel above TLB row 2, and a balanced tree fans out from there.
-The die centre itself lies over the middle macro of row 2, so the tap sits
-about 100 um north of it. The corners are about 2.9 mm from the die centre
-(1,597 + 1,277 um, Manhattan), the south corners about 3.0 mm from the tap,
-and the longest path from the pin is about 4.2 mm.
+clock enters at the middle of the north edge. A buffer at the pin drives the
+trunk to the die centre, about 1.2 mm south, where the first of five levels
+of quarters stands. Every node cuts its registers into four parts of equal
+count, and the four buffers of the next level stand together at the node,
+each driving one wire to the middle of its part. The last level's buffers
+drive leaf buffers that stand in the middle of their registers, at most
+200 um across, and a last-level buffer is copied for every cluster of
+leaves within 300 um. The 194 clock gates are moved to the middle of their
+registers. Their drivers stand at the second level's nodes, each for up to
+eight gates within 400 um, and behind each gate one buffer per cluster of
+leaves drives the gate's leaf buffers, so that a gated register is as many
+stages from the pin as a free one. Delay cells at the last level's buffers
+and at the gate drivers even out the branches, first on the placement and
+then again on the global routes, which see the wires go round the macros.
 
-The budget below is an estimate for the slow corner, with a buffered clock
-wire costing about 0.45 ns per mm. It is replaced by the clock-tree results.
+The budget below is for ss_100C_1v60 on sign-off's extracted wires. A
+clkbuf_16 stage that drives one trunk of about 1 mm costs about 0.55 to
+0.7 ns there, and one that drives a cluster of leaves or registers about
+0.3 to 0.5 ns. The measured column is the latest register of layout run 53.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 46 18 18 18
 
-   * - Segment
-     - Insertion (ns)
-     - Skew (ns)
-   * - Trunk, north pin to the tap (1.2 mm)
-     - 0.6
+   * - Stage
+     - Budget (ns)
+     - Run 53 (ns)
+     - Skew budget (ns)
+   * - Port and pin buffer, trunk to the centre (1.2 mm)
+     - 0.65
+     - 0.69
      - 0
-   * - Balanced branches to the 16 port regions and the middle (3.0 mm)
-     - 1.4
-     - 0.2
-   * - Distribution inside a region, two buffer levels
-     - 0.6
-     - 0.2
-   * - Clock gate or matching buffer
-     - 0.4
-     - 0.1
-   * - Leaf buffers, flops and macro clock pins
-     - 0.4
-     - 0.1
-   * - Total (limit 4.0 and 0.6)
-     - 3.4
-     - 0.6
+   * - First level, to the quarter nodes (0.8 to 1.4 mm)
+     - 0.70
+     - 0.75
+     - 0.10
+   * - Second level, or the gate drivers
+     - 0.60
+     - 0.61
+     - 0.10
+   * - Third level, or the clock gate
+     - 0.60
+     - 0.79
+     - 0.10
+   * - Last level, or the buffer behind the gate
+     - 0.55
+     - 0.93
+     - 0.10
+   * - Leaf buffer and its wires to the registers
+     - 0.50
+     - 0.52
+     - 0.10
+   * - Delay cells left after balancing
+     - 0.10
+     - 0
+     - 0.10
+   * - Total (limits 4.0 and 0.6)
+     - 3.70
+     - 4.26
+     - 0.60
+
+The run 53 column is its latest branch, whose third-level buffer stood north
+of TLB row 2 and whose leaves lay south of it, so that both its trunks went
+round the macro row. The record of the clock tree's runs gives the
+distribution of all branches.
 
 The ``reg_clk`` tree serves only the front end in the north band, about 100
 flops, and has no insertion limit of its own.

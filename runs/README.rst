@@ -84,7 +84,13 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
 49    GDS, sign-off          +0.007      0            +0.080      0%           0         4,653,295    120,926    `eco_antenna.rst`_
 50    GDS, sign-off          +0.161      0            +0.076      0%           0         4,659,844    121,451    `eco_antenna.rst`_
       stopped
+51    GDS, sign-off subset   +0.062      0            +0.122      0%           0         4,664,109    123,618    `clock_closure.rst`_
+52    antenna, stopped       +0.165      0            +0.121      0%           0         not kept     not kept   `clock_closure.rst`_
+53    GDS, sign-off subset   +0.078      0            +0.128      0%           0         4,662,551    124,838    `clock_closure.rst`_
+54    global route,          -2.977      -67.7        not kept    0%           none      4,646,232    129,590    `clock_closure.rst`_
+      stopped
 55    GDS, sign-off subset   +0.033      0            +0.111      0%           0         4,645,368    120,529    `spares.rst`_
+56    GDS, sign-off          +0.158      0            +0.124      0%           0         4,672,382    126,929    `clock_closure.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -127,9 +133,10 @@ run 48 tried a new clock tree and was stopped after global route, and run
 setup miss, so the change was taken back. Its final layout was then
 timed end by end against its sign-off (`setup_correlation.rst`_), which
 set the extraction rules and margins of the repair on routed wires. Runs
-51 to 54 rebuilt the clock and reset trees (`clock_closure.rst`_), and run
-55 added the spare cells beside runs 51 to 54, from the flow of commit
-c93f0b1 (`spares.rst`_). The
+51 to 54 and 56 rebuilt the clock and reset trees (`clock_closure.rst`_),
+and run 55 added the spare cells beside them, from the flow of commit
+c93f0b1 (`spares.rst`_). Run 56 is the flow of commit 90e1f2a and had a
+whole sign-off run. The
 TNS of runs 43, 44 and 48 is that of their global route.
 
 .. _place_buffers.rst: place_buffers.rst
