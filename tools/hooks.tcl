@@ -27,13 +27,16 @@ proc wiring_faults {} {
 # It repairs slew, capacitance, setup and hold on extracted wires, routes and
 # extracts each round again, repairs the antennas of the new wires and takes
 # back a round that loses. The clock tree changes of the last setup steps
-# are left out, since the tree is balanced by the flow's own script.
+# are left out, since the tree is balanced by the flow's own script. The
+# extra rounds (-more_rounds) take the pins that a round of slew repair
+# leaves a few at a time: six rounds alone left 43 pins over the slew
+# limit on layout run 56, and 32 rounds left 3 on the same routed layout.
 proc eco_repair {} {
     set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
     if {$::env(FLOW_ROUTE_TIME_LIMIT) ne ""} {
         lappend route_args -droute_time_limit $::env(FLOW_ROUTE_TIME_LIMIT)
     }
-    repair_routed_timing -rounds $::eco_rounds -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
+    repair_routed_timing -rounds $::eco_rounds -more_rounds -setup_margin $::eco_setup_margin -hold_margin $::eco_hold_margin \
         -extract_args [list -ext_model_file $::env(FLOW_RCX_RULES)] \
         -design_args [list -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin] \
         -repair_args [list -skip_last_gasp] \
