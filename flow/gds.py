@@ -12,6 +12,10 @@ METAL_LAYERS = [67, 68, 69, 70, 71, 72]
 PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
 
+# Smallest hole that the kit's rules allow in each routing metal, in um2
+# (m1.7, m2.7, m3.7, m4.7)
+HOLE_AREAS = {68: 0.14, 69: 0.14, 70: 0.2, 71: 0.2}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -71,12 +75,38 @@ def main():
             top.shapes(drawing_layer).insert(shape)
             copied += 1
 
+    # Fill holes in the routing metals below the kit's smallest area
+    # The router can close a ring of one net's wire round a small hole, for
+    # example with a patch beside a via, and its own check does not measure
+    # hole area. A hole that holds no shape of its layer lies inside metal of
+    # one net, so filling it leaves the connectivity as it is.
+    filled = 0
+    for number, area in HOLE_AREAS.items():
+        metal = db.Region()
+        for datatype in (PIN_DATATYPE, DRAWING_DATATYPE):
+            layer = layout.find_layer(number, datatype)
+            if layer is not None:
+                metal += db.Region(top.begin_shapes_rec(layer))
+        metal.merge()
+        limit = int(round(area / layout.dbu / layout.dbu))
+        drawing_layer = layout.layer(number, DRAWING_DATATYPE)
+        for hole in metal.holes().with_area(0, limit, False).each():
+            if (metal & db.Region(hole)).area() > 0:
+                print(f"gds: a hole in layer {number} at {hole.bbox()} holds other metal and is left open")
+                continue
+            top.shapes(drawing_layer).insert(hole)
+            filled += 1
+            box = hole.bbox()
+            print(f"gds: filled a hole of {hole.area() * layout.dbu * layout.dbu:.3f} um2 in layer {number} "
+                  f"at ({box.center().x * layout.dbu:.2f}, {box.center().y * layout.dbu:.2f})")
+
     # Keep only the top's own tree
     result = db.Layout()
     result.dbu = layout.dbu
     result.create_cell(args.top).copy_tree(top)
     result.write(args.out)
-    print(f"gds: {emptied} cells taken from GDS, {copied} pin shapes copied to drawing, wrote {args.out}")
+    print(f"gds: {emptied} cells taken from GDS, {copied} pin shapes copied to drawing, {filled} holes filled, "
+          f"wrote {args.out}")
 
 
 if __name__ == "__main__":

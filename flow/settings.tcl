@@ -214,10 +214,11 @@ set antenna_buffer_cell sky130_fd_sc_hd__buf_8
 set antenna_margin 30
 
 # Repair on the routed layout
-# Slew is repaired to 30% under its limit and capacitance to a fifth: on
-# layout run 53, with 20% for both, sign-off still found 35 pins over the
-# slew limit at ss.
-set eco_slew_margin 30
+# Slew is repaired to 15% under its limit and capacitance to a fifth, and
+# the repair takes turns on the pins that a round leaves. At 30% with six
+# rounds (layout run 56) the rounds undid most of their buffers for routing
+# and left 43 pins over the limit in the flow's extraction, 11 at sign-off.
+set eco_slew_margin 15
 set eco_cap_margin 20
 # Setup and hold keep margins for what the flow's one extraction, on the max
 # rules, reads better than sign-off at ss and ff. On layout run 50 that was
