@@ -61,7 +61,7 @@ include tools/tools.mk
 -include tools/checks.mk
 include eco/eco.mk
 
-.PHONY: all synth size-trial floorplan place cts groute route eco antenna final gds early picture clock-check \
+.PHONY: all synth size-trial floorplan place cts groute route eco antenna close final gds early picture clock-check \
 	test-clock-check arbiter-check test-arbiter-check check-floorplan test-check-floorplan equiv flow-checks ci-flow signoff clean FORCE
 all: gds
 
@@ -88,7 +88,8 @@ $(eval $(call content_stamp,groute,$(BUILD)/4_cts.def $(FLOW_COMMON) flow/groute
 $(eval $(call content_stamp,route,$(BUILD)/5_1_groute.def $(FLOW_COMMON) flow/route.tcl,$(ROUTE_CONGESTED) $(ROUTE_TIME_LIMIT)))
 $(eval $(call content_stamp,eco,$(BUILD)/5_2_route.def $(FLOW_COMMON) flow/eco.tcl,$(ROUTE_TIME_LIMIT)))
 $(eval $(call content_stamp,antenna,$(BUILD)/5_3_eco.def $(ANTENNA_REPORT) $(FLOW_COMMON) flow/antenna.tcl,$(ROUTE_TIME_LIMIT)))
-$(eval $(call content_stamp,final,$(BUILD)/5_4_antenna.def $(FLOW_COMMON) flow/final.tcl))
+$(eval $(call content_stamp,close,$(BUILD)/5_4_antenna.def $(FLOW_COMMON) flow/close.tcl flow/balance.tcl,$(ROUTE_TIME_LIMIT)))
+$(eval $(call content_stamp,final,$(BUILD)/5_5_close.def $(FLOW_COMMON) flow/final.tcl))
 $(eval $(call content_stamp,gds,$(BUILD)/6_final.def flow/gds.py))
 
 # Run-time SRAM views
@@ -149,6 +150,11 @@ $(ANTENNA_REPORT): $(BUILD)/5_3_eco.def flow/antenna_check.tcl
 antenna: $(BUILD)/5_4_antenna.def
 $(BUILD)/5_4_antenna.def: $(BUILD)/stamps/antenna
 	$(call layout_stage,flow/antenna.tcl,$(BUILD)/logs/5_4_antenna.log)
+
+# Clock branches balanced again on the routed wires, and the last slew misses
+close: $(BUILD)/5_5_close.def
+$(BUILD)/5_5_close.def: $(BUILD)/stamps/close
+	$(call layout_stage,flow/close.tcl,$(BUILD)/logs/5_5_close.log)
 
 final: $(BUILD)/6_final.def
 $(BUILD)/6_final.def: $(BUILD)/stamps/final
@@ -214,7 +220,7 @@ early: $(BUILD)/3_place.def
 
 # Equivalence of the last netlist of the flow with the RTL
 # The last is the newest, since a later stage of an older run may remain.
-STAGE_NETLISTS := 3_place 4_cts 5_1_groute 5_2_route 5_3_eco 5_4_antenna 6_final
+STAGE_NETLISTS := 3_place 4_cts 5_1_groute 5_2_route 5_3_eco 5_4_antenna 5_5_close 6_final
 LAST_NETLIST = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(STAGE_NETLISTS),$(BUILD)/$(stage).v)) 2>/dev/null))
 equiv: $(NETLIST)
 	$(call equivalence,$(LAST_NETLIST),$(BUILD)/equiv)

@@ -27,6 +27,7 @@ proc branch_end {inst} {
             set load [$iterm getInst]
             set master [[$load getMaster] getName]
             if {[string match *__clkbuf* $master] || [string match *__clkdly* $master] ||
+                [string match antenna_buffer_* [$load getName]] ||
                 ([string match *lclkp* $master] && [[$iterm getMTerm] getName] eq "CLK")} {
                 lappend stack $load
                 continue
@@ -57,9 +58,18 @@ proc branch_padding {inst} {
     return $cells
 }
 
+# On routed wires a late branch loses a delay cell wherever that brings it
+# closer to the target
+set balance_routed 0
+
+# Nets whose pins a round changed, and the delay cells it added
+set balance_nets {}
+set balance_cells {}
+
 # Take a delay cell out, hanging its loads on its input net
 proc remove_delay_cell {cell} {
     set input [[$cell findITerm A] getNet]
+    lappend ::balance_nets [$input getName]
     set output [[$cell findITerm X] getNet]
     foreach iterm [$output getITerms] {
         if {[$iterm isInputSignal]} {
@@ -103,7 +113,7 @@ proc balance_branches {round} {
         set excess [expr {$end - $target}]
         foreach item [lsort -real -index 1 -decreasing [dict get $paddings $inst]] {
             lassign $item cell delay
-            if {$excess > $step && $delay < $excess + $step / 2} {
+            if {$excess > $step && $delay < ($::balance_routed ? 2 * $excess : $excess + $step / 2)} {
                 remove_delay_cell $cell
                 set excess [expr {$excess - $delay}]
                 incr removed
@@ -116,7 +126,11 @@ proc balance_branches {round} {
                 incr ::balance_count
                 insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] \
                     -buffer_name ${name}_delay_r$::balance_count -net_name ${name}_delay_r$::balance_count
-                [[[[$inst findITerm A] getNet] getFirstOutput] getInst] setLocation {*}[$inst getLocation]
+                set delay_cell [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+                $delay_cell setLocation {*}[$inst getLocation]
+                lappend ::balance_cells $delay_cell
+                lappend ::balance_nets [[[$delay_cell findITerm A] getNet] getName] \
+                    [[[$delay_cell findITerm X] getNet] getName]
                 set gap [expr {$gap - $delay}]
                 incr added
             }

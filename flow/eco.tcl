@@ -25,16 +25,18 @@ if {![llength [info procs eco_repair]]} {
     error "eco: the tools give no repair on routed wires (eco_repair)"
 }
 
-# Free the reset tree for this repair
+# Free the reset tree's nets for this repair
 # Placement's repair would have cut its long wires into short pieces, so
 # the tree is held from it. Routed, some of its wires go round the macro
 # rows, 0.45 mm between repeaters became up to 1.3 mm of wire on layout run
-# 56, and only this repair sees that.
+# 56, and only this repair sees that. The tree's own buffers stay held: with
+# them free too, in a trial on run 56's routed layout, the repair shrank
+# repeaters to buf_2 and buffered the wires behind them, and the reset's
+# recovery slack at sign-off fell from +2.16 to +0.072 ns.
 set reset_tree [get_cells -quiet {reset_root reset_tree_*}]
 if {![llength $reset_tree]} {
     error "eco: no reset tree in the layout"
 }
-unset_dont_touch $reset_tree
 unset_dont_touch [get_nets -of_objects [get_pins -of_objects $reset_tree]]
 eco_repair
 

@@ -188,6 +188,7 @@ set clock_delay_cells {
 }
 set clock_balance_step 0.12
 set clock_balance_rounds 3
+set clock_routed_rounds 2
 # reg_clk's small tree is left to the tree builder, at the slow corner's
 # slew that gives 150 ps at typical.
 set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -223,9 +224,17 @@ set eco_cap_margin 20
 # Setup and hold keep margins for what the flow's one extraction, on the max
 # rules, reads better than sign-off at ss and ff. On layout run 50 that was
 # at most 0.046 ns for setup and 0.115 ns for hold, on port inputs, and on
-# run 53 the flow's +0.078 ns of setup came out +0.001 ns at sign-off. The
-# setup margin also holds about 0.1 ns in hand at sign-off for the ECOs.
-set eco_setup_margin 0.15
+# run 53 the flow's +0.078 ns of setup came out +0.001 ns at sign-off, on
+# run 56 its +0.158 ns came out +0.096 ns. The setup margin also holds about
+# 0.1 ns in hand at sign-off for the ECOs.
+set eco_setup_margin 0.20
 set eco_hold_margin 0.12
 set eco_rounds 6
+# Buffers that the closing stage may swap a driver to, two sizes up at a
+# time, where the routed repair leaves a pin over the slew limit
+set slew_mend_cells {
+    sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6
+    sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_16
+}
+set slew_mend_rounds 3
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

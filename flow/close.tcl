@@ -1,0 +1,169 @@
+# Closing changes on the routed layout of the mmu level
+
+source [file join [file dirname [info script]] setup.tcl]
+open_stage 5_4_antenna
+read_reserve
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set reports $build/reports
+set block [ord::get_db_block]
+foreach {layer adjustment} $routing_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters $padded_cells -left 1 -right 1
+source [file join [file dirname [info script]] balance.tcl]
+set balance_routed 1
+
+set limit {}
+if {$env(FLOW_ROUTE_TIME_LIMIT) ne ""} {
+    set limit [list -droute_time_limit $env(FLOW_ROUTE_TIME_LIMIT)]
+}
+
+# Even out the branches on the extracted wires
+# The balance on the global routes moves by about 0.3 ns a branch with each
+# new route, and the antenna buffers in front of macro clock pins come after
+# it. On layout run 56 the latest branch kept 0.38 ns of delay cells that
+# the global routes had asked for, and one SRAM clock pin came 0.5 ns after
+# the other eleven. Each round here times the branches on the routed wires,
+# places the new delay cells beside their branch buffers with every other
+# cell held, and routes again the nets whose pins changed.
+for {set round 1} {$round <= $clock_routed_rounds} {incr round} {
+    time_routed_wires
+    set balance_nets {}
+    set balance_cells {}
+    global_route -start_incremental
+    set changed [balance_branches $round]
+    if {$changed} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $balance_cells $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        global_connect
+        join_regions
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+        foreach name [lsort -unique $balance_nets] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/5_5_close_congestion.rpt
+    if {!$changed} break
+    detailed_route -output_drc $reports/5_5_close_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+        -verbose 1 {*}$limit
+}
+
+# Repair what the moved clock edges did to hold and setup
+if {![llength [info procs eco_repair]]} {
+    error "balance: the tools give no repair on routed wires (eco_repair)"
+}
+eco_repair
+
+# Upsize the drivers of nets that still break the slew limit
+# The routed repair gives up on a net whose new buffers do not route. On
+# layout run 56, with the reset tree free, one buf_4 still drove 660 um of
+# wire across the spine to two loads at 0.99 ns. A stronger buffer of the
+# same family needs no new net, only its own pins routed again.
+proc slew_violators {} {
+    set file $::reports/5_5_close_slew.rpt
+    report_check_types -max_slew -violators > $file
+    set pins {}
+    set report [open $file]
+    while {[gets $report line] >= 0} {
+        if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $report
+    return $pins
+}
+for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
+    time_routed_wires
+    set resized {}
+    set left {}
+    foreach name [slew_violators] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            error "close: no pin $name in the layout"
+        }
+        set dbnet [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+        set driver [$dbnet getFirstOutput]
+        if {$driver eq "NULL"} {
+            lappend left $name
+            continue
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $slew_mend_cells $master]
+        if {$index < 0 || $index == [llength $slew_mend_cells] - 1} {
+            lappend left $name
+            continue
+        }
+        if {[dict exists $resized [$inst getName]]} continue
+        set bigger [lindex $slew_mend_cells [expr {min($index + 2, [llength $slew_mend_cells] - 1)}]]
+        dict set resized [$inst getName] $bigger
+    }
+    puts "close: slew round $round: [dict size $resized] drivers upsized, [llength $left] pins left to other means"
+    if {![dict size $resized]} break
+    global_route -start_incremental
+    set moved {}
+    set touched {}
+    dict for {name master} $resized {
+        set inst [$block findInst $name]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend moved $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend touched [[$iterm getNet] getName]
+            }
+        }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moved $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_connect
+    join_regions
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach name [lsort -unique $touched] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $reports/5_5_close_congestion.rpt
+    detailed_route -output_drc $reports/5_5_close_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+        -verbose 1 {*}$limit
+}
+
+# Report the branches and timing on the new wires
+puts "close: [wiring_faults] wiring faults"
+time_routed_wires
+set ends {}
+foreach inst [clock_branches] {
+    lappend ends [branch_end $inst]
+}
+puts [format "close: %d branches end from %.3f to %.3f ns" [llength $ends] \
+    [tcl::mathfunc::min {*}$ends] [tcl::mathfunc::max {*}$ends]]
+report_design_area
+report_cell_count 5_5_close
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators > $reports/5_5_close_drv.rpt
+save_stage 5_5_close
