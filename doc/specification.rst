@@ -940,8 +940,12 @@ registers. Their drivers stand at the second level's nodes, each for up to
 eight gates within 400 um, and behind each gate one buffer per cluster of
 leaves drives the gate's leaf buffers, so that a gated register is as many
 stages from the pin as a free one. Delay cells at the last level's buffers
-and at the gate drivers even out the branches, first on the placement and
-then again on the global routes, which see the wires go round the macros.
+and at the gate drivers even out the branches, first on the placement, then
+again on the global routes, which see the wires go round the macros, and
+last on the extracted routed wires in a closing stage after the antenna
+repair. That stage also counts the antenna buffers that stand in front of
+macro clock pins, and it only takes delay cells out of a branch or adds
+them beside its buffer, with every other cell held in place.
 
 The budget below is for ss_100C_1v60 on sign-off's extracted wires. A
 clkbuf_16 stage that drives one trunk of about 1 mm costs about 0.55 to
