@@ -44,6 +44,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 RESERVE_SDC := flow/reserve.sdc
 NETLIST := $(BUILD)/synth/$(TOP).v
 ANTENNA_REPORT := $(BUILD)/reports/5_3_eco_antenna_check.rpt
+CLOSE_ANTENNA_REPORT := $(BUILD)/reports/5_5_close_antenna_check.rpt
 SYNTH_PARAMETERS ?=
 
 FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_RESERVE=$(RESERVE_SDC) \
@@ -61,7 +62,7 @@ include tools/tools.mk
 -include tools/checks.mk
 include eco/eco.mk
 
-.PHONY: all synth size-trial floorplan place cts groute route eco antenna close final gds early picture clock-check \
+.PHONY: all synth size-trial floorplan place cts groute route eco antenna close antenna-again final gds early picture clock-check \
 	test-clock-check arbiter-check test-arbiter-check check-floorplan test-check-floorplan equiv flow-checks ci-flow signoff clean FORCE
 all: gds
 
@@ -89,7 +90,8 @@ $(eval $(call content_stamp,route,$(BUILD)/5_1_groute.def $(FLOW_COMMON) flow/ro
 $(eval $(call content_stamp,eco,$(BUILD)/5_2_route.def $(FLOW_COMMON) flow/eco.tcl,$(ROUTE_TIME_LIMIT)))
 $(eval $(call content_stamp,antenna,$(BUILD)/5_3_eco.def $(ANTENNA_REPORT) $(FLOW_COMMON) flow/antenna.tcl,$(ROUTE_TIME_LIMIT)))
 $(eval $(call content_stamp,close,$(BUILD)/5_4_antenna.def $(FLOW_COMMON) flow/close.tcl flow/balance.tcl,$(ROUTE_TIME_LIMIT)))
-$(eval $(call content_stamp,final,$(BUILD)/5_5_close.def $(FLOW_COMMON) flow/final.tcl))
+$(eval $(call content_stamp,antenna_again,$(BUILD)/5_5_close.def $(CLOSE_ANTENNA_REPORT) $(FLOW_COMMON) flow/antenna.tcl,$(ROUTE_TIME_LIMIT)))
+$(eval $(call content_stamp,final,$(BUILD)/5_6_antenna.def $(FLOW_COMMON) flow/final.tcl))
 $(eval $(call content_stamp,gds,$(BUILD)/6_final.def flow/gds.py))
 
 # Run-time SRAM views
@@ -142,10 +144,10 @@ $(BUILD)/5_3_eco.def: $(BUILD)/stamps/eco
 	$(call layout_stage,flow/eco.tcl,$(BUILD)/logs/5_3_eco.log)
 
 # Antennas as sign-off's views give them, then buffers at the pins listed
-$(ANTENNA_REPORT): $(BUILD)/5_3_eco.def flow/antenna_check.tcl
+$(BUILD)/reports/%_antenna_check.rpt: $(BUILD)/%.def flow/antenna_check.tcl
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(FLOW_ENV) FLOW_CHECK_DEF=$< FLOW_TECH_LEF=$(ANTENNA_TECH_LEF) FLOW_CELL_LEF=$(ANTENNA_CELL_LEF) \
-		openroad -no_splash -exit flow/antenna_check.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco_antenna_check.log; \
+		FLOW_ANTENNA_REPORT=$@ openroad -no_splash -exit flow/antenna_check.tcl 2>&1 | tee $(BUILD)/logs/$*_antenna_check.log; \
 		test $${PIPESTATUS[0]} -eq 0 && test -f $@
 antenna: $(BUILD)/5_4_antenna.def
 $(BUILD)/5_4_antenna.def: $(BUILD)/stamps/antenna
@@ -155,6 +157,13 @@ $(BUILD)/5_4_antenna.def: $(BUILD)/stamps/antenna
 close: $(BUILD)/5_5_close.def
 $(BUILD)/5_5_close.def: $(BUILD)/stamps/close
 	$(call layout_stage,flow/close.tcl,$(BUILD)/logs/5_5_close.log)
+
+# Antennas again, after the closing stage's routed repair
+antenna-again: $(BUILD)/5_6_antenna.def
+$(BUILD)/5_6_antenna.def: private export FLOW_ANTENNA_FROM = 5_5_close
+$(BUILD)/5_6_antenna.def: private export FLOW_ANTENNA_TO = 5_6_antenna
+$(BUILD)/5_6_antenna.def: $(BUILD)/stamps/antenna_again
+	$(call layout_stage,flow/antenna.tcl,$(BUILD)/logs/5_6_antenna.log)
 
 final: $(BUILD)/6_final.def
 $(BUILD)/6_final.def: $(BUILD)/stamps/final
@@ -220,7 +229,7 @@ early: $(BUILD)/3_place.def
 
 # Equivalence of the last netlist of the flow with the RTL
 # The last is the newest, since a later stage of an older run may remain.
-STAGE_NETLISTS := 3_place 4_cts 5_1_groute 5_2_route 5_3_eco 5_4_antenna 5_5_close 6_final
+STAGE_NETLISTS := 3_place 4_cts 5_1_groute 5_2_route 5_3_eco 5_4_antenna 5_5_close 5_6_antenna 6_final
 LAST_NETLIST = $(firstword $(shell ls -t $(wildcard $(foreach stage,$(STAGE_NETLISTS),$(BUILD)/$(stage).v)) 2>/dev/null))
 equiv: $(NETLIST)
 	$(call equivalence,$(LAST_NETLIST),$(BUILD)/equiv)

@@ -12,7 +12,12 @@
 # buffers cost.
 
 source [file join [file dirname [info script]] setup.tcl]
-open_stage 5_3_eco
+
+# Run after the routed repair, and again after the closing stage, whose
+# own routed repair can break a ratio anew (layout run 57: one met4 run)
+set from [expr {[info exists env(FLOW_ANTENNA_FROM)] ? $env(FLOW_ANTENNA_FROM) : "5_3_eco"}]
+set to [expr {[info exists env(FLOW_ANTENNA_TO)] ? $env(FLOW_ANTENNA_TO) : "5_4_antenna"}]
+open_stage $from
 read_reserve
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $build/reports
@@ -25,7 +30,7 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 # Read the pins over a ratio from the check's report
 # Each violation follows its net's and pin's lines; a pin is listed once.
 set pins {}
-set report [open $env(FLOW_ANTENNA_REPORT)]
+set report [open $build/reports/${from}_antenna_check.rpt]
 set net ""
 set pin ""
 while {[gets $report line] >= 0} {
@@ -104,12 +109,12 @@ if {[dict size $pins]} {
             odb::dbWire_destroy $wire
         }
     }
-    global_route -end_incremental -congestion_report_file $reports/5_4_antenna_congestion.rpt
+    global_route -end_incremental -congestion_report_file $reports/${to}_congestion.rpt
     set limit {}
     if {$env(FLOW_ROUTE_TIME_LIMIT) ne ""} {
         set limit [list -droute_time_limit $env(FLOW_ROUTE_TIME_LIMIT)]
     }
-    detailed_route -output_drc $reports/5_4_antenna_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+    detailed_route -output_drc $reports/${to}_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
         -verbose 1 {*}$limit
 
     # Mend the timing that the buffers cost
@@ -120,9 +125,9 @@ if {[dict size $pins]} {
 puts "antenna: [wiring_faults] wiring faults"
 time_routed_wires
 report_design_area
-report_cell_count 5_4_antenna
+report_cell_count $to
 report_wns -digits 3
 report_tns -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-save_stage 5_4_antenna
+save_stage $to

@@ -1,7 +1,7 @@
 # Fill and final views of the mmu level
 
 source [file join [file dirname [info script]] setup.tcl]
-open_stage 5_5_close
+open_stage 5_6_antenna
 set reports $build/reports
 
 # Fill the rows

@@ -32,7 +32,7 @@ proc open_stage {stage} {
         read_db $::build/$stage.odb
     }
     # Read the constraints with propagated clocks once the tree stands
-    if {$stage in {4_cts 5_1_groute 5_2_route 5_3_eco 5_4_antenna 5_5_close 6_final}} {
+    if {$stage in {4_cts 5_1_groute 5_2_route 5_3_eco 5_4_antenna 5_5_close 5_6_antenna 6_final}} {
         set ::clock_tree_built 1
     }
     read_sdc $::env(FLOW_SDC)

@@ -156,7 +156,7 @@ def main():
         elif int(figures[name]):
             faults.append(f"{figures[name]} {text}")
 
-    routed = stage.startswith(("5_2", "5_3", "5_4", "5_5", "6_"))
+    routed = stage.startswith(("5_2", "5_3", "5_4", "5_5", "5_6", "6_"))
     if routed:
         if int(figures.get("unrouted_nets", 1)):
             faults.append(f"{figures.get('unrouted_nets', 'unknown')} unrouted nets")
