@@ -63,3 +63,11 @@ define equivalence
 		"log_file: eqcheck.log" > $(2)/job.yaml
 	cd $$(realpath $(2)) && eqcheck --config job.yaml
 endef
+
+# One session of the router on a finished layout: $(1) is the script, $(2) the log, $(3) settings for the script
+# These sessions run beside layout runs, so they take fewer threads.
+VIEW_THREADS ?= 4
+define layout_session
+	mkdir -p $(dir $(2))
+	$(FLOW_ENV) $(3) $(PNR_TOOL) -threads $(VIEW_THREADS) -no_splash -exit $(1) 2>&1 | tee $(2); test $${PIPESTATUS[0]} -eq 0
+endef
