@@ -61,6 +61,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include tools/checks.mk
 include eco/eco.mk
+include flow/views.mk
 
 .PHONY: all synth size-trial floorplan place cts groute route eco antenna close antenna-again final gds early picture clock-check \
 	test-clock-check arbiter-check test-arbiter-check check-floorplan test-check-floorplan equiv flow-checks ci-flow signoff clean FORCE

@@ -1,0 +1,79 @@
+# Hand-off views of a routed layout
+
+# Each revision's views are built from its routed database into a folder of
+# their own. The base revision is the flow's layout in build/flow, and
+# another revision names its layout's folder in VIEWS_FROM.
+REVISION ?= base
+VIEWS_FROM ?= $(if $(filter base,$(REVISION)),$(BUILD),$(ECO_DIR)/$(REVISION)/flow)
+VIEWS_OUT := build/views/$(REVISION)
+VIEW_DB := $(VIEWS_FROM)/6_final.odb
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_MODES := func shift
+VIEW_SCRIPTS := flow/views.tcl flow/views_setup.tcl flow/settings.tcl
+
+# Extraction rules of each corner, as sign-off takes them
+RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+rc_rules_ss_100C_1v60 := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+rc_rules_tt_025C_1v80 := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+rc_rules_ff_n40C_1v95 := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+
+VIEW_ENV = VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEWS_OUT) FLOW_CELL_LIB_DIR=$(CELL_KIT)/lib \
+	FLOW_SRAM_LIBS="$(SRAM_LIBS)" FLOW_SRAM_FAST_LIBS="$(SRAM_FAST_LIBS)"
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).spef)
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/$(TOP)_$(mode).sdc)
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib)
+VIEW_FILES := $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).lef $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP).pg.v \
+	$(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS)
+MODEL_SDC := $(VIEWS_OUT)/model/$(TOP)_func.sdc
+
+.PHONY: views views-gds views-abstract views-parasitics views-constraints views-models
+views: $(VIEW_FILES)
+	@echo "views: $(words $(VIEW_FILES)) views of $(REVISION) in $(VIEWS_OUT)"
+views-gds: $(VIEWS_OUT)/$(TOP).gds
+views-abstract: $(VIEWS_OUT)/$(TOP).lef $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP).pg.v
+views-parasitics: $(VIEW_SPEFS)
+views-constraints: $(VIEW_SDCS)
+views-models: $(VIEW_LIBS)
+
+# Content stamps of the revision's layout
+# The views name the layout's files in no rule, so that make never starts the
+# flow's own stages from here. $(1) names the stamp and $(2) lists the files.
+define view_stamp
+$(VIEWS_OUT)/stamps/$(1): FORCE
+	@mkdir -p $$(@D)
+	@for file in $(2); do test -s $$$$file || { echo "views: no $$$$file"; exit 1; }; done
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views: $(1) of $(REVISION) changed"; fi
+endef
+$(eval $(call view_stamp,database,$(VIEW_DB)))
+$(eval $(call view_stamp,gds,$(VIEWS_FROM)/6_final.gds))
+
+# Copy the GDS, once it is known to come from the layout's DEF
+$(VIEWS_OUT)/$(TOP).gds: $(VIEWS_OUT)/stamps/gds
+	@{ echo ''; sha256sum $(VIEWS_FROM)/6_final.def flow/gds.py; } | sha256sum | cmp -s - $(VIEWS_FROM)/stamps/gds || \
+		{ echo "views: $(VIEWS_FROM)/6_final.gds was not made from the DEF beside it; make its gds first"; exit 1; }
+	cp $(VIEWS_FROM)/6_final.gds $@
+
+# Abstract and netlists
+$(VIEWS_OUT)/$(TOP).lef $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP).pg.v &: $(VIEWS_OUT)/stamps/database $(VIEW_SCRIPTS)
+	$(call layout_session,flow/views.tcl,$(VIEWS_OUT)/logs/abstract.log,$(VIEW_ENV) VIEW_STEP=abstract)
+
+# Wires of each corner
+$(VIEWS_OUT)/$(TOP)_%.spef: $(VIEWS_OUT)/stamps/database $(VIEW_SCRIPTS)
+	test -n "$(rc_rules_$*)" || { echo "views: no extraction rules for corner $*"; exit 1; }
+	$(call layout_session,flow/views.tcl,$(VIEWS_OUT)/logs/parasitics_$*.log,$(VIEW_ENV) VIEW_STEP=parasitics \
+		VIEW_CORNER=$* VIEW_RC_RULES=$(rc_rules_$*))
+
+# Constraints of each mode on the routed layout
+$(VIEWS_OUT)/$(TOP)_%.sdc: $(VIEW_SPEFS) $(SDC_FILES) $(VIEW_SCRIPTS)
+	$(call layout_session,flow/views.tcl,$(VIEWS_OUT)/logs/constraints_$*.log,$(VIEW_ENV) VIEW_STEP=constraints \
+		VIEW_MODE=$* VIEW_CORNERS="$(VIEW_CORNERS)")
+
+# Timing models, functional mode, one corner a session
+$(MODEL_SDC): $(VIEWS_OUT)/$(TOP)_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	@echo "views: $$(grep -c '^set_driving_cell' $<) driving cells left out of $@"
+$(VIEWS_OUT)/$(TOP)_%.lib: $(VIEWS_OUT)/$(TOP)_%.spef $(MODEL_SDC) $(VIEW_SCRIPTS)
+	$(call layout_session,flow/views.tcl,$(VIEWS_OUT)/logs/model_$*.log,$(VIEW_ENV) VIEW_STEP=model \
+		VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC))
