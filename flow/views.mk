@@ -26,7 +26,8 @@ VIEW_FILES := $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).lef $(VIEWS_OUT)/$(TOP
 	$(VIEW_SPEFS) $(VIEW_SDCS) $(VIEW_LIBS)
 MODEL_SDC := $(VIEWS_OUT)/model/$(TOP)_func.sdc
 
-.PHONY: views views-gds views-abstract views-parasitics views-constraints views-models
+.PHONY: views views-gds views-abstract views-parasitics views-constraints views-models \
+	check-abstract test-check-abstract
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) views of $(REVISION) in $(VIEWS_OUT)"
 views-gds: $(VIEWS_OUT)/$(TOP).gds
@@ -77,3 +78,22 @@ $(MODEL_SDC): $(VIEWS_OUT)/$(TOP)_func.sdc
 $(VIEWS_OUT)/$(TOP)_%.lib: $(VIEWS_OUT)/$(TOP)_%.spef $(MODEL_SDC) $(VIEW_SCRIPTS)
 	$(call layout_session,flow/views.tcl,$(VIEWS_OUT)/logs/model_$*.log,$(VIEW_ENV) VIEW_STEP=model \
 		VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC))
+
+# Pins and obstructions of the abstract against the GDS
+check-abstract: $(VIEWS_OUT)/$(TOP).lef $(VIEWS_OUT)/$(TOP).gds
+	mkdir -p $(VIEWS_OUT)/checks
+	$(PYTHON) flow/check_abstract.py --lef $(VIEWS_OUT)/$(TOP).lef --gds $(VIEWS_OUT)/$(TOP).gds --top $(TOP) \
+		2>&1 | tee $(VIEWS_OUT)/checks/abstract.txt; test $${PIPESTATUS[0]} -eq 0
+
+# The check must fail on an abstract with a moved pin, a missing pin or a missing obstruction
+ABSTRACT_FAULTS := move:--move-pin=p3_req_ipa[7]=5 drop:--drop-pin=axi_rvalid obstruction:--drop-obstruction=met2
+test-check-abstract: $(VIEWS_OUT)/$(TOP).lef $(VIEWS_OUT)/$(TOP).gds
+	@mkdir -p $(VIEWS_OUT)/checks/bad_abstract
+	@status=0; for fault in $(ABSTRACT_FAULTS); do \
+		name=$${fault%%:*}; options=$$(echo $${fault#*:} | tr = ' '); bad=$(VIEWS_OUT)/checks/bad_abstract/$$name.lef; \
+		$(PYTHON) tests/cases/corrupt_lef.py $(VIEWS_OUT)/$(TOP).lef --out $$bad $$options || exit 1; \
+		$(PYTHON) flow/check_abstract.py --lef $$bad --gds $(VIEWS_OUT)/$(TOP).gds --top $(TOP) > $$bad.txt 2>&1; \
+		grep 'FAIL' $$bad.txt; \
+		if grep -q 'faults in .*: FAIL$$' $$bad.txt; then echo "test-check-abstract: $$name failed, as it must"; \
+		else echo "test-check-abstract: $$name was not failed by the check"; status=1; fi; \
+	done; exit $$status
