@@ -27,7 +27,7 @@ VIEW_FILES := $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).lef $(VIEWS_OUT)/$(TOP
 MODEL_SDC := $(VIEWS_OUT)/model/$(TOP)_func.sdc
 
 .PHONY: views views-gds views-abstract views-parasitics views-constraints views-models \
-	check-abstract test-check-abstract
+	check-views check-abstract test-check-abstract check-timing-model test-check-timing-model
 views: $(VIEW_FILES)
 	@echo "views: $(words $(VIEW_FILES)) views of $(REVISION) in $(VIEWS_OUT)"
 views-gds: $(VIEWS_OUT)/$(TOP).gds
@@ -79,6 +79,8 @@ $(VIEWS_OUT)/$(TOP)_%.lib: $(VIEWS_OUT)/$(TOP)_%.spef $(MODEL_SDC) $(VIEW_SCRIPT
 	$(call layout_session,flow/views.tcl,$(VIEWS_OUT)/logs/model_$*.log,$(VIEW_ENV) VIEW_STEP=model \
 		VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC))
 
+check-views: check-abstract check-timing-model
+
 # Pins and obstructions of the abstract against the GDS
 check-abstract: $(VIEWS_OUT)/$(TOP).lef $(VIEWS_OUT)/$(TOP).gds
 	mkdir -p $(VIEWS_OUT)/checks
@@ -97,3 +99,35 @@ test-check-abstract: $(VIEWS_OUT)/$(TOP).lef $(VIEWS_OUT)/$(TOP).gds
 		if grep -q 'faults in .*: FAIL$$' $$bad.txt; then echo "test-check-abstract: $$name failed, as it must"; \
 		else echo "test-check-abstract: $$name was not failed by the check"; status=1; fi; \
 	done; exit $$status
+
+# Model arcs against flat timing at sampled ports
+# The tolerance is derived in doc/integration.rst, section Timing models.
+MODEL_TOLERANCE := 0.010
+define check_model
+	$(PYTHON) flow/check_model.py prepare --lib $(2) --sdc $(MODEL_SDC) --cell $(TOP) --out $(3)
+	$(call layout_session,flow/port_timing.tcl,$(3)/flat.log,$(VIEW_ENV) VIEW_CORNER=$(1) VIEW_CHECK_DIR=$(3) \
+		VIEW_CHECK_DESIGN=flat VIEW_SPEF=$(VIEWS_OUT)/$(TOP)_$(1).spef)
+	$(call layout_session,flow/port_timing.tcl,$(3)/model.log,$(VIEW_ENV) VIEW_CORNER=$(1) VIEW_CHECK_DIR=$(3) \
+		VIEW_CHECK_DESIGN=model VIEW_MODEL=$(2))
+	$(PYTHON) flow/check_model.py compare --flat $(3)/flat.txt --model $(3)/model.txt --tolerance $(MODEL_TOLERANCE) \
+		--corner $(1) --report $(3)/arcs.txt 2>&1 | tee $(3)/verdict.txt; test $${PIPESTATUS[0]} -eq 0
+endef
+check-timing-model: $(VIEW_LIBS)
+	@status=0; for corner in $(VIEW_CORNERS); do \
+		$(MAKE) --no-print-directory check-timing-model-$$corner || status=1; \
+	done; exit $$status
+check-timing-model-%: $(VIEWS_OUT)/$(TOP)_%.lib $(VIEWS_OUT)/$(TOP)_%.spef $(MODEL_SDC)
+	$(call check_model,$*,$(or $(CHECK_MODEL),$<),$(or $(CHECK_DIR),$(VIEWS_OUT)/checks/model_$*))
+
+# The check must fail on a model whose clock-to-output arcs are 30 ps slow
+BAD_MODEL := $(VIEWS_OUT)/checks/bad_model/$(TOP)_tt_025C_1v80.lib
+test-check-timing-model: $(VIEWS_OUT)/$(TOP)_tt_025C_1v80.lib $(VIEWS_OUT)/$(TOP)_tt_025C_1v80.spef $(MODEL_SDC)
+	mkdir -p $(dir $(BAD_MODEL))
+	$(PYTHON) tests/cases/shift_model.py $< --arc clock_to_output --by 0.030 --out $(BAD_MODEL)
+	@if $(MAKE) --no-print-directory check-timing-model-tt_025C_1v80 CHECK_MODEL=$(BAD_MODEL) \
+		CHECK_DIR=$(dir $(BAD_MODEL))work > $(dir $(BAD_MODEL))check.log 2>&1; then \
+		echo "test-check-timing-model: the check passed a model 30 ps off"; exit 1; fi
+	@grep 'check_model:' $(dir $(BAD_MODEL))check.log
+	@grep -q 'over: FAIL$$' $(dir $(BAD_MODEL))check.log || \
+		{ echo "test-check-timing-model: the check stopped without a verdict"; exit 1; }
+	@echo "test-check-timing-model: the check failed the shifted model, as it must"
