@@ -46,7 +46,7 @@ $(VIEWS_OUT)/stamps/$(1): FORCE
 	@sha256sum $(2) | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "views: $(1) of $(REVISION) changed"; fi
 endef
-$(eval $(call view_stamp,database,$(VIEW_DB)))
+$(eval $(call view_stamp,database,$(VIEW_DB) $(VIEWS_FROM)/6_final.def))
 $(eval $(call view_stamp,gds,$(VIEWS_FROM)/6_final.gds))
 
 # Copy the GDS, once it is known to come from the layout's DEF
@@ -59,11 +59,15 @@ $(VIEWS_OUT)/$(TOP).gds: $(VIEWS_OUT)/stamps/gds
 $(VIEWS_OUT)/$(TOP).lef $(VIEWS_OUT)/$(TOP).v $(VIEWS_OUT)/$(TOP).pg.v &: $(VIEWS_OUT)/stamps/database $(VIEW_SCRIPTS)
 	$(call layout_session,flow/views.tcl,$(VIEWS_OUT)/logs/abstract.log,$(VIEW_ENV) VIEW_STEP=abstract)
 
-# Wires of each corner
-$(VIEWS_OUT)/$(TOP)_%.spef: $(VIEWS_OUT)/stamps/database $(VIEW_SCRIPTS)
+# Wires of each corner, extracted from the DEF by OpenRCX as sign-off extracts them
+# The router's own extraction of layout run 56 at tt, on the same rules, held
+# 2.9% more capacitance and 4.4% less resistance than sign-off's.
+$(VIEWS_OUT)/$(TOP)_%.spef: $(VIEWS_OUT)/stamps/database flow/extract.tcl
 	test -n "$(rc_rules_$*)" || { echo "views: no extraction rules for corner $*"; exit 1; }
-	$(call layout_session,flow/views.tcl,$(VIEWS_OUT)/logs/parasitics_$*.log,$(VIEW_ENV) VIEW_STEP=parasitics \
-		VIEW_CORNER=$* VIEW_RC_RULES=$(rc_rules_$*))
+	mkdir -p $(VIEWS_OUT)/logs
+	$(FLOW_ENV) VIEW_DEF=$(VIEWS_FROM)/6_final.def VIEW_CORNER=$* VIEW_RC_RULES=$(rc_rules_$*) VIEW_SPEF=$@ \
+		openroad -threads $(VIEW_THREADS) -no_splash -exit flow/extract.tcl 2>&1 | tee $(VIEWS_OUT)/logs/parasitics_$*.log; \
+		test $${PIPESTATUS[0]} -eq 0
 
 # Constraints of each mode on the routed layout
 $(VIEWS_OUT)/$(TOP)_%.sdc: $(VIEW_SPEFS) $(SDC_FILES) $(VIEW_SCRIPTS)

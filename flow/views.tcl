@@ -16,16 +16,6 @@ switch $step {
         write_verilog -include_pwr_gnd $out/$top.pg.v
         puts "views: abstract and netlists of $database written to $out"
     }
-    parasitics {
-        # Extract one corner's wires with its rules
-        set corner $env(VIEW_CORNER)
-        read_corner $corner
-        read_db $database
-        define_process_corner -ext_model_index 0 $env(VIEW_RC_RULES)
-        extract_parasitics -ext_model_file $env(VIEW_RC_RULES)
-        write_spef $out/${top}_$corner.spef
-        puts "views: $corner wires extracted with [file tail $env(VIEW_RC_RULES)]"
-    }
     constraints {
         # Write a mode's constraints as they apply to the layout
         # Every corner is loaded with its own wires, so that the reference

@@ -1,0 +1,15 @@
+# Wires of a routed layout at one corner
+
+# Read the layout from its DEF
+read_lef $env(FLOW_TECH_LEF)
+read_lef $env(FLOW_CELL_LEF)
+foreach lef $env(FLOW_SRAM_LEFS) {
+    read_lef $lef
+}
+read_def $env(VIEW_DEF)
+
+# Extract with the corner's rules and write the wires
+define_process_corner -ext_model_index 0 $env(VIEW_RC_RULES)
+extract_parasitics -ext_model_file $env(VIEW_RC_RULES)
+write_spef $env(VIEW_SPEF)
+puts "extract: $env(VIEW_CORNER) wires extracted with [file tail $env(VIEW_RC_RULES)]"
