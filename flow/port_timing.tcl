@@ -20,9 +20,12 @@ if {$design eq "flat"} {
 }
 
 # Time each port's worst path, late and early
+set handle [open $work/sample.txt]
+set sample [split [string trim [read $handle]] "\n"]
+close $handle
 set handle [open $work/$design.txt w]
 set timed 0
-foreach line [split [string trim [read [open $work/sample.txt]]] "\n"] {
+foreach line $sample {
     lassign $line name kind
     set port [get_ports $name]
     foreach {check delay} {setup max hold min} {
