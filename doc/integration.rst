@@ -3,7 +3,7 @@ Parnassus-MMU integration notes
 ===============================
 
 Parnassus-MMU is delivered as one hard block, ``mmu``, on sky130hd. Its
-planned outline is about 3,193 x 2,554 um, fixed when the RTL is frozen. It sits
+outline, frozen with the RTL, is 3,145.94 x 2,516.00 um. It sits
 between sixteen bus masters on its west and east edges and the memory
 interconnect, which it reaches over an AXI4 read master on its north edge. These notes list what the SoC must provide around it. The pins and
 registers are given in the interface specification, and the sizes behind
@@ -17,18 +17,45 @@ have any phase and frequency relation to ``clk``, because the register port
 crosses through synchronizers. In scan shift both clock pins are driven at
 25 MHz.
 
-``clk`` enters on the north edge at the die centre. The block's
-insertion delay from that pin to its registers is at most 4.0 ns, and the
-measured figure is in the hand-off timing model. The SoC must balance its own
-tree to that figure, because the port budgets count from the mean clock
-arrival at the block's registers, and the fabric and CPU cluster beside the
-block are balanced to it.
+``clk`` enters on the north edge at the die centre. The specification
+limits the block's insertion delay from that pin to its registers to
+4.0 ns. The measured figures are in section Delivered layout, and the timing
+models carry them as the clock tree paths of ``clk``. The SoC must balance
+its own tree to that figure, because the port budgets count from the mean
+clock arrival at the block's registers, and the fabric and CPU cluster
+beside the block are balanced to it.
 
 Resets
 ======
 
 ``rst_n`` and ``reg_rst_n`` are active low and may be asserted at any time.
-The block synchronizes their release itself.
+The block synchronizes their release itself, so you can drive them from any
+clock or none. The rules are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Rule
+     - Value
+   * - Assertion
+     - Asynchronous, at any time
+   * - Release
+     - Taken by the block after two rising edges of the domain's own clock
+       (``clk`` for ``rst_n``, ``reg_clk`` for ``reg_rst_n``)
+   * - Path from the pin to the synchronizers
+     - Bounded by one ``clk`` period (9.615 ns in func, 40 ns in shift),
+       without a hold check
+   * - Scan (``test_mode`` = 1)
+     - The synchronizers are bypassed, so the tester drives every reset flop
+       from the pins. Both resets must stay inactive while the chains shift
+   * - Domains
+     - ``rst_n`` resets the ``clk`` domain: the translation path, the AXI
+       master and every register. ``reg_rst_n`` resets the register port
+       front end only
+
+What each reset does at the pins is given in the interface specification,
+section Resets.
 
 The AXI master is in the ``rst_n`` domain. The interconnect's port that faces
 it must be reset with ``rst_n``, because AXI gives both sides of an interface
@@ -123,12 +150,287 @@ straps. The SoC must match its met5 straps to these values of the block:
      - First VDD strap centre 90 um above the die's south edge, VSS straps
        90 um above each VDD strap
    * - met4 straps
-     - Vertical, 180 um pitch for each net, inside the block only
+     - Vertical, 1.6 um wide, 27.14 um pitch for each net, inside the block
+       only
+
+These are the values of ``flow/settings.tcl`` (``strap5_width``,
+``strap5_pitch`` and ``strap5_die_offset``) that ``flow/pdn.tcl`` lays,
+starting with VDD. The VDD and VSS pins of the abstract also hold a met5
+pair along the south edge (centres 28.9 and 35.7 um above it), and VSS has
+four shorter met5 pieces beside the north SRAM row (centres 1,902.3 and
+2,446.3 um). All of them lie under the block's obstruction.
 
 The block is fed at both ends of every met5 strap, on the west and east
 edges. The block's static IR budget is 3% on each rail, counted from those
 strap ends. The SoC's own drop up to the block's edge is not part of it and
 must be budgeted at the SoC level, since the two drops add.
+
+Hand-off views
+==============
+
+The views of a revision are built by make from that revision's routed
+layout, the base one in ``build/flow``, into ``build/views/REVISION``
+(``build/views/base`` for the base). Each view is named after the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 46
+
+   * - View
+     - File
+     - Content
+   * - Layout
+     - ``mmu.gds``
+     - The flow's GDS, merged with the cell and SRAM layouts. Pins are on
+       the pin datatype (16) and copied to drawing (20). No metal fill
+   * - Abstract
+     - ``mmu.lef``
+     - Outline, every pin with its shapes and antenna values, VDD and VSS
+       on met5, and every layer that the block uses (the wells, li1 and
+       met1 to met5) blocked over the whole outline
+   * - Netlist
+     - ``mmu.v``
+     - The routed netlist without supply pins, fill or tap cells, for
+       simulation and timing
+   * - Netlist with supplies
+     - ``mmu.pg.v``
+     - The routed netlist with ``VDD`` and ``VSS`` ports and every cell,
+       fill and taps included, with its supply pins, for LVS
+   * - Parasitics
+     - ``mmu_ss_100C_1v60.spef``, ``mmu_tt_025C_1v80.spef``,
+       ``mmu_ff_n40C_1v95.spef``
+     - The routed wires, extracted with the kit's max, nom and min calibre
+       rules, as sign-off extracts them
+   * - Constraints
+     - ``mmu_func.sdc``, ``mmu_shift.sdc``
+     - The block's constraints of each mode as they apply to the routed
+       layout, with the port budgets against the register clock pin nearest
+       the mean arrival at every corner
+   * - Timing models
+     - ``mmu_ss_100C_1v60.lib``, ``mmu_tt_025C_1v80.lib``,
+       ``mmu_ff_n40C_1v95.lib``
+     - One Liberty cell ``mmu`` per corner, functional mode
+
+The LEF and Liberty views carry a header line that names their generator.
+None of them is committed, since the base layout will be rebuilt.
+
+Making the views
+----------------
+
+``make views`` builds them all, and ``make check-views`` runs both checks
+below. ``REVISION`` names the revision, and ``VIEWS_FROM`` the folder of its
+routed layout (``6_final.odb``, ``6_final.def`` and ``6_final.gds``), which
+defaults to ``build/flow`` for the base and ``build/eco/REVISION/flow``
+otherwise. The view rules name none of the layout's files as
+prerequisites, so that make never starts a layout stage from here. Content
+stamps of those files in ``build/views/REVISION/stamps`` redo the views
+when the layout changes. The GDS is copied only when the flow's stamp shows
+that it was made from the DEF beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Builds or checks
+     - Run time, layout run 56
+   * - ``views-gds``
+     - ``mmu.gds``
+     - 1 s (a copy)
+   * - ``views-abstract``
+     - ``mmu.lef``, ``mmu.v``, ``mmu.pg.v``
+     - 2 s
+   * - ``views-parasitics``
+     - The three SPEF files
+     - 3.8 min (1.3 min a corner)
+   * - ``views-constraints``
+     - The two SDC files
+     - 11 s
+   * - ``views-models``
+     - The three timing models
+     - 17 s
+   * - ``check-abstract``
+     - The abstract against the GDS
+     - 6 s
+   * - ``test-check-abstract``
+     - That check on three broken abstracts
+     - 18 s
+   * - ``check-timing-model``
+     - Each model against flat timing
+     - 9 s
+   * - ``test-check-timing-model``
+     - That check on a shifted model
+     - 4 s
+
+The times were taken one target after another on a machine shared with
+layout runs, with at most four threads a step. The SPEF files are
+extracted by OpenROAD from the DEF, as sign-off extracts them. The router's
+own extraction of layout run 56 at tt held 2.9% more capacitance and 4.4%
+less resistance on the same rules, while the views' tt file matches
+sign-off's to 0.001 pF and 4 ohms in total over 127,938 nets.
+
+Timing models
+-------------
+
+Each corner's model is written in a session of its own, with only that
+corner's Liberty and SPEF loaded, from ``mmu_func.sdc`` without its 987
+``set_driving_cell`` lines. A driving cell would otherwise be counted into
+every arc of the model, and again by your own driver. A session of its own
+keeps the other corners' delays out of each model, so that the fast model
+cannot hide a hold miss at the parent behind slow clock-to-output times.
+
+A model holds the setup and hold checks of every input to ``clk`` or
+``reg_clk``, the clock-to-output arcs of every output, the clock tree paths
+of both clocks, the pin capacitances and the clock period and pulse width
+checks. Scan shift is not in it, because ``scan_en`` and ``test_mode`` are
+held at 0. Time shift at the parent with the netlist, the SPEF files and
+``mmu_shift.sdc``.
+
+Note that the arcs count from the block's clock pins, so that every setup
+and hold check includes the block's own insertion delay. Your tree must
+therefore be balanced to the clock tree paths, as section Clocks says. The
+setup and hold checks include the block's derates (5% on cells and wires,
+10% on the SRAMs), and the clock-to-output arcs include none. Your SDC must
+derate the ``mmu`` cell's delays by the same 5% early and late as every
+other cell, and must not derate its checks (no ``-cell_check``). The model
+leaves out the exceptions with ``-to`` or ``-through``, which only bound
+paths inside the block between ``clk`` and ``reg_clk``.
+
+``make check-timing-model`` compares each model with flat timing of the
+block. Of the 937 inputs with setup and hold checks and the 924 outputs
+with clock-to-output arcs, 40 of each are taken at even steps through the
+sorted names. The worst setup and hold slack of each is timed twice with the
+same clocks, loads and port budgets, counted from the clock pins: once on
+the routed layout with the corner's SPEF, and once through the model,
+instantiated in a parent with the same ports. A model fails when any of the
+160 slacks differs from the flat one by more than 10 ps.
+
+The tolerance follows from how the model is read. The setup and hold
+checks are looked up at zero slew on both pins, which is a point of their
+tables, so they must equal flat timing to the precision of the printed
+values (under 0.1 ps). The clock-to-output arcs are looked up in load at
+the constraints' 10 fF. Their tables start at 1 to 187 fF, depending on the
+output's driver, and about three quarters of them start above 10 fF, so the
+model extrapolates there, most of all at ss. 10 ps is a fifth of the 50 ps of hold uncertainty, the smallest margin
+that the parent keeps on these paths, so an error under it changes no
+verdict there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 34 28
+
+   * - Corner, layout run 56
+     - Slacks compared
+     - Largest difference
+     - Verdict
+   * - ss_100C_1v60
+     - 160
+     - -8.84 ps, ``p1_rsp_pa[22]`` setup
+     - pass
+   * - tt_025C_1v80
+     - 160
+     - -3.54 ps, ``scan_out[10]`` setup
+     - pass
+   * - ff_n40C_1v95
+     - 160
+     - -1.25 ps, ``p6_rsp_pa[26]`` hold
+     - pass
+
+Every input agrees to 0.01 ps at each corner, and every difference over
+1 ps is on an output. At ss the margin is small (8.84 of 10 ps), because of
+the extrapolation below the tables' first load, so a later layout may
+exceed it there. ``make test-check-timing-model`` shifts every
+clock-to-output table of the tt model by 30 ps and expects the check to
+fail. On layout run 56 it failed 80 of the 160 slacks, the largest by
+35.0 ps.
+
+Abstract
+--------
+
+The abstract blocks every layer that the block uses over its whole
+outline, met5 included, so the parent routes nothing over the block and
+joins its supplies on the met5 pins. An abstract whose obstructions are
+grown from the shapes (the default of the abstract writer) was tried on
+layout run 56: it is 41 MB against 0.9 MB, and the check below found over
+100 cell shapes on li1 outside its obstructions.
+
+``make check-abstract`` reads the abstract and the GDS and compares:
+
+- The outline with the GDS's bounding box.
+- The pin names with the GDS's pin labels (datatype 5) on li1 to met5.
+- The pin shapes, layer by layer, with the GDS's pin shapes (datatype 16).
+- Each label's place, which must lie inside the LEF pin of its name.
+- Every drawn shape (datatype 20) on li1 to met5, in the block and its cells,
+  which must lie inside the obstruction of its layer or a pin.
+
+On layout run 56 it found the 1,947 pins (1,945 signals, VDD and VSS) in
+both views with no shape in one view only, every label in its pin, and
+every layer covered, in 6 s. ``make test-check-abstract`` breaks three
+copies of the abstract, moving ``p3_req_ipa[7]`` by 5 um, removing
+``axi_rvalid`` and removing the met2 obstruction, and expects the check to
+fail each one. On layout run 56 it failed all three.
+
+Delivered layout
+================
+
+The figures below are those of layout run 56, from the views' SPEF files
+and sign-off's ir and power checks (``signoff run signoff/mmu.toml --only
+ir,power``). A row marked to be measured has no figure yet, and every row
+must be measured again on the layout that is delivered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Figure
+     - Value
+     - Source
+   * - ``clk`` insertion delay, latest clock pin (ss, tt, ff)
+     - 4.577, 2.591, 1.674 ns (limit 4.0 ns, not met at ss)
+     - Clock check, layout run 56
+   * - ``clk`` skew over its 25,357 clock pins (ss, tt, ff)
+     - 0.995, 0.613, 0.396 ns (limit 0.6 ns, not met at ss and tt)
+     - Clock check, layout run 56
+   * - ``reg_clk`` insertion delay and skew
+     - To be measured
+     - 
+   * - met5 straps
+     - 3.2 um wide, 180 um pitch for each net, first VDD centre 90 um above
+       the south edge, VSS 90 um above each VDD
+     - ``flow/settings.tcl``, ``flow/pdn.tcl``, as laid in layout run 56
+   * - met4 straps
+     - 1.6 um wide, 27.14 um pitch for each net, 13.57 um offset
+     - ``flow/settings.tcl``, as laid in layout run 56
+   * - Static IR drop, VDD
+     - 1.27% (22.9 mV) of the 3% budget, at an SRAM of way 3
+     - Sign-off ir, layout run 56
+   * - Static IR drop, VSS
+     - 1.30% (23.4 mV) of the 3% budget, at an SRAM of way 1
+     - Sign-off ir, layout run 56
+   * - Power, func, tt_025C_1v80, workload run
+     - 281.1 mW: 172.8 internal, 44.1 switching, 0.2 leakage. Of it
+       69.1 mW in the clock network and 126.1 mW in the SRAMs
+     - Sign-off power, layout run 56
+   * - Power in shift, and at ss and ff
+     - To be measured
+     - 
+   * - Metal fill
+     - None
+     - Layout run 56
+
+The IR drop is that of the block alone, fed at the ends of its met5 straps,
+and your own drop up to the block's edge adds to it (section Power grid).
+The SRAMs' power is estimated from 6 mW for each 2 kB macro and 4 mW for
+each 1 kB macro, since their Liberty gives none, so the power and the drop
+are estimates. The workload's activity comes from a run without cell
+delays, so glitch power is left out.
+
+Metal fill
+----------
+
+The block is delivered without metal fill, and the density of every layer
+over it is the chip's. Fill the block's area with your own fill at chip
+level. Sign-off's DRC of the block did not check density.
 
 Software
 ========
@@ -163,3 +465,6 @@ What the SoC provides
 * met5 straps at the block's pitch and offset, with the SoC's share of the
   IR drop budgeted.
 * ``test_mode`` tied to 0 in function, and scan access to the 48 chains.
+* A derate of the ``mmu`` cell's delays like that of every other cell, and
+  none on its checks.
+* Metal fill over the block.
