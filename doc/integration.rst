@@ -262,7 +262,7 @@ that it was made from the DEF beside it.
      - That check on a shifted model
      - 4 s
 
-The times were taken one target after another on a machine shared with
+The times were taken one target after another on a machine busy with
 layout runs, with at most four threads a step. The SPEF files are
 extracted by OpenROAD from the DEF, as sign-off extracts them. The router's
 own extraction of layout run 56 at tt held 2.9% more capacitance and 4.4%

@@ -1,4 +1,4 @@
-# Kit views and helpers for the hand-off views
+# Kit views and procedures for the hand-off views
 
 source [file join [file dirname [info script]] settings.tcl]
 set top $env(FLOW_TOP)
