@@ -134,6 +134,48 @@
     set_reclaim(p, 1'b0);
   endtask
 
+  // After a lone reclaimed grant the pointer stands past that port, so when
+  // the two ports after it and the port itself ask together, the port itself
+  // is granted last. A lone requester of a partition reclaiming alone is the
+  // case in which a miscounted second requester moves the pointer without
+  // granting anything, so every port takes a turn as the lone one.
+  task automatic reclaim_pointer_after(int p, int port, output bit wrong);
+    page_t lone;
+    page_t pages [3];
+    int order [3];
+    int walker;
+    order = '{(port + 1) % PORT_COUNT, (port + 2) % PORT_COUNT, port};
+    walker = (port + 8) % PORT_COUNT;
+    wrong = 1'b0;
+
+    // walk four pages of the partition through another port
+    lone = take_fresh(p);
+    issue_and_wait(walker, p, lone.ipa, 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      pages[i] = take_fresh(p);
+      issue_and_wait(walker, p, pages[i].ipa, 1'b0);
+    end
+    wait_idle(4000);
+
+    // grant the port alone, then the three together
+    issue_and_wait(port, p, lone.ipa, 1'b0);
+    wait_idle(4000);
+    for (int i = 0; i < 3; i++)
+      issue(order[i], p, pages[i].ipa, 1'b0);
+    wait_idle(4000);
+
+    if (last_accept_edge[order[0]] != last_accept_edge[order[1]] || last_accept_edge[order[0]] != last_accept_edge[order[2]]) begin
+      report_error($sformatf("partition %0d after a lone grant to port %0d: the three misses were not accepted together",
+                             p, port));
+      wrong = 1'b1;
+    end else if (last_latency[order[0]] != 8 || last_latency[order[1]] != 8 || last_latency[order[2]] != 9) begin
+      report_error($sformatf("partition %0d after a lone grant to port %0d: ports %0d %0d %0d answered in %0d %0d %0d cycles, expected 8 8 9",
+                             p, port, order[0], order[1], order[2], last_latency[order[0]], last_latency[order[1]],
+                             last_latency[order[2]]));
+      wrong = 1'b1;
+    end
+  endtask
+
   task automatic test_reclaim();
     int periods;
     int unlimited;
@@ -281,6 +323,20 @@
       reclaim_ring_order(p);
     for (int p = 0; p < 4; p++)
       reclaim_pointer_past(p);
+
+    $display("reclaim: pointer after a lone grant from every port");
+    for (int p = 0; p < 4; p++) begin
+      int failed;
+      bit wrong;
+      failed = 0;
+      set_reclaim(p, 1'b1);
+      for (int port = 0; port < PORT_COUNT; port++) begin
+        reclaim_pointer_after(p, port, wrong);
+        failed += int'(wrong);
+      end
+      set_reclaim(p, 1'b0);
+      $display("reclaim: partition %0d, lone grants from ports 0 to 15, %0d orders wrong", p, failed);
+    end
     register_write(REG_BUDGET_PERIOD, 32'd0);
     for (int p = 0; p < 4; p++)
       set_reclaim(p, 1'b0);
