@@ -79,6 +79,11 @@ The changes, in the order they were tried:
      - 0.995
      - 3.581 to 4.236
      - 3.798 to 4.395
+   * - 57, balance on the routed wires
+     - 4.319
+     - 0.740
+     - 3.579 to 4.125
+     - 3.796 to 4.319
 
 Run 56 came out worse than run 53 on the same tree code. Its latest pin is
 an SRAM clock pin (4.577 ns), and tt skew (0.613 ns) is over its limit too.
@@ -134,6 +139,10 @@ tree wire longer than a span gets repeaters.
      - 11 (worst 0.928 ns)
      - 0
      - 0
+   * - 57, reset nets free in the routed repair, its extra rounds
+     - 0
+     - 0
+     - 0
 
 SRAM output capacitance
 -----------------------
@@ -175,6 +184,10 @@ Timing
      - +0.096
      - +0.092
      - 2.622
+   * - 57, setup margin of the routed repair 0.20 ns
+     - +0.198
+     - +0.090
+     - 2.747
 
 Run 52's antenna stage stopped in the routed repair (RSZ-3017), which
 wanted a hold buffer in front of a buffer of the scan_en tree that the tree
@@ -205,6 +218,80 @@ The met3 hole is new with this layout: the router's own check does not
 judge hole area, and run 49's layout had none. It stands in the pending
 list.
 
+Closing stage on the routed layout (run 57)
+-------------------------------------------
+
+Run 56 left three causes that only the routed layout shows:
+
+- The latest clock branch (``clock_tree_3_1_2_4``) kept a delay cell of
+  0.38 ns that the balance on global routes had asked for, and an antenna
+  buffer in front of the clock pin of ``u_ram`` way 3 half 0 put that SRAM
+  0.5 ns after the other eleven (4.577 ns at ss).
+- Six of the 11 pins over the slew limit were reset-tree repeaters whose
+  wires went round a macro row (0.45 mm between repeaters became up to
+  1.3 mm of wire), and the reset tree is held from repair. The other five
+  sat on buffer chains that the routed repair's rounds undid for routing.
+- The router closed a ring of one net's met3 round a hole of 0.096 um2
+  (``u_lookup_core.u_arbiter._0475_``, a patch beside a via), and its own
+  check does not measure hole area.
+
+The flow of commit a9a4fbb answers each at its cause:
+
+#. The routed repair frees the reset tree's nets (its buffers stay held,
+   since a trial with them free shrank repeaters to buf_2 and cut the
+   reset's recovery slack at sign-off to +0.072 ns), repairs slew to 15%
+   under its limit, and takes the pins that a round leaves a few at a time
+   in extra rounds. On run 56's routed layout that left 3 pins over the
+   limit in the flow's extraction, against 43.
+#. A closing stage after the antenna repair times the clock branches on
+   the extracted wires, through antenna buffers, takes delay cells out of
+   late branches wherever that brings them closer to the target, adds them
+   to early ones beside their buffer with every other cell held, and routes
+   the changed nets again. Two rounds took the branches' latest registers
+   from 3.731 to 4.389 ns to 3.760 to 4.062 ns in the flow's extraction.
+   The stage then swaps the driver of any net still over the slew limit
+   two buffer sizes up, and found none on run 57.
+#. The GDS step fills a hole in met1 to met4 that is under the kit's
+   minimum area and holds no other metal. On run 56's layout it filled the
+   one hole that sign-off had marked, at (1003.83, 1166.68); run 57 had
+   none.
+#. The routed repair keeps 0.20 ns of setup instead of 0.15 ns.
+
+Run 57's whole sign-off passed every class but one: the closing stage's
+own routed repair had routed one met4 run anew over its antenna ratio
+(net159729 into ``load_slew159730/A``, 3,299 against 3,130). OpenROAD's
+check on sign-off's views found it on the closing stage's layout and
+nothing on the antenna stage's. Run 58 (commit 4f5513a) runs the check and
+the antenna stage a second time after the closing stage. Excerpt of run
+57's summary::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  lvs          11 of 11 items passed
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: net159729 on met4 at load_slew159730/A (ratio 3299.32, at most 3130.28)
+    figures: setup_slack_ns=0.19842 hold_slack_ns=0.090334 power_mw=281.11
+    SIGNOFF FAIL mmu (not signed off): 28 passed; failed: antenna
+
+The project's clock check on run 57's routed tree with sign-off's wires::
+
+    clock_check: ss_100C_1v60: insertion 4.319 ns, limit 4.000 ns: FAIL
+    clock_check: ss_100C_1v60: skew 0.740 ns, limit 0.600 ns: FAIL
+    clock_check: tt_025C_1v80: insertion 2.449 ns, limit 4.000 ns: pass
+    clock_check: tt_025C_1v80: skew 0.471 ns, limit 0.600 ns: pass
+    clock_check: ff_n40C_1v95: insertion 1.589 ns, limit 4.000 ns: pass
+    clock_check: ff_n40C_1v95: skew 0.311 ns, limit 0.600 ns: pass
+
+This is the fifth recorded attempt at the clock limits, and the first with
+tt and ff within them. At ss the latest register (``u_store`` set 128) is
+now at the end of a branch with no delay cell left: its own buffers, two
+clkbuf_16 stages that each drive a trunk round a macro row, set the
+insertion delay. The earliest register (3.579 ns) sits behind the fault
+queues' read gate, whose branch ends at the target but whose registers
+spread over 0.5 ns. The balance evens out the latest register of each
+branch, not the spread inside one.
+
 Not checked
 -----------
 
@@ -214,4 +301,6 @@ Not checked
 - Run 56's sign-off ran in a copy of the repository with no locked limits
   beside it, so its lock item was not applicable. Its files were those of
   the commit that records it.
-- The balance on detailed routes that the clock tree needs was not tried.
+- The closing stage's clock figures in the flow come from the router's
+  extraction, which read the latest branch about 0.25 ns earlier than
+  sign-off's wires did on run 57. The record takes sign-off's.
