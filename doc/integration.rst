@@ -373,8 +373,8 @@ fail each one. On layout run 56 it failed all three.
 Delivered layout
 ================
 
-The figures below are those of layout run 56, from the views' SPEF files
-and sign-off's ir and power checks (``signoff run signoff/mmu.toml --only
+The figures below are those of the layout run that each row names, from the
+views' SPEF files or sign-off's extraction, and sign-off's ir and power checks (``signoff run signoff/mmu.toml --only
 ir,power``). A row marked to be measured has no figure yet, and every row
 must be measured again on the layout that is delivered.
 
@@ -386,11 +386,11 @@ must be measured again on the layout that is delivered.
      - Value
      - Source
    * - ``clk`` insertion delay, latest clock pin (ss, tt, ff)
-     - 4.577, 2.591, 1.674 ns (limit 4.0 ns, not met at ss)
-     - Clock check, layout run 56
+     - 4.319, 2.449, 1.589 ns (limit 4.0 ns, not met at ss)
+     - Clock check on sign-off's wires, layout run 58
    * - ``clk`` skew over its 25,357 clock pins (ss, tt, ff)
-     - 0.995, 0.613, 0.396 ns (limit 0.6 ns, not met at ss and tt)
-     - Clock check, layout run 56
+     - 0.740, 0.471, 0.311 ns (limit 0.6 ns, not met at ss)
+     - Clock check on sign-off's wires, layout run 58
    * - ``reg_clk`` insertion delay and skew
      - To be measured
      - 

@@ -91,6 +91,8 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
       stopped
 55    GDS, sign-off subset   +0.033      0            +0.111      0%           0         4,645,368    120,529    `spares.rst`_
 56    GDS, sign-off          +0.158      0            +0.124      0%           0         4,672,382    126,929    `clock_closure.rst`_
+57    GDS, sign-off          +0.221      0            +0.120      0%           0         4,675,220    127,278    `clock_closure.rst`_
+58    GDS, sign-off          +0.210      0            +0.120      0%           0         4,675,235    127,279    `clock_closure.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -136,7 +138,9 @@ set the extraction rules and margins of the repair on routed wires. Runs
 51 to 54 and 56 rebuilt the clock and reset trees (`clock_closure.rst`_),
 and run 55 added the spare cells beside them, from the flow of commit
 c93f0b1 (`spares.rst`_). Run 56 is the flow of commit 90e1f2a and had a
-whole sign-off run. The
+whole sign-off run. Runs 57 and 58 add the closing stage on the routed
+layout (commits a9a4fbb and 4f5513a), and both had a whole sign-off run;
+run 58 is the signed-off base. The
 TNS of runs 43, 44 and 48 is that of their global route.
 
 .. _place_buffers.rst: place_buffers.rst

@@ -79,7 +79,7 @@ The changes, in the order they were tried:
      - 0.995
      - 3.581 to 4.236
      - 3.798 to 4.395
-   * - 57, balance on the routed wires
+   * - 57 and 58, balance on the routed wires
      - 4.319
      - 0.740
      - 3.579 to 4.125
@@ -291,6 +291,30 @@ insertion delay. The earliest register (3.579 ns) sits behind the fault
 queues' read gate, whose branch ends at the target but whose registers
 spread over 0.5 ns. The balance evens out the latest register of each
 branch, not the spread inside one.
+
+Sign-off of run 58
+------------------
+
+Run 58 is the flow of commit 4f5513a: run 57's layout up to the closing
+stage, which came out the same, then the antenna check and stage again, which
+put one buffer at ``load_slew159730/A``. Its whole ``signoff run
+signoff/mmu.toml --record`` from this repository, with the locked limits
+compared, took 48 minutes. Excerpt of its summary::
+
+    PASS  lock         2 of 2 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        45 of 45 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+    figures: setup_slack_ns=0.19834 hold_slack_ns=0.090334 power_mw=281.11
+    SIGNOFF PASS mmu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project's clock check on run 58's wires gave the same figures as run
+57 (4.319 and 0.740 ns at ss, 2.449 and 0.471 ns at tt, 1.589 and 0.311 ns
+at ff), and the arbiter loop kept 2.747 ns at ss against its 2.5 ns
+reserve. The clock limits at ss stay open in ``signoff/pending`` after
+five recorded attempts.
 
 Not checked
 -----------
