@@ -60,7 +60,6 @@ include tools/tools.mk
 -include model/murphi/model.mk
 -include tools/sim.mk
 -include tools/checks.mk
-include eco/eco.mk
 include flow/views.mk
 
 .PHONY: all synth size-trial floorplan place cts groute route eco antenna close antenna-again final gds early picture clock-check \
@@ -314,3 +313,6 @@ ci:
 	$(MAKE) --no-print-directory docs
 	@echo "ci: 7 passed, 0 failed"
 .PHONY: docs ci
+
+# Functional ECO revisions, which use the stages above
+include eco/eco.mk

@@ -20,8 +20,9 @@ eco_runs_both := $(eco_runs_reclaim) $(eco_runs_overflow)
 
 # The per-revision targets are patterns, which make does not search for
 # phony names, so only the groups are listed here.
-.PHONY: eco-rtl eco-bench eco-patches eco-design
-.SECONDARY: $(foreach revision,$(ECO_REVISIONS),$(ECO_DIR)/$(revision)/rtl.stamp $(ECO_DIR)/$(revision)/design.json)
+.PHONY: eco-rtl eco-bench eco-patches eco-design eco-layout-stages
+.SECONDARY: $(foreach revision,$(ECO_REVISIONS),$(ECO_DIR)/$(revision)/rtl.stamp $(ECO_DIR)/$(revision)/design.json \
+	$(ECO_DIR)/$(revision)/flow/synth/$(TOP).v $(ECO_DIR)/$(revision)/flow/patch.tcl)
 
 # Apply the patches to a fresh copy of the frozen RTL
 $(ECO_DIR)/%/rtl.stamp: $(BENCH_RTL) $(ECO_PATCHES)
@@ -37,6 +38,45 @@ $(ECO_DIR)/%/rtl.stamp: $(BENCH_RTL) $(ECO_PATCHES)
 eco-rtl-%: $(ECO_DIR)/%/rtl.stamp
 	@echo "eco: RTL of $* in $(ECO_DIR)/$*/rtl"
 eco-rtl: $(addprefix eco-rtl-,$(ECO_REVISIONS))
+
+# Synthesize a revision's RTL with the base's script and options
+# The run-time SRAM views stay the base's, and the stamp in the revision's
+# folder redoes synthesis only for new content.
+eco_rtl = $(ECO_DIR)/$(1)/rtl/mmu_pkg.sv $(filter-out $(ECO_DIR)/$(1)/rtl/mmu_pkg.sv,$(sort $(wildcard $(ECO_DIR)/$(1)/rtl/*.sv)))
+eco-synth-%: $(ECO_DIR)/%/rtl.stamp $(SRAM_LIBS)
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) RTL="$(call eco_rtl,$*)"
+
+$(ECO_DIR)/%/flow/synth/$(TOP).v: $(ECO_DIR)/%/rtl.stamp $(SRAM_LIBS) FORCE
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) RTL="$(call eco_rtl,$*)"
+
+# Patch of the base's routed netlist towards the revision's netlist
+# The overflow patch is copied whole from the revision's netlist, back to
+# registers, macros and ports. Built on nets that random words showed
+# equal, it failed equivalence at irq[0] where no simulated draw parted the
+# two (runs/eco_overflow.rst).
+eco_patch_options_overflow := --whole
+ECO_MACRO_OUTPUTS := $(foreach macro,$(SRAMS),$(macro):dout0 $(macro):dout1)
+$(ECO_DIR)/%/flow/patch.tcl: $(ECO_DIR)/%/flow/synth/$(TOP).v $(BUILD)/6_final.v scripts/eco_patch.py
+	mkdir -p $(ECO_DIR)/$*/flow/logs
+	set -o pipefail; $(PYTHON) scripts/eco_patch.py --layout $(BUILD)/6_final.v --revision $< --liberty $(SLOW_LIB) \
+		--macro-outputs $(ECO_MACRO_OUTPUTS) --skip-ports 'scan_out*' --prefix eco_$* $(eco_patch_options_$*) --out $@ \
+		2>&1 | tee $(ECO_DIR)/$*/flow/logs/patch.log
+
+# The ECO stage on the base's final database, then the base's antenna, fill
+# and GDS steps on its result, all in the revision's folder
+eco-layout-%: $(ECO_DIR)/%/flow/patch.tcl
+	$(MAKE) --no-print-directory eco-layout-stages BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) ECO_NAME=$* \
+		ECO_BASE=$(BUILD) NETLIST=$(ECO_DIR)/$*/flow/synth/$(TOP).v RTL="$(call eco_rtl,$*)"
+
+ifdef ECO_NAME
+$(eval $(call content_stamp,eco_layout,$(ECO_BASE)/6_final.def $(BUILD)/patch.tcl $(FLOW_COMMON) flow/eco_layout.tcl flow/scan.tcl))
+$(BUILD)/5_3_eco.odb: export FLOW_ECO_BASE = $(ECO_BASE)/6_final.odb
+$(BUILD)/5_3_eco.odb: export FLOW_ECO_PATCH = $(BUILD)/patch.tcl
+$(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco_layout
+	$(call layout_stage,flow/eco_layout.tcl,$(BUILD)/logs/5_3_eco.log)
+eco-layout-stages: $(BUILD)/5_3_eco.odb
+	$(MAKE) --no-print-directory -o $(BUILD)/5_3_eco.def gds
+endif
 
 # Build and run the bench of one revision, every base run and its own
 eco-bench-%: $(ECO_DIR)/%/rtl.stamp

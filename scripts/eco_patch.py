@@ -1,0 +1,824 @@
+#!/usr/bin/env python3
+"""Functional patch of a routed netlist towards a revision's netlist."""
+
+import argparse
+import fnmatch
+import os
+import random
+import re
+import sys
+from collections import defaultdict
+
+WIDTH = 16384
+MASK = (1 << WIDTH) - 1
+CLOCK_PINS = {"CLK", "GCLK", "clk0", "clk1"}
+BUFFERS = re.compile(r"__(buf|clkbuf|dlygate|clkdlybuf|dlybuf)\w*_\d+$")
+
+
+class Net:
+    def __init__(self, name, escaped):
+        self.name = name
+        self.escaped = escaped
+
+    def odb(self):
+        if self.escaped:
+            return self.name.replace("[", "\\[").replace("]", "\\]")
+        return self.name
+
+
+class Netlist:
+    """A flat netlist of library cells, as gatesyn and the router write it."""
+
+    def __init__(self, path, library):
+        self.library = library
+        self.cells = {}
+        self.escaped = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.inputs = []
+        self.outputs = []
+        self.read(path)
+
+    def split_name(self, token):
+        token = token.strip()
+        if token.startswith("\\"):
+            return token[1:].strip(), True
+        return token, False
+
+    def read(self, path):
+        text = open(path).read()
+        text = re.sub(r"//[^\n]*", "", text)
+        body = text[text.index(";") + 1:]
+        for kind, ranges, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
+            for name in names.split(","):
+                name, _ = self.split_name(name)
+                bits = [name]
+                if ranges:
+                    high, low = map(int, ranges[1:-1].split(":"))
+                    bits = [f"{name}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)]
+                (self.inputs if kind == "input" else self.outputs).extend(bits)
+        for bit in self.inputs:
+            self.driver[bit] = ("port", bit)
+        instance = re.compile(r"^\s*(\w+)\s+(\\\S+\s|\w+)\s*\((.*?)\);", re.M | re.S)
+        for cell_type, name, pins in (match.groups() for match in instance.finditer(body)):
+            if cell_type in ("module", "input", "output", "wire", "assign"):
+                continue
+            name, escaped = self.split_name(name)
+            connections = {}
+            for pin, value in re.findall(r"\.(\w+)\s*\(\s*((?:\{[^}]*\})|[^()]*?)\s*\)", pins):
+                if not value:
+                    continue
+                if value.startswith("{"):
+                    parts = [part for part in re.split(r",", value[1:-1])]
+                    parts = [self.net_token(part) for part in parts]
+                    width = len(parts)
+                    for index, net in enumerate(parts):
+                        connections[f"{pin}[{width - 1 - index}]"] = net
+                else:
+                    connections[pin] = self.net_token(value)
+            self.cells[name] = (cell_type, connections)
+            self.escaped[name] = escaped
+            outputs = self.library.outputs(cell_type)
+            for pin, net in connections.items():
+                if net is None:
+                    continue
+                base = pin.split("[")[0]
+                if base in outputs or (cell_type not in self.library.cells and self.library.macro_output(cell_type, base)):
+                    self.driver[net] = ("cell", name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+        for name, value in re.findall(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", body, re.M):
+            raise SystemExit(f"eco_patch: assign statements are not handled ({name})")
+
+    def net_token(self, token):
+        token = token.strip()
+        if token in ("1'b0", "1'h0"):
+            return "const:0"
+        if token in ("1'b1", "1'h1"):
+            return "const:1"
+        name, escaped = self.split_name(token)
+        if name and escaped:
+            self.escaped[("net", name)] = True
+        return name or None
+
+    def net_odb(self, name):
+        if self.escaped.get(("net", name)):
+            return name.replace("[", "\\[").replace("]", "\\]")
+        return name
+
+    def cell_odb(self, name):
+        if self.escaped.get(name):
+            return name.replace("[", "\\[").replace("]", "\\]")
+        return name
+
+
+class Library:
+    """Functions of the library's cells, read from Liberty."""
+
+    def __init__(self, paths, macros):
+        self.cells = {}
+        self.sequential = set()
+        self.macros = macros
+        for path in paths:
+            self.read(path)
+
+    def read(self, path):
+        text = open(path).read()
+        for match in re.finditer(r'\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{', text):
+            name = match.group(1)
+            start = match.end()
+            end = text.find('\n    cell (', start)
+            body = text[start:end if end > 0 else len(text)]
+            pins = {}
+            for pin in re.finditer(r'\n\s*pin\s*\(\s*"?(\w+)"?\s*\)\s*\{(.*?)\n\s{8}\}', body, re.S):
+                direction = re.search(r'direction\s*:\s*"?(\w+)', pin.group(2))
+                function = re.search(r'\n\s*function\s*:\s*"([^"]*)"', pin.group(2))
+                pins[pin.group(1)] = (direction.group(1) if direction else "", function.group(1) if function else None)
+            self.cells[name] = pins
+            if re.search(r"\n\s*(ff|latch|statetable)\s*\(|clock_gating_integrated_cell", body):
+                self.sequential.add(name)
+
+    def outputs(self, cell):
+        return {pin for pin, (direction, _) in self.cells.get(cell, {}).items() if direction == "output"}
+
+    def macro_output(self, cell, pin):
+        return pin in self.macros.get(cell, ())
+
+    def expression(self, cell, pin):
+        function = self.cells[cell][pin][1]
+        if function is None:
+            return None
+        return compile(liberty_to_python(function), f"{cell}.{pin}", "eval")
+
+
+def liberty_to_python(function):
+    """A Liberty function as a Python expression on words, fully bracketed."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'()^&*|+]", function)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def atom():
+        token = take()
+        if token == "!":
+            result = f"(MASK^{atom()})"
+        elif token == "(":
+            result = f"({either()})"
+            take()
+        elif token == "1":
+            result = "MASK"
+        elif token == "0":
+            result = "0"
+        else:
+            result = f"v['{token}']"
+        while peek() == "'":
+            take()
+            result = f"(MASK^{result})"
+        return result
+
+    def exclusive():
+        result = atom()
+        while peek() == "^":
+            take()
+            result = f"({result}^{atom()})"
+        return result
+
+    def both():
+        result = exclusive()
+        while peek() in ("&", "*") or (peek() not in (None, "|", "+", ")", "^")):
+            if peek() in ("&", "*"):
+                take()
+            result = f"({result}&{exclusive()})"
+        return result
+
+    def either():
+        result = both()
+        while peek() in ("|", "+"):
+            take()
+            result = f"({result}|{both()})"
+        return result
+
+    return either()
+
+
+def anchor_bits(seed, name):
+    generator = random.Random(f"{seed}:{name}")
+    word = 0
+    for block in range(16):
+        bits = WIDTH // 16
+        value = generator.getrandbits(bits)
+        for _ in range(block % 4):
+            value &= generator.getrandbits(bits)
+        if block % 8 >= 4:
+            value ^= (1 << bits) - 1
+        word |= value << (block * bits)
+    return word
+
+
+class Simulator:
+    """Signatures of every net, from random words on registers, macros and ports."""
+
+    def __init__(self, netlist, seed):
+        self.netlist = netlist
+        self.seed = seed
+        self.value = {"const:0": 0, "const:1": MASK}
+        self.compiled = {}
+
+    def anchor(self, driver):
+        if driver[0] == "port":
+            return anchor_bits(self.seed, "port:" + driver[1])
+        return anchor_bits(self.seed, f"cell:{driver[1]}:{driver[2]}")
+
+    def signature(self, net):
+        if net in self.value:
+            return self.value[net]
+        stack = [net]
+        pending = set()
+        while stack:
+            current = stack[-1]
+            if current in self.value:
+                stack.pop()
+                continue
+            if len(stack) > 200000:
+                raise RuntimeError(f"a loop of logic through {current}")
+            driver = self.netlist.driver.get(current)
+            if driver is None:
+                self.value[current] = anchor_bits(self.seed, "open:" + current)
+                stack.pop()
+                continue
+            if driver[0] == "port":
+                self.value[current] = self.anchor(driver)
+                stack.pop()
+                continue
+            _, name, pin = driver
+            cell_type, connections = self.netlist.cells[name]
+            library = self.netlist.library
+            if cell_type not in library.cells or cell_type in library.sequential:
+                self.value[current] = self.anchor(driver)
+                stack.pop()
+                continue
+            missing = [net for input_pin, net in connections.items()
+                       if input_pin not in library.outputs(cell_type) and net not in self.value]
+            if missing:
+                stack.extend(missing)
+                continue
+            key = (cell_type, pin)
+            if key not in self.compiled:
+                self.compiled[key] = library.expression(cell_type, pin)
+            values = {input_pin: self.value[net] for input_pin, net in connections.items()
+                      if input_pin not in library.outputs(cell_type)}
+            for input_pin, (direction, _) in library.cells[cell_type].items():
+                if direction == "input" and input_pin not in values:
+                    values[input_pin] = 0
+            self.value[current] = eval(self.compiled[key], {"MASK": MASK}, {"v": values}) & MASK
+            stack.pop()
+        return self.value[net]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--layout", required=True, help="netlist of the routed base")
+    parser.add_argument("--revision", required=True, help="synthesized netlist of the revision")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--macro-outputs", nargs="*", default=[], help="CELL:PIN for macro output buses")
+    parser.add_argument("--prefix", required=True, help="start of the names of new cells and nets")
+    parser.add_argument("--skip-ports", nargs="*", default=[], help="outputs that the layout alone drives, such as scan_out*")
+    parser.add_argument("--whole", action="store_true",
+                        help="copy the revision's logic whole, back to registers, macros and ports")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", required=True, help="patch, as Tcl for flow/eco_layout.tcl")
+    arguments = parser.parse_args()
+
+    macros = defaultdict(set)
+    for item in arguments.macro_outputs:
+        cell, pin = item.split(":")
+        macros[cell].add(pin)
+    library = Library(arguments.liberty, macros)
+
+    # Read both netlists
+    print("eco_patch: reading", arguments.layout, flush=True)
+    layout = Netlist(arguments.layout, library)
+    print("eco_patch: reading", arguments.revision, flush=True)
+    revision = Netlist(arguments.revision, library)
+    print(f"eco_patch: {len(layout.cells)} cells in the layout, {len(revision.cells)} in the revision", flush=True)
+    old = Simulator(layout, arguments.seed)
+    new = Simulator(revision, arguments.seed)
+
+    # Index the layout's nets by signature
+    print("eco_patch: simulating the layout", flush=True)
+    by_signature = defaultdict(list)
+    for net in list(layout.driver):
+        driver = layout.driver[net]
+        if driver[0] == "cell" and layout.cells[driver[1]][0] not in library.cells:
+            continue
+        value = old.signature(net)
+        if value in (0, MASK):
+            continue
+        by_signature[value].append(net)
+    print(f"eco_patch: {len(by_signature)} signatures among {len(layout.driver)} driven nets", flush=True)
+
+    # Find the points whose function changed: register, clock gate and macro inputs, and outputs
+    points = []
+    new_registers = []
+    for name, (cell_type, connections) in sorted(revision.cells.items()):
+        sequential = cell_type in library.sequential
+        if not sequential and cell_type in library.cells:
+            continue
+        if name not in layout.cells:
+            if not sequential:
+                sys.exit(f"eco_patch: macro {name} is not in the layout")
+            new_registers.append(name)
+            continue
+        layout_type, layout_connections = layout.cells[name]
+        for pin, net in connections.items():
+            base = pin.split("[")[0]
+            if base in CLOCK_PINS:
+                continue
+            if base in library.outputs(cell_type) or library.macro_output(cell_type, base):
+                continue
+            layout_net = layout_connections.get(pin)
+            if layout_net is None or old.signature(layout_net) != new.signature(net):
+                points.append((name, pin, net))
+    for port in revision.outputs:
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.skip_ports):
+            continue
+        if old.signature(port) != new.signature(port):
+            points.append((None, port, port))
+    print(f"eco_patch: {len(points)} changed inputs, {len(new_registers)} new registers", flush=True)
+
+    # Build the patch, then check it by simulation, and build it again
+    # without any gate reuse that the check found wrong
+    blacklist = set()
+    distrust = set()
+    if arguments.whole:
+        distrust = {net for net in revision.driver if is_gate_output(revision, net)}
+    for attempt in range(1, 9):
+        patch = build_patch(arguments, library, layout, revision, old, new, by_signature, points, new_registers,
+                            blacklist, distrust)
+        wrong = check_patch(arguments, library, layout, revision, new, patch)
+        print(f"eco_patch: attempt {attempt}: {len(patch['cells'])} new gates, {len(patch['reused'])} gates reused, "
+              f"{len(wrong)} register inputs wrong in the check", flush=True)
+        if not wrong:
+            break
+        # Build the wrong inputs again as whole copies of the revision's
+        # logic, back to registers, macros and ports
+        blamed, _ = blame(layout, patch, wrong)
+        doubted = set()
+        for item in wrong:
+            name, pin = item.rsplit("/", 1) if "/" in item else (None, item)
+            doubted |= revision_cone(revision, revision.cells[name][1][pin] if name else item)
+        print("eco_patch: wrong at " + ", ".join(sorted(wrong)[:5]) + f"; {len(blamed)} reused gates dropped and "
+              f"{len(doubted - distrust)} nets of the revision copied whole", flush=True)
+        if not blamed and not doubted - distrust:
+            sys.exit("eco_patch: the patched layout differs from the revision: " + ", ".join(sorted(wrong)[:10]))
+        blacklist |= blamed
+        distrust |= doubted
+    else:
+        sys.exit("eco_patch: no patch passed the check")
+    write_patch(arguments, layout, new_registers, patch)
+
+
+def revision_cone(netlist, net):
+    """The gate outputs in the fan-in of a net, back to registers, macros and ports."""
+    cone = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in cone or not is_gate_output(netlist, current):
+            continue
+        cone.add(current)
+        cell_type, connections = netlist.cells[netlist.driver[current][1]]
+        stack.extend(other for pin, other in connections.items() if pin not in netlist.library.outputs(cell_type))
+    return cone
+
+
+def anchor_twin(layout, driver):
+    """The layout's net of a register, macro or port of the revision."""
+    if driver[0] == "port":
+        return driver[1] if driver[1] in layout.driver else None
+    cell = layout.cells.get(driver[1])
+    if cell is None:
+        return None
+    return cell[1].get(driver[2])
+
+
+def is_gate_output(netlist, net):
+    driver = netlist.driver.get(net)
+    if not driver or driver[0] != "cell":
+        return False
+    cell_type = netlist.cells[driver[1]][0]
+    return cell_type in netlist.library.cells and cell_type not in netlist.library.sequential
+
+
+def base_kind(cell_type):
+    return re.sub(r"_\d+$", "", cell_type)
+
+
+def build_patch(arguments, library, layout, revision, old, new, by_signature, points, new_registers, blacklist, distrust):
+    """Realize each changed input from the layout's nets, its gates with new inputs, or copies of the revision's."""
+    cells = []
+    nets = []
+    reused = {}
+    realized = {}
+    changing = {(name, pin) for name, pin, _ in points if name is not None}
+    used = set()
+    tainted = set()
+    counter = [0]
+
+    def new_name():
+        counter[0] += 1
+        return f"{arguments.prefix}_{counter[0]}"
+
+    def candidates(value, limit=64):
+        found = by_signature.get(value, [])
+        roots = [net for net in found if layout.driver[net][0] == "port"
+                 or not BUFFERS.search(layout.cells[layout.driver[net][1]][0])]
+        ordered = [net for net in roots + [net for net in found if net not in roots] if net not in tainted][:limit]
+        used.update(ordered)
+        return ordered
+
+    # The nets that a gate's output reaches before registers, macros and ports,
+    # or nothing if it reaches an input that keeps its function
+    def fanout(gate, limit=3000):
+        cone = set()
+        stack = [net for pin, net in layout.cells[gate][1].items() if pin in library.outputs(layout.cells[gate][0])]
+        while stack:
+            net = stack.pop()
+            if net in cone:
+                continue
+            cone.add(net)
+            if len(cone) > limit or net in layout.outputs:
+                return None
+            for load, load_pin in layout.loads.get(net, []):
+                load_type, connections = layout.cells[load]
+                if load_type not in library.cells or load_type in library.sequential:
+                    if (load, load_pin) not in changing:
+                        return None
+                    continue
+                stack.extend(net for pin, net in connections.items() if pin in library.outputs(load_type))
+        return cone
+
+    # A gate of the layout of the same kind, whose output serves only the
+    # inputs that change, takes the copy's inputs in place of a new gate.
+    # Of such gates among the loads of the copy's inputs, the one with the
+    # most inputs in place is taken.
+    def reuse(cell_type, inputs):
+        fixed = [value[1] for value in inputs.values() if value[0] == "old"]
+        if not fixed or len(fixed) == len(inputs):
+            return None
+        best = None
+        for nets_in in fixed:
+            for net in nets_in[:8]:
+                for load, _ in layout.loads.get(net, []):
+                    if load in reused or load in blacklist or load.startswith("spare_"):
+                        continue
+                    load_type, connections = layout.cells[load]
+                    if load_type not in library.cells or base_kind(load_type) != base_kind(cell_type):
+                        continue
+                    in_place = sum(1 for pin, value in inputs.items()
+                                   if value[0] == "old" and connections.get(pin) in value[1])
+                    if best is None or in_place > best[0]:
+                        best = (in_place, load)
+        if best is None:
+            return None
+        load = best[1]
+        load_type, connections = layout.cells[load]
+        outputs = [out for out in library.outputs(load_type) if out in connections]
+        if len(outputs) != 1:
+            return None
+        cone = fanout(load)
+        if cone is None or cone & used:
+            return None
+        tainted.update(cone)
+        return load, outputs[0]
+
+    # Follow non-inverting buffers of the layout back to the gate they repeat
+    def source_gate(net):
+        for _ in range(64):
+            driver = layout.driver.get(net)
+            if not driver or driver[0] != "cell":
+                return None
+            cell_type, connections = layout.cells[driver[1]]
+            if cell_type not in library.cells or cell_type in library.sequential:
+                return None
+            if not BUFFERS.search(cell_type):
+                return driver[1]
+            net = connections.get("A")
+        return None
+
+    # Take the layout gate at the same place of the cone as the revision's
+    # gate, if it is of the same kind and serves only inputs that change
+    hints = {}
+    plans = {}
+
+    def plan(current, cell_type):
+        hinted = hints.get(current)
+        if hinted is None:
+            return None
+        gate = source_gate(hinted)
+        if gate is None or gate in reused or gate in blacklist or gate.startswith("spare_") or gate in planned:
+            return None
+        gate_type, connections = layout.cells[gate]
+        if base_kind(gate_type) != base_kind(cell_type):
+            return None
+        outputs = [out for out in library.outputs(gate_type) if out in connections]
+        if len(outputs) != 1:
+            return None
+        cone = fanout(gate)
+        if cone is None or cone & used:
+            return None
+        tainted.update(cone)
+        planned.add(gate)
+        return gate, outputs[0]
+
+    planned = set()
+
+    # A net that looked equal on the first words must be equal on a second draw
+    old_check = Simulator(layout, arguments.seed + 1)
+    new_check = Simulator(revision, arguments.seed + 1)
+
+    def confirm(layout_net, revision_net, inverted):
+        expected = new_check.signature(revision_net) ^ (MASK if inverted else 0)
+        return old_check.signature(layout_net) == expected
+
+    def realize(net, hint=None, limit=64):
+        if hint is not None and net not in hints:
+            hints[net] = hint
+        work = [net]
+        while work:
+            current = work[-1]
+            if current in realized:
+                work.pop()
+                continue
+            if current.startswith("const:"):
+                realized[current] = ("const", current[6:])
+                work.pop()
+                continue
+            value = new.signature(current)
+            driver = revision.driver.get(current)
+            if driver and driver[0] == "cell" and driver[1] in new_registers:
+                realized[current] = ("new", f"{arguments.prefix}_q_{new_registers.index(driver[1])}")
+                work.pop()
+                continue
+            if driver and driver[0] == "cell" and revision.cells[driver[1]][0] == "sky130_fd_sc_hd__conb_1":
+                realized[current] = ("const", "1" if driver[2] == "HI" else "0")
+                work.pop()
+                continue
+            # Registers, macros and ports pair by name, never by words alone
+            if driver and (driver[0] == "port" or not is_gate_output(revision, current)):
+                twin = anchor_twin(layout, driver)
+                if twin is None:
+                    sys.exit(f"eco_patch: {current} of the revision has no twin in the layout")
+                realized[current] = ("old", [twin] + [item for item in candidates(value, limit if current == net else 64)
+                                                      if item != twin and confirm(item, current, False)
+                                                      and source_gate(item) is None])
+                work.pop()
+                continue
+            if current not in plans:
+                found = candidates(value, limit if current == net else 64) if value not in (0, MASK) else []
+                found = [item for item in found if confirm(item, current, False)] if current not in distrust else []
+                if found:
+                    realized[current] = ("old", found)
+                    work.pop()
+                    continue
+                inverse = candidates(value ^ MASK) if value not in (0, MASK) else []
+                inverse = [item for item in inverse if confirm(item, current, True)] if current not in distrust else []
+                if inverse:
+                    name = new_name()
+                    cells.append((name, "sky130_fd_sc_hd__inv_2", {"A": ("old", inverse)}, "Y", None))
+                    nets.append(name + "_net")
+                    realized[current] = ("new", name + "_net")
+                    work.pop()
+                    continue
+                if driver is None or driver[0] != "cell":
+                    sys.exit(f"eco_patch: net {current} of the revision has no cell to copy")
+                cell_type = revision.cells[driver[1]][0]
+                if cell_type in library.sequential:
+                    sys.exit(f"eco_patch: register output {current} has no twin in the layout")
+                plans[current] = plan(current, cell_type) if current not in distrust else None
+                if plans[current]:
+                    gate_connections = layout.cells[plans[current][0]][1]
+                    for pin, input_net in revision.cells[driver[1]][1].items():
+                        if pin in gate_connections and pin not in library.outputs(cell_type) and input_net not in hints:
+                            hints[input_net] = gate_connections[pin]
+            _, cell_name, out_pin = driver
+            cell_type, connections = revision.cells[cell_name]
+            inputs = {pin: input_net for pin, input_net in connections.items()
+                      if pin not in library.outputs(cell_type)}
+            waiting = [input_net for input_net in inputs.values() if input_net not in realized]
+            if waiting:
+                work.extend(waiting)
+                continue
+            values = {pin: realized[input_net] for pin, input_net in inputs.items()}
+            found = plans[current] or (reuse(cell_type, values) if current not in distrust else None)
+            if found:
+                gate, gate_out = found
+                gate_connections = layout.cells[gate][1]
+                reused[gate] = {pin: value for pin, value in values.items()
+                                if value[0] != "old" or gate_connections.get(pin) not in value[1]}
+                realized[current] = ("old", [gate_connections[gate_out]])
+                work.pop()
+                continue
+            name = new_name()
+            near = source_gate(hints[current]) if current in hints else None
+            cells.append((name, cell_type, values, out_pin, near))
+            nets.append(name + "_net")
+            realized[current] = ("new", name + "_net")
+            work.pop()
+        return realized[net]
+
+    changes = []
+    for name, pin, net in points:
+        hint = layout.cells[name][1].get(pin) if name is not None else None
+        changes.append((name, pin, realize(net, hint)))
+    registers = []
+    for index, name in enumerate(new_registers):
+        cell_type, connections = revision.cells[name]
+        inputs = {pin: realize(net, limit=2000) for pin, net in connections.items()
+                  if pin not in CLOCK_PINS and pin not in library.outputs(cell_type)}
+        registers.append((name, cell_type, inputs, f"{arguments.prefix}_q_{index}"))
+    matched = defaultdict(set)
+    for revision_net, value in realized.items():
+        if value[0] == "old":
+            for layout_net in value[1]:
+                matched[layout_net].add(revision_net)
+    return {"cells": cells, "nets": nets, "reused": reused, "changes": changes, "registers": registers,
+            "matched": matched, "realized": realized}
+
+
+def patched_netlist(layout, patch):
+    """The layout's netlist with the patch applied, for the check."""
+    library = layout.library
+    patched = Netlist.__new__(Netlist)
+    patched.library = library
+    patched.cells = dict(layout.cells)
+    patched.driver = dict(layout.driver)
+    patched.outputs = layout.outputs
+
+    def first(value):
+        kind, data = value
+        if kind == "old":
+            return data[0]
+        if kind == "const":
+            return "const:" + data
+        return data
+
+    def connect(name, pin, value):
+        cell_type, connections = patched.cells[name]
+        connections = dict(connections)
+        connections[pin] = first(value)
+        patched.cells[name] = (cell_type, connections)
+
+    for name, cell_type, inputs, out_pin, _ in patch["cells"]:
+        connections = {pin: first(value) for pin, value in inputs.items()}
+        connections[out_pin] = name + "_net"
+        patched.cells[name] = (cell_type, connections)
+        patched.driver[name + "_net"] = ("cell", name, out_pin)
+    for name, cell_type, inputs, q_net in patch["registers"]:
+        connections = {pin: first(value) for pin, value in inputs.items()}
+        connections["Q"] = q_net
+        patched.cells[name] = (cell_type, connections)
+        patched.driver[q_net] = ("cell", name, "Q")
+    for gate, pins in patch["reused"].items():
+        for pin, value in pins.items():
+            connect(gate, pin, value)
+    for name, pin, value in patch["changes"]:
+        if name is None:
+            patched.driver[pin] = ("alias", first(value))
+        else:
+            connect(name, pin, value)
+    return patched
+
+
+def check_patch(arguments, library, layout, revision, new, patch):
+    """Names of the register, macro and output inputs where the patched layout and the revision differ.
+
+    The check draws other words than the patch was built on, so that a net
+    that only looked equal there shows up as a difference.
+    """
+    patched = patched_netlist(layout, patch)
+    simulator = Simulator(patched, arguments.seed + 2)
+    new = Simulator(revision, arguments.seed + 2)
+    for net, driver in list(patched.driver.items()):
+        if driver[0] == "alias":
+            simulator.value[net] = simulator.signature(driver[1])
+    wrong = set()
+    for name, (cell_type, connections) in revision.cells.items():
+        if cell_type in library.cells and cell_type not in library.sequential:
+            continue
+        _, patched_connections = patched.cells[name]
+        for pin, net in connections.items():
+            base = pin.split("[")[0]
+            if base in CLOCK_PINS or base in library.outputs(cell_type) or library.macro_output(cell_type, base):
+                continue
+            if simulator.signature(patched_connections[pin]) != new.signature(net):
+                wrong.add(f"{name}/{pin}")
+    for port in revision.outputs:
+        if any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.skip_ports):
+            continue
+        if simulator.signature(port) != new.signature(port):
+            wrong.add(port)
+    patch["patched"] = patched
+    if os.environ.get("ECO_PATCH_DEBUG"):
+        back = {}
+        for revision_net, value in patch["realized"].items():
+            if value[0] == "new":
+                back[value[1]] = revision_net
+            elif value[0] == "old":
+                back.setdefault(value[1][0], revision_net)
+        for item in sorted(wrong):
+            name, pin = item.rsplit("/", 1)
+            stack = [patched.cells[name][1][pin]]
+            seen = set()
+            while stack:
+                net = stack.pop()
+                if net in seen or net not in back:
+                    continue
+                seen.add(net)
+                if simulator.signature(net) == new.signature(back[net]):
+                    continue
+                driver = patched.driver.get(net)
+                print("debug:", item, "differs at", net, "for", back[net], "driver", driver,
+                      patched.cells[driver[1]] if driver and driver[0] == "cell" else "")
+                if driver and driver[0] == "cell":
+                    stack.extend(patched.cells[driver[1]][1].values())
+    return wrong
+
+
+def blame(layout, patch, wrong):
+    """Reused gates in the fan-in of the wrong inputs."""
+    patched = patch["patched"]
+    reused = set(patch["reused"])
+    blamed = set()
+    doubted = set()
+    for item in wrong:
+        if "/" not in item:
+            continue
+        name, pin = item.rsplit("/", 1)
+        stack = [patched.cells[name][1][pin]]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            doubted |= patch["matched"].get(net, set())
+            driver = patched.driver.get(net)
+            if not driver or driver[0] != "cell":
+                continue
+            cell = driver[1]
+            cell_type, connections = patched.cells[cell]
+            if cell_type not in layout.library.cells or cell_type in layout.library.sequential:
+                continue
+            if cell in reused:
+                blamed.add(cell)
+            stack.extend(net for pin_name, net in connections.items()
+                         if pin_name not in layout.library.outputs(cell_type))
+    return blamed, doubted
+
+
+def write_patch(arguments, layout, new_registers, patch):
+    def word(value):
+        kind, data = value
+        if kind == "old":
+            return "{old {" + " ".join("{" + layout.net_odb(item) + "}" for item in data) + "}}"
+        return "{" + kind + " {" + data + "}}"
+
+    with open(arguments.out, "w") as out:
+        out.write(f"# Patch of {arguments.layout} towards {arguments.revision}, written by scripts/eco_patch.py\n")
+        for name in patch["nets"]:
+            out.write(f"eco_net {{{name}}}\n")
+        for index in range(len(new_registers)):
+            out.write(f"eco_net {{{arguments.prefix}_q_{index}}}\n")
+        for name, cell_type, inputs, out_pin, near in patch["cells"]:
+            pins = " ".join(f"{pin} {word(value)}" for pin, value in sorted(inputs.items()))
+            near = "{" + layout.cell_odb(near) + "}" if near else "{}"
+            out.write(f"eco_cell {{{name}}} {cell_type} {out_pin} {{{name}_net}} {{{pins}}} {near}\n")
+        for name, cell_type, inputs, q_net in patch["registers"]:
+            pins = " ".join(f"{pin} {word(value)}" for pin, value in sorted(inputs.items()))
+            escaped = name.replace("[", "\\[").replace("]", "\\]")
+            out.write(f"eco_register {{{escaped}}} {cell_type} {{{q_net}}} {{{pins}}}\n")
+        for gate, pins in sorted(patch["reused"].items()):
+            for pin, value in sorted(pins.items()):
+                out.write(f"eco_change {{{layout.cell_odb(gate)}}} {pin} {word(value)}\n")
+        for name, pin, value in patch["changes"]:
+            if name is None:
+                out.write(f"eco_output {{{layout.net_odb(pin)}}} {word(value)}\n")
+            else:
+                out.write(f"eco_change {{{layout.cell_odb(name)}}} {pin} {word(value)}\n")
+    kinds = defaultdict(int)
+    for _, cell_type, _, _, _ in patch["cells"]:
+        kinds[cell_type.split("__")[-1]] += 1
+    print(f"eco_patch: {len(patch['cells'])} new gates, {len(patch['registers'])} new registers, "
+          f"{len(patch['reused'])} gates with new inputs, {len(patch['changes'])} register and output inputs moved", flush=True)
+    print("eco_patch: new gates " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())), flush=True)
+    print(f"eco_patch: patch in {arguments.out}")
+
+
+if __name__ == "__main__":
+    main()
