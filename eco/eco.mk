@@ -68,6 +68,38 @@ eco-layout-%: $(ECO_DIR)/%/flow/patch.tcl
 	$(MAKE) --no-print-directory eco-layout-stages BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) ECO_NAME=$* \
 		ECO_BASE=$(BUILD) NETLIST=$(ECO_DIR)/$*/flow/synth/$(TOP).v RTL="$(call eco_rtl,$*)"
 
+# Clock leaves and scan chains of a revision's new registers, which the
+# sign-off's frozen figures do not follow
+ECO_LEAF_LIMIT ?=
+eco-check-%: $(ECO_DIR)/%/flow/6_final.def
+	mkdir -p $(ECO_DIR)/$*/flow/logs
+	@$(FLOW_ENV) FLOW_CHECK_DEF=$< FLOW_ECO_PATCH=$(ECO_DIR)/$*/flow/patch.tcl FLOW_ECO_LEAF_LIMIT=$(ECO_LEAF_LIMIT) \
+		openroad -no_splash -exit flow/eco_check.tcl > $(ECO_DIR)/$*/flow/logs/eco_check.log 2>&1; status=$$?; \
+		grep '^eco_check:' $(ECO_DIR)/$*/flow/logs/eco_check.log || tail -5 $(ECO_DIR)/$*/flow/logs/eco_check.log; exit $$status
+
+# The check must fail on leaves held to one register, and on the base layout
+test-eco-check-%: $(ECO_DIR)/%/flow/6_final.def
+	if $(MAKE) --no-print-directory eco-check-$* ECO_LEAF_LIMIT=1; then \
+		echo "eco_check passed leaves over a limit of one register"; exit 1; fi
+	if $(FLOW_ENV) FLOW_CHECK_DEF=$(BUILD)/6_final.def FLOW_ECO_PATCH=$(ECO_DIR)/$*/flow/patch.tcl \
+		openroad -no_splash -exit flow/eco_check.tcl > $(ECO_DIR)/$*/flow/logs/eco_check_base.log 2>&1; then \
+		echo "eco_check passed the base layout, which lacks the new registers"; exit 1; fi
+	grep -m1 'FAIL: not in the layout' $(ECO_DIR)/$*/flow/logs/eco_check_base.log
+	@echo "eco_check failed the tightened leaves and the base layout, as it must"
+
+# Equivalence of the revision's routed netlist with its RTL
+# The hints are the base's synthesis stages, whose names the routed netlist
+# keeps. With the revision's stages, whose made-up names stand for other
+# nets there, the overflow layout failed at irq[0] with no trace that parts
+# the designs.
+eco-equiv-%: RTL = $(call eco_rtl,$*)
+eco-equiv-%: $(ECO_DIR)/%/flow/6_final.v $(NETLIST)
+	$(call equivalence,$<,$(ECO_DIR)/$*/flow/equiv)
+
+# Scan shift through the revision's chains, on its routed netlist
+eco-scan-%: $(ECO_DIR)/%/flow/6_final.v
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_DIR=$(ECO_DIR)/$*/checks/scan
+
 ifdef ECO_NAME
 $(eval $(call content_stamp,eco_layout,$(ECO_BASE)/6_final.def $(BUILD)/patch.tcl $(FLOW_COMMON) flow/eco_layout.tcl flow/scan.tcl))
 $(BUILD)/5_3_eco.odb: export FLOW_ECO_BASE = $(ECO_BASE)/6_final.odb
