@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--rtl", required=True, help="folder of the revision's patched RTL")
     parser.add_argument("--defines", nargs="*", default=[], help="bench defines of the revision")
     parser.add_argument("--runs", nargs="*", default=[], help="the revision's own runs, as NAME:PLUSARGS")
+    parser.add_argument("--replaces", nargs="*", default=[], help="base runs, by test name, that the revision's own take the place of")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -35,6 +36,11 @@ def main():
     bench = design["bench"]
     bench["defines"] = sorted(set(bench.get("defines", [])) | set(arguments.defines))
     bench["inc"] = sorted(set(bench.get("inc", [])) | {"tb"})
+    for name in arguments.replaces:
+        kept = [plusargs for plusargs in bench["plusargs"] if f"+test={name} " not in plusargs + " "]
+        if len(kept) != len(bench["plusargs"]) - 1:
+            sys.exit(f"design: no single base run of test {name} to replace")
+        bench["plusargs"] = kept
     for run in arguments.runs:
         plusargs = run.split(":", 1)[1].replace("+", " +").strip()
         bench["plusargs"].append(plusargs)

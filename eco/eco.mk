@@ -18,6 +18,15 @@ eco_runs_reclaim := reclaim:+test=reclaim+seed=12
 eco_runs_overflow := overflow:+test=overflow+seed=13
 eco_runs_both := $(eco_runs_reclaim) $(eco_runs_overflow)
 
+# The sign-off bench takes twelve runs, which the base fills, so each
+# revision's own run takes the place of the sets run. That run checks the
+# main TLB's sets and way masks, which neither patch touches, and with its
+# reclaim and overflow bits at their reset values a revision behaves there
+# as the base does, whose own sign-off keeps the run. make eco-bench still
+# runs all thirteen.
+eco_replaces_reclaim := sets
+eco_replaces_overflow := sets
+
 # The per-revision targets are patterns, which make does not search for
 # phony names, so only the groups are listed here.
 .PHONY: eco-rtl eco-bench eco-patches eco-design eco-layout-stages
@@ -140,7 +149,7 @@ eco-patches:
 # Design description of a revision for the sign-off command
 $(ECO_DIR)/%/design.json: design.json eco/design.py $(ECO_DIR)/%/rtl.stamp
 	$(PYTHON) eco/design.py --base design.json --rtl $(ECO_DIR)/$*/rtl --defines $(eco_defines_$*) \
-		--runs $(eco_runs_$*) --out $@
+		--runs $(eco_runs_$*) --replaces $(eco_replaces_$*) --out $@
 eco-design-%: $(ECO_DIR)/%/design.json
 	@echo "eco: design of $* in $<"
 eco-design: $(addprefix eco-design-,reclaim overflow)

@@ -1,12 +1,13 @@
 # Parnassus-MMU sign-off configuration
 
-include = ["signoff/mmu.limits.toml", "signoff/mmu.power.toml"]
-design = "design.json"
+# The revision (base, reclaim or overflow) selects the design, its files and
+# what it keeps frozen, for example -D revision=reclaim. The limits and
+# everything below apply to every revision.
+include = ["signoff/mmu.limits.toml", "signoff/mmu.power.toml", "signoff/mmu-$revision.toml"]
+name = "mmu-$revision"
 
-[files]
-synth = "build/flow/synth/mmu.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+[vars]
+revision = "base"
 
 # Modes
 # One constraint file serves both. It reads SIGNOFF_MODE, holds test_mode
