@@ -7,7 +7,7 @@ import sys
 import time
 
 OUTPUT_PINS = {"Q", "Q_N", "X", "Y", "GCLK", "HI", "LO", "dout0", "dout1"}
-BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|inv|clkinv|clkinvlp|bufinv)_\d+$")
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv|clkinvlp|bufinv)_\d+$")
 INVERTING = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 PHYSICAL_ONLY = re.compile(r"__(tapvpwrvgnd|tap|fill|decap|diode)_\d+$")
 
