@@ -1196,15 +1196,65 @@ the revision's build sets, so the base build is unchanged. ``make
 eco-patches`` applies each patch alone and both in either order, with
 ``patch`` and with ``git apply``.
 
-Each revision is to be signed off as a variant of the ``mmu`` configuration,
-so that the locked limits apply to it unchanged. ``eco/signoff.patch`` is the
-proposed change: ``signoff/mmu.toml`` takes a ``revision`` variable (``base``
-by default) and includes ``signoff/mmu-REVISION.toml``, which names the
-design description, the revision's netlist and layout, and for an ECO a
-[frozen] table against the base revision's routed layout and a goal of at
-most 400 cells added and moved. Once it is applied, ``make eco-design-NAME``
-followed by ``signoff run signoff/mmu.toml -D revision=NAME`` checks a
+Each revision is signed off as a variant of the ``mmu`` configuration, so
+that the locked limits apply to it unchanged. ``signoff/mmu.toml`` takes a
+``revision`` variable (``base`` by default) and includes
+``signoff/mmu-REVISION.toml``, which names the design description, the
+revision's netlist and layout, and for an ECO a [frozen] table against the
+base revision's routed layout and a goal of at most 400 cells added and
+moved. ``make eco-design-NAME`` writes the revision's design description,
+and ``signoff run signoff/mmu.toml -D revision=NAME`` then checks it. The
+[frozen] table keeps the ports, the pin shapes and their order, the outline
+and every shape on met5, where the grid's top straps are the only shapes.
+
+The sign-off bench takes at most twelve runs, and the base uses twelve.
+In a revision's description its own run therefore takes the place of the
+``sets`` run, which checks the main TLB's sets and way masks. Neither patch
+touches that logic, a revision with its reclaim or overflow bits at their
+reset values behaves there as the base does, and the base's own sign-off
+keeps the run. ``make eco-bench`` still runs all thirteen runs of each
 revision.
+
+ECO layout
+----------
+
+``make eco-layout-NAME`` builds a revision's layout from the base's final
+database in ``build/flow``, and writes ``synth/mmu.v``, ``6_final.odb``,
+``6_final.def``, ``6_final.v`` and ``6_final.gds`` under
+``build/eco/NAME/flow``. The steps are these:
+
+#. The revision's RTL is synthesized with the base's script and options.
+#. ``scripts/eco_patch.py`` computes the patch. It simulates the base's
+   routed netlist and the revision's netlist on the same random words at
+   every register output, macro output and input port, which pair by name,
+   and finds the register, macro and output inputs whose function changed.
+   Each of these is built from the revision's gates, back to nets whose
+   function the layout already has. A layout gate of the same kind that
+   serves only inputs that change takes the new inputs in place of a copy.
+   Nets that looked equal are confirmed on a second draw, and the patched
+   netlist is checked on a third draw before the patch is written.
+#. ``flow/eco_layout.tcl`` opens the base's database, removes the fillers
+   and applies the patch. New gates start at the place of the layout gate
+   that they stand for, or in the middle of the cells that their nets
+   reach, and each input takes the nearest of the nets that carry its
+   function. Each new register takes the spare flop nearest its loads,
+   which is swapped in place for its scan twin under the register's name,
+   keeps the clock leaf that the tree gave it, and joins the scan chain of
+   the nearest flop of ``clk``, ahead of that flop. Gates that drive
+   nothing after the patch are removed.
+#. The new and swapped cells are legalized with every other cell locked,
+   the touched nets are routed again, incrementally, and the routed repair
+   runs as in the base flow.
+#. The base's antenna, fill and GDS steps follow in the revision's folder.
+
+The SRAMs, the grid, the clock tree, the pins and the outline are not
+touched. ``make eco-check-NAME`` checks that every new register hangs on
+a clock leaf buffer of its clock and gate, the nearest or one within the
+leaf span of 200 um, with at most 16 registers on that leaf, and that it
+sits in a chain of ``clk``, which the [frozen] figures do not show. ``make
+eco-equiv-NAME`` proves the routed netlist equal to the revision's RTL, and
+``make eco-scan-NAME`` shifts through its chains. The records of the two
+ECOs are ``runs/eco_reclaim.rst`` and ``runs/eco_overflow.rst``.
 
 The reclaim revision keeps the arbiter's search for the partitions in budget
 as it is and runs a second search over the spent partitions beside it.
