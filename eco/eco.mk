@@ -73,9 +73,12 @@ $(ECO_DIR)/%/flow/patch.tcl: $(ECO_DIR)/%/flow/synth/$(TOP).v $(BUILD)/6_final.v
 
 # The ECO stage on the base's final database, then the base's antenna, fill
 # and GDS steps on its result, all in the revision's folder
+# The revision's stages take the ECO's repair settings (flow/eco_settings.tcl)
+# through the router's hooks for ECOs.
+ECO_HOOKS := tools/eco_hooks.tcl
 eco-layout-%: $(ECO_DIR)/%/flow/patch.tcl
 	$(MAKE) --no-print-directory eco-layout-stages BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) ECO_NAME=$* \
-		ECO_BASE=$(BUILD) NETLIST=$(ECO_DIR)/$*/flow/synth/$(TOP).v RTL="$(call eco_rtl,$*)"
+		ECO_BASE=$(BUILD) NETLIST=$(ECO_DIR)/$*/flow/synth/$(TOP).v RTL="$(call eco_rtl,$*)" FLOW_HOOKS=$(ECO_HOOKS)
 
 # Clock leaves and scan chains of a revision's new registers, which the
 # sign-off's frozen figures do not follow
@@ -109,14 +112,24 @@ eco-equiv-%: $(ECO_DIR)/%/flow/6_final.v $(NETLIST)
 eco-scan-%: $(ECO_DIR)/%/flow/6_final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_DIR=$(ECO_DIR)/$*/checks/scan
 
+# The stages of a revision: the patch and its repair, the antenna check and
+# repair, then fill, the final views and GDS. The closing stage, which
+# balances the clock tree's branches again and upsizes slew drivers, is left
+# out: the revision keeps the base's tree, and the ECO's repair mends the
+# limits. The antenna stage's result stands in for the closing stage's
+# second antenna pass, whose database the final stage opens.
 ifdef ECO_NAME
-$(eval $(call content_stamp,eco_layout,$(ECO_BASE)/6_final.def $(BUILD)/patch.tcl $(FLOW_COMMON) flow/eco_layout.tcl flow/scan.tcl))
+$(eval $(call content_stamp,eco_layout,$(ECO_BASE)/6_final.def $(BUILD)/patch.tcl $(FLOW_COMMON) tools/hooks.tcl flow/eco_settings.tcl flow/eco_layout.tcl flow/scan.tcl))
 $(BUILD)/5_3_eco.odb: export FLOW_ECO_BASE = $(ECO_BASE)/6_final.odb
 $(BUILD)/5_3_eco.odb: export FLOW_ECO_PATCH = $(BUILD)/patch.tcl
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco_layout
 	$(call layout_stage,flow/eco_layout.tcl,$(BUILD)/logs/5_3_eco.log)
 eco-layout-stages: $(BUILD)/5_3_eco.odb
-	$(MAKE) --no-print-directory -o $(BUILD)/5_3_eco.def gds
+	$(MAKE) --no-print-directory -o $(BUILD)/5_3_eco.def antenna
+	@for kind in odb def v; do \
+		cmp -s $(BUILD)/5_4_antenna.$$kind $(BUILD)/5_6_antenna.$$kind || cp $(BUILD)/5_4_antenna.$$kind $(BUILD)/5_6_antenna.$$kind; \
+	done
+	$(MAKE) --no-print-directory -o $(BUILD)/5_3_eco.def -o $(BUILD)/5_4_antenna.def -o $(BUILD)/5_6_antenna.def gds
 endif
 
 # Build and run the bench of one revision, every base run and its own
