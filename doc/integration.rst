@@ -397,26 +397,26 @@ must be measured again on the layout that is delivered.
    * - met5 straps
      - 3.2 um wide, 180 um pitch for each net, first VDD centre 90 um above
        the south edge, VSS 90 um above each VDD
-     - ``flow/settings.tcl``, ``flow/pdn.tcl``, as laid in layout run 56
+     - ``flow/settings.tcl``, ``flow/pdn.tcl``, as laid in layout run 58
    * - met4 straps
      - 1.6 um wide, 27.14 um pitch for each net, 13.57 um offset
-     - ``flow/settings.tcl``, as laid in layout run 56
+     - ``flow/settings.tcl``, as laid in layout run 58
    * - Static IR drop, VDD
      - 1.27% (22.9 mV) of the 3% budget, at an SRAM of way 3
-     - Sign-off ir, layout run 56
+     - Sign-off ir, layout run 58
    * - Static IR drop, VSS
      - 1.30% (23.4 mV) of the 3% budget, at an SRAM of way 1
-     - Sign-off ir, layout run 56
+     - Sign-off ir, layout run 58
    * - Power, func, tt_025C_1v80, workload run
      - 281.1 mW: 172.8 internal, 44.1 switching, 0.2 leakage. Of it
        69.1 mW in the clock network and 126.1 mW in the SRAMs
-     - Sign-off power, layout run 56
+     - Sign-off power, layout run 58
    * - Power in shift, and at ss and ff
      - To be measured
      - 
    * - Metal fill
      - None
-     - Layout run 56
+     - Layout run 58
 
 The IR drop is that of the block alone, fed at the ends of its met5 straps,
 and your own drop up to the block's edge adds to it (section Power grid).
