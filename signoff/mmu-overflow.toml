@@ -1,5 +1,7 @@
 # Queue overflow revision
 
+name = "mmu-overflow"
+
 # The design names the patched RTL that make eco-design-overflow writes.
 design = "build/eco/overflow/design.json"
 

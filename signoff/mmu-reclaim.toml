@@ -1,5 +1,7 @@
 # Slot reclaim revision
 
+name = "mmu-reclaim"
+
 # The design names the patched RTL that make eco-design-reclaim writes.
 design = "build/eco/reclaim/design.json"
 

@@ -2,9 +2,9 @@
 
 # The revision (base, reclaim or overflow) selects the design, its files and
 # what it keeps frozen, for example -D revision=reclaim. The limits and
-# everything below apply to every revision.
+# everything below apply to every revision. The base keeps the name mmu,
+# under which its figures are recorded, and each ECO revision names itself.
 include = ["signoff/mmu.limits.toml", "signoff/mmu.power.toml", "signoff/mmu-$revision.toml"]
-name = "mmu-$revision"
 
 [vars]
 revision = "base"
