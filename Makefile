@@ -271,11 +271,13 @@ ci-flow:
 # One whole run of the sign-off command takes about an hour and 30 GB, so
 # this stays out of CI. Detailed routing runs on a congested global route
 # too, so that sign-off judges whatever layout the flow reaches.
+# SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) --no-print-directory clean
 	$(MAKE) --no-print-directory gds ROUTE_CONGESTED=1
 	@status=0; \
-	signoff run signoff/$(TOP).toml --out build/signoff/full || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	for target in scan-shift four-state clock-check arbiter-check check-floorplan; do \
 		echo "signoff: $$target"; \
 		$(MAKE) --no-print-directory $$target CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF_DIR=build/signoff/full/parasitics || \

@@ -166,3 +166,22 @@ $(ECO_DIR)/%/design.json: design.json eco/design.py $(ECO_DIR)/%/rtl.stamp
 eco-design-%: $(ECO_DIR)/%/design.json
 	@echo "eco: design of $* in $<"
 eco-design: $(addprefix eco-design-,reclaim overflow)
+
+# Sign-off of a revision on its layout, with the project's own checks
+# The base's layout must stand in build/flow first (make signoff). The
+# revision's clock check reads the wires that its sign-off run extracted,
+# and writes its logs beside the base's.
+signoff-%: $(ECO_DIR)/%/flow/patch.tcl
+	$(MAKE) --no-print-directory eco-layout-$* eco-design-$*
+	@status=0; \
+	signoff run signoff/$(TOP).toml -D revision=$* $(SIGNOFF_FLAGS) --out build/signoff/$* || status=1; \
+	for target in eco-equiv-$* eco-scan-$* eco-check-$*; do \
+		echo "signoff: $$target"; \
+		$(MAKE) --no-print-directory $$target || { echo "signoff: $$target FAILED"; status=1; }; \
+	done; \
+	for target in clock-check arbiter-check; do \
+		echo "signoff: $$target of $*"; \
+		$(MAKE) --no-print-directory $$target CLOCK_DEF=$(ECO_DIR)/$*/flow/6_final.def \
+			CLOCK_SPEF_DIR=build/signoff/$*/parasitics || \
+			{ echo "signoff: $$target of $* FAILED"; status=1; }; \
+	done; exit $$status
