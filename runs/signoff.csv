@@ -18,3 +18,14 @@ mmu,setup_slack_ns,0.198344
 mmu,synth_cells,88490
 mmu,timed_endpoints,131144
 mmu,wire_length_um,9.9415e+06
+mmu-overflow,bench_cycles,3238
+mmu-overflow,bench_hit_throughput,1
+mmu-overflow,bench_hit_window_end_ns,25920
+mmu-overflow,bench_hit_window_start_ns,16073
+mmu-overflow,bench_main_hit_latency_cycles,8
+mmu-overflow,hold_slack_ns,0.090204
+mmu-overflow,period_ns,9.615
+mmu-overflow,power_mw,281.118
+mmu-overflow,setup_slack_ns,0.131357
+mmu-overflow,synth_cells,88716
+mmu-overflow,wire_length_um,9.95887e+06
