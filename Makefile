@@ -60,7 +60,6 @@ include tools/tools.mk
 -include model/murphi/model.mk
 -include tools/sim.mk
 -include tools/checks.mk
-include flow/views.mk
 
 .PHONY: all synth size-trial floorplan place cts groute route eco antenna close antenna-again final gds early picture clock-check \
 	test-clock-check arbiter-check test-arbiter-check check-floorplan test-check-floorplan equiv flow-checks ci-flow signoff clean FORCE
@@ -318,3 +317,6 @@ ci:
 
 # Functional ECO revisions, which use the stages above
 include eco/eco.mk
+
+# Hand-off views of the base and of each revision
+include flow/views.mk
