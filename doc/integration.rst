@@ -319,13 +319,13 @@ verdict there.
    :header-rows: 1
    :widths: 22 16 34 28
 
-   * - Corner, layout run 56
+   * - Corner, layout run 58
      - Slacks compared
      - Largest difference
      - Verdict
    * - ss_100C_1v60
      - 160
-     - -8.84 ps, ``p1_rsp_pa[22]`` setup
+     - -8.83 ps, ``p1_rsp_pa[22]`` setup
      - pass
    * - tt_025C_1v80
      - 160
@@ -333,15 +333,15 @@ verdict there.
      - pass
    * - ff_n40C_1v95
      - 160
-     - -1.25 ps, ``p6_rsp_pa[26]`` hold
+     - -1.26 ps, ``p6_rsp_pa[26]`` hold
      - pass
 
 Every input agrees to 0.01 ps at each corner, and every difference over
-1 ps is on an output. At ss the margin is small (8.84 of 10 ps), because of
+1 ps is on an output (layout run 56 gave the same figures to 0.01 ps). At ss the margin is small (8.83 of 10 ps), because of
 the extrapolation below the tables' first load, so a later layout may
 exceed it there. ``make test-check-timing-model`` shifts every
 clock-to-output table of the tt model by 30 ps and expects the check to
-fail. On layout run 56 it failed 80 of the 160 slacks, the largest by
+fail. On layout run 58 it failed 80 of the 160 slacks, the largest by
 35.0 ps.
 
 Abstract
@@ -363,12 +363,12 @@ layout run 56: it is 41 MB against 0.9 MB, and the check below found over
 - Every drawn shape (datatype 20) on li1 to met5, in the block and its cells,
   which must lie inside the obstruction of its layer or a pin.
 
-On layout run 56 it found the 1,947 pins (1,945 signals, VDD and VSS) in
+On layout run 58 it found the 1,947 pins (1,945 signals, VDD and VSS) in
 both views with no shape in one view only, every label in its pin, and
-every layer covered, in 6 s. ``make test-check-abstract`` breaks three
+every layer covered, in 5 s. ``make test-check-abstract`` breaks three
 copies of the abstract, moving ``p3_req_ipa[7]`` by 5 um, removing
 ``axi_rvalid`` and removing the met2 obstruction, and expects the check to
-fail each one. On layout run 56 it failed all three.
+fail each one. On layout run 58 it failed all three.
 
 Delivered layout
 ================

@@ -143,10 +143,10 @@ layout (commits a9a4fbb and 4f5513a), and both had a whole sign-off run;
 run 58 is the signed-off base. The
 TNS of runs 43, 44 and 48 is that of their global route.
 
-The two functional ECOs are laid out on run 56's final database and are
-not rows of the table: the queue overflow revision reached GDS with a
-clean route and an equivalent netlist (`eco_overflow.rst`_), and the slot
-reclaim revision reached GDS with its route open (`eco_reclaim.rst`_).
+The two functional ECOs are laid out on the final database of the signed-off
+base, run 58, and are not rows of the table (`eco_overflow.rst`_,
+`eco_reclaim.rst`_). The sign-off runs of release 1.0 are in
+`release.rst`_.
 
 .. _place_buffers.rst: place_buffers.rst
 .. _place_regions.rst: place_regions.rst
@@ -170,3 +170,4 @@ reclaim revision reached GDS with its route open (`eco_reclaim.rst`_).
 .. _clock_closure.rst: clock_closure.rst
 .. _eco_overflow.rst: eco_overflow.rst
 .. _eco_reclaim.rst: eco_reclaim.rst
+.. _release.rst: release.rst

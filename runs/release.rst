@@ -1,0 +1,45 @@
+Release 1.0 sign-off
+====================
+
+Each revision of release 1.0 was signed off by one whole run of the sign-off
+command with the release bars (``--release``), from the repository beside
+its locked limits. The base's layout is layout run 58 (flow of commit
+4f5513a, RTL of commit 85899ac). Each ECO revision is that layout with its
+patch, laid out by ``make eco-layout-NAME`` (``eco_overflow.rst``,
+``eco_reclaim.rst``). A release run compares the main figures with those
+recorded in ``signoff.csv``; the base's were recorded by the whole run of
+layout run 58, and each revision's by a run of its own with ``--record``
+and ``--only bench,size,power,slack,routing``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Revision
+     - Command
+     - Verdict
+   * - Base
+     - ``signoff run signoff/mmu.toml --release -j 8``
+     - SIGNOFF PASS, 30 classes
+
+Base
+----
+
+The base's run took 51 minutes on 8 cores. Some lines of its output, in the
+order printed::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 291 s
+    PASS  coverage     5 of 5 items passed, 546 s
+    PASS  electrical   19 of 19 items passed, 989 s
+    PASS  slack        45 of 45 items passed, 994 s
+    PASS  mutants      2 of 2 items passed, 1012 s
+    PASS  lvs          11 of 11 items passed, 1882 s
+    PASS  drc          3 of 3 items passed, 3048 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS mmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
