@@ -214,6 +214,14 @@ layout, the base one in ``build/flow``, into ``build/views/REVISION``
 The LEF and Liberty views carry a header line that names their generator.
 None of them is committed, since the base layout will be rebuilt.
 
+The ECO revisions are delivered with what makes them from the base: the
+RTL patches ``eco/reclaim.patch`` and ``eco/overflow.patch``, which apply
+to the base RTL alone or together, the patch builder
+``scripts/eco_patch.py`` and the layout stage ``flow/eco_layout.tcl`` with
+its settings (``flow/eco_settings.tcl``). ``make eco-layout-NAME`` lays a
+revision out on the base's final layout, and ``make views REVISION=NAME``
+then builds its views.
+
 Making the views
 ----------------
 
