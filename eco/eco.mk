@@ -14,16 +14,18 @@ eco_patches_both := eco/reclaim.patch eco/overflow.patch
 eco_defines_reclaim := ECO_RECLAIM
 eco_defines_overflow := ECO_OVERFLOW
 eco_defines_both := ECO_RECLAIM ECO_OVERFLOW
-eco_runs_reclaim := reclaim:+test=reclaim+seed=12
-eco_runs_overflow := overflow:+test=overflow+seed=13
+eco_runs_reclaim := reclaim:+test=reclaim+seed=12+then=sets
+eco_runs_overflow := overflow:+test=overflow+seed=13+then=sets
 eco_runs_both := $(eco_runs_reclaim) $(eco_runs_overflow)
 
 # The sign-off bench takes twelve runs, which the base fills, so each
-# revision's own run takes the place of the sets run. That run checks the
-# main TLB's sets and way masks, which neither patch touches, and with its
-# reclaim and overflow bits at their reset values a revision behaves there
-# as the base does, whose own sign-off keeps the run. make eco-bench still
-# runs all thirteen.
+# revision's own test shares a run with the sets test, whose run it takes
+# the place of: the bench resets both domains between the two
+# (+then=sets). With the overflow test in place of the sets test alone,
+# the revision caught 25 of 30 mutants and 13 of 20 in control logic,
+# against the base's 29 and 19, since the sets test is the one that
+# reaches the main TLB's valid and owner bits. make eco-bench still runs
+# all thirteen.
 eco_replaces_reclaim := sets
 eco_replaces_overflow := sets
 

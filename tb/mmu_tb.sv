@@ -14,6 +14,7 @@ module mmu_tb;
 
   // run options
   string       test_name = "workload";
+  string       then_name;
   int unsigned seed = 1;
   real         period_ns = 9.615;
   real         reg_period_ns = 25.0;
@@ -2652,6 +2653,55 @@ module mmu_tb;
 `endif
 
   // end of run
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "walks": test_walks();
+      "invalidation": test_invalidation();
+      "faults": test_faults();
+      "budgets": test_budgets();
+      "registers": test_registers();
+      "axi_errors": test_axi_errors();
+      "core_reset": test_core_reset();
+      "register_reset": test_register_reset();
+      "review": test_review();
+      "sets": test_sets();
+      "contention": test_contention();
+`ifdef ECO_RECLAIM
+      "reclaim": test_reclaim();
+`endif
+`ifdef ECO_OVERFLOW
+      "overflow": test_overflow();
+`endif
+      default: report_error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Reset both domains between two tests of one run
+  // A revision's own test and a base test share a run, since the bench
+  // takes twelve runs and the base fills them.
+  task automatic reset_between();
+    wait (!register_busy);
+    wait_idle(20000);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    wheel_check_on = 1'b0;
+    mmu_ref::reset_registers();
+    for (int p = 0; p < 4; p++) begin
+      lost_expected[p] = 0;
+      partition_reads[p] = 0;
+    end
+    wait_edges(6);
+    #(period_ns * 0.41);
+    rst_n = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (6) @(posedge clk);
+    wheel_restart();
+    wheel_check_on = 1'b1;
+  endtask
+
   task automatic finish_run();
     int unsigned total_accepted;
     int unsigned total_answered;
@@ -2720,27 +2770,12 @@ module mmu_tb;
     repeat (6) @(posedge clk);
     wheel_check_on = 1'b1;
 
-    case (test_name)
-      "workload": test_workload();
-      "walks": test_walks();
-      "invalidation": test_invalidation();
-      "faults": test_faults();
-      "budgets": test_budgets();
-      "registers": test_registers();
-      "axi_errors": test_axi_errors();
-      "core_reset": test_core_reset();
-      "register_reset": test_register_reset();
-      "review": test_review();
-      "sets": test_sets();
-      "contention": test_contention();
-`ifdef ECO_RECLAIM
-      "reclaim": test_reclaim();
-`endif
-`ifdef ECO_OVERFLOW
-      "overflow": test_overflow();
-`endif
-      default: report_error($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("mmu_tb: then test %s", then_name);
+      reset_between();
+      run_test(then_name);
+    end
     finish_run();
   end
 
