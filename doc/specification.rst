@@ -1208,12 +1208,15 @@ and ``signoff run signoff/mmu.toml -D revision=NAME`` then checks it. The
 and every shape on met5, where the grid's top straps are the only shapes.
 
 The sign-off bench takes at most twelve runs, and the base uses twelve.
-In a revision's description its own run therefore takes the place of the
-``sets`` run, which checks the main TLB's sets and way masks. Neither patch
-touches that logic, a revision with its reclaim or overflow bits at their
-reset values behaves there as the base does, and the base's own sign-off
-keeps the run. ``make eco-bench`` still runs all thirteen runs of each
-revision.
+In a revision's description its own test therefore shares a run with the
+``sets`` test, which checks the main TLB's sets and way masks, in place of
+the ``sets`` run (``+test=overflow +seed=13 +then=sets``, for example).
+The bench asserts and releases both resets between the two tests. With the
+revision's test alone in place of the ``sets`` run, the overflow revision's
+bench caught 25 of 30 drawn mutants and 13 of 20 in control logic, under
+the bars, since the ``sets`` test is the one that reaches the main TLB's
+valid and owner bits. ``make eco-bench`` still runs all thirteen runs of
+each revision.
 
 ECO layout
 ----------
