@@ -21,6 +21,12 @@ set_design_rules -same_polarity
 # Group every cell under its module, for placement regions by instance name
 set_keep_hierarchy -all -across
 
+# Keep the borders of the modules that an ECO pairs nets in, so that their
+# nets keep the names of the text
+if {[info exists env(SYNTH_KEEP_MODULES)] && $env(SYNTH_KEEP_MODULES) ne ""} {
+    set_keep_hierarchy {*}$env(SYNTH_KEEP_MODULES)
+}
+
 # Override top parameters for a trial, such as MICRO_TLB_ENTRIES=12
 set parameters {}
 if {[info exists env(SYNTH_PARAMETERS)]} {
@@ -32,6 +38,11 @@ read_rtl -top $top {*}$parameters {*}$env(SYNTH_RTL)
 link_design $top
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
 read_sdc $env(SYNTH_RESERVE)
+if {[info exists env(SYNTH_EXTRA_SDC)]} {
+    foreach constraints $env(SYNTH_EXTRA_SDC) {
+        read_sdc $constraints
+    }
+}
 
 # Build for the clock at high effort
 # The reserve file holds the arbiter loop 2.5 ns inside the clock. The

@@ -10,6 +10,7 @@ define synthesize
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_STAGES=$(dir $(1))stages SYNTH_THREADS=$(THREADS) SYNTH_PARAMETERS="$(2)" \
 	SYNTH_LIBS="$(SLOW_LIB) $(SRAM_LIBS)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS=$(CELL_LEF) \
 	SYNTH_DONT_USE="$(DONT_USE)" SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC) SYNTH_SDC_DIR=$(SIGNOFF_HOME) SYNTH_RESERVE=$(RESERVE_SDC) \
+	SYNTH_EXTRA_SDC="$(SYNTH_EXTRA_SDC)" SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
 	$(SYNTH_TOOL) --run-record $(dir $(1))synth.record.json tools/synth.tcl 2>&1 | tee $(dir $(1))synth.log
 	test -s $(1)
 endef
