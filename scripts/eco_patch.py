@@ -220,6 +220,17 @@ def anchor_bits(seed, name):
     return word
 
 
+source_simulators = {}
+
+
+def source_signature(netlist, seed, net):
+    """The signature of a net of the revision's own netlist, which gives the words of a cut."""
+    key = (id(netlist), seed)
+    if key not in source_simulators:
+        source_simulators[key] = Simulator(netlist, seed)
+    return source_simulators[key].signature(net)
+
+
 class Simulator:
     """Signatures of every net, from random words on registers, macros and ports."""
 
@@ -228,6 +239,8 @@ class Simulator:
         self.seed = seed
         self.value = {"const:0": 0, "const:1": MASK}
         self.compiled = {}
+        for net, (name, inverted) in getattr(netlist, "cut_words", {}).items():
+            self.value[net] = source_signature(netlist.cut_source, seed, name) ^ (MASK if inverted else 0)
 
     def anchor(self, driver):
         if driver[0] == "port":
@@ -280,6 +293,162 @@ class Simulator:
         return self.value[net]
 
 
+def read_cuts(path):
+    """Pairs of a layout net of the base and the revision's net that takes its place,
+    and nets of the revision given anew as a gate on such nets."""
+    pairs = []
+    rewrites = []
+    for number, line in enumerate(open(path), 1):
+        line = line.split("#", 1)[0].split()
+        if not line:
+            continue
+        if len(line) == 2:
+            pairs.append((line[0], line[1]))
+        elif len(line) > 3 and line[1] == "=" and all("=" in item for item in line[3:]):
+            rewrites.append((line[0], line[2], dict(item.split("=", 1) for item in line[3:])))
+        else:
+            sys.exit(f"eco_patch: {path}:{number}: expected a layout net and a revision net, "
+                     "or a revision net = CELL PIN=NET ..")
+    return pairs, rewrites
+
+
+def rewrite_netlist(netlist, rewrites):
+    """A copy of a netlist in which each rewritten net is driven by the given gate.
+
+    The old logic of the net is left to drive a net of its own, which
+    nothing reads. The gate must give the same function, which the check
+    of the patch against the revision's own netlist tests.
+    """
+    copy = Netlist.__new__(Netlist)
+    copy.__dict__.update(netlist.__dict__)
+    copy.cells = dict(netlist.cells)
+    copy.driver = dict(netlist.driver)
+    copy.loads = defaultdict(list, {net: list(items) for net, items in netlist.loads.items()})
+    library = netlist.library
+    for index, (net, cell_type, pins) in enumerate(rewrites):
+        if not is_gate_output(copy, net):
+            sys.exit(f"eco_patch: the rewritten net {net} is no gate output")
+        outputs = sorted(library.outputs(cell_type))
+        inputs = {pin for pin, (direction, _) in library.cells.get(cell_type, {}).items() if direction == "input"}
+        if len(outputs) != 1 or set(pins) != inputs:
+            sys.exit(f"eco_patch: {cell_type} for {net} needs one output and the inputs {sorted(inputs)}")
+        for pin, source in pins.items():
+            if source not in copy.driver:
+                sys.exit(f"eco_patch: {source} of the rewrite of {net} is not in the revision")
+        _, name, pin = copy.driver[net]
+        cell_type_old, connections = copy.cells[name]
+        connections = dict(connections)
+        connections[pin] = net + "$replaced"
+        copy.cells[name] = (cell_type_old, connections)
+        copy.driver[net + "$replaced"] = ("cell", name, pin)
+        gate = f"eco_rewrite_{index}"
+        copy.cells[gate] = (cell_type, dict(pins, **{outputs[0]: net}))
+        copy.driver[net] = ("cell", gate, outputs[0])
+        for pin, source in pins.items():
+            copy.loads[source].append((gate, pin))
+    return copy
+
+
+def cut_roots(netlist, nets, seed):
+    """For each net, the nets that carry its function or its complement, each from logic of its own.
+
+    Buffers and inverters behind such a net are left out, since they follow
+    it. Every net is confirmed on a second draw.
+    """
+    first = Simulator(netlist, seed)
+    second = Simulator(netlist, seed + 1)
+    index = defaultdict(list)
+    for other in list(netlist.driver):
+        if is_gate_output(netlist, other):
+            index[first.signature(other)].append(other)
+    found = {}
+    for net in nets:
+        if not is_gate_output(netlist, net):
+            sys.exit(f"eco_patch: the cut {net} is no gate output")
+        value = first.signature(net)
+        check = second.signature(net)
+        if value in (0, MASK):
+            sys.exit(f"eco_patch: the cut {net} is constant on random words")
+        group = {other: False for other in index[value] if second.signature(other) == check}
+        group.update({other: True for other in index[value ^ MASK] if second.signature(other) == check ^ MASK})
+        roots = {}
+        for other, inverted in group.items():
+            cell_type, connections = netlist.cells[netlist.driver[other][1]]
+            inputs = [item for pin, item in connections.items() if pin not in netlist.library.outputs(cell_type)]
+            if not any(item in group for item in inputs):
+                roots[other] = inverted
+        found[net] = roots
+        found[net, "group"] = group
+    return found
+
+
+def cut_netlist(netlist, roots, source, flags=None):
+    """A copy of a netlist whose loads of each root read the word of its cut instead.
+
+    roots maps each root net to the revision's net of its cut and whether it
+    carries the complement. The word of a cut is the function of that net
+    in the revision's own netlist (source), so the logic behind a cut sees
+    only the values that the revision gives it, as in the patched layout.
+    The roots keep their drivers, so their own function stays available for
+    reuse. A load that computes the flag of another cut (flags maps each net
+    of a cut's function to the cut) keeps the old value, since the revision
+    still builds on the old flags.
+    """
+    flags = flags or {}
+    cut = Netlist.__new__(Netlist)
+    cut.__dict__.update(netlist.__dict__)
+    cut.cut_source = source
+    cut.cells = dict(netlist.cells)
+    cut.loads = defaultdict(list, {net: list(items) for net, items in netlist.loads.items()})
+    cut.cut_words = {}
+    cut.moved = {}
+    for net, (name, inverted) in roots.items():
+        pseudo = ("cut:~" if inverted else "cut:") + name
+        cut.cut_words[pseudo] = (name, inverted)
+        for cell, pin in netlist.loads.get(net, []):
+            cell_type, connections = cut.cells[cell]
+            outputs = [item for out, item in connections.items() if out in netlist.library.outputs(cell_type)]
+            if any(flags.get(item, name) != name for item in outputs):
+                continue
+            connections = dict(connections)
+            connections[pin] = pseudo
+            cut.cells[cell] = (cell_type, connections)
+            cut.loads[pseudo].append((cell, pin))
+            cut.loads[net] = [item for item in cut.loads[net] if item != (cell, pin)]
+            cut.moved[(cell, pin)] = (net, pseudo)
+    return cut
+
+
+def pair_registers(layout, revision):
+    """Give the revision's registers the layout's names where only the kind's ending differs.
+
+    A module that the revision's synthesis keeps whole takes its reset
+    with the other polarity, so its registers end in $_DFF_PN1_ where the
+    base's end in $_DFF_PP1_, for the same bits.
+    """
+    library = layout.library
+    stems = defaultdict(list)
+    for name, (cell_type, _) in layout.cells.items():
+        if cell_type in library.sequential:
+            stems[name.split("$", 1)[0]].append(name)
+    renamed = {}
+    for name, (cell_type, _) in list(revision.cells.items()):
+        if cell_type not in library.sequential or name in layout.cells:
+            continue
+        twins = [twin for twin in stems.get(name.split("$", 1)[0], []) if twin not in revision.cells]
+        if len(twins) == 1:
+            renamed[name] = twins[0]
+    for name, twin in renamed.items():
+        revision.cells[twin] = revision.cells.pop(name)
+        revision.escaped[twin] = revision.escaped.pop(name, False)
+    for net, driver in revision.driver.items():
+        if driver[0] == "cell" and driver[1] in renamed:
+            revision.driver[net] = ("cell", renamed[driver[1]], driver[2])
+    for net, items in revision.loads.items():
+        revision.loads[net] = [(renamed.get(cell, cell), pin) for cell, pin in items]
+    return len(renamed)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--layout", required=True, help="netlist of the routed base")
@@ -290,6 +459,7 @@ def main():
     parser.add_argument("--skip-ports", nargs="*", default=[], help="outputs that the layout alone drives, such as scan_out*")
     parser.add_argument("--whole", action="store_true",
                         help="copy the revision's logic whole, back to registers, macros and ports")
+    parser.add_argument("--cuts", help="pairs of a layout net and the revision net that takes its place")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True, help="patch, as Tcl for flow/eco_layout.tcl")
     arguments = parser.parse_args()
@@ -306,6 +476,47 @@ def main():
     print("eco_patch: reading", arguments.revision, flush=True)
     revision = Netlist(arguments.revision, library)
     print(f"eco_patch: {len(layout.cells)} cells in the layout, {len(revision.cells)} in the revision", flush=True)
+    renamed = pair_registers(layout, revision)
+    if renamed:
+        print(f"eco_patch: {renamed} registers of the revision pair with the layout's by name without the kind", flush=True)
+
+    # Cut both netlists at the paired nets. The loads of a cut read the
+    # revision's value of it in both simulations, so the logic behind the
+    # cuts matches where the base layout computes the same from them, and in
+    # the patch the loads of each layout net of a cut move to the revision's
+    # net.
+    plain_layout = layout
+    plain_revision = revision
+    if arguments.cuts:
+        pairs, rewrites = read_cuts(arguments.cuts)
+        revision = rewrite_netlist(revision, rewrites)
+        print(f"eco_patch: {len(pairs)} cuts, {len(rewrites)} revision nets given anew", flush=True)
+        layout_found = cut_roots(layout, [net.lstrip("~") for net, _ in pairs], arguments.seed)
+        for net, _ in pairs:
+            if net.startswith("~"):
+                layout_found[net] = {root: not inverted for root, inverted in layout_found[net[1:]].items()}
+        revision_found = cut_roots(revision, [net for _, net in pairs], arguments.seed)
+        layout_roots = {}
+        revision_roots = {}
+        for layout_net, revision_net in pairs:
+            for roots, found, net in ((layout_roots, layout_found, layout_net),
+                                      (revision_roots, revision_found, revision_net)):
+                for root, inverted in found[net].items():
+                    if root in roots and roots[root] != (revision_net, inverted):
+                        sys.exit(f"eco_patch: {root} carries both {roots[root][0]} and {revision_net}")
+                    roots[root] = (revision_net, inverted)
+            layout_count = len(layout_found[layout_net])
+            complements = sum(layout_found[layout_net].values())
+            loads = sum(len(layout.loads.get(root, [])) for root in layout_found[layout_net])
+            print(f"eco_patch: cut {revision_net}: {layout_count} layout nets ({complements} complements, "
+                  f"{loads} loads), {len(revision_found[revision_net])} revision nets", flush=True)
+        layout_flags = {}
+        revision_flags = {}
+        for layout_net, revision_net in pairs:
+            layout_flags.update(dict.fromkeys(layout_found[layout_net.lstrip("~"), "group"], revision_net))
+            revision_flags.update(dict.fromkeys(revision_found[revision_net, "group"], revision_net))
+        layout = cut_netlist(layout, layout_roots, plain_revision, layout_flags)
+        revision = cut_netlist(revision, revision_roots, plain_revision, revision_flags)
     old = Simulator(layout, arguments.seed)
     new = Simulator(revision, arguments.seed)
 
@@ -350,17 +561,31 @@ def main():
         if old.signature(port) != new.signature(port):
             points.append((None, port, port))
     print(f"eco_patch: {len(points)} changed inputs, {len(new_registers)} new registers", flush=True)
+    if os.environ.get("ECO_PATCH_DEBUG"):
+        groups = defaultdict(int)
+        for name, pin, _ in points:
+            groups[(re.sub(r"\[\d+\]", "[]", name.split("$")[0]) if name else "port", pin)] += 1
+        for (name, pin), count in sorted(groups.items()):
+            print(f"debug: changed {name}/{pin}: {count}")
+
+    # Move the loads of the layout's cut nets to the revision's nets
+    moved = getattr(layout, "moved", {})
+    if moved:
+        changing = {(name, pin) for name, pin, _ in points}
+        points.extend((cell, pin, pseudo) for (cell, pin), (_, pseudo) in sorted(moved.items())
+                      if (cell, pin) not in changing)
+        print(f"eco_patch: {len(moved)} loads of cut nets move", flush=True)
 
     # Build the patch, then check it by simulation, and build it again
     # without any gate reuse that the check found wrong
-    blacklist = set()
+    blacklist = {cell for cell, _ in moved}
     distrust = set()
     if arguments.whole:
         distrust = {net for net in revision.driver if is_gate_output(revision, net)}
     for attempt in range(1, 9):
         patch = build_patch(arguments, library, layout, revision, old, new, by_signature, points, new_registers,
                             blacklist, distrust)
-        wrong = check_patch(arguments, library, layout, revision, new, patch)
+        wrong = check_patch(arguments, library, plain_layout, plain_revision, patch)
         print(f"eco_patch: attempt {attempt}: {len(patch['cells'])} new gates, {len(patch['reused'])} gates reused, "
               f"{len(wrong)} register inputs wrong in the check", flush=True)
         if not wrong:
@@ -389,6 +614,9 @@ def revision_cone(netlist, net):
     stack = [net]
     while stack:
         current = stack.pop()
+        if current.startswith("cut:"):
+            stack.append(current[4:].lstrip("~"))
+            continue
         if current in cone or not is_gate_output(netlist, current):
             continue
         cone.add(current)
@@ -428,6 +656,8 @@ def build_patch(arguments, library, layout, revision, old, new, by_signature, po
     changing = {(name, pin) for name, pin, _ in points if name is not None}
     used = set()
     tainted = set()
+    # The layout's nets of the cuts keep their old function for the new logic
+    cut_nets = {source for source, _ in getattr(layout, "moved", {}).values()}
     counter = [0]
 
     def new_name():
@@ -452,7 +682,7 @@ def build_patch(arguments, library, layout, revision, old, new, by_signature, po
             if net in cone:
                 continue
             cone.add(net)
-            if len(cone) > limit or net in layout.outputs:
+            if len(cone) > limit or net in layout.outputs or net in cut_nets:
                 return None
             for load, load_pin in layout.loads.get(net, []):
                 load_type, connections = layout.cells[load]
@@ -538,6 +768,26 @@ def build_patch(arguments, library, layout, revision, old, new, by_signature, po
 
     planned = set()
 
+    # The cones of the cuts in the revision are built from layout nets ahead
+    # of the cuts alone, since a net behind a cut takes its new value from
+    # the patch and would close a loop
+    behind = set()
+    stack = list(getattr(layout, "cut_words", {}))
+    while stack:
+        current = stack.pop()
+        for load, _ in layout.loads.get(current, []):
+            load_type, connections = layout.cells[load]
+            if load_type not in library.cells or load_type in library.sequential:
+                continue
+            for pin, output in connections.items():
+                if pin in library.outputs(load_type) and output not in behind:
+                    behind.add(output)
+                    stack.append(output)
+    ahead = set()
+    for name, _ in getattr(revision, "cut_words", {}).values():
+        ahead |= revision_cone(revision, name)
+    apart = distrust | ahead
+
     # A net that looked equal on the first words must be equal on a second draw
     old_check = Simulator(layout, arguments.seed + 1)
     new_check = Simulator(revision, arguments.seed + 1)
@@ -557,6 +807,24 @@ def build_patch(arguments, library, layout, revision, old, new, by_signature, po
                 continue
             if current.startswith("const:"):
                 realized[current] = ("const", current[6:])
+                work.pop()
+                continue
+            # A cut takes the revision's net, or one inverter of it
+            if current.startswith("cut:"):
+                base = current[4:].lstrip("~")
+                if current in hints and base not in hints:
+                    hints[base] = hints[current]
+                if base not in realized:
+                    work.append(base)
+                    continue
+                if current[4] != "~":
+                    realized[current] = realized[base]
+                else:
+                    name = new_name()
+                    near = source_gate(hints[base]) if base in hints else None
+                    cells.append((name, "sky130_fd_sc_hd__inv_2", {"A": realized[base]}, "Y", near))
+                    nets.append(name + "_net")
+                    realized[current] = ("new", name + "_net")
                 work.pop()
                 continue
             value = new.signature(current)
@@ -581,12 +849,16 @@ def build_patch(arguments, library, layout, revision, old, new, by_signature, po
                 continue
             if current not in plans:
                 found = candidates(value, limit if current == net else 64) if value not in (0, MASK) else []
+                if current in ahead:
+                    found = [item for item in found if item not in behind]
                 found = [item for item in found if confirm(item, current, False)] if current not in distrust else []
                 if found:
                     realized[current] = ("old", found)
                     work.pop()
                     continue
                 inverse = candidates(value ^ MASK) if value not in (0, MASK) else []
+                if current in ahead:
+                    inverse = [item for item in inverse if item not in behind]
                 inverse = [item for item in inverse if confirm(item, current, True)] if current not in distrust else []
                 if inverse:
                     name = new_name()
@@ -600,7 +872,7 @@ def build_patch(arguments, library, layout, revision, old, new, by_signature, po
                 cell_type = revision.cells[driver[1]][0]
                 if cell_type in library.sequential:
                     sys.exit(f"eco_patch: register output {current} has no twin in the layout")
-                plans[current] = plan(current, cell_type) if current not in distrust else None
+                plans[current] = plan(current, cell_type) if current not in apart else None
                 if plans[current]:
                     gate_connections = layout.cells[plans[current][0]][1]
                     for pin, input_net in revision.cells[driver[1]][1].items():
@@ -615,7 +887,7 @@ def build_patch(arguments, library, layout, revision, old, new, by_signature, po
                 work.extend(waiting)
                 continue
             values = {pin: realized[input_net] for pin, input_net in inputs.items()}
-            found = plans[current] or (reuse(cell_type, values) if current not in distrust else None)
+            found = plans[current] or (reuse(cell_type, values) if current not in apart else None)
             if found:
                 gate, gate_out = found
                 gate_connections = layout.cells[gate][1]
@@ -627,14 +899,21 @@ def build_patch(arguments, library, layout, revision, old, new, by_signature, po
             name = new_name()
             near = source_gate(hints[current]) if current in hints else None
             cells.append((name, cell_type, values, out_pin, near))
+            if os.environ.get("ECO_PATCH_DEBUG"):
+                print(f"debug: {name} {cell_type} for {current}")
             nets.append(name + "_net")
             realized[current] = ("new", name + "_net")
             work.pop()
         return realized[net]
 
     changes = []
+    moved = getattr(layout, "moved", {})
     for name, pin, net in points:
         hint = layout.cells[name][1].get(pin) if name is not None else None
+        if (name, pin) in moved:
+            hint = moved[(name, pin)][0]
+        if os.environ.get("ECO_PATCH_DEBUG"):
+            print(f"debug: {name}/{pin} from gate {len(cells) + 1}")
         changes.append((name, pin, realize(net, hint)))
     registers = []
     for index, name in enumerate(new_registers):
@@ -695,7 +974,7 @@ def patched_netlist(layout, patch):
     return patched
 
 
-def check_patch(arguments, library, layout, revision, new, patch):
+def check_patch(arguments, library, layout, revision, patch):
     """Names of the register, macro and output inputs where the patched layout and the revision differ.
 
     The check draws other words than the patch was built on, so that a net
