@@ -46,6 +46,8 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 ANTENNA_REPORT := $(BUILD)/reports/5_3_eco_antenna_check.rpt
 CLOSE_ANTENNA_REPORT := $(BUILD)/reports/5_5_close_antenna_check.rpt
 SYNTH_PARAMETERS ?=
+SYNTH_EXTRA_SDC ?=
+SYNTH_KEEP_MODULES ?=
 
 FLOW_ENV = FLOW_BUILD=$(BUILD) FLOW_TOP=$(TOP) FLOW_NETLIST=$(NETLIST) FLOW_SDC=$(SDC) FLOW_RESERVE=$(RESERVE_SDC) \
 	FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_SRAM_LEFS="$(SRAM_LEFS)" \
@@ -80,7 +82,7 @@ FORCE:
 
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl $(FLOW_HOOKS) $(SDC_FILES) $(RESERVE_SDC) $(SRAM_LEFS) $(SRAM_LIBS) $(SRAM_FAST_LIBS)
 
-$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) $(RESERVE_SDC) $(SRAM_LIBS) tools/synth.tcl,$(SYNTH_PARAMETERS)))
+$(eval $(call content_stamp,synth,$(RTL) $(SDC_FILES) $(RESERVE_SDC) $(SRAM_LIBS) tools/synth.tcl $(SYNTH_EXTRA_SDC),$(SYNTH_PARAMETERS) $(SYNTH_KEEP_MODULES)))
 $(eval $(call content_stamp,floorplan,$(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl))
 $(eval $(call content_stamp,place,$(BUILD)/2_floorplan.def $(FLOW_COMMON) flow/place.tcl flow/scan.tcl flow/spares.tcl flow/tree.tcl))
 $(eval $(call content_stamp,cts,$(BUILD)/3_place.def $(FLOW_COMMON) flow/cts.tcl flow/tree.tcl))

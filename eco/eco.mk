@@ -31,7 +31,7 @@ eco_replaces_overflow := sets
 
 # The per-revision targets are patterns, which make does not search for
 # phony names, so only the groups are listed here.
-.PHONY: eco-rtl eco-bench eco-patches eco-design eco-layout-stages
+.PHONY: eco-rtl eco-bench eco-patches eco-design eco-layout-stages test-eco-cuts-reclaim
 .SECONDARY: $(foreach revision,$(ECO_REVISIONS),$(ECO_DIR)/$(revision)/rtl.stamp $(ECO_DIR)/$(revision)/design.json \
 	$(ECO_DIR)/$(revision)/flow/synth/$(TOP).v $(ECO_DIR)/$(revision)/flow/patch.tcl)
 
@@ -52,13 +52,17 @@ eco-rtl: $(addprefix eco-rtl-,$(ECO_REVISIONS))
 
 # Synthesize a revision's RTL with the base's script and options
 # The run-time SRAM views stay the base's, and the stamp in the revision's
-# folder redoes synthesis only for new content.
+# folder redoes synthesis only for new content. The reclaim revision keeps
+# the arbiter's border and the nets that its patch pairs with the base's
+# (eco/reclaim.cuts). Across the border the lane flags became nets of the
+# lookup core and lost their names.
 eco_rtl = $(ECO_DIR)/$(1)/rtl/mmu_pkg.sv $(filter-out $(ECO_DIR)/$(1)/rtl/mmu_pkg.sv,$(sort $(wildcard $(ECO_DIR)/$(1)/rtl/*.sv)))
+eco_synth_reclaim := SYNTH_KEEP_MODULES=mmu_lookup_arbiter SYNTH_EXTRA_SDC=eco/reclaim.sdc
 eco-synth-%: $(ECO_DIR)/%/rtl.stamp $(SRAM_LIBS)
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) RTL="$(call eco_rtl,$*)"
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) RTL="$(call eco_rtl,$*)" $(eco_synth_$*)
 
 $(ECO_DIR)/%/flow/synth/$(TOP).v: $(ECO_DIR)/%/rtl.stamp $(SRAM_LIBS) FORCE
-	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) RTL="$(call eco_rtl,$*)"
+	$(MAKE) --no-print-directory synth BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) RTL="$(call eco_rtl,$*)" $(eco_synth_$*)
 
 # Patch of the base's routed netlist towards the revision's netlist
 # The overflow patch is copied whole from the revision's netlist, back to
@@ -66,12 +70,28 @@ $(ECO_DIR)/%/flow/synth/$(TOP).v: $(ECO_DIR)/%/rtl.stamp $(SRAM_LIBS) FORCE
 # equal, it failed equivalence at irq[0] where no simulated draw parted the
 # two (runs/eco_overflow.rst).
 eco_patch_options_overflow := --whole
+# The reclaim patch cuts both netlists at the lane flags of each partition,
+# which the revision takes from a second search, and moves their loads to
+# the revision's flags. The wide logic behind them, the grant select and
+# both pipes' request multiplexers, then matches the layout's and stays.
+eco_patch_options_reclaim := --cuts eco/reclaim.cuts
 ECO_MACRO_OUTPUTS := $(foreach macro,$(SRAMS),$(macro):dout0 $(macro):dout1)
-$(ECO_DIR)/%/flow/patch.tcl: $(ECO_DIR)/%/flow/synth/$(TOP).v $(BUILD)/6_final.v scripts/eco_patch.py
+$(ECO_DIR)/%/flow/patch.tcl: $(ECO_DIR)/%/flow/synth/$(TOP).v $(BUILD)/6_final.v scripts/eco_patch.py $(wildcard eco/*.cuts)
 	mkdir -p $(ECO_DIR)/$*/flow/logs
 	set -o pipefail; $(PYTHON) scripts/eco_patch.py --layout $(BUILD)/6_final.v --revision $< --liberty $(SLOW_LIB) \
 		--macro-outputs $(ECO_MACRO_OUTPUTS) --skip-ports 'scan_out*' --prefix eco_$* $(eco_patch_options_$*) --out $@ \
 		2>&1 | tee $(ECO_DIR)/$*/flow/logs/patch.log
+
+# The patch's check must refuse cuts whose charge is given wrongly
+test-eco-cuts-reclaim: $(ECO_DIR)/reclaim/flow/synth/$(TOP).v $(BUILD)/6_final.v scripts/eco_patch.py
+	mkdir -p $(ECO_DIR)/reclaim/checks
+	if $(PYTHON) scripts/eco_patch.py --layout $(BUILD)/6_final.v --revision $< --liberty $(SLOW_LIB) \
+		--macro-outputs $(ECO_MACRO_OUTPUTS) --skip-ports 'scan_out*' --prefix eco_reclaim \
+		--cuts tests/cases/reclaim_swapped.cuts --out $(ECO_DIR)/reclaim/checks/swapped.tcl \
+		> $(ECO_DIR)/reclaim/checks/swapped.log 2>&1; then \
+		echo "eco_patch took a charge with its pins swapped"; exit 1; fi
+	grep -m1 'differs from the revision' $(ECO_DIR)/reclaim/checks/swapped.log
+	@echo "eco_patch refused the swapped charge, as it must"
 
 # The ECO stage on the base's final database, then the base's antenna, fill
 # and GDS steps on its result, all in the revision's folder
