@@ -1227,6 +1227,9 @@ database in ``build/flow``, and writes ``synth/mmu.v``, ``6_final.odb``,
 ``build/eco/NAME/flow``. The steps are these:
 
 #. The revision's RTL is synthesized with the base's script and options.
+   A revision can keep modules whole and read constraints of its own. The
+   reclaim revision keeps the arbiter whole and its lane flags as nets
+   (``eco/reclaim.sdc``).
 #. ``scripts/eco_patch.py`` computes the patch. It simulates the base's
    routed netlist and the revision's netlist on the same random words at
    every register output, macro output and input port, which pair by name,
@@ -1236,6 +1239,17 @@ database in ``build/flow``, and writes ``synth/mmu.v``, ``6_final.odb``,
    serves only inputs that change takes the new inputs in place of a copy.
    Nets that looked equal are confirmed on a second draw, and the patched
    netlist is checked on a third draw before the patch is written.
+#. A revision can give cuts (``eco/NAME.cuts``), each a net of the base
+   layout paired with the revision's net that takes its place. The loads
+   of the layout net, and of every other layout net with its function or
+   its complement, read the revision's value in the simulation and move to
+   the revision's net in the patch. Logic behind the cut that the layout
+   computes in the same way then matches and stays, and only the cut's own
+   cone is built. A cut file can also give a revision net anew as one gate
+   on cut nets, where the revision computes the same function in another
+   way. The check on the third draw compares the patched layout with the
+   revision's own netlist, without cuts, and ``make test-eco-cuts-reclaim``
+   shows it refusing a cut file with the pins of one such gate swapped.
 #. ``flow/eco_layout.tcl`` opens the base's database, removes the fillers
    and applies the patch. New gates start at the place of the layout gate
    that they stand for, or in the middle of the cells that their nets

@@ -2,55 +2,75 @@ Slot reclaim ECO
 ================
 
 The slot reclaim revision was laid out by ``make eco-layout-reclaim
-ROUTE_TIME_LIMIT=1500`` on the final database of layout run 56, the base,
-on 2 threads. The stage reached GDS, but its layout is not usable: the
-patch is more than six times the goal, the route did not close, and the
-arbiter's loop misses the clock by far. The revision is not signed off.
+THREADS=4`` on the final database of layout run 58, the base, with the
+patch cut at the arbiter's lane flags (``eco/reclaim.cuts``). The stage
+reached GDS with a clean route, but the revision is not signed off. The
+patch is still larger than the goal, setup misses by 8.4 ns at ss, and
+equivalence did not conclude.
 
 Patch
 -----
 
-The revision's netlist differs from the base layout at 212 register and
-output inputs, and it has the four ``reclaim`` bits that the base lacks::
+The revision's synthesis keeps the arbiter whole and its lane flags as nets
+(``eco/reclaim.sdc``). Across the arbiter's border the flags lost their
+names, and with the border kept the arbiter's registers end in
+``$_DFF_PN1_`` instead of ``$_DFF_PP1_``, so the patch pairs them by name
+without that ending. The patch cuts both netlists at the flags lead,
+follow and double of each partition, at the single charge of partitions 0,
+2 and 3, and at two selects of partition 3's pointer that the base uses in
+place of its double flag. The grant select and both pipes' request
+multiplexers then match the base layout and stay::
 
-    eco_patch: 212 changed inputs, 4 new registers
-    eco_patch: attempt 1: 1941 new gates, 429 gates reused, 2 register inputs wrong in the check
-    eco_patch: attempt 2: 2571 new gates, 357 gates reused, 0 register inputs wrong in the check
+    eco_patch: 17 cuts, 4 revision nets given anew
+    eco_patch: cut u_lookup_core.u_arbiter.take_double[1]: 5 layout nets (5 complements, 29 loads), 1 revision nets
+    eco_patch: 27 changed inputs, 4 new registers
+    eco_patch: 101 loads of cut nets move
+    eco_patch: attempt 1: 515 new gates, 16 gates reused, 0 register inputs wrong in the check
 
-The changed inputs are the grant, pointer and budget registers of the
-arbiter (``upper``, ``remaining``, ``miss_grant``, ``allow_one``,
-``allow_two``, ``turn``), the request registers of both pipes, which the
-grants select, and bit 1 of the register read data. The RTL change itself
-is small (the second search, two request flags per partition and about
-twenty selects), but it changes the grant select that feeds both pipes'
-request multiplexers, and the base layout has no net for the grants
-where a patch could rewire them. The revision's synthesis builds the
-select and the multiplexers anew, and repair has taken 896 of the
-arbiter's 1,974 synthesized gates out of the base layout, so only 357
-layout gates of the same kind could take new inputs. In an earlier state
-of the patch script, which reused no layout gate, 1,264 of its 2,382 new
-gates went to the two pipes' request registers and about 1,000 to the
-arbiter's. The check on a third draw found two registers wrong
-after the first attempt, whose inputs were then copied whole from the
-revision's netlist, back to registers.
+The changed inputs fell from 212 to 27 and the new gates from 2,571 to 515.
+The 515 gates split roughly as follows:
 
-The four bits took the spare flops ``spare_faults_dfrtp_3``, ``_7``, ``_6``
-and ``_2`` beside the fault queues, which lie nearest the loads of the bits
-as the new gates were first placed. The arbiter's own spare flops were
-not taken. After the patch 2,408 cells drove nothing and were removed.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
 
-Route
------
+   * - Logic
+     - Gates
+   * - Lane flags of the revision, the second search and the turn update
+     - about 280
+   * - Pointer (15 bits) and budget (8 bits) of partition 3
+     - 119
+   * - Register read data bit 1
+     - 55
+   * - Not attributed to one input by the script's debug listing
+     - about 60
 
-About 3,050 nets were routed again. The global route crowded the arbiter::
+The base layout selects partition 3's pointer and budget through copies of
+its double flag and single charge that repair made from other signals.
+They equal the flags only where the base's other flags make the difference
+irrelevant, so they are not cut, and the revision's logic for those 23
+inputs is copied. The layout has no net for ``has_one[0]``, ``found_lead``
+or the partition numbers of the search, so the turn update builds them too.
 
-    [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill, up to 296% near (1062.6, 1255.8) um.
+The four ``reclaim`` bits took the spare flops ``spare_faults_dfrtp_3``,
+``_7``, ``_6`` and ``_2`` beside the fault queues, about 1,100 um from the
+arbiter, because the loads of the bits include the register read path.
+346 cells drove nothing after the patch and were removed.
 
-The detailed route ended its time limit with violations left, and the
-antenna stage's route did no better::
+Route and repair
+----------------
 
-    [WARNING DRT-9910] 33446 violations are left after 9 rounds; this call does not close the route.
-    [WARNING DRT-9910] 60196 violations are left after 2 rounds; this layout does not close.
+The route closed (0 violations after the final check, 0 wiring faults). The
+patch's logic was too slow on its wires, and the routed repair could not
+close it::
+
+    [INFO RCX-0910] Routed: setup slack -9.294, total -1426.133, hold slack 0.120, pins at or over limits 467.
+    [INFO RSZ-0040] Inserted 1296 buffers.
+    [INFO RSZ-0051] Resized 4975 instances: 1722 up, 0 up match, 3253 down, 0 VT
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The worst path starts at ``u_reg_file.reclaim[0]`` (4.27 ns on its own
+wire) and runs through 16 gates of the patch to ``upper[57]``.
 
 Results
 -------
@@ -60,96 +80,103 @@ Results
    :widths: 46 27 27
 
    * - Figure
-     - Layout run 56
+     - Layout run 58
      - Reclaim ECO
    * - Setup at ss, flow's extraction (ns)
-     - +0.158
-     - -42.321
+     - +0.210
+     - -8.510
    * - Hold, flow's extraction (ns)
-     - +0.124
-     - +0.099
-   * - Arbiter loop slack at ss, placement wires (ns, reserve 2.5)
-     - +3.102
-     - -11.834
+     - +0.120
+     - +0.120
+   * - Arbiter loop slack at ss, sign-off wires (ns, reserve 2.5)
+     - +2.747
+     - -4.055
    * - Cells
-     - 126,929
-     - 127,436
+     - 127,279
+     - 127,548
    * - Router DRC markers after the final check
      - 0
-     - 60,208
-   * - Wiring faults
      - 0
-     - 17
-   * - Pins over an antenna ratio before the antenna stage
-     - 
-     - 348
 
-The setup figure is read on a route with open and shorted nets and says
-little beyond that. The arbiter loop was measured by ``make arbiter-check
-CLOCK_DEF=...`` on both layouts in the same way, with wires estimated from
-the placement (run 56's 2.622 ns in the README is on sign-off's
-extraction). The worst loop path of the revision runs from
-``request[16]`` through a hold buffer and 17 gates of the patch to
-``turn[0]``, and the patch's gates are the synthesis's, never repaired,
-since the routed repair worked on broken wires.
+The loop was measured by ``make arbiter-check`` on the revision's layout
+with the wires of the sign-off run below. Its worst path runs from
+``allow_one[0]`` to ``upper[54]``.
 
-Disturbance, by ``signoff run signoff/mmu.toml -D revision=reclaim
---only frozen,goals``:
+Sign-off, by ``signoff run signoff/mmu.toml -D revision=reclaim --only
+frozen,goals,slack,electrical``:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 50
 
-   * - Figure
+   * - Figure or check
      - Value
    * - ``cells_added``
-     - 2,923
-   * - ``cells_removed``
-     - 2,416
-   * - ``cells_resized``
-     - 0
+     - 597
    * - ``cells_moved``
-     - 0
+     - 90
+   * - ``cells_removed``
+     - 354
+   * - ``cells_resized``
+     - 713
    * - ``nets_rerouted``
-     - 15,871
-   * - Added and moved (goal at most 400)
-     - 2,923, failed and listed in ``signoff/pending``
-
-The frozen items ports, pins, pin order, outline and met5 passed. The
-goals check was run with frozen alone, so its other goals, whose figures
-come from other checks, could not be judged there.
+     - 8,411
+   * - ``eco_cells``, added and moved (goal at most 400)
+     - 687, failed by 287
+   * - frozen
+     - pass, 5 of 5
+   * - slack
+     - fail: setup -8.440 ns at ss (``reclaim[0]`` to ``upper[54]``, 217
+       endpoints), recovery -0.205 ns at ss on the reset tree, which the
+       repair buffered; hold +0.091 ns
+   * - electrical
+     - fail: 250 pins over the slew limit at ss, worst ``eco_reclaim_54/B``
+       at 5.458 ns, and 12 over the capacitance limit, worst
+       ``reclaim[0]/Q`` at 420.6 fF
+   * - goals
+     - fail: ``eco_cells`` 687; the other goals' figures come from checks
+       that the run left out
 
 Checks
 ------
 
-``make eco-check-reclaim`` passes: the four bits hang on the leaf
-``clock_tree_1_3_3_0_1``, between 24 and 66 um from its buffer, with 14
-registers on it, and they sit in a chain of ``clk``. The sign-off
-command's design and bench checks pass on the revision's variant, with
-the reclaim run in place of the sets run (``--only design,bench``, 12
-runs).
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
 
-``make eco-equiv-reclaim`` fails: eqcheck ends INCONCLUSIVE (exit 2)
-with seven register inputs that differ and no trace that parts the
-designs::
+   * - Check
+     - Result
+   * - ``make eco-equiv-reclaim``
+     - INCONCLUSIVE (exit 2), no relation found between the registers,
+       with 215 points of ``allow_one`` and ``allow_two`` undecided
+   * - The same with the revision's synthesis stages as hints
+       (``NETLIST=build/eco/reclaim/flow/synth/mmu.v``)
+     - INCONCLUSIVE (exit 2), with three failing points at
+       ``upper[16]``, ``upper[50]`` and ``upper[67]`` (the fill's ring
+       position of partitions 0, 2 and 3) and no trace at the ports
+   * - ``make eco-check-reclaim``
+     - 4 of 4 pass, on ``clock_tree_1_3_3_0_1`` with 14 registers
+   * - ``make test-eco-cuts-reclaim``
+     - the patch refuses a cut file with partition 1's charge given with
+       swapped pins (27 register inputs wrong), as it must
+   * - ``python3 scripts/eco_patch.py`` for overflow (``--whole``)
+     - writes the same patch as before the cuts, byte for byte
 
-    diagnosis: points that differ, with registers paired by name or behaviour (7): _50540_[0]:data, _50540_[1]:data, _50540_[2]:data, _50546_[0]:data and 3 more
-    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+The failing points at the fill positions are open. The patch passed its own
+check on random words, but the base synthesis may rely on a relation
+between the flags and the fill's ring position that the reclaim grants do
+not keep. Until that is proved or disproved the patch must be taken as
+wrong.
 
-Like the overflow revision's first patch, this one was built on nets that
-random words showed equal, and it needs the whole copy too.
-
-Not run: the scan shift through the revision's chains and every sign-off
-check of its layout but frozen, design and bench. With the route open
-they could not pass.
+``make eco-scan-reclaim`` passes (SCAN SHIFT PASS, 48 chains, chain 46 with
+642 flops). Not run: every sign-off check but frozen, goals, slack and
+electrical.
 
 What would close it
 -------------------
 
-A patch of the size that the specification foresees needs points in the
-base layout where the grants can be rewired: ``grant_a``, ``grant_b``
-and the lead, follow and double flags of each partition as nets of their
-own. Keeping the arbiter's ports in the base synthesis, or copying the
-revision's logic whole back to registers as the overflow patch does, and
-legalizing it over the freed sites of the removed cells, are the next
-trials. Either means a new base layout run.
+The reclaim bits must take the arbiter's spare flops, near the loop, which
+needs a choice of spare by the critical loads rather than by all loads.
+Partition 3's pointer and budget need cuts at the base's own selects, or a
+base synthesis that keeps the flags. The failing fill positions must be
+explained before any further layout.
