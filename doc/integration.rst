@@ -378,6 +378,32 @@ copies of the abstract, moving ``p3_req_ipa[7]`` by 5 um, removing
 ``axi_rvalid`` and removing the met2 obstruction, and expects the check to
 fail each one. On layout run 58 it failed all three.
 
+Views of each revision
+----------------------
+
+The views and both checks were built for each revision that release 1.0
+delivers, with ``make views check-views test-check-abstract
+test-check-timing-model REVISION=NAME``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Revision
+     - Abstract check
+     - Largest model difference at ss, tt, ff (tolerance 10 ps)
+   * - Base, layout run 58
+     - pass, 1,947 pins
+     - -8.83, -3.54, -1.26 ps
+   * - Queue overflow
+     - pass, 1,947 pins
+     - -8.82, -3.53, -1.26 ps
+
+In both, the abstract check failed its three broken abstracts and the model
+check failed the shifted model at 80 of 160 slacks, as they must. The slot
+reclaim revision's views were not built, since its layout is not signed
+off.
+
 Delivered layout
 ================
 
