@@ -6,7 +6,9 @@ import fnmatch
 import os
 import random
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 WIDTH = 16384
@@ -371,6 +373,11 @@ def cut_roots(netlist, nets, seed):
             sys.exit(f"eco_patch: the cut {net} is constant on random words")
         group = {other: False for other in index[value] if second.signature(other) == check}
         group.update({other: True for other in index[value ^ MASK] if second.signature(other) == check ^ MASK})
+        claims = [(net, other, inverted) for other, inverted in group.items() if other != net]
+        held = prove_copies(netlist, claims)
+        for claim in sorted(set(claims) - set(held)):
+            print(f"eco_patch: {claim[1]} agrees with the cut {net} on random words but is no copy", flush=True)
+            del group[claim[1]]
         roots = {}
         for other, inverted in group.items():
             cell_type, connections = netlist.cells[netlist.driver[other][1]]
@@ -380,6 +387,95 @@ def cut_roots(netlist, nets, seed):
         found[net] = roots
         found[net, "group"] = group
     return found
+
+
+def logic_cone(netlist, nets):
+    """The gates in the fan-in of nets, back to registers, macros, ports and constants."""
+    library = netlist.library
+    gates = set()
+    stack = list(nets)
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if not driver or driver[0] != "cell":
+            continue
+        cell_type, connections = netlist.cells[driver[1]]
+        if cell_type not in library.cells or cell_type in library.sequential:
+            continue
+        gates.add(driver[1])
+        stack.extend(item for pin, item in connections.items() if pin not in library.outputs(cell_type))
+    return gates
+
+
+def prove_copies(netlist, claims):
+    """The claims (net, other, inverted) that hold for every value of registers, macros and ports.
+
+    Random words only show that two nets agree where the draws reached.
+    Repair made nets that agree with a flag on every draw but differ in
+    states that the draws rarely reach, such as one with almost every grant
+    register set, so each claim is proved with the SAT solver of Yosys.
+    """
+    if not claims:
+        return []
+    library = netlist.library
+    wires = {}
+
+    def wire(net):
+        if net == "const:0":
+            return "1'b0"
+        if net == "const:1":
+            return "1'b1"
+        if net not in wires:
+            wires[net] = f"w{len(wires)}"
+        return wires[net]
+
+    gates = logic_cone(netlist, {item for claim in claims for item in claim[:2]})
+    body = []
+    driven = set()
+    for name in sorted(gates):
+        cell_type, connections = netlist.cells[name]
+        for pin in sorted(library.outputs(cell_type)):
+            if pin not in connections or library.cells[cell_type][pin][1] is None:
+                continue
+            expression = liberty_to_python(library.cells[cell_type][pin][1]).replace("(MASK^", "(~")
+            expression = re.sub(r"v\['(\w+)'\]", lambda match: wire(connections.get(match.group(1), "const:0")),
+                                expression).replace("MASK", "1'b1")
+            body.append(f"  assign {wire(connections[pin])} = {expression};")
+            driven.add(connections[pin])
+    for index, (net, other, inverted) in enumerate(claims):
+        complement = " ^ 1'b1" if inverted else ""
+        body.append(f"  assign d{index} = {wire(net)} ^ {wire(other)}{complement};")
+    inputs = sorted(wires[net] for net in wires if net not in driven)
+    ports = inputs + [f"d{index}" for index in range(len(claims))]
+    text = [f"module cone({', '.join(ports)});"]
+    text += [f"  input {item};" for item in inputs]
+    text += [f"  output d{index};" for index in range(len(claims))]
+    text += [f"  wire {wires[net]};" for net in sorted(driven)]
+    text += body + ["endmodule", ""]
+    with tempfile.TemporaryDirectory() as folder:
+        source = os.path.join(folder, "cone.v")
+        open(source, "w").write("\n".join(text))
+        commands = [f"read_verilog {source}", "hierarchy -top cone"]
+        for index in range(len(claims)):
+            commands += [f"log claim {index}", f"sat -prove d{index} 0"]
+        result = subprocess.run(["yosys", "-p", "; ".join(commands)], capture_output=True, text=True)
+        if result.returncode:
+            sys.exit("eco_patch: Yosys could not prove the copies of the cuts:\n" + result.stderr[-2000:])
+    held = []
+    current = None
+    for line in (result.stdout + result.stderr).splitlines():
+        match = re.match(r"claim (\d+)$", line.strip())
+        if match:
+            current = int(match.group(1))
+        elif current is not None and "SAT proof finished" in line:
+            if "SUCCESS" in line:
+                held.append(claims[current])
+            current = None
+    return held
 
 
 def cut_netlist(netlist, roots, source, flags=None):
