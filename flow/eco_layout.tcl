@@ -236,6 +236,39 @@ proc spare_flops {master} {
     }
     return $found
 }
+
+# A revision can name the registers whose paths are critical
+# (FLOW_ECO_SPARE_TOWARD, a name pattern). A new register then takes its
+# spare by the loads that lead to them alone, so that a slow load elsewhere
+# (a register read path) does not pull it away from the loop.
+set spare_toward ""
+if {[info exists env(FLOW_ECO_SPARE_TOWARD)]} {
+    set spare_toward $env(FLOW_ECO_SPARE_TOWARD)
+}
+proc leads_to {start pattern} {
+    set queue [list $start]
+    set seen [dict create $start 1]
+    while {[llength $queue] && [dict size $seen] < 20000} {
+        set queue [lassign $queue inst]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                set next [$load getInst]
+                if {[dict exists $seen $next] || ![$load isInputSignal]} continue
+                dict set seen $next 1
+                if {[[$next getMaster] isSequential] || [[$next getMaster] isBlock]} {
+                    if {[string match $pattern [$next getName]]} {
+                        return 1
+                    }
+                    continue
+                }
+                lappend queue $next
+            }
+        }
+    }
+    return 0
+}
+
 set enable_pins {}
 foreach register $registers {
     lassign $register register_name master q_net pins
@@ -252,6 +285,22 @@ foreach register $registers {
             lassign [[$iterm getInst] getLocation] x y
             lappend xs $x
             lappend ys $y
+        }
+    }
+    if {$spare_toward ne ""} {
+        set critical_xs {}
+        set critical_ys {}
+        foreach iterm [[find_net $q_net] getITerms] {
+            if {[leads_to [$iterm getInst] $spare_toward]} {
+                lassign [[$iterm getInst] getLocation] cx cy
+                lappend critical_xs $cx
+                lappend critical_ys $cy
+            }
+        }
+        puts "eco: $register_name has [llength $critical_xs] of [llength $xs] loads toward $spare_toward"
+        if {[llength $critical_xs]} {
+            set xs $critical_xs
+            set ys $critical_ys
         }
     }
     set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
