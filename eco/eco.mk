@@ -98,6 +98,9 @@ test-eco-cuts-reclaim: $(ECO_DIR)/reclaim/flow/synth/$(TOP).v $(BUILD)/6_final.v
 # The revision's stages take the ECO's repair settings (flow/eco_settings.tcl)
 # through the router's hooks for ECOs.
 ECO_HOOKS := tools/eco_hooks.tcl
+# The reclaim bits feed the arbiter's loop and the register read data, so
+# they take their spares by the loads toward the arbiter's registers.
+eco_spare_toward_reclaim := u_lookup_core.u_arbiter.*
 eco-layout-%: $(ECO_DIR)/%/flow/patch.tcl
 	$(MAKE) --no-print-directory eco-layout-stages BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) ECO_NAME=$* \
 		ECO_BASE=$(BUILD) NETLIST=$(ECO_DIR)/$*/flow/synth/$(TOP).v RTL="$(call eco_rtl,$*)" FLOW_HOOKS=$(ECO_HOOKS)
@@ -144,6 +147,7 @@ ifdef ECO_NAME
 $(eval $(call content_stamp,eco_layout,$(ECO_BASE)/6_final.def $(BUILD)/patch.tcl $(FLOW_COMMON) tools/hooks.tcl flow/eco_settings.tcl flow/eco_layout.tcl flow/scan.tcl))
 $(BUILD)/5_3_eco.odb: export FLOW_ECO_BASE = $(ECO_BASE)/6_final.odb
 $(BUILD)/5_3_eco.odb: export FLOW_ECO_PATCH = $(BUILD)/patch.tcl
+$(BUILD)/5_3_eco.odb: export FLOW_ECO_SPARE_TOWARD = $(eco_spare_toward_$(ECO_NAME))
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco_layout
 	$(call layout_stage,flow/eco_layout.tcl,$(BUILD)/logs/5_3_eco.log)
 eco-layout-stages: $(BUILD)/5_3_eco.odb
