@@ -101,8 +101,12 @@ ECO_HOOKS := tools/eco_hooks.tcl
 # The reclaim bits feed the arbiter's loop and the register read data, so
 # they take their spares by the loads toward the arbiter's registers.
 eco_spare_toward_reclaim := u_lookup_core.u_arbiter.*
+# The stages' own make takes the revision's netlist and patch as built
+# here. Its synthesis rule lacks the revision's options and would replace
+# the netlist that the patch was cut from.
 eco-layout-%: $(ECO_DIR)/%/flow/patch.tcl
-	$(MAKE) --no-print-directory eco-layout-stages BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) ECO_NAME=$* \
+	$(MAKE) --no-print-directory -o $(ECO_DIR)/$*/flow/synth/$(TOP).v -o $(ECO_DIR)/$*/flow/patch.tcl \
+		eco-layout-stages BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) ECO_NAME=$* \
 		ECO_BASE=$(BUILD) NETLIST=$(ECO_DIR)/$*/flow/synth/$(TOP).v RTL="$(call eco_rtl,$*)" FLOW_HOOKS=$(ECO_HOOKS)
 
 # Clock leaves and scan chains of a revision's new registers, which the
