@@ -25,11 +25,10 @@ net210869                            u_lookup_core.u_arbiter.charge_one[0]
 ~u_lookup_core.u_arbiter._1324_      u_lookup_core.u_arbiter.charge_one[2]
 u_lookup_core.u_arbiter._1306_       u_lookup_core.u_arbiter.charge_one[3]
 
-# Two selects of partition 3's pointer, which stand for the double flag
-# where the base's pointer reads it. They differ from the flag only where
-# the base's other flags make it no matter.
-~net210658                           u_lookup_core.u_arbiter.take_double[3]
-~u_lookup_core.u_arbiter._1369_      u_lookup_core.u_arbiter.take_double[3]
+# Partition 3's pointer is not cut at the two selects that the base reads
+# in place of its double flag (~net210658, ~_1369_). They differ from the
+# flag in states that random words rarely reach, and with them cut the
+# pointer's fill position (upper[67]) took the wrong value.
 
 # The revision selects the single charge between the two searches, where
 # the base takes it from the flags. It is given here as the same function
