@@ -1243,7 +1243,10 @@ database in ``build/flow``, and writes ``synth/mmu.v``, ``6_final.odb``,
    layout paired with the revision's net that takes its place. The loads
    of the layout net, and of every other layout net with its function or
    its complement, read the revision's value in the simulation and move to
-   the revision's net in the patch. Logic behind the cut that the layout
+   the revision's net in the patch. Every such net is first proved equal to
+   the cut with the SAT solver of Yosys, because repair made nets that agree
+   with a flag on every random draw and differ from it in rare states. A net
+   that fails the proof keeps its loads. Logic behind the cut that the layout
    computes in the same way then matches and stays, and only the cut's own
    cone is built. A cut file can also give a revision net anew as one gate
    on cut nets, where the revision computes the same function in another
@@ -1255,9 +1258,11 @@ database in ``build/flow``, and writes ``synth/mmu.v``, ``6_final.odb``,
    that they stand for, or in the middle of the cells that their nets
    reach, and each input takes the nearest of the nets that carry its
    function. Each new register takes the spare flop nearest its loads,
-   which is swapped in place for its scan twin under the register's name,
-   keeps the clock leaf that the tree gave it, and joins the scan chain of
-   the nearest flop of ``clk``, ahead of that flop. Gates that drive
+   or, where the revision names the registers of a critical loop
+   (``eco_spare_toward_NAME`` in ``eco/eco.mk``), nearest the loads that
+   lead to them. The spare is swapped in place for its scan twin under the
+   register's name, keeps the clock leaf that the tree gave it, and joins
+   the scan chain of the nearest flop of ``clk``, ahead of that flop. Gates that drive
    nothing after the patch are removed.
 #. The new and swapped cells are legalized with every other cell locked,
    the touched nets are routed again, incrementally, and the routed repair
