@@ -1,182 +1,230 @@
 Slot reclaim ECO
 ================
 
-The slot reclaim revision was laid out by ``make eco-layout-reclaim
+The slot reclaim revision is laid out by ``make eco-layout-reclaim
 THREADS=4`` on the final database of layout run 58, the base, with the
-patch cut at the arbiter's lane flags (``eco/reclaim.cuts``). The stage
-reached GDS with a clean route, but the revision is not signed off. The
-patch is still larger than the goal, setup misses by 8.4 ns at ss, and
-equivalence did not conclude.
+patch cut at the arbiter's lane flags (``eco/reclaim.cuts``). The second
+layout reached GDS with a clean route, but the revision is not signed off.
+The patch is still functionally wrong at partition 3's pointer, setup
+misses at ss, and the patch is larger than the goal.
 
 Patch
 -----
 
 The revision's synthesis keeps the arbiter whole and its lane flags as nets
-(``eco/reclaim.sdc``). Across the arbiter's border the flags lost their
-names, and with the border kept the arbiter's registers end in
-``$_DFF_PN1_`` instead of ``$_DFF_PP1_``, so the patch pairs them by name
-without that ending. The patch cuts both netlists at the flags lead,
-follow and double of each partition, at the single charge of partitions 0,
-2 and 3, and at two selects of partition 3's pointer that the base uses in
-place of its double flag. The grant select and both pipes' request
-multiplexers then match the base layout and stay::
+(``eco/reclaim.sdc``). The patch cuts both netlists at the flags lead,
+follow and double of each partition and at the single charge of
+partitions 0, 2 and 3, and moves the loads of every layout net that carries
+the same function to the revision's flags. It has 515 new gates for 27
+changed register inputs and 4 new registers. Both layouts below were also
+cut at two selects of partition 3's pointer, which are dropped since. The
+grant select and both pipes' request multiplexers match the base layout
+and stay.
 
-    eco_patch: 17 cuts, 4 revision nets given anew
-    eco_patch: cut u_lookup_core.u_arbiter.take_double[1]: 5 layout nets (5 complements, 29 loads), 1 revision nets
-    eco_patch: 27 changed inputs, 4 new registers
-    eco_patch: 101 loads of cut nets move
-    eco_patch: attempt 1: 515 new gates, 16 gates reused, 0 register inputs wrong in the check
+Failing points at the fill positions
+------------------------------------
 
-The changed inputs fell from 212 to 27 and the new gates from 2,571 to 515.
-The 515 gates split roughly as follows:
+The three failing points of equivalence, ``upper[16]``, ``upper[50]`` and
+``upper[67]``, were real differences of the patched layout. The patch had
+taken as copies of a flag every layout net that agreed with it on two
+draws of random words, but repair had made nets that agree with a flag on
+every draw and differ from it in states that the draws hardly reach. The
+states that equivalence reported have almost every ``miss_grant`` bit set
+and a fill ready in the leading partition. Evaluated in those states, the
+base layout and the revision's netlist both clear the fill position, and
+the patched layout sets it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 28 24 24 24
 
-   * - Logic
-     - Gates
-   * - Lane flags of the revision, the second search and the turn update
-     - about 280
-   * - Pointer (15 bits) and budget (8 bits) of partition 3
-     - 119
-   * - Register read data bit 1
-     - 55
-   * - Not attributed to one input by the script's debug listing
-     - about 60
+   * - Point (partition)
+     - Base layout
+     - Revision netlist
+     - Patched layout, first
+   * - ``upper[16]`` (0)
+     - 0
+     - 0
+     - 1
+   * - ``upper[50]`` (2)
+     - 0
+     - 0
+     - 1
+   * - ``upper[67]`` (3)
+     - 0
+     - 0
+     - 1
 
-The base layout selects partition 3's pointer and budget through copies of
-its double flag and single charge that repair made from other signals.
-They equal the flags only where the base's other flags make the difference
-irrelevant, so they are not cut, and the revision's logic for those 23
-inputs is copied. The layout has no net for ``has_one[0]``, ``found_lead``
-or the partition numbers of the search, so the turn update builds them too.
+For ``upper[16]`` the trace ends at ``net232215`` (``a22oi_1``), which the
+patch took as the complement of partition 0's single charge. In that state
+it is 1 with the charge also 1.
 
-The four ``reclaim`` bits took the spare flops ``spare_faults_dfrtp_3``,
-``_7``, ``_6`` and ``_2`` beside the fault queues, about 1,100 um from the
-arbiter, because the loads of the bits include the register read path.
-346 cells drove nothing after the patch and were removed.
+The patch now proves each such copy equal to its cut with the SAT solver of
+Yosys, with registers, macros and ports free, before it moves the copy's
+loads. The proof refused three layout nets, one for each failing point::
 
-Route and repair
-----------------
+    eco_patch: net232215 agrees with the cut net210869 on random words but is no copy
+    eco_patch: net193420 agrees with the cut u_lookup_core.u_arbiter._1324_ on random words but is no copy
+    eco_patch: net192096 agrees with the cut net210658 on random words but is no copy
 
-The route closed (0 violations after the final check, 0 wiring faults). The
-patch's logic was too slow on its wires, and the routed repair could not
-close it::
+After that, the second layout clears ``upper[16]`` and ``upper[50]`` in
+their states but still sets ``upper[67]``. The two selects of partition 3's
+pointer that the cut file had paired with the double flag (``~net210658``,
+``~_1369_``) are not copies of it either, and they were dropped from the
+cuts after the second layout. A simulation of the patch without them
+(not laid out) still parts it from the revision at ``upper[67]`` in 9,733
+of 16,384 random completions of that state. Partition 3's pointer is
+therefore still wrong, and the patch must not be used.
 
-    [INFO RCX-0910] Routed: setup slack -9.294, total -1426.133, hold slack 0.120, pins at or over limits 467.
-    [INFO RSZ-0040] Inserted 1296 buffers.
-    [INFO RSZ-0051] Resized 4975 instances: 1722 up, 0 up match, 3253 down, 0 VT
-    [WARNING RSZ-0062] Unable to repair all setup violations.
+Spare flops of the reclaim bits
+-------------------------------
 
-The worst path starts at ``u_reg_file.reclaim[0]`` (4.27 ns on its own
-wire) and runs through 16 gates of the patch to ``upper[57]``.
+The four ``reclaim`` bits took spare flops beside the fault queues, about
+1,100 um from the arbiter, because the register read path counted among
+their loads. A revision can now name the registers of its critical loop
+(``eco_spare_toward_reclaim`` in ``eco/eco.mk``), and a new register then
+takes the spare nearest to those of its loads that lead to them. The
+reclaim bits now take ``spare_arbiter_dfrtp_6``, ``_3``, ``_2`` and ``_7``,
+beside the arbiter::
+
+    eco: u_reg_file.reclaim\[0\]$_DFFE_PP0P_ has 1 of 3 loads toward u_lookup_core.u_arbiter.*
+    eco: u_reg_file.reclaim\[0\]$_DFFE_PP0P_ takes spare_arbiter_dfrtp_6 at (1038.7, 1237.6) um on clock_tree_1_3_0_1_0_net
+
+The overflow revision sets no such name. Its patch was written again with
+the new script and is the same as before, byte for byte. Its layout was not
+run again, but without the name its spares are chosen by the same code as
+before.
+
+The worst path has moved from the loop to the bits' write path. The gate
+in front of each bit's data input stays by the register file, and the
+repair left its 1,100 um wire unbuffered::
+
+    [WARNING RCX-0952] 77 pin(s) are past their library's limit of slew or load (102 when the repair began), the worst by 1509 %: eco_reclaim_513/Y.
+      17.146   24.276 ^ eco_reclaim_513/Y (sky130_fd_sc_hd__o21ai_0)
+             -16.311   slack (VIOLATED)
 
 Results
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure
      - Layout run 58
-     - Reclaim ECO
+     - First ECO layout
+     - Second ECO layout
    * - Setup at ss, flow's extraction (ns)
      - +0.210
      - -8.510
+     - -16.311
+   * - Worst setup path
+     -
+     - ``reclaim[0]`` to ``upper[57]``
+     - ``address[10]`` to ``reclaim[2]``
    * - Hold, flow's extraction (ns)
      - +0.120
      - +0.120
-   * - Arbiter loop slack at ss, sign-off wires (ns, reserve 2.5)
+     - +0.116
+   * - Arbiter loop slack at ss (ns, reserve 2.5)
      - +2.747
      - -4.055
+     - -4.441
    * - Cells
      - 127,279
      - 127,548
+     - 127,536
    * - Router DRC markers after the final check
      - 0
      - 0
+     - 0
 
-The loop was measured by ``make arbiter-check`` on the revision's layout
-with the wires of the sign-off run below. Its worst path runs from
-``allow_one[0]`` to ``upper[54]``.
+The loop was measured by ``make arbiter-check`` on each layout with the
+wires of its sign-off run. The spare choice did not help the loop. Its
+worst path in the second layout runs from ``fill_grant[0]`` to
+``upper[57]`` through the patch's gates and does not start at a reclaim
+bit (the first layout's ran from ``allow_one[0]`` to ``upper[54]``). The
+loop is set by the depth of the patch's logic between the flags and the
+pointers, not by where the bits stand.
 
-Sign-off, by ``signoff run signoff/mmu.toml -D revision=reclaim --only
-frozen,goals,slack,electrical``:
+Sign-off of the second layout, by ``signoff run signoff/mmu.toml -D
+revision=reclaim --only frozen,goals,slack,electrical -j 2``, which shared
+the four threads with equivalence:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure or check
-     - Value
+     - First ECO layout
+     - Second ECO layout
    * - ``cells_added``
      - 597
+     - 585
    * - ``cells_moved``
      - 90
+     - 61
    * - ``cells_removed``
      - 354
+     - 349
    * - ``cells_resized``
      - 713
+     - 695
    * - ``nets_rerouted``
      - 8,411
+     - 8,614
    * - ``eco_cells``, added and moved (goal at most 400)
-     - 687, failed by 287
+     - 687
+     - 646
    * - frozen
      - pass, 5 of 5
-   * - slack
-     - fail: setup -8.440 ns at ss (``reclaim[0]`` to ``upper[54]``, 217
-       endpoints), recovery -0.205 ns at ss on the reset tree, which the
-       repair buffered; hold +0.091 ns
-   * - electrical
-     - fail: 250 pins over the slew limit at ss, worst ``eco_reclaim_54/B``
-       at 5.458 ns, and 12 over the capacitance limit, worst
-       ``reclaim[0]/Q`` at 420.6 fF
+     - pass, 5 of 5
+   * - Setup at ss (ns)
+     - -8.440, ``reclaim[0]`` to ``upper[54]``
+     - -15.779, ``address[10]`` to ``reclaim[2]``
+   * - Setup at tt (ns)
+     - met
+     - -2.195, the same path
+   * - Recovery at ss (ns)
+     - -0.205 on the reset tree
+     - met
+   * - Hold (ns)
+     - +0.091
+     - +0.093
+   * - Pins over the slew limit at ss
+     - 250, worst ``eco_reclaim_54/B`` at 5.458 ns
+     - 283, worst ``reclaim[2]/D`` at 21.98 ns
+   * - Pins over the capacitance limit at ss
+     - 12, worst ``reclaim[0]/Q`` at 420.6 fF
+     - 20, worst ``eco_reclaim_513/Y`` at 417.7 fF
    * - goals
-     - fail: ``eco_cells`` 687; the other goals' figures come from checks
-       that the run left out
+     - fail, ``eco_cells``
+     - fail, ``eco_cells``; the other goals' figures come from checks that
+       the run left out
 
 Checks
 ------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
+``make eco-equiv-reclaim NETLIST=build/eco/reclaim/flow/synth/mmu.v``
+(the revision's synthesis stages as hints) on the second layout ended
+INCONCLUSIVE (exit 2) with one failing point left, ``upper[67]``, where it
+had three on the first layout::
 
-   * - Check
-     - Result
-   * - ``make eco-equiv-reclaim``
-     - INCONCLUSIVE (exit 2), no relation found between the registers,
-       with 215 points of ``allow_one`` and ``allow_two`` undecided
-   * - The same with the revision's synthesis stages as hints
-       (``NETLIST=build/eco/reclaim/flow/synth/mmu.v``)
-     - INCONCLUSIVE (exit 2), with three failing points at
-       ``upper[16]``, ``upper[50]`` and ``upper[67]`` (the fill's ring
-       position of partitions 0, 2 and 3) and no trace at the ports
-   * - ``make eco-check-reclaim``
-     - 4 of 4 pass, on ``clock_tree_1_3_3_0_1`` with 14 registers
-   * - ``make test-eco-cuts-reclaim``
-     - the patch refuses a cut file with partition 1's charge given with
-       swapped pins (27 register inputs wrong), as it must
-   * - ``python3 scripts/eco_patch.py`` for overflow (``--whole``)
-     - writes the same patch as before the cuts, byte for byte
+    diagnosis: points that differ, with registers paired by name or behaviour (1): _50543_[67]:data
+    diagnosis: suspect: remap196305 (sky130_fd_sc_hd__nand2_1) net net192096, may have to be fed by net221457 in place of u_lookup_core.u_arbiter._1109_; a change here can mend all
 
-The failing points at the fill positions are open. The patch passed its own
-check on random words, but the base synthesis may rely on a relation
-between the flags and the fill's ring position that the reclaim grants do
-not keep. Until that is proved or disproved the patch must be taken as
-wrong.
+Not run on the second layout: ``make eco-check-reclaim``,
+``make eco-scan-reclaim``, ``make test-eco-cuts-reclaim`` and every
+sign-off check but frozen, goals, slack and electrical.
 
-``make eco-scan-reclaim`` passes (SCAN SHIFT PASS, 48 chains, chain 46 with
-642 flops). Not run: every sign-off check but frozen, goals, slack and
-electrical.
+Open
+----
 
-What would close it
--------------------
-
-The reclaim bits must take the arbiter's spare flops, near the loop, which
-needs a choice of spare by the critical loads rather than by all loads.
-Partition 3's pointer and budget need cuts at the base's own selects, or a
-base synthesis that keeps the flags. The failing fill positions must be
-explained before any further layout.
+* Partition 3's pointer differs from the revision at ``upper[67]``. The
+  remaining cuts and reused gates of partition 3 must be proved, or its
+  pointer and budget copied from the revision.
+* The bits' write path needs its data gate placed by the bit, or buffers
+  on the 1,100 um wire.
+* The patch (``eco_cells``) is above the goal of 400. Partition 3's pointer
+  and budget selects were not reduced.
+* The revision has not been laid out with the current cuts.
