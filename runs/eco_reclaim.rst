@@ -72,9 +72,13 @@ their states but still sets ``upper[67]``. The two selects of partition 3's
 pointer that the cut file had paired with the double flag (``~net210658``,
 ``~_1369_``) are not copies of it either, and they were dropped from the
 cuts after the second layout. A simulation of the patch without them
-(not laid out) still parts it from the revision at ``upper[67]`` in 9,733
-of 16,384 random completions of that state. Partition 3's pointer is
-therefore still wrong, and the patch must not be used.
+(not laid out) still sets ``upper[67]`` in that state, in each of 16,384
+random completions of it. The new logic of that pointer reads layout nets
+that the patch reuses because they equal revision nets on random words,
+among them ``u_lookup_core.u_arbiter._1109_``, which equivalence also names
+(below). The same proof is needed for reused nets as for cut copies.
+Partition 3's pointer is therefore still wrong, and the patch must not be
+used.
 
 Spare flops of the reclaim bits
 -------------------------------
@@ -221,8 +225,9 @@ Open
 ----
 
 * Partition 3's pointer differs from the revision at ``upper[67]``. The
-  remaining cuts and reused gates of partition 3 must be proved, or its
-  pointer and budget copied from the revision.
+  layout nets that the patch reuses must be proved equal to the revision's
+  nets, as the cut copies now are, or the pointer and budget copied from
+  the revision.
 * The bits' write path needs its data gate placed by the bit, or buffers
   on the 1,100 um wire.
 * The patch (``eco_cells``) is above the goal of 400. Partition 3's pointer
