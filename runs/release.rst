@@ -21,6 +21,12 @@ and ``--only bench,size,power,slack,routing``.
    * - Base
      - ``signoff run signoff/mmu.toml --release -j 8``
      - SIGNOFF PASS, 30 classes
+   * - Queue overflow
+     - ``signoff run signoff/mmu.toml -D revision=overflow --release -j 8``
+     - SIGNOFF PASS, 31 classes
+   * - Slot reclaim
+     - not run
+     - not signed off (``eco_reclaim.rst``)
 
 Base
 ----
@@ -43,3 +49,36 @@ order printed::
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS mmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Queue overflow
+--------------
+
+The first release run of the overflow revision failed two classes. Its
+mutants check caught 25 of 30 drawn mutants and 13 of 20 in control logic,
+under the bars of 85% and 70%, because the revision's own test had taken
+the place of the sets test, which reaches the main TLB's valid and owner
+bits. Its record check found nine figures that the revision's first record
+run (``--only bench,size,power,slack,routing``) had not written. The
+revision's test now shares a run with the sets test (specification,
+section ECO readiness), and a second record run added ``placement``,
+``frozen``, ``goals``, ``exceptions`` and ``constrained``. The second
+release run took 54 minutes on 8 cores. Some lines of its output, in the
+order printed::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 373 s
+    PASS  frozen       5 of 5 items passed, 654 s
+    PASS  electrical   19 of 19 items passed, 780 s
+    PASS  slack        45 of 45 items passed, 787 s
+    PASS  coverage     5 of 5 items passed, 1059 s
+    PASS  mutants      2 of 2 items passed, 1090 s
+    PASS  lvs          11 of 11 items passed, 2073 s
+    PASS  drc          3 of 3 items passed, 3231 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS mmu-overflow: 31 passed; not applicable: rebuilt, levels, faults
+
+The two mutants that survive are those that survive in the base's run.
