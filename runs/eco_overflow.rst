@@ -126,6 +126,11 @@ Checks
 
    * - Check
      - Result
+   * - ``signoff run signoff/mmu.toml -D revision=overflow --release``
+     - SIGNOFF PASS, 31 classes, after the revision's test came to share a
+       run with the sets test (``release.rst``)
+   * - The stage again with the final ECO scripts
+     - patch and final DEF equal to those signed off, byte for byte
    * - ``make eco-equiv-overflow``
      - EQUIVALENT (exit 0), with scan_en and test_mode at 0
    * - ``make eco-scan-overflow``
