@@ -34,3 +34,7 @@ Design review record
 Protocol models
    The two Murphi models of the lookup core, walkers and sequencer, how to
    run them, what they check and leave out, and the rules they changed.
+
+Release notes
+   What each release delivers, the commit and sign-off runs it rests on,
+   and what stays open.

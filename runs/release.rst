@@ -82,3 +82,26 @@ order printed::
     SIGNOFF PASS mmu-overflow: 31 passed; not applicable: rebuilt, levels, faults
 
 The two mutants that survive are those that survive in the base's run.
+
+Clean checkout
+--------------
+
+A clean checkout of commit 1c32aa0 beside the locked limits, with ``build/``
+linked to an empty folder, was rebuilt and signed off with ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` under an empty HOME. The flow was
+stopped once after its antenna stage and restarted with ``make gds
+ROUTE_CONGESTED=1``, so that its sign-off run would not overlap the
+overflow revision's. Its final DEF equals layout run 58's byte for byte
+(the GDS has the same size and differs in 3,486 bytes, which were not
+examined beyond that; GDS records carry their dates), and the sign-off run and the
+project's checks that ``make signoff`` adds gave::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        45 of 45 items passed, 691 s
+    PASS  mutants      2 of 2 items passed, 718 s
+    PASS  lvs          11 of 11 items passed, 1601 s
+    PASS  drc          3 of 3 items passed, 2989 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS mmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SCAN SHIFT PASS: 48 chains
