@@ -29,7 +29,7 @@ class Net:
 
 
 class Netlist:
-    """A flat netlist of library cells, as gatesyn and the router write it."""
+    """A flat netlist of library cells, as synthesis and the router write it."""
 
     def __init__(self, path, library):
         self.library = library
