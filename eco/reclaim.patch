@@ -36,130 +36,128 @@ diff -ruN a/rtl/mmu_lookup_arbiter.sv b/rtl/mmu_lookup_arbiter.sv
    output logic [15:0]      grant_a,
    output logic [15:0]      grant_b,
    output logic             grant_inval,
-@@ -117,6 +118,8 @@
+@@ -117,6 +118,11 @@
    logic [3:0][RING-1:0] second;
    logic [3:0]           has_one;
    logic [3:0]           has_two;
-+  logic [3:0]           spare_one;
-+  logic [3:0]           spare_two;
++  logic [3:0]           ready_one;
++  logic [3:0]           ready_two;
++  logic [3:0]           lane_one;
++  logic [3:0]           lane_two;
++  logic [1:0]           lane_turn;
  
    always_comb begin
      for (int p = 0; p < 4; p++) begin
-@@ -126,6 +129,8 @@
+@@ -124,11 +130,61 @@
+       choice[p] = ring_search(eligible[p], upper[p]);
+       first[p] = choice[p].first;
        second[p] = choice[p].second;
-       has_one[p] = allow_one[p] && !blocked && eligible[p] != '0;
-       has_two[p] = allow_two[p] && !blocked && several(eligible[p]);
-+      spare_one[p] = reclaim[p] && !allow_one[p] && !blocked && eligible[p] != '0;
-+      spare_two[p] = reclaim[p] && !allow_one[p] && !blocked && several(eligible[p]);
+-      has_one[p] = allow_one[p] && !blocked && eligible[p] != '0;
+-      has_two[p] = allow_two[p] && !blocked && several(eligible[p]);
++      ready_one[p] = !blocked && eligible[p] != '0;
++      ready_two[p] = !blocked && several(eligible[p]);
++      has_one[p] = lane_one[p] && ready_one[p];
++      has_two[p] = lane_two[p] && ready_two[p];
      end
    end
  
-@@ -165,8 +170,63 @@
-     end
-     for (int p = 0; p < 4; p++) begin
-       double[p] = lead[p] && !found_follow && has_two[p];
--      charge_one[p] = (lead[p] || follow[p]) && !double[p];
--      charge_two[p] = double[p];
-+    end
-+  end
-+
-+  // Give the lanes that the partitions in budget leave empty to spent
-+  // partitions with their reclaim bit set, found from the turn in the same
-+  // way. Whether a lane is left empty follows from has_one and has_two
-+  // alone, so this search runs beside the one above and the loop gains only
-+  // the final select, on allow_one, which is known at the start of the cycle.
-+  // A reclaimed grant is charged like any other, which leaves a spent budget
-+  // at 0.
-+  logic [3:0]  spare_lead;
-+  logic [3:0]  spare_follow;
-+  logic        found_spare_lead;
-+  logic        found_spare_follow;
-+  logic [1:0]  spare_lead_partition;
-+  logic [1:0]  spare_follow_partition;
-+  logic        none;
-+  logic        single;
-+  logic [3:0]  spare_take_lead;
-+  logic [3:0]  spare_take_follow;
-+  logic [3:0]  spare_take_double;
-+  logic [3:0]  take_lead;
-+  logic [3:0]  take_follow;
-+  logic [3:0]  take_double;
++  // Slot reclaim
++  // A spent partition with its reclaim bit set takes a lane that the
++  // partitions in budget leave empty. The lane assignment below is the
++  // base's, and the reclaiming partitions reach it through its inputs:
++  // lane_one and lane_two stand for allow_one and allow_two, and lane_turn
++  // for the turn pointer.
++  // - No partition in budget can take a grant: every spent partition with
++  //   reclaim set and an eligible requester joins the search from the turn,
++  //   which then leads, follows and doubles among them.
++  // - One partition in budget can take one grant: the first spent partition
++  //   from the turn with reclaim set and an eligible requester joins it, and
++  //   the search starts at the partition in budget, which so keeps the lead.
++  // - Otherwise the partitions in budget fill both lanes, and no partition
++  //   reclaims.
++  // A reclaimed grant goes through the same charge as any other, which
++  // leaves a spent budget at 0. The loop gains the choice between the three
++  // cases ahead of the lane assignment.
++  logic [3:0] in_one;
++  logic [3:0] in_two;
++  logic [3:0] spare_one;
++  logic [3:0] spare_lead;
++  logic       found_spare;
++  logic       none;
++  logic       single;
 +
 +  always_comb begin
++    for (int p = 0; p < 4; p++) begin
++      in_one[p] = allow_one[p] && ready_one[p];
++      in_two[p] = allow_two[p] && ready_two[p];
++      spare_one[p] = reclaim[p] && !allow_one[p] && ready_one[p];
++    end
 +    spare_lead = '0;
-+    spare_follow = '0;
-+    found_spare_lead = 1'b0;
-+    found_spare_follow = 1'b0;
-+    spare_lead_partition = turn;
-+    spare_follow_partition = turn;
++    found_spare = 1'b0;
 +    for (int step = 0; step < 4; step++) begin
-+      if (spare_one[2'(turn + 2'(step))]) begin
-+        if (!found_spare_lead) begin
-+          found_spare_lead = 1'b1;
-+          spare_lead_partition = 2'(turn + 2'(step));
-+          spare_lead[2'(turn + 2'(step))] = 1'b1;
-+        end else if (!found_spare_follow) begin
-+          found_spare_follow = 1'b1;
-+          spare_follow_partition = 2'(turn + 2'(step));
-+          spare_follow[2'(turn + 2'(step))] = 1'b1;
-+        end
++      if (spare_one[2'(turn + 2'(step))] && !found_spare) begin
++        found_spare = 1'b1;
++        spare_lead[2'(turn + 2'(step))] = 1'b1;
 +      end
 +    end
-+    none = has_one == '0;
-+    single = has_one != '0 && (has_one & (has_one - 4'd1)) == '0 && (has_one & has_two) == '0;
++    none = in_one == '0;
++    single = in_one != '0 && (in_one & (in_one - 4'd1)) == '0 && (in_one & in_two) == '0;
 +    for (int p = 0; p < 4; p++) begin
-+      spare_take_lead[p] = none && spare_lead[p];
-+      spare_take_follow[p] = (single && spare_lead[p]) || (none && spare_follow[p]);
-+      spare_take_double[p] = none && spare_lead[p] && !found_spare_follow && spare_two[p];
-+      take_lead[p] = allow_one[p] ? lead[p] : spare_take_lead[p];
-+      take_follow[p] = allow_one[p] ? follow[p] : spare_take_follow[p];
-+      take_double[p] = allow_one[p] ? double[p] : spare_take_double[p];
-+      charge_one[p] = allow_one[p] ? (lead[p] || follow[p]) && !double[p]
-+                                   : (spare_take_lead[p] || spare_take_follow[p]) && !spare_take_double[p];
-+      charge_two[p] = take_double[p];
-     end
-   end
- 
-@@ -180,8 +240,8 @@
-     pick_lead = '0;
-     pick_other = '0;
-     for (int p = 0; p < 4; p++) begin
--      pick_lead = pick_lead | (first[p] & {RING{lead[p]}});
--      pick_other = pick_other | (first[p] & {RING{follow[p]}}) | (second[p] & {RING{double[p]}});
-+      pick_lead = pick_lead | (first[p] & {RING{take_lead[p]}});
-+      pick_other = pick_other | (first[p] & {RING{take_follow[p]}}) | (second[p] & {RING{take_double[p]}});
-     end
-     lead_is_fill = pick_lead[FILL];
-   end
-@@ -198,9 +258,9 @@
-     end else begin
-       miss_grant <= pick_lead[15:0] | pick_other[15:0];
-       for (int p = 0; p < 4; p++) begin
--        fill_grant[p] <= (lead[p] && first[p][FILL])
--                      || (follow[p] && first[p][FILL])
--                      || (double[p] && second[p][FILL]);
-+        fill_grant[p] <= (take_lead[p] && first[p][FILL])
-+                      || (take_follow[p] && first[p][FILL])
-+                      || (take_double[p] && second[p][FILL]);
++      lane_one[p] = allow_one[p] || (reclaim[p] && (none || (single && spare_lead[p])));
++      lane_two[p] = allow_two[p] || (reclaim[p] && !allow_one[p] && none);
++    end
++    lane_turn = single ? {in_one[3] || in_one[2], in_one[3] || in_one[1]} : turn;
++  end
++
+   // Assign the lanes across partitions. The first partition from the turn
+   // pointer that can take a grant leads and gets its first candidate; the
+   // next such partition gets its first candidate as the other grant, and
+@@ -148,18 +204,18 @@
+     follow = '0;
+     found_lead = 1'b0;
+     found_follow = 1'b0;
+-    lead_partition = turn;
+-    follow_partition = turn;
++    lead_partition = lane_turn;
++    follow_partition = lane_turn;
+     for (int step = 0; step < 4; step++) begin
+-      if (has_one[2'(turn + 2'(step))]) begin
++      if (has_one[2'(lane_turn + 2'(step))]) begin
+         if (!found_lead) begin
+           found_lead = 1'b1;
+-          lead_partition = 2'(turn + 2'(step));
+-          lead[2'(turn + 2'(step))] = 1'b1;
++          lead_partition = 2'(lane_turn + 2'(step));
++          lead[2'(lane_turn + 2'(step))] = 1'b1;
+         end else if (!found_follow) begin
+           found_follow = 1'b1;
+-          follow_partition = 2'(turn + 2'(step));
+-          follow[2'(turn + 2'(step))] = 1'b1;
++          follow_partition = 2'(lane_turn + 2'(step));
++          follow[2'(lane_turn + 2'(step))] = 1'b1;
+         end
        end
      end
-   end
-@@ -215,8 +275,14 @@
-     end else begin
-       if (found_follow) begin
+@@ -207,7 +263,8 @@
+ 
+   // Move the turn past the last partition granted, and each partition's
+   // pointer past the last of its own requesters granted. The pointer is
+-  // kept as the mask of ring positions after that requester.
++  // kept as the mask of ring positions after that requester. Without a
++  // grant the turn stays, and lane_turn is then the turn itself.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       turn <= '0;
+@@ -217,6 +274,8 @@
          turn <= follow_partition + 2'd1;
-+      end else if (single && found_spare_lead) begin
-+        turn <= spare_lead_partition + 2'd1;
        end else if (found_lead) begin
          turn <= lead_partition + 2'd1;
-+      end else if (found_spare_follow) begin
-+        turn <= spare_follow_partition + 2'd1;
-+      end else if (found_spare_lead) begin
-+        turn <= spare_lead_partition + 2'd1;
++      end else begin
++        turn <= lane_turn;
        end
        for (int p = 0; p < 4; p++) begin
          if (charge_two[p]) begin
-@@ -302,7 +368,10 @@
+@@ -302,7 +361,10 @@
    end
  
    // Every grant, fill grants included, is charged to its own partition, and
@@ -171,7 +169,7 @@ diff -ruN a/rtl/mmu_lookup_arbiter.sv b/rtl/mmu_lookup_arbiter.sv
    logic [3:0][1:0] granted;
    logic [3:0][1:0] charged;
  
-@@ -325,9 +394,14 @@
+@@ -325,9 +387,14 @@
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
        granted[p] == charged[p]);
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -184,7 +182,7 @@ diff -ruN a/rtl/mmu_lookup_arbiter.sv b/rtl/mmu_lookup_arbiter.sv
 +      (limited && !allow_one[p] && budget_period != '0 && !period_wrap) |=> (remaining[p] == 8'd0));
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 -      (limited && budget_period != '0 && !period_wrap) |=> (remaining[p] == $past(remaining[p]) - 8'($past(granted[p]))));
-+      (granted[p] != 2'd0 && !allow_one[p]) |-> (reclaim[p] && (has_one & ~(take_lead | take_follow)) == '0));
++      (granted[p] != 2'd0 && !allow_one[p]) |-> (reclaim[p] && (in_one & ~(lead | follow)) == '0));
    end
  
    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant_a & grant_b) == '0);
@@ -233,12 +231,17 @@ diff -ruN a/rtl/mmu_reg_file.sv b/rtl/mmu_reg_file.sv
          end
        end
      end
-@@ -279,7 +282,7 @@
-         REG_TABLE_BASE_HI:  rdata = {24'd0, table_base[partition][39:32]};
-         REG_BUDGET:         rdata = {24'd0, budget[partition]};
-         REG_WAY_MASK:       rdata = {28'd0, way_mask[partition]};
--        REG_CTRL:           rdata = {31'd0, irq_enable[partition]};
-+        REG_CTRL:           rdata = {30'd0, reclaim[partition], irq_enable[partition]};
-         REG_FAULT_STATUS:   rdata = {25'd0, fault_count[partition]};
-         REG_FAULT_LO:       rdata = fault_head[partition][31:0];
-         REG_FAULT_HI:       rdata = fault_head[partition][63:32];
+@@ -297,8 +300,12 @@
+     .gated_clk   (rdata_clk)
+   );
+ 
++  // CTRL[1] reads the partition's reclaim bit
++  logic reclaim_read;
++  assign reclaim_read = partition_area && offset == REG_CTRL && reclaim[partition];
++
+   always_ff @(posedge rdata_clk) begin
+-    access_rdata <= rdata;
++    access_rdata <= rdata | {30'd0, reclaim_read, 1'b0};
+   end
+ 
+ endmodule
