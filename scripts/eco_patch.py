@@ -14,6 +14,7 @@ from collections import defaultdict
 WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 CLOCK_PINS = {"CLK", "GCLK", "clk0", "clk1"}
+SCAN_PINS = {"SCD", "SCE"}
 BUFFERS = re.compile(r"__(buf|clkbuf|dlygate|clkdlybuf|dlybuf)\w*_\d+$")
 
 
@@ -365,13 +366,14 @@ def cut_roots(netlist, nets, seed):
             index[first.signature(other)].append(other)
     found = {}
     for net in nets:
-        if not is_gate_output(netlist, net):
-            sys.exit(f"eco_patch: the cut {net} is no gate output")
+        if not is_gate_output(netlist, net) and not is_register_output(netlist, net):
+            sys.exit(f"eco_patch: the cut {net} is no gate or register output")
         value = first.signature(net)
         check = second.signature(net)
         if value in (0, MASK):
             sys.exit(f"eco_patch: the cut {net} is constant on random words")
         group = {other: False for other in index[value] if second.signature(other) == check}
+        group[net] = False
         group.update({other: True for other in index[value ^ MASK] if second.signature(other) == check ^ MASK})
         claims = [(net, other, inverted) for other, inverted in group.items() if other != net]
         held = prove_copies(netlist, claims)
@@ -478,6 +480,107 @@ def prove_copies(netlist, claims):
     return held
 
 
+def anchor_key(netlist, net):
+    """The name of the free input that a net stands for in a proof across both netlists, or None for a gate output."""
+    if net in ("const:0", "const:1"):
+        return net
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return None
+    if driver[0] == "port":
+        return "port:" + driver[1]
+    cell_type = netlist.cells[driver[1]][0]
+    if cell_type in netlist.library.cells and cell_type not in netlist.library.sequential:
+        return None
+    return f"cell:{driver[1]}:{driver[2]}"
+
+
+def prove_matches(layout, revision, claims, budget=1800):
+    """The claims (layout net, revision net, inverted) that hold for every value of registers, macros and ports.
+
+    Both netlists' cones read the same free inputs where their registers,
+    macros and ports pair by name, so a claim holds only if the layout net
+    computes the revision net's function from them in every state, reachable
+    or not. A layout net that agrees with a revision net on every random
+    draw can still differ in states that the draws rarely reach: such a
+    net, read by the patch, failed equivalence at partition 1's fill flag.
+    """
+    if not claims:
+        return set()
+    library = layout.library
+    wires = {}
+    body = []
+
+    def wire(side, netlist, net):
+        key = anchor_key(netlist, net)
+        if key == "const:0":
+            return "1'b0"
+        if key == "const:1":
+            return "1'b1"
+        name = key if key is not None else f"{side}:{net}"
+        if name not in wires:
+            wires[name] = f"w{len(wires)}"
+        return wires[name]
+
+    driven = set()
+    for side, netlist, nets in (("l", layout, {claim[0] for claim in claims}),
+                                ("r", revision, {claim[1] for claim in claims})):
+        if side == "r" and hasattr(netlist, "cut_words"):
+            sys.exit("eco_patch: the proof of matches takes the revision's own netlist, without cuts")
+        for name in sorted(logic_cone(netlist, nets)):
+            cell_type, connections = netlist.cells[name]
+            for pin in sorted(library.outputs(cell_type)):
+                if pin not in connections or library.cells[cell_type][pin][1] is None:
+                    continue
+                expression = liberty_to_python(library.cells[cell_type][pin][1]).replace("(MASK^", "(~")
+                expression = re.sub(r"v\['(\w+)'\]",
+                                    lambda match: wire(side, netlist, connections.get(match.group(1), "const:0")),
+                                    expression).replace("MASK", "1'b1")
+                output = wire(side, netlist, connections[pin])
+                body.append(f"  assign {output} = {expression};")
+                driven.add(output)
+    ordered = sorted(claims)
+    for index, (layout_net, revision_net, inverted) in enumerate(ordered):
+        complement = " ^ 1'b1" if inverted else ""
+        body.append(f"  assign d{index} = {wire('l', layout, layout_net)} ^ {wire('r', revision, revision_net)}{complement};")
+    inputs = sorted(name for name in wires.values() if name not in driven)
+    ports = inputs + [f"d{index}" for index in range(len(ordered))]
+    text = [f"module cone({', '.join(ports)});"]
+    text += [f"  input {item};" for item in inputs]
+    text += [f"  output d{index};" for index in range(len(ordered))]
+    text += [f"  wire {name};" for name in sorted(driven)]
+    text += body + ["endmodule", ""]
+    with tempfile.TemporaryDirectory() as folder:
+        source = os.path.join(folder, "cone.v")
+        script = os.path.join(folder, "prove.ys")
+        open(source, "w").write("\n".join(text))
+        commands = [f"read_verilog {source}", "hierarchy -top cone", "opt_clean"]
+        for index in range(len(ordered)):
+            commands += [f"log claim {index}", f"sat -prove d{index} 0"]
+        open(script, "w").write("\n".join(commands) + "\n")
+        try:
+            result = subprocess.run(["yosys", "-s", script], capture_output=True, text=True, timeout=budget)
+        except subprocess.TimeoutExpired:
+            sys.exit(f"eco_patch: the proof of {len(ordered)} matches did not end within {budget} s")
+    if result.returncode:
+        sys.exit("eco_patch: Yosys could not prove the matches:\n" + result.stderr[-2000:])
+    held = set()
+    current = None
+    answered = 0
+    for line in (result.stdout + result.stderr).splitlines():
+        match = re.match(r"claim (\d+)$", line.strip())
+        if match:
+            current = int(match.group(1))
+        elif current is not None and "SAT proof finished" in line:
+            answered += 1
+            if "SUCCESS" in line:
+                held.add(ordered[current])
+            current = None
+    if answered != len(ordered):
+        sys.exit(f"eco_patch: Yosys answered {answered} of {len(ordered)} proofs of matches")
+    return held
+
+
 def cut_netlist(netlist, roots, source, flags=None):
     """A copy of a netlist whose loads of each root read the word of its cut instead.
 
@@ -503,6 +606,9 @@ def cut_netlist(netlist, roots, source, flags=None):
         cut.cut_words[pseudo] = (name, inverted)
         for cell, pin in netlist.loads.get(net, []):
             cell_type, connections = cut.cells[cell]
+            # The scan chain shifts the register itself
+            if cell_type in netlist.library.sequential and pin in SCAN_PINS:
+                continue
             outputs = [item for out, item in connections.items() if out in netlist.library.outputs(cell_type)]
             if any(flags.get(item, name) != name for item in outputs):
                 continue
@@ -583,8 +689,10 @@ def main():
     # net.
     plain_layout = layout
     plain_revision = revision
+    scan_kept = []
     if arguments.cuts:
         pairs, rewrites = read_cuts(arguments.cuts)
+        pairs = [(resolve_pin(layout, layout_net), revision_net) for layout_net, revision_net in pairs]
         revision = rewrite_netlist(revision, rewrites)
         print(f"eco_patch: {len(pairs)} cuts, {len(rewrites)} revision nets given anew", flush=True)
         layout_found = cut_roots(layout, [net.lstrip("~") for net, _ in pairs], arguments.seed)
@@ -613,6 +721,24 @@ def main():
             revision_flags.update(dict.fromkeys(revision_found[revision_net, "group"], revision_net))
         layout = cut_netlist(layout, layout_roots, plain_revision, layout_flags)
         revision = cut_netlist(revision, revision_roots, plain_revision, revision_flags)
+        # A scan chain that runs through a copy of a cut register, a buffer
+        # behind it, would shift the revision's net once the copy's input
+        # moves: its scan input takes the register's own output instead.
+        for layout_net, _ in pairs:
+            root = layout_net.lstrip("~")
+            if not is_register_output(plain_layout, root):
+                continue
+            for member, inverted in layout_found[root, "group"].items():
+                if member == root:
+                    continue
+                for cell, pin in plain_layout.loads.get(member, []):
+                    if plain_layout.cells[cell][0] in library.sequential and pin in SCAN_PINS:
+                        if inverted:
+                            sys.exit(f"eco_patch: the scan input {cell}/{pin} reads the complement of the cut {root}")
+                        scan_kept.append((cell, pin, root))
+        if scan_kept:
+            print(f"eco_patch: {len(scan_kept)} scan inputs behind copies of cut registers take the register's output",
+                  flush=True)
     old = Simulator(layout, arguments.seed)
     new = Simulator(revision, arguments.seed)
 
@@ -664,8 +790,32 @@ def main():
         for (name, pin), count in sorted(groups.items()):
             print(f"debug: changed {name}/{pin}: {count}")
 
-    # Move the loads of the layout's cut nets to the revision's nets
+    # The cuts hold only if the logic behind them, which the patch keeps,
+    # computes what the revision computes from the cut words
     moved = getattr(layout, "moved", {})
+    if arguments.cuts:
+        behind = set()
+        stack = []
+        for cell, _ in moved:
+            cell_type, connections = layout.cells[cell]
+            stack.extend(net for pin, net in connections.items() if pin in library.outputs(cell_type))
+        while stack:
+            net = stack.pop()
+            if net in behind:
+                continue
+            behind.add(net)
+            for load, _ in layout.loads.get(net, []):
+                load_type, connections = layout.cells[load]
+                if load_type in library.cells and load_type not in library.sequential:
+                    stack.extend(item for pin, item in connections.items() if pin in library.outputs(load_type))
+        broken = sorted(f"{name}/{pin}" if name else pin for name, pin, _ in points
+                        if (layout.cells[name][1].get(pin) if name else pin) in behind)
+        if broken:
+            sys.exit(f"eco_patch: the cuts do not hold: behind them the layout differs from the revision at "
+                     f"{len(broken)} inputs, " + ", ".join(broken[:8]))
+        print(f"eco_patch: the cuts hold: no changed input lies among the {len(behind)} nets behind them", flush=True)
+
+    # Move the loads of the layout's cut nets to the revision's nets
     if moved:
         changing = {(name, pin) for name, pin, _ in points}
         points.extend((cell, pin, pseudo) for (cell, pin), (_, pseudo) in sorted(moved.items())
@@ -678,9 +828,20 @@ def main():
     distrust = set()
     if arguments.whole:
         distrust = {net for net in revision.driver if is_gate_output(revision, net)}
+    refused = set()
     for attempt in range(1, 9):
         patch = build_patch(arguments, library, layout, revision, old, new, by_signature, points, new_registers,
-                            blacklist, distrust)
+                            blacklist, distrust, frozenset(refused))
+        # Prove every layout net that the patch reads for a revision net
+        held = prove_matches(plain_layout, plain_revision, patch["claims"])
+        failed = patch["claims"] - held
+        print(f"eco_patch: attempt {attempt}: {len(held)} of {len(patch['claims'])} matched nets proved", flush=True)
+        if failed:
+            for layout_net, revision_net, inverted in sorted(failed)[:10]:
+                print(f"eco_patch: {layout_net} agrees with {'the complement of ' if inverted else ''}{revision_net} "
+                      "on random words but not in every state", flush=True)
+            refused |= failed
+            continue
         wrong = check_patch(arguments, library, plain_layout, plain_revision, patch)
         print(f"eco_patch: attempt {attempt}: {len(patch['cells'])} new gates, {len(patch['reused'])} gates reused, "
               f"{len(wrong)} register inputs wrong in the check", flush=True)
@@ -701,6 +862,7 @@ def main():
         distrust |= doubted
     else:
         sys.exit("eco_patch: no patch passed the check")
+    patch["changes"].extend((cell, pin, ("old", [root])) for cell, pin, root in scan_kept)
     write_patch(arguments, layout, new_registers, patch)
 
 
@@ -731,6 +893,25 @@ def anchor_twin(layout, driver):
     return cell[1].get(driver[2])
 
 
+def is_register_output(netlist, net):
+    driver = netlist.driver.get(net)
+    if not driver or driver[0] != "cell":
+        return False
+    return netlist.cells[driver[1]][0] in netlist.library.sequential
+
+
+def resolve_pin(netlist, token):
+    """The net of a token that names a cell's pin as CELL/PIN, or the token itself."""
+    complement = "~" if token.startswith("~") else ""
+    name = token.lstrip("~")
+    if "/" in name:
+        cell, pin = name.rsplit("/", 1)
+        if cell not in netlist.cells or pin not in netlist.cells[cell][1]:
+            sys.exit(f"eco_patch: no pin {name} in the netlist")
+        name = netlist.cells[cell][1][pin]
+    return complement + name
+
+
 def is_gate_output(netlist, net):
     driver = netlist.driver.get(net)
     if not driver or driver[0] != "cell":
@@ -743,8 +924,14 @@ def base_kind(cell_type):
     return re.sub(r"_\d+$", "", cell_type)
 
 
-def build_patch(arguments, library, layout, revision, old, new, by_signature, points, new_registers, blacklist, distrust):
-    """Realize each changed input from the layout's nets, its gates with new inputs, or copies of the revision's."""
+def build_patch(arguments, library, layout, revision, old, new, by_signature, points, new_registers, blacklist, distrust,
+                refused=frozenset()):
+    """Realize each changed input from the layout's nets, its gates with new inputs, or copies of the revision's.
+
+    Each layout net taken for a revision net is a claim, which the caller
+    proves (prove_matches); refused holds the claims that failed.
+    """
+    claims = set()
     cells = []
     nets = []
     reused = {}
@@ -889,8 +1076,13 @@ def build_patch(arguments, library, layout, revision, old, new, by_signature, po
     new_check = Simulator(revision, arguments.seed + 1)
 
     def confirm(layout_net, revision_net, inverted):
+        if (layout_net, revision_net, inverted) in refused:
+            return False
         expected = new_check.signature(revision_net) ^ (MASK if inverted else 0)
-        return old_check.signature(layout_net) == expected
+        if old_check.signature(layout_net) != expected:
+            return False
+        claims.add((layout_net, revision_net, inverted))
+        return True
 
     def realize(net, hint=None, limit=64):
         if hint is not None and net not in hints:
@@ -1023,7 +1215,7 @@ def build_patch(arguments, library, layout, revision, old, new, by_signature, po
             for layout_net in value[1]:
                 matched[layout_net].add(revision_net)
     return {"cells": cells, "nets": nets, "reused": reused, "changes": changes, "registers": registers,
-            "matched": matched, "realized": realized}
+            "matched": matched, "realized": realized, "claims": claims}
 
 
 def patched_netlist(layout, patch):
