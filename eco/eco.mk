@@ -5,6 +5,8 @@
 # defines, which add its own runs. The combined revision checks that both
 # patches apply and work together.
 ECO_DIR := build/eco
+# The base's layout, which the revisions' stages name as ECO_BASE
+ECO_BASE ?= $(BUILD)
 ECO_REVISIONS := reclaim overflow both
 ECO_PATCHES := eco/reclaim.patch eco/overflow.patch
 
@@ -76,13 +78,13 @@ eco_patch_options_overflow := --whole
 # both pipes' request multiplexers, then matches the layout's and stays.
 eco_patch_options_reclaim := --cuts eco/reclaim.cuts
 ECO_MACRO_OUTPUTS := $(foreach macro,$(SRAMS),$(macro):dout0 $(macro):dout1)
-$(ECO_DIR)/%/flow/patch.tcl: $(ECO_DIR)/%/flow/synth/$(TOP).v $(BUILD)/6_final.v scripts/eco_patch.py $(wildcard eco/*.cuts)
+$(ECO_DIR)/%/flow/patch.tcl: $(ECO_DIR)/%/flow/synth/$(TOP).v $(ECO_BASE)/6_final.v scripts/eco_patch.py $(wildcard eco/*.cuts)
 	mkdir -p $(ECO_DIR)/$*/flow/logs
-	set -o pipefail; $(PYTHON) scripts/eco_patch.py --layout $(BUILD)/6_final.v --revision $< --liberty $(SLOW_LIB) \
+	set -o pipefail; $(PYTHON) scripts/eco_patch.py --layout $(ECO_BASE)/6_final.v --revision $< --liberty $(SLOW_LIB) \
 		--macro-outputs $(ECO_MACRO_OUTPUTS) --skip-ports 'scan_out*' --prefix eco_$* $(eco_patch_options_$*) --out $@ \
 		2>&1 | tee $(ECO_DIR)/$*/flow/logs/patch.log
 
-# The patch's check must refuse cuts whose charge is given wrongly
+# The patch's check must refuse cuts that pair the wrong partitions
 test-eco-cuts-reclaim: $(ECO_DIR)/reclaim/flow/synth/$(TOP).v $(BUILD)/6_final.v scripts/eco_patch.py
 	mkdir -p $(ECO_DIR)/reclaim/checks
 	if $(PYTHON) scripts/eco_patch.py --layout $(BUILD)/6_final.v --revision $< --liberty $(SLOW_LIB) \
@@ -91,7 +93,7 @@ test-eco-cuts-reclaim: $(ECO_DIR)/reclaim/flow/synth/$(TOP).v $(BUILD)/6_final.v
 		> $(ECO_DIR)/reclaim/checks/swapped.log 2>&1; then \
 		echo "eco_patch took a charge with its pins swapped"; exit 1; fi
 	grep -m1 'differs from the revision' $(ECO_DIR)/reclaim/checks/swapped.log
-	@echo "eco_patch refused the swapped charge, as it must"
+	@echo "eco_patch refused the swapped budget flags, as it must"
 
 # The ECO stage on the base's final database, then the base's antenna, fill
 # and GDS steps on its result, all in the revision's folder
@@ -101,12 +103,18 @@ ECO_HOOKS := tools/eco_hooks.tcl
 # The reclaim bits feed the arbiter's loop and the register read data, so
 # they take their spares by the loads toward the arbiter's registers.
 eco_spare_toward_reclaim := u_lookup_core.u_arbiter.*
+# The reclaim bits stand by the arbiter and also feed the register read
+# data, 1,100 um away, so the reclaim revision buffers its patch's nets
+# ahead of routing (flow/eco_layout.tcl). The overflow revision, whose
+# routed repair left no net over a limit, was signed off without that step
+# and keeps its layout.
+eco_buffer_patch_reclaim := 1
 # The stages' own make takes the revision's netlist and patch as built
-# here. Its synthesis rule lacks the revision's options and would replace
-# the netlist that the patch was cut from.
+# here. It is given the revision's synthesis options too, so that the
+# content stamp of synthesis stays the one that made the netlist.
 eco-layout-%: $(ECO_DIR)/%/flow/patch.tcl
 	$(MAKE) --no-print-directory -o $(ECO_DIR)/$*/flow/synth/$(TOP).v -o $(ECO_DIR)/$*/flow/patch.tcl \
-		eco-layout-stages BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) ECO_NAME=$* \
+		eco-layout-stages BUILD=$(ECO_DIR)/$*/flow VIEWS=$(VIEWS) ECO_NAME=$* $(eco_synth_$*) \
 		ECO_BASE=$(BUILD) NETLIST=$(ECO_DIR)/$*/flow/synth/$(TOP).v RTL="$(call eco_rtl,$*)" FLOW_HOOKS=$(ECO_HOOKS)
 
 # Clock leaves and scan chains of a revision's new registers, which the
@@ -137,6 +145,20 @@ eco-equiv-%: RTL = $(call eco_rtl,$*)
 eco-equiv-%: $(ECO_DIR)/%/flow/6_final.v $(NETLIST)
 	$(call equivalence,$<,$(ECO_DIR)/$*/flow/equiv)
 
+# The patch alone, applied to the base's final database by the ECO stage,
+# which stops before placement, then proved equal to the revision's RTL as
+# the routed netlist is. This takes minutes, where a layout takes a quarter
+# of an hour.
+eco-patch-equiv-%: RTL = $(call eco_rtl,$*)
+eco-patch-equiv-%: $(ECO_DIR)/%/flow/patch.tcl $(NETLIST)
+	mkdir -p $(ECO_DIR)/$*/patch_check
+	$(FLOW_ENV) FLOW_BUILD=$(ECO_DIR)/$*/patch_check FLOW_ECO_BASE=$(BUILD)/6_final.odb FLOW_ECO_PATCH=$< \
+		FLOW_ECO_SPARE_TOWARD='$(eco_spare_toward_$*)' FLOW_ECO_NETLIST=$(ECO_DIR)/$*/patch_check/patched.v \
+		$(PNR_TOOL) -threads $(THREADS) -no_splash -exit flow/eco_layout.tcl > $(ECO_DIR)/$*/patch_check/patch.log 2>&1 || \
+		{ tail -20 $(ECO_DIR)/$*/patch_check/patch.log; exit 1; }
+	grep '^eco: .*patched netlist' $(ECO_DIR)/$*/patch_check/patch.log
+	$(call equivalence,$(ECO_DIR)/$*/patch_check/patched.v,$(ECO_DIR)/$*/patch_check/equiv)
+
 # Scan shift through the revision's chains, on its routed netlist
 eco-scan-%: $(ECO_DIR)/%/flow/6_final.v
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$< SCAN_DIR=$(ECO_DIR)/$*/checks/scan
@@ -152,6 +174,7 @@ $(eval $(call content_stamp,eco_layout,$(ECO_BASE)/6_final.def $(BUILD)/patch.tc
 $(BUILD)/5_3_eco.odb: export FLOW_ECO_BASE = $(ECO_BASE)/6_final.odb
 $(BUILD)/5_3_eco.odb: export FLOW_ECO_PATCH = $(BUILD)/patch.tcl
 $(BUILD)/5_3_eco.odb: export FLOW_ECO_SPARE_TOWARD = $(eco_spare_toward_$(ECO_NAME))
+$(BUILD)/5_3_eco.odb: export FLOW_ECO_BUFFER_PATCH = $(eco_buffer_patch_$(ECO_NAME))
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco_layout
 	$(call layout_stage,flow/eco_layout.tcl,$(BUILD)/logs/5_3_eco.log)
 eco-layout-stages: $(BUILD)/5_3_eco.odb

@@ -77,6 +77,39 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The clock root of a register, through the tree's buffers, inverters and
+# clock gates and also through the delay cells that the balance of the
+# branches added. The scan stitching's own tracer stops at those, since
+# none stands in the tree when the chains are stitched, and a register
+# behind one read as outside every chain of clk.
+proc eco_clock_root {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {lclkp} $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {__(clk)?(buf|inv|dlybuf|dlygate|dlymetal)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
 # Check that each new register hangs on the nearest leaf of its clock and
 # gate, or on one within the leaf span, with room left, and sits in a chain
 # of that clock
@@ -124,7 +157,7 @@ foreach name $registers {
     if {$load > $limit} {
         lappend reasons "leaf over $limit registers"
     }
-    if {!$chained || [scan_clock_root $flop] ne "clk"} {
+    if {!$chained || [eco_clock_root $flop] ne "clk"} {
         lappend reasons "not in a scan chain of its clock"
     }
     if {[llength $reasons]} {

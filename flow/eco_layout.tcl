@@ -226,11 +226,17 @@ foreach choice $choices {
 
 # Give each new register a spare flop of its kind near its logic
 # The spare is swapped in place for its scan twin under the register's name,
-# keeps its clock leaf, and joins the scan chain of the nearest flop.
+# keeps its clock leaf, and joins the scan chain of the nearest flop. A
+# spare of another drive strength serves, and the register takes the
+# spare's strength, so that the swap keeps its footprint.
+proc cell_kind {master} {
+    regsub {_[0-9]+$} $master {} kind
+    return $kind
+}
 proc spare_flops {master} {
     set found {}
     foreach inst [$::block getInsts] {
-        if {[string match spare_* [$inst getName]] && [[$inst getMaster] getName] eq $master} {
+        if {[string match spare_* [$inst getName]] && [cell_kind [[$inst getMaster] getName]] eq [cell_kind $master]} {
             lappend found $inst
         }
     }
@@ -239,15 +245,20 @@ proc spare_flops {master} {
 
 # A revision can name the registers whose paths are critical
 # (FLOW_ECO_SPARE_TOWARD, a name pattern). A new register then takes its
-# spare by the loads that lead to them alone, so that a slow load elsewhere
-# (a register read path) does not pull it away from the loop.
+# spare by the registers of that name that its loads lead to, so that a
+# slow load elsewhere (a register read path) does not pull it away from the
+# loop. The new gates in between stand where their nets lead, which the
+# register's own place still changes, so the registers that they reach give
+# the place: by the new gates alone, one reclaim bit took a spare 1,150 um
+# from the arbiter.
 set spare_toward ""
 if {[info exists env(FLOW_ECO_SPARE_TOWARD)]} {
     set spare_toward $env(FLOW_ECO_SPARE_TOWARD)
 }
-proc leads_to {start pattern} {
+proc reached_registers {start pattern} {
     set queue [list $start]
     set seen [dict create $start 1]
+    set found {}
     while {[llength $queue] && [dict size $seen] < 20000} {
         set queue [lassign $queue inst]
         foreach iterm [$inst getITerms] {
@@ -258,7 +269,7 @@ proc leads_to {start pattern} {
                 dict set seen $next 1
                 if {[[$next getMaster] isSequential] || [[$next getMaster] isBlock]} {
                     if {[string match $pattern [$next getName]]} {
-                        return 1
+                        lappend found $next
                     }
                     continue
                 }
@@ -266,16 +277,12 @@ proc leads_to {start pattern} {
             }
         }
     }
-    return 0
+    return $found
 }
 
 set enable_pins {}
 foreach register $registers {
     lassign $register register_name master q_net pins
-    set twin [scan_twin $master]
-    if {$twin eq ""} {
-        error "eco: $master has no scan twin"
-    }
 
     # Find where the register's loads are
     set xs {}
@@ -290,14 +297,23 @@ foreach register $registers {
     if {$spare_toward ne ""} {
         set critical_xs {}
         set critical_ys {}
+        set toward 0
+        set reached [dict create]
         foreach iterm [[find_net $q_net] getITerms] {
-            if {[leads_to [$iterm getInst] $spare_toward]} {
-                lassign [[$iterm getInst] getLocation] cx cy
-                lappend critical_xs $cx
-                lappend critical_ys $cy
+            set found [reached_registers [$iterm getInst] $spare_toward]
+            if {[llength $found]} {
+                incr toward
+            }
+            foreach target $found {
+                dict set reached $target 1
             }
         }
-        puts "eco: $register_name has [llength $critical_xs] of [llength $xs] loads toward $spare_toward"
+        foreach target [dict keys $reached] {
+            lassign [$target getLocation] cx cy
+            lappend critical_xs $cx
+            lappend critical_ys $cy
+        }
+        puts "eco: $register_name has $toward of [llength $xs] loads toward $spare_toward, which reach [llength $critical_xs] of its registers"
         if {[llength $critical_xs]} {
             set xs $critical_xs
             set ys $critical_ys
@@ -321,6 +337,10 @@ foreach register $registers {
         error "eco: no spare $master left for $register_name"
     }
     set spare_name [$spare getName]
+    set twin [scan_twin [[$spare getMaster] getName]]
+    if {$twin eq ""} {
+        error "eco: [[$spare getMaster] getName] has no scan twin"
+    }
     set clock_net [[$spare findITerm CLK] getNet]
     set location [$spare getLocation]
     set orient [$spare getOrient]
@@ -385,6 +405,24 @@ foreach register $registers {
     puts [format "eco: %s joins the chain ahead of %s, %.1f um away" [$flop getName] [$next getName] [expr {$best / double($dbu)}]]
 }
 
+# Where the revision names a critical loop, the new registers now stand by
+# it, away from where the new gates were put while the registers had no
+# place. The new gates are put again where their nets lead, so that a gate
+# on a register's output does not stay by the register's other loads: one
+# such gate of a reclaim bit stood about 1,000 um from the arbiter and took
+# six buffers on its way there.
+if {$spare_toward ne ""} {
+    for {set round 0} {$round < 4} {incr round} {
+        foreach inst $new_cells {
+            if {[dict exists $starts [$inst getName]] || [[$inst getMaster] isSequential]} continue
+            set place [connected_middle $inst]
+            if {$place ne ""} {
+                $inst setLocation {*}$place
+            }
+        }
+    }
+}
+
 # Remove the logic that no longer drives anything
 # Only cells behind the disconnected nets are looked at, so that spares,
 # whose outputs are open by design, stay.
@@ -436,6 +474,14 @@ while {[llength $queue]} {
 puts "eco: $removed cells removed that drove nothing"
 global_connect
 
+# A check of the patch alone stops here, with the patched netlist, before
+# any cell is placed or routed
+if {[info exists env(FLOW_ECO_NETLIST)] && $env(FLOW_ECO_NETLIST) ne ""} {
+    write_verilog -remove_cells $fill_cells $env(FLOW_ECO_NETLIST)
+    puts "eco: patched netlist written to $env(FLOW_ECO_NETLIST), before placement"
+    exit
+}
+
 # Legalize the new and swapped cells with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
@@ -450,6 +496,80 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Buffer the patch's nets ahead of routing, where the revision asks for it
+# (FLOW_ECO_BUFFER_PATCH)
+# A new register can stand far from some of its loads, as a reclaim bit by
+# the arbiter does from the register read data, and the routed repair left
+# such nets unbuffered at slews of 6 ns. The design repair runs here on
+# wires estimated from the placement, with only the nets that the patch
+# touched open to it: every other net is held by dont_touch for its course,
+# so that the base's nets stay as they are. Its buffers are then legalized
+# with every other cell locked, and routed with the patch's nets.
+set eco_settings_file [file join [file dirname [info script]] eco_settings.tcl]
+proc eco_buffer_patch {} {
+    global block touched new_cells eco_settings_file
+    source $eco_settings_file
+    set open_nets [dict create]
+    foreach net_name $touched {
+        dict set open_nets $net_name 1
+    }
+    foreach inst $new_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set open_nets [$net getName] 1
+            }
+        }
+    }
+    set held {}
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        if {[dict exists $open_nets [$net getName]]} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        } elseif {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    estimate_parasitics -placement
+    repair_design -slew_margin $::eco_patch_slew_margin -cap_margin $::eco_patch_cap_margin
+    foreach net $held {
+        $net setDoNotTouch 0
+    }
+    set buffered {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            lappend buffered $inst
+            lappend new_cells $inst
+        }
+    }
+    puts "eco: [llength $buffered] cells added by the repair of the patch's nets before routing, [dict size $open_nets] nets open to it"
+    if {[llength $buffered]} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $buffered $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        join_regions
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+    }
+}
+if {[info exists env(FLOW_ECO_BUFFER_PATCH)] && $env(FLOW_ECO_BUFFER_PATCH) eq "1"} {
+    eco_buffer_patch
+}
 
 # Route the nets that the patch touched
 set rerouted 0
