@@ -1228,8 +1228,8 @@ database in ``build/flow``, and writes ``synth/mmu.v``, ``6_final.odb``,
 
 #. The revision's RTL is synthesized with the base's script and options.
    A revision can keep modules whole and read constraints of its own. The
-   reclaim revision keeps the arbiter whole and its lane flags as nets
-   (``eco/reclaim.sdc``).
+   reclaim revision keeps the arbiter whole and the inputs of its lane
+   assignment as nets (``eco/reclaim.sdc``).
 #. ``scripts/eco_patch.py`` computes the patch. It simulates the base's
    routed netlist and the revision's netlist on the same random words at
    every register output, macro output and input port, which pair by name,
@@ -1240,82 +1240,84 @@ database in ``build/flow``, and writes ``synth/mmu.v``, ``6_final.odb``,
    Nets that looked equal are confirmed on a second draw, and the patched
    netlist is checked on a third draw before the patch is written.
 #. A revision can give cuts (``eco/NAME.cuts``), each a net of the base
-   layout paired with the revision's net that takes its place. The loads
-   of the layout net, and of every other layout net with its function or
-   its complement, read the revision's value in the simulation and move to
-   the revision's net in the patch. Every such net is first proved equal to
-   the cut with the SAT solver of Yosys, because repair made nets that agree
-   with a flag on every random draw and differ from it in rare states. A net
-   that fails the proof keeps its loads. Logic behind the cut that the layout
-   computes in the same way then matches and stays, and only the cut's own
-   cone is built. A cut file can also give a revision net anew as one gate
-   on cut nets, where the revision computes the same function in another
-   way. The check on the third draw compares the patched layout with the
-   revision's own netlist, without cuts, and ``make test-eco-cuts-reclaim``
-   shows it refusing a cut file with the pins of one such gate swapped.
+   layout, or a register's output named as ``REGISTER/Q``, paired with the
+   revision's net that takes its place. The loads of the layout net, and of
+   every other layout net with its function or its complement, read the
+   revision's value in the simulation and move to the revision's net in the
+   patch; a scan chain's input keeps the register's own value. Every such
+   net is first proved equal to the cut with the SAT solver of Yosys,
+   because repair made nets that agree with a flag on every random draw and
+   differ from it in rare states. A net that fails the proof keeps its
+   loads. Logic behind the cut that the layout computes in the same way
+   then matches and stays, and only the cut's own cone is built. The cuts
+   hold only where no register, macro or output input behind them changes
+   function: the patch stops if one does, and ``make test-eco-cuts-reclaim``
+   shows it refusing a cut file with the budget flags of two partitions
+   swapped. A cut file can also give a revision net anew as one gate on cut
+   nets, where the revision computes the same function in another way. The
+   check on the third draw compares the patched layout with the revision's
+   own netlist, without cuts.
+#. ``make eco-patch-equiv-NAME`` applies the patch to the base's database
+   as the ECO stage does, stops before placement, and proves the patched
+   netlist equal to the revision's RTL with the same equivalence job as the
+   routed netlist, in minutes and before any layout.
 #. ``flow/eco_layout.tcl`` opens the base's database, removes the fillers
    and applies the patch. New gates start at the place of the layout gate
    that they stand for, or in the middle of the cells that their nets
    reach, and each input takes the nearest of the nets that carry its
    function. Each new register takes the spare flop nearest its loads,
    or, where the revision names the registers of a critical loop
-   (``eco_spare_toward_NAME`` in ``eco/eco.mk``), nearest the loads that
-   lead to them. The spare is swapped in place for its scan twin under the
+   (``eco_spare_toward_NAME`` in ``eco/eco.mk``), nearest those of them
+   that its loads reach. A spare of another drive strength serves, and the
+   register takes the spare's strength. The spare is swapped in place for its scan twin under the
    register's name, keeps the clock leaf that the tree gave it, and joins
    the scan chain of the nearest flop of ``clk``, ahead of that flop. Gates that drive
    nothing after the patch are removed.
-#. The new and swapped cells are legalized with every other cell locked,
-   the touched nets are routed again, incrementally, and the routed repair
-   runs as in the base flow.
+#. The new and swapped cells are legalized with every other cell locked.
+   Where the revision asks for it (``eco_buffer_patch_NAME``), the design
+   repair then buffers the patch's nets on wires estimated from the
+   placement, with every other net held by dont_touch, and its buffers are
+   legalized in the same way. The touched nets are routed again,
+   incrementally, and the routed repair runs as in the base flow.
 #. The base's antenna, fill and GDS steps follow in the revision's folder.
 
 The SRAMs, the grid, the clock tree, the pins and the outline are not
 touched. ``make eco-check-NAME`` checks that every new register hangs on
 a clock leaf buffer of its clock and gate, the nearest or one within the
 leaf span of 200 um, with at most 16 registers on that leaf, and that it
-sits in a chain of ``clk``, which the [frozen] figures do not show. ``make
+sits in a chain of ``clk``, traced through the tree's buffers, gates and
+the delay cells of the branch balance, which the [frozen] figures do not
+show. ``make
 eco-equiv-NAME`` proves the routed netlist equal to the revision's RTL, and
 ``make eco-scan-NAME`` shifts through its chains. The records of the two
 ECOs are ``runs/eco_reclaim.rst`` and ``runs/eco_overflow.rst``.
 
-The reclaim revision keeps the arbiter's search for the partitions in budget
-as it is and runs a second search over the spent partitions beside it.
-Whether the partitions in budget leave a lane empty is taken from their
-request flags directly, so the loop gains only the final select on
-``allow_one``, a register, in front of the charge, pointer and grant
-registers. A synthesis of the whole design, each with the flow's script and
-the 2.5 ns reserve, gave these estimates for the loop (ideal clock, wires
-by fanout, before any repair).
+The reclaim revision leaves the arbiter's lane assignment, its grant
+select, the partitions' pointers and the charges as they are, and brings
+the reclaiming partitions to them through the assignment's inputs:
+``lane_one`` and ``lane_two`` stand for the budget flags ``allow_one`` and
+``allow_two``, and ``lane_turn`` for the turn pointer. With no partition
+in budget able to take a grant, every spent partition with reclaim set and
+an eligible requester joins the search from the turn. With one partition
+in budget taking one grant, the first such spent partition from the turn
+joins it, and the search starts at the partition in budget, which so keeps
+the lead. Otherwise nothing changes. This is the rule of the interface
+(section Revision reclaim) in another form: the arbiter of this patch was
+proved equal to the revision's earlier RTL, which ran a second search
+beside the first and selected the lane flags after both, by Yosys's
+``equiv_induct`` on the arbiter (891 compared points) and on the register
+file (1,023), and the proof was seen to fail on a copy of the new arbiter
+whose ``lane_turn`` is the turn alone. Both proofs were run once by hand
+on the two RTL versions, with the assertions taken out; neither is a make
+target.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Figure
-     - Base
-     - Reclaim
-     - Change
-   * - Loop slack inside the reserve
-     - -1.33 ns
-     - -1.83 ns
-     - 0.50 ns longer
-   * - Loop slack against the clock
-     - 1.17 ns
-     - 0.67 ns
-     -
-   * - Arbiter cells
-     - 1,974
-     - 2,331
-     - +357
-   * - Design cells
-     - 88,502
-     - 89,112
-     - +610
-
-The cell figures include the difference between two syntheses of the whole
-arbiter, so they overstate what the ECO adds to the routed layout. The added
-function is four reclaim flops, the second search over four partitions, two
-request flags per partition and about twenty two-input selects.
+The loop gains the choice between the three cases ahead of the lane
+assignment. The budget flags were registers at the loop's start; their
+stand-ins now come from the partitions' eligible requesters through the
+count of partitions in budget. The layout patch in return only moves the
+loads of ten registers (``eco/reclaim.cuts``), and the logic behind them
+stays the base's. The loop's slack at ss after the ECO is given against
+the base's in ``runs/eco_reclaim.rst``.
 
 Both revisions pass every base run and their own, alone and together
 (``make eco-bench``). The sign-off command's function checks were run on

@@ -11,8 +11,8 @@ synth = "build/eco/reclaim/flow/synth/mmu.v"
 def = "build/eco/reclaim/flow/6_final.def"
 gds = "build/eco/reclaim/flow/6_final.gds"
 
-# Only the reclaim bits and the arbiter's select change. The SRAMs, the grid and the pins stay where
-# the base revision put them.
+# Only the reclaim bits, their read data and the inputs of the arbiter's lane assignment change.
+# The SRAMs, the grid and the pins stay where the base revision put them.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
