@@ -36,7 +36,10 @@ the flow gave layout run 58's final DEF byte for byte, and the whole
 sign-off run with the release bars ended SIGNOFF PASS (30 classes, lock compared). The commits
 after it change only the ECO stage's scripts, records and documents, and
 the overflow revision rebuilt with release 1.0's scripts gives the
-signed-off overflow layout byte for byte. ``make signoff-overflow
+signed-off overflow layout byte for byte. The later changes to the ECO
+scripts for the reclaim revision leave the overflow patch unchanged byte
+for byte, and the overflow layout rebuilt with them gives the same final DEF, byte for byte, as release 1.0's scripts from the same base layout
+(``runs/eco_overflow.rst``). ``make signoff-overflow
 SIGNOFF_FLAGS=--release`` signs the overflow revision off after the base.
 The sign-off runs are recorded in ``runs/release.rst``.
 
@@ -59,4 +62,9 @@ Open items
 - The core clock's insertion delay and skew at ss (4.319 ns and 0.740 ns on
   the base, against 4.0 ns and 0.6 ns) miss the project's own clock check,
   as listed in ``signoff/pending``. tt and ff are within both limits.
-- The slot reclaim revision's layout patch (``runs/eco_reclaim.rst``).
+- The slot reclaim revision's layout (``runs/eco_reclaim.rst``). Its
+  fourth layout is proved equal to the revision's RTL and its chains shift,
+  but setup misses by 4.87 ns at ss and it adds and moves
+  459 cells against the goal of 400. Its cut at the budget flags
+  puts the new logic in series with the base's lane assignment; the patch
+  has to join the base's logic at the lane flags instead.

@@ -131,6 +131,12 @@ Checks
        run with the sets test (``release.rst``)
    * - The stage again with the final ECO scripts
      - patch and final DEF equal to those signed off, byte for byte
+   * - The stage again after the reclaim revision's changes to the ECO
+       scripts (spare choice by drive kind, patch check, proof of matches,
+       delay cells in the leaf check)
+     - patch equal byte for byte; the same four spares, 21 cells removed,
+       106 nets rerouted, flow setup +0.121 ns and hold +0.120 ns, 127,469
+       cells, and ``make eco-check-overflow`` 4 of 4; final DEF equal byte for byte to the one that release 1.0's scripts (commit 4cece02) rebuilt from the same base layout on the same machine
    * - ``make eco-equiv-overflow``
      - EQUIVALENT (exit 0), with scan_en and test_mode at 0
    * - ``make eco-scan-overflow``

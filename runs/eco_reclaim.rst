@@ -2,110 +2,106 @@ Slot reclaim ECO
 ================
 
 The slot reclaim revision is laid out by ``make eco-layout-reclaim
-THREADS=4`` on the final database of layout run 58, the base, with the
-patch cut at the arbiter's lane flags (``eco/reclaim.cuts``). The second
-layout reached GDS with a clean route, but the revision is not signed off.
-The patch is still functionally wrong at partition 3's pointer, setup
-misses at ss, and the patch is larger than the goal.
+THREADS=8`` on the final database of layout run 58, the base. Its fourth
+layout, recorded here, is functionally right: the patched netlist was
+proved equal to the revision's RTL before layout, and the routed netlist
+after it, and the scan chains shift. It is not signed off. Setup misses by
+4.870 ns at ss on the paths from the partitions' eligible requesters
+through the new logic into the lane assignment, and the ECO adds and moves
+459 cells against the goal of 400. On 8 threads the layout took 16
+minutes from the patch to GDS.
 
 Patch
 -----
 
-The revision's synthesis keeps the arbiter whole and its lane flags as nets
-(``eco/reclaim.sdc``). The patch cuts both netlists at the flags lead,
-follow and double of each partition and at the single charge of
-partitions 0, 2 and 3, and moves the loads of every layout net that carries
-the same function to the revision's flags. It has 515 new gates for 27
-changed register inputs and 4 new registers. Both layouts below were also
-cut at two selects of partition 3's pointer, which are dropped since. The
-grant select and both pipes' request multiplexers match the base layout
-and stay.
+The revision's RTL (``eco/reclaim.patch``) now feeds the reclaiming
+partitions to the base's lane assignment through its inputs
+(specification, section ECO layout): ``lane_one`` and ``lane_two`` stand
+for the budget flags ``allow_one`` and ``allow_two``, and ``lane_turn``
+for the turn pointer. The arbiter was proved equal to the earlier form of
+the patch, which ran a second search beside the first and selected the
+lane flags after both, with Yosys's ``equiv_induct`` (891 compared points
+on the arbiter, 1,023 on the register file, assertions taken out); a copy
+whose ``lane_turn`` was the turn alone failed the same proof at 37 points.
+The reclaim bit's read data is ORed into the base's read data in front of
+``access_rdata``, so that the base's read multiplexer stays. All thirteen
+runs of ``make eco-bench-reclaim`` pass on the new form.
 
-Failing points at the fill positions
-------------------------------------
+The cuts (``eco/reclaim.cuts``) are now the outputs of the ten registers
+``allow_one[0..3]``, ``allow_two[0..3]`` and ``turn[1:0]``: their loads,
+and those of the buffers behind them, move to the revision's nets, and a
+scan input keeps the register's own output. The patch builder checks that
+the cuts hold: no register, macro or output input behind them may change
+function, and only then does the base's lane assignment, grant select,
+pointers and charges stay as they are. With partitions 0 and 1 swapped
+(``tests/cases/reclaim_swapped.cuts``) it stops::
 
-The three failing points of equivalence, ``upper[16]``, ``upper[50]`` and
-``upper[67]``, were real differences of the patched layout. The patch had
-taken as copies of a flag every layout net that agreed with it on two
-draws of random words, but repair had made nets that agree with a flag on
-every draw and differ from it in states that the draws hardly reach. The
-states that equivalence reported have almost every ``miss_grant`` bit set
-and a fill ready in the leading partition. Evaluated in those states, the
-base layout and the revision's netlist both clear the fill position, and
-the patched layout sets it:
+    eco_patch: the cuts do not hold: behind them the layout differs from the revision at 205 inputs, u_lookup_core.u_arbiter.allow_one[0]$_DFF_PP1_/D, ...
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 24 24 24
+The patch has 265 new gates and 4 new registers, moves the loads of 25
+cut nets and one scan input, and changes the read data register's input.
+Of the new gates, about half build whether each partition has one or two
+eligible requesters, for which the base layout has no net of its own (the
+budget flag is folded into that logic there), and 50 are inverters in front
+of layout nets that carry a revision net's complement.
 
-   * - Point (partition)
-     - Base layout
-     - Revision netlist
-     - Patched layout, first
-   * - ``upper[16]`` (0)
-     - 0
-     - 0
-     - 1
-   * - ``upper[50]`` (2)
-     - 0
-     - 0
-     - 1
-   * - ``upper[67]`` (3)
-     - 0
-     - 0
-     - 1
+Proof of matched nets
+---------------------
 
-For ``upper[16]`` the trace ends at ``net232215`` (``a22oi_1``), which the
-patch took as the complement of partition 0's single charge. In that state
-it is 1 with the charge also 1.
+The first patch of this form, applied by ``make eco-patch-equiv-reclaim``
+and compared with the revision's RTL before layout, was INCONCLUSIVE (exit
+2) with 13 points that differ: ``miss_grant``, ``fill_grant[1]``,
+``allow_one`` and ``allow_two``, in states with almost every ``miss_grant``
+bit set. Evaluated in the first such state, the first gate of the patch
+that differs reads the layout net ``u_lookup_core.u_arbiter._1163_``, which
+the patch had taken for the revision's net of partition 1's fill flag
+(``_1945_``, the complement of ``fill_ready[1] && !fill_grant[1]``): in
+that state the revision's net is 0 and the layout's is 1. The layout net is
+another function that agrees with it on every random draw.
 
-The patch now proves each such copy equal to its cut with the SAT solver of
-Yosys, with registers, macros and ports free, before it moves the copy's
-loads. The proof refused three layout nets, one for each failing point::
+The patch builder now proves every layout net that it takes for a
+revision net, in both netlists at once with their registers, macros and
+ports paired by name, with the SAT solver of Yosys, and builds the patch
+again without the nets that fail. On this patch 7 of 850 matches failed,
+among them ``_1163_``, and the third build had all 849 of its matches
+proved::
 
-    eco_patch: net232215 agrees with the cut net210869 on random words but is no copy
-    eco_patch: net193420 agrees with the cut u_lookup_core.u_arbiter._1324_ on random words but is no copy
-    eco_patch: net192096 agrees with the cut net210658 on random words but is no copy
+    eco_patch: u_lookup_core.u_arbiter._1163_ agrees with u_lookup_core.u_arbiter._1945_ on random words but not in every state
+    eco_patch: attempt 3: 849 of 849 matched nets proved
 
-After that, the second layout clears ``upper[16]`` and ``upper[50]`` in
-their states but still sets ``upper[67]``. The two selects of partition 3's
-pointer that the cut file had paired with the double flag (``~net210658``,
-``~_1369_``) are not copies of it either, and they were dropped from the
-cuts after the second layout. A simulation of the patch without them
-(not laid out) still sets ``upper[67]`` in that state, in each of 16,384
-random completions of it. The new logic of that pointer reads layout nets
-that the patch reuses because they equal revision nets on random words,
-among them ``u_lookup_core.u_arbiter._1109_``, which equivalence also names
-(below). The same proof is needed for reused nets as for cut copies.
-Partition 3's pointer is therefore still wrong, and the patch must not be
-used.
+``make eco-patch-equiv-reclaim`` on that patch, before layout::
 
-Spare flops of the reclaim bits
--------------------------------
+    Verdict: EQUIVALENT (exit 0)
 
-The four ``reclaim`` bits took spare flops beside the fault queues, about
-1,100 um from the arbiter, because the register read path counted among
-their loads. A revision can now name the registers of its critical loop
-(``eco_spare_toward_reclaim`` in ``eco/eco.mk``), and a new register then
-takes the spare nearest to those of its loads that lead to them. The
-reclaim bits now take ``spare_arbiter_dfrtp_6``, ``_3``, ``_2`` and ``_7``,
-beside the arbiter::
+The overflow patch, built with the same script, is the same as before byte
+for byte; its matches are only the registers' own buffers.
 
-    eco: u_reg_file.reclaim\[0\]$_DFFE_PP0P_ has 1 of 3 loads toward u_lookup_core.u_arbiter.*
-    eco: u_reg_file.reclaim\[0\]$_DFFE_PP0P_ takes spare_arbiter_dfrtp_6 at (1038.7, 1237.6) um on clock_tree_1_3_0_1_0_net
+Layout
+------
 
-The overflow revision sets no such name. Its patch was written again with
-the new script and is the same as before, byte for byte. Its layout was not
-run again, but without the name its spares are chosen by the same code as
-before.
+The new registers take their spares by the arbiter's registers that their
+loads reach, no longer by the new gates in between, whose place follows
+the registers' own: by the gates, one bit took a spare beside the fault
+queues, 1,150 um from the arbiter. All four now stand by the arbiter::
 
-The worst path has moved from the loop to the bits' write path. The gate
-in front of each bit's data input stays by the register file, and the
-repair left its 1,100 um wire unbuffered::
+    eco: u_reg_file.reclaim\[1\]$_DFFE_PP0P_ has 1 of 3 loads toward u_lookup_core.u_arbiter.*, which reach 130 of its registers
+    eco: u_reg_file.reclaim\[1\]$_DFFE_PP0P_ takes spare_arbiter_dfrtp_1 at (994.5, 1240.3) um on clock_tree_1_2_0_3_3_net
 
-    [WARNING RCX-0952] 77 pin(s) are past their library's limit of slew or load (102 when the repair began), the worst by 1509 %: eco_reclaim_513/Y.
-      17.146   24.276 ^ eco_reclaim_513/Y (sky130_fd_sc_hd__o21ai_0)
-             -16.311   slack (VIOLATED)
+The revision's register kind is ``dfrtp_2``; the spares are ``dfrtp_1``, and
+a spare of another drive strength now serves. Once the registers stand,
+the new gates are put again where their nets lead. The reclaim revision
+then buffers its patch's nets on placement estimates, with every other net
+held by dont_touch (``eco_buffer_patch_reclaim``): 54 buffers, where the
+routed repair alone had left slews of 6 ns on the reclaim bits' nets to the
+register read data.
+
+The first layouts of this form broke one scan chain, whose path ran from
+``turn[0]`` through a buffer that the cut moved; that scan input now takes
+the register's own output. ``make eco-check-reclaim`` failed three of the
+four new registers as outside every chain of ``clk``: they hang on a leaf
+behind a delay cell of the branch balance, which the chain tracer did not
+follow. The check now follows delay cells; the overflow revision's four
+registers still pass.
 
 Results
 -------
@@ -116,120 +112,160 @@ Results
 
    * - Figure
      - Layout run 58
-     - First ECO layout
-     - Second ECO layout
+     - Second ECO layout (earlier form)
+     - Fourth ECO layout
+   * - New gates of the patch
+     -
+     - 515
+     - 265
    * - Setup at ss, flow's extraction (ns)
      - +0.210
-     - -8.510
      - -16.311
-   * - Worst setup path
-     -
-     - ``reclaim[0]`` to ``upper[57]``
-     - ``address[10]`` to ``reclaim[2]``
-   * - Hold, flow's extraction (ns)
-     - +0.120
-     - +0.120
-     - +0.116
+     - -5.161
+   * - Sign-off setup at ss (ns)
+     - +0.198
+     - -15.779
+     - -4.870
+   * - Sign-off hold (ns)
+     - +0.090
+     - +0.093
+     - +0.091
+   * - Pins over the slew or capacitance limit at ss
+     - 0
+     - 283 and 20
+     - 2 over the slew limit (worst 0.890 ns), none over capacitance
+   * - Nets over an antenna rule at sign-off
+     - 0
+     - not run
+     - 2, on met4
    * - Arbiter loop slack at ss (ns, reserve 2.5)
      - +2.747
-     - -4.055
      - -4.441
-   * - Cells
-     - 127,279
-     - 127,548
-     - 127,536
-   * - Router DRC markers after the final check
-     - 0
-     - 0
-     - 0
-
-The loop was measured by ``make arbiter-check`` on each layout with the
-wires of its sign-off run. The spare choice did not help the loop. Its
-worst path in the second layout runs from ``fill_grant[0]`` to
-``upper[57]`` through the patch's gates and does not start at a reclaim
-bit (the first layout's ran from ``allow_one[0]`` to ``upper[54]``). The
-loop is set by the depth of the patch's logic between the flags and the
-pointers, not by where the bits stand.
-
-Sign-off of the second layout, by ``signoff run signoff/mmu.toml -D
-revision=reclaim --only frozen,goals,slack,electrical -j 2``, which shared
-the four threads with equivalence:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Figure or check
-     - First ECO layout
-     - Second ECO layout
-   * - ``cells_added``
-     - 597
-     - 585
-   * - ``cells_moved``
-     - 90
-     - 61
-   * - ``cells_removed``
-     - 354
-     - 349
-   * - ``cells_resized``
-     - 713
-     - 695
-   * - ``nets_rerouted``
-     - 8,411
-     - 8,614
-   * - ``eco_cells``, added and moved (goal at most 400)
-     - 687
+     - -1.455
+   * - ``cells_added``, ``cells_moved``
+     -
+     - 585, 61
+     - 382, 77
+   * - ``eco_cells`` (goal at most 400)
+     -
      - 646
-   * - frozen
-     - pass, 5 of 5
-     - pass, 5 of 5
-   * - Setup at ss (ns)
-     - -8.440, ``reclaim[0]`` to ``upper[54]``
-     - -15.779, ``address[10]`` to ``reclaim[2]``
-   * - Setup at tt (ns)
-     - met
-     - -2.195, the same path
-   * - Recovery at ss (ns)
-     - -0.205 on the reset tree
-     - met
-   * - Hold (ns)
-     - +0.091
-     - +0.093
-   * - Pins over the slew limit at ss
-     - 250, worst ``eco_reclaim_54/B`` at 5.458 ns
-     - 283, worst ``reclaim[2]/D`` at 21.98 ns
-   * - Pins over the capacitance limit at ss
-     - 12, worst ``reclaim[0]/Q`` at 420.6 fF
-     - 20, worst ``eco_reclaim_513/Y`` at 417.7 fF
-   * - goals
-     - fail, ``eco_cells``
-     - fail, ``eco_cells``; the other goals' figures come from checks that
-       the run left out
+     - 459
+   * - Routed netlist against the revision's RTL
+     - equivalent
+     - differs at ``upper[67]``
+     - EQUIVALENT
+   * - Scan shift
+     - pass
+     - not run
+     - pass, 48 chains
+   * - New registers on clock leaves and chains
+     -
+     - not run
+     - 4 of 4
+
+The third layout, before the scan input and the delay-cell tracer were
+mended, read setup -4.222 ns at ss, 501 cells added and moved (401 and 100) and no pin over a limit at sign-off (``--only frozen,goals,slack,electrical``).
+
+Why setup misses
+----------------
+
+Sign-off's worst path runs from the invalidation sequencer's state, which
+holds the grants, through a partition's eligible requesters and 12 gates
+of the new logic into ``lane_turn[1]``, then through the base's lane
+assignment into ``u_pipe_a.request_2[12]``. The 214 endpoints that miss
+at ss in ``func`` are all the arbiter's registers (``upper``,
+``remaining``, ``miss_grant``, ``fill_grant``, the budget flags and the
+turn) and the two lookup pipes' request registers and valid bits. The new logic takes
+the path from 8.0 ns to 11.3 ns, and the base's gates behind the turn
+pointer's buffer take another 6.0 ns to a register required at 12.47 ns
+(``func``, ss)::
+
+    0.8955    5.1090 v u_lookup_core.u_sequencer.state[2]$_DFFE_PP0P_/Q (sky130_fd_sc_hd__sdfr
+    0.3426    7.8658 ^ u_lookup_core.u_arbiter._2073_/X (sky130_fd_sc_hd__or2_4)
+    0.1516    8.0174 v eco_reclaim_23/Y (sky130_fd_sc_hd__nand2_2)
+    ...
+    0.2815   11.3188 ^ eco_reclaim_140/Y (sky130_fd_sc_hd__nand3_4)
+    0.3876   11.7064 ^ load_slew154907/X (sky130_fd_sc_hd__buf_6)
+    ...
+                      17.3406   data arrival time
+                      -4.8700   slack (VIOLATED)
+
+The arbiter's own loop, by ``make arbiter-check`` on the sign-off run's
+wires, has -1.455 ns at ss (``fill_grant[2]`` to ``upper[57]``), against
++2.747 ns on the base.
+
+The base's synthesis put the budget flags and the turn pointer, registers
+that switch early, at the far end of that logic: the 6 ns that follow them
+were slack in the base. The revision's stand-ins depend on every
+partition's eligible requesters, which arrive late, so the cut at these
+registers puts the new logic in series with the whole lane assignment. The routed repair saw
+nothing within reach of its setup target and did not try (RCX-0917). No
+placement or buffering of the 265 gates closes a 5 ns gap; the patch has
+to join the base's logic where the late signals already meet, at the lane
+flags, as the earlier form of the RTL does, with the proof of matches and
+the check that the cuts hold, or the lane assignment has to be rebuilt,
+which exceeds the goal of 400 cells.
+
+Earlier layouts
+---------------
+
+The first two layouts took the earlier form of the RTL and cut the layout
+at the lane flags lead, follow and double of each partition. The patch
+took as copies of a flag every layout net that agreed with it on random
+words; three of them were not (``net232215``, ``net193420``,
+``net192096``), and the second layout, with those refused by a SAT proof
+of each cut copy, still set partition 3's fill position ``upper[67]``
+wrongly: the pointer logic of partition 3 read two selects that stand for
+its double flag in the base and differ from it in rare states, and the
+nets that the rebuilt pointer reused had not been proved. That patch had
+515 gates, and setup missed by 15.8 ns on the reclaim bits' write path,
+whose driver the routed repair left unbuffered over about 1,100 um.
 
 Checks
 ------
 
-``make eco-equiv-reclaim NETLIST=build/eco/reclaim/flow/synth/mmu.v``
-(the revision's synthesis stages as hints) on the second layout ended
-INCONCLUSIVE (exit 2) with one failing point left, ``upper[67]``, where it
-had three on the first layout::
+Run on the fourth layout: ``make eco-patch-equiv-reclaim`` (EQUIVALENT),
+``make eco-equiv-reclaim`` (EQUIVALENT, exit 0), ``make eco-scan-reclaim``
+(SCAN SHIFT PASS, 48 chains), ``make eco-check-reclaim`` (4 of 4) and
+``make test-eco-check-reclaim``, ``make test-eco-cuts-reclaim`` (refuses
+the swapped cuts), the whole sign-off run ``signoff run signoff/mmu.toml
+-D revision=reclaim`` without the release bars (SIGNOFF FAIL: 26 classes pass, DRC, LVS, equivalence, mutants, coverage and IR drop among them; antenna fails on 2 nets on met4 by up to 8% (ratio 3,751 against 3,487 at ``load_slew298687/A``, and 3,360 against 3,308 at ``reclaim[0]/D``), record fails since no figures of the revision are recorded, and slack, electrical and goals stay open under their listed rows), and ``make
+arbiter-check`` and ``make clock-check`` on its extracted wires.
 
-    diagnosis: points that differ, with registers paired by name or behaviour (1): _50543_[67]:data
-    diagnosis: suspect: remap196305 (sky130_fd_sc_hd__nand2_1) net net192096, may have to be fed by net221457 in place of u_lookup_core.u_arbiter._1109_; a change here can mend all
+The whole run took 46 minutes at ``-j 8``. An excerpt, with the listed
+rows of ``signoff/pending`` as they stood then (the second layout's), which
+now give the fourth layout's figures::
 
-Not run on the second layout: ``make eco-check-reclaim``,
-``make eco-scan-reclaim``, ``make test-eco-cuts-reclaim`` and every
-sign-off check but frozen, goals, slack and electrical.
+    FAIL  antenna      0 of 1 items passed, 276 s
+    PASS  frozen       5 of 5 items passed, 522 s
+    OPEN  electrical   17 of 19 items passed, 660 s
+    OPEN  slack        44 of 45 items passed, 668 s
+            fail setup/func/ss_100C_1v60: -4.87 ns (at least 0), u_lookup_core.u_sequencer.state[2]$_DFFE_PP0P_/Q to u_lookup_core.u_pipe_a.request_2[12]$_DFF_P_/D; 214 of 60461 endpoints miss, by 715.1 ns in all
+    PASS  mutants      2 of 2 items passed, 824 s
+    PASS  equiv        6 of 6 items passed, 878 s
+    PASS  lvs          11 of 11 items passed, 1642 s
+    PASS  drc          3 of 3 items passed, 2730 s
+    OPEN  goals        6 of 7 items passed, 0 s
+            fail eco_cells: 459 (at most 400)
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for mmu-reclaim: run once with --record, and commit it
+    SIGNOFF FAIL mmu-reclaim (not signed off): 26 passed; failed: antenna, record; open: slack, electrical, goals; not applicable: rebuilt, levels, faults
+
+A later ``--only antenna`` run reads the antenna row as listed (OPEN).
+
+Not run: the release run, the record of the revision's figures, and the
+hand-off views, since the layout is not signed off.
 
 Open
 ----
 
-* Partition 3's pointer differs from the revision at ``upper[67]``. The
-  layout nets that the patch reuses must be proved equal to the revision's
-  nets, as the cut copies now are, or the pointer and budget copied from
-  the revision.
-* The bits' write path needs its data gate placed by the bit, or buffers
-  on the 1,100 um wire.
-* The patch (``eco_cells``) is above the goal of 400. Partition 3's pointer
-  and budget selects were not reduced.
-* The revision has not been laid out with the current cuts.
+* Setup at ss, -4.870 ns: the cut at the budget flags cannot meet the
+  base's timing (above).
+* ``eco_cells`` 459 (382 added, 77 moved) against the goal of 400.
+* Two pins over the slew limit at ss (worst ``load_slew302760/A``, 0.890
+  ns) and two nets over an antenna rule on met4, both on the buffered
+  nets of the reclaim bits; the ECO's antenna stage, which reads the kit's
+  cell views, did not see the antenna faults.
+* The clock check at ss reads 4.343 ns and 0.731 ns on this layout's
+  wires, as the base's tree (listed); tt 2.463 and 0.467 ns, ff 1.596 and
+  0.308 ns pass.
