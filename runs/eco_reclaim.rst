@@ -69,9 +69,8 @@ proved::
     eco_patch: u_lookup_core.u_arbiter._1163_ agrees with u_lookup_core.u_arbiter._1945_ on random words but not in every state
     eco_patch: attempt 3: 849 of 849 matched nets proved
 
-``make eco-patch-equiv-reclaim`` on that patch, before layout::
-
-    Verdict: EQUIVALENT (exit 0)
+``make eco-patch-equiv-reclaim`` on that patch, before layout, ended
+EQUIVALENT (exit 0).
 
 The overflow patch, built with the same script, is the same as before byte
 for byte; its matches are only the registers' own buffers.
@@ -199,7 +198,7 @@ that switch early, at the far end of that logic: the 6 ns that follow them
 were slack in the base. The revision's stand-ins depend on every
 partition's eligible requesters, which arrive late, so the cut at these
 registers puts the new logic in series with the whole lane assignment. The routed repair saw
-nothing within reach of its setup target and did not try (RCX-0917). No
+nothing within reach of its setup target and did not try. No
 placement or buffering of the 265 gates closes a 5 ns gap; the patch has
 to join the base's logic where the late signals already meet, at the lane
 flags, as the earlier form of the RTL does, with the proof of matches and
