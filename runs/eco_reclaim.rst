@@ -205,6 +205,14 @@ flags, as the earlier form of the RTL does, with the proof of matches and
 the check that the cuts hold, or the lane assignment has to be rebuilt,
 which exceeds the goal of 400 cells.
 
+The earlier form's cuts at the lane flags were tried again, by hand and
+without layout, with the current patch builder on a synthesis of the
+earlier RTL: the proof refused 5 layout nets as copies of the flags and
+charges, and the builder stopped, since 25 inputs behind the cuts change
+function, ``miss_grant[0]`` and partition 3's ``remaining[24..31]`` among
+them. Where the base computes a flag's loads from selects of its own, the
+cut at the flag does not reach them, and that logic has to be rebuilt.
+
 Earlier layouts
 ---------------
 
