@@ -726,8 +726,8 @@ port accepts a transfer while the logic behind it is in reset.
 Revision reclaim
 ================
 
-The reclaim revision lets a partition that has spent its budget take a
-lookup grant that the partitions in budget leave unused. In the base
+The reclaim revision lets a partition that has spent its budget take the
+lookup grants of cycles that the partitions in budget leave idle. In the base
 revision ``CTRL[1]`` is reserved: it reads 0, ignores writes, and no
 partition is granted with 0 remaining. Everything else in this document
 applies unchanged to this revision.
@@ -748,25 +748,25 @@ applies unchanged to this revision.
      - [0] interrupt enable. [1] reclaim.
 
 A partition is in budget while ``BUDGET_PERIOD`` is 0 or its remaining budget
-is not 0, and spent otherwise. The arbiter first makes the grants of the
-section Budgets and arbitration of the specification among the partitions in
-budget, exactly as in the base revision. A lane that those grants leave empty
-then goes to a spent partition whose reclaim bit is 1:
+is not 0, and spent otherwise. A partition in budget is busy in a cycle in
+which any port's miss register next to the arbiter holds a miss for it,
+including a port masked in the cycle after its grant, or in which the fill
+unit holds a prepared fill of that partition, offered or not. In a cycle in
+which no partition in budget is busy, every spent partition whose reclaim bit
+is 1 takes part in the arbitration of the section Budgets and arbitration of
+the specification as if it were in budget with exactly one grant left:
 
-#. If no partition in budget is granted, the first spent partition from the
-   turn pointer that has an eligible requester and reclaim set leads, the
-   next such partition takes the other lane, and only when there is none
-   does the leading one take its second requester.
-#. If the partitions in budget make exactly one grant, the first spent
-   partition from the turn pointer that has an eligible requester and
-   reclaim set takes the other lane with its first requester.
-#. If they make two grants, no partition reclaims.
+#. The first such partition from the turn pointer that has an eligible
+   requester leads with its first requester.
+#. The next one takes the other lane with its first requester.
+#. A spent partition never takes its second requester, so a lone
+   reclaiming partition is granted once a cycle.
 
-A partition in budget is never a reclaiming partition in the same cycle, even
-with reclaim set, so a partition with 1 remaining still gets at most one
-grant. Reclaimed grants follow the lane rule of the base revision (a fill
-takes lane B) and move the partition's pointer and the turn pointer as any
-grant does. An invalidation blocks them as it blocks every grant.
+In every other cycle the arbitration is that of the base revision, and no
+spent partition is granted. A partition in budget never reclaims, even with
+reclaim set. Reclaimed grants follow the lane rule of the base revision (a
+fill takes lane B) and move the partition's pointer and the turn pointer as
+any grant does. An invalidation blocks them as it blocks every grant.
 
 A reclaimed grant is charged to no budget. The spent partition's remaining
 budget stays 0 until the next wrap of the period counter loads it from
@@ -778,18 +778,26 @@ next period. With reclaim set, a partition whose ``BUDGET`` is 0 while
 effect.
 
 The latency bounds of the base revision hold for every partition in budget.
-A grant is reclaimed only in a cycle in which every partition in budget with
-an eligible requester is also granted and takes every grant its budget
-allows, so no partition in budget loses or waits for a grant because of
-reclaim, and the two bounds of the table Fairness of the specification count
-only cycles in which that partition has a requester. The pipes take one
-lookup a lane every cycle, so a reclaimed lookup delays no later lookup in
-the arbiter. Its result shares its lane as any other lookup does, which can
-move a later HIT on that pipe from A+8 to A+9, the contended case that the
-specification already allows. A reclaimed miss starts or waits on the walker
-of its own partition and reads memory in its own wheel slots only. The walk
-cache port is shared round-robin among the walkers, so its wait does not
-grow with the number of walks.
+A grant is reclaimed only in a cycle in which no partition in budget has an
+eligible requester, since an eligible requester is a registered miss or an
+offered fill, so no partition in budget loses or waits for a grant because
+of reclaim, and the two bounds of the table Fairness of the specification
+count only cycles in which that partition has a requester. The pipes take
+one lookup a lane every cycle, so a reclaimed lookup delays no later lookup
+in the arbiter. Its result shares its lane as any other lookup does, which
+can move a later HIT on that pipe from A+8 to A+9, the contended case that
+the specification already allows. A reclaimed miss starts or waits on the
+walker of its own partition and reads memory in its own wheel slots only.
+The walk cache port is shared round-robin among the walkers, so its wait
+does not grow with the number of walks.
+
+The rule is kept to whole cycles that the partitions in budget leave idle,
+and to one grant a partition, so that whether a partition may reclaim is
+known from registers at the start of the cycle, as its budget flag is. The
+arbitration loop then takes the reclaiming partitions through its own
+inputs, and the layout of the base keeps its timing (section ECO layout of
+the specification). A lane that a partition in budget leaves empty in a
+cycle in which it is granted once is therefore not reclaimed.
 
 The reclaim bit applies to grants decided from the edge after the rise of
 ``reg_ack``, and traffic in the window before may see either value.
@@ -800,15 +808,19 @@ The reclaim bit applies to grants decided from the edge after the rise of
 
    * - Case
      - Outcome
-   * - A spent partition with reclaim set, and no partition in budget with a
-       requester
-     - Its requesters are granted as if it were in budget, up to two a cycle.
-   * - A partition in budget and a spent partition with reclaim set, one
-       cycle
-     - The partition in budget is granted. The spent partition takes the
-       other lane only if the partition in budget makes one grant.
-   * - Two spent partitions with reclaim set, one lane left
-     - The first from the turn pointer takes it.
+   * - A spent partition with reclaim set, and no busy partition in budget
+     - Its requesters are granted one a cycle, in ring order from its
+       pointer.
+   * - Two spent partitions with reclaim set, and no busy partition in
+       budget
+     - The first from the turn pointer leads and the second takes the
+       other lane, one grant each.
+   * - A busy partition in budget and a spent partition with reclaim set,
+       one cycle
+     - Only the partition in budget is granted, even if it makes one grant.
+   * - A partition in budget whose only miss register set is that of a port
+       masked after its grant
+     - It is busy, so no partition reclaims in that cycle.
    * - A grant reclaimed in the wrap cycle
      - The new period's budget is loaded in full.
    * - ``CTRL`` write against traffic

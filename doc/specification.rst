@@ -1122,7 +1122,10 @@ The counts follow from the four partitions, each of which gets one new
 register in each ECO. The flops have an asynchronous reset, as the registers
 next to them do, so that the new bits reset off in the same way as the RTL
 and the proof can match their reset state. Twice the needed flops are
-placed, so that each ECO keeps four in reserve for a later fix.
+placed, so that each ECO keeps four in reserve for a later fix. The reclaim
+revision as built takes all eight flops by the arbiter, four for the reclaim
+bits and four for the registers that tell whether each partition is busy
+(section ECO layout), so it keeps none in reserve there.
 
 .. list-table::
    :header-rows: 1
@@ -1228,8 +1231,8 @@ database in ``build/flow``, and writes ``synth/mmu.v``, ``6_final.odb``,
 
 #. The revision's RTL is synthesized with the base's script and options.
    A revision can keep modules whole and read constraints of its own. The
-   reclaim revision keeps the arbiter whole and the inputs of its lane
-   assignment as nets (``eco/reclaim.sdc``).
+   reclaim revision keeps the arbiter whole and the stand-ins for the budget
+   flags as nets (``eco/reclaim.sdc``).
 #. ``scripts/eco_patch.py`` computes the patch. It simulates the base's
    routed netlist and the revision's netlist on the same random words at
    every register output, macro output and input port, which pair by name,
@@ -1293,31 +1296,31 @@ eco-equiv-NAME`` proves the routed netlist equal to the revision's RTL, and
 ECOs are ``runs/eco_reclaim.rst`` and ``runs/eco_overflow.rst``.
 
 The reclaim revision leaves the arbiter's lane assignment, its grant
-select, the partitions' pointers and the charges as they are, and brings
-the reclaiming partitions to them through the assignment's inputs:
-``lane_one`` and ``lane_two`` stand for the budget flags ``allow_one`` and
-``allow_two``, and ``lane_turn`` for the turn pointer. With no partition
-in budget able to take a grant, every spent partition with reclaim set and
-an eligible requester joins the search from the turn. With one partition
-in budget taking one grant, the first such spent partition from the turn
-joins it, and the search starts at the partition in budget, which so keeps
-the lead. Otherwise nothing changes. This is the rule of the interface
-(section Revision reclaim) in another form: the arbiter of this patch was
-proved equal to the revision's earlier RTL, which ran a second search
-beside the first and selected the lane flags after both, by Yosys's
-``equiv_induct`` on the arbiter (891 compared points) and on the register
-file (1,023), and the proof was seen to fail on a copy of the new arbiter
-whose ``lane_turn`` is the turn alone. Both proofs were run once by hand
-on the two RTL versions, with the assertions taken out; neither is a make
-target.
+select, the partitions' pointers, the turn and the charges as they are, and
+brings the reclaiming partitions to them through one of the assignment's
+inputs: ``lane_one`` stands for the budget flag ``allow_one``. It is the
+budget flag, or the reclaim bit in a cycle in which no partition in budget
+is busy (interface specification, section Revision reclaim). The flag for
+two grants stays the base's, so a spent partition takes one grant at most.
+Whether a partition is busy is kept in a register of its own, ``demand``,
+loaded from the next state of the miss registers and of the fill unit's
+prepared fill (``fill_offer_next``), so that every term of ``lane_one`` is
+a register and it comes as early in the loop as the budget flag does. The
+layout patch moves the loads of the four budget flags (``eco/reclaim.cuts``)
+and adds the four ``demand`` registers, and the logic behind the cuts stays
+the base's.
 
-The loop gains the choice between the three cases ahead of the lane
-assignment. The budget flags were registers at the loop's start; their
-stand-ins now come from the partitions' eligible requesters through the
-count of partitions in budget. The layout patch in return only moves the
-loads of ten registers (``eco/reclaim.cuts``), and the logic behind them
-stays the base's. The loop's slack at ss after the ECO is given against
-the base's in ``runs/eco_reclaim.rst``.
+An earlier form of the patch also reclaimed the lane that a single grant in
+budget leaves empty, and let a lone reclaiming partition take two grants.
+Its stand-ins for the budget flags and the turn pointer depended on the
+partitions' eligible requesters and came 5 ns late for the lane assignment
+of the base layout, which takes 6 ns after the budget flags. A cut at the
+lane flags themselves, lead and follow, with the reclaimed flags ORed in,
+did not hold: 140 inputs behind it changed function, among them every
+``miss_grant`` bit and 41 bits of pipe B's request register, which the
+patch would have had to build again. Both trials are recorded in
+``runs/eco_reclaim.rst``, with the loop's slack at ss after the ECO
+against the base's.
 
 Both revisions pass every base run and their own, alone and together
 (``make eco-bench``). The sign-off command's function checks were run on

@@ -55,9 +55,8 @@ eco-rtl: $(addprefix eco-rtl-,$(ECO_REVISIONS))
 # Synthesize a revision's RTL with the base's script and options
 # The run-time SRAM views stay the base's, and the stamp in the revision's
 # folder redoes synthesis only for new content. The reclaim revision keeps
-# the arbiter's border and the nets that its patch pairs with the base's
-# (eco/reclaim.cuts). Across the border the lane flags became nets of the
-# lookup core and lost their names.
+# the arbiter's border and the stand-ins for the budget flags that its
+# patch pairs with the base's registers (eco/reclaim.cuts).
 eco_rtl = $(ECO_DIR)/$(1)/rtl/mmu_pkg.sv $(filter-out $(ECO_DIR)/$(1)/rtl/mmu_pkg.sv,$(sort $(wildcard $(ECO_DIR)/$(1)/rtl/*.sv)))
 eco_synth_reclaim := SYNTH_KEEP_MODULES=mmu_lookup_arbiter SYNTH_EXTRA_SDC=eco/reclaim.sdc
 eco-synth-%: $(ECO_DIR)/%/rtl.stamp $(SRAM_LIBS)
@@ -72,10 +71,10 @@ $(ECO_DIR)/%/flow/synth/$(TOP).v: $(ECO_DIR)/%/rtl.stamp $(SRAM_LIBS) FORCE
 # equal, it failed equivalence at irq[0] where no simulated draw parted the
 # two (runs/eco_overflow.rst).
 eco_patch_options_overflow := --whole
-# The reclaim patch cuts both netlists at the lane flags of each partition,
-# which the revision takes from a second search, and moves their loads to
-# the revision's flags. The wide logic behind them, the grant select and
-# both pipes' request multiplexers, then matches the layout's and stays.
+# The reclaim patch cuts both netlists at the budget flags for one grant,
+# whose loads move to the revision's stand-ins. The lane assignment behind
+# them, the grant select and both pipes' request multiplexers, then match
+# the layout's and stay.
 eco_patch_options_reclaim := --cuts eco/reclaim.cuts
 ECO_MACRO_OUTPUTS := $(foreach macro,$(SRAMS),$(macro):dout0 $(macro):dout1)
 $(ECO_DIR)/%/flow/patch.tcl: $(ECO_DIR)/%/flow/synth/$(TOP).v $(ECO_BASE)/6_final.v scripts/eco_patch.py $(wildcard eco/*.cuts)
@@ -100,8 +99,8 @@ test-eco-cuts-reclaim: $(ECO_DIR)/reclaim/flow/synth/$(TOP).v $(BUILD)/6_final.v
 # The revision's stages take the ECO's repair settings (flow/eco_settings.tcl)
 # through the router's hooks for ECOs.
 ECO_HOOKS := tools/eco_hooks.tcl
-# The reclaim bits feed the arbiter's loop and the register read data, so
-# they take their spares by the loads toward the arbiter's registers.
+# The reclaim bits and the busy registers feed the arbiter's loop, so they
+# take their spares by the loads toward the arbiter's registers.
 eco_spare_toward_reclaim := u_lookup_core.u_arbiter.*
 # The reclaim bits stand by the arbiter and also feed the register read
 # data, 1,100 um away, so the reclaim revision buffers its patch's nets
@@ -220,6 +219,12 @@ eco-design-%: $(ECO_DIR)/%/design.json
 	@echo "eco: design of $* in $<"
 eco-design: $(addprefix eco-design-,reclaim overflow)
 
+# The base's arbiter loop keeps a reserve at ss for the reclaim change
+# (flow/settings.tcl). The reclaim revision spends it, so its loop is held
+# to one cycle, slack 0. The overflow revision leaves the loop alone and
+# keeps the base's reserve.
+eco_arbiter_reserve_reclaim := 0
+
 # Sign-off of a revision on its layout, with the project's own checks
 # The base's layout must stand in build/flow first (make signoff). The
 # revision's clock check reads the wires that its sign-off run extracted,
@@ -235,6 +240,6 @@ signoff-%: $(ECO_DIR)/%/flow/patch.tcl
 	for target in clock-check arbiter-check; do \
 		echo "signoff: $$target of $*"; \
 		$(MAKE) --no-print-directory $$target CLOCK_DEF=$(ECO_DIR)/$*/flow/6_final.def \
-			CLOCK_SPEF_DIR=build/signoff/$*/parasitics || \
+			CLOCK_SPEF_DIR=build/signoff/$*/parasitics ARBITER_RESERVE=$(eco_arbiter_reserve_$*) || \
 			{ echo "signoff: $$target of $* FAILED"; status=1; }; \
 	done; exit $$status

@@ -25,10 +25,40 @@ diff -ruN a/rtl/mmu.sv b/rtl/mmu.sv
      .way_mask         (way_mask),
      .inval_request    (inval_request),
      .inval_command    (inval_command),
+diff -ruN a/rtl/mmu_fill_unit.sv b/rtl/mmu_fill_unit.sv
+--- a/rtl/mmu_fill_unit.sv
++++ b/rtl/mmu_fill_unit.sv
+@@ -9,6 +9,7 @@
+   input  fill_request_t [3:0] fill_request_data,
+   input  logic [3:0][3:0]     way_mask,
+   output logic [3:0]          fill_ready,
++  output logic [3:0]          fill_offer_next,
+   input  logic [3:0]          fill_grant,
+   output logic [3:0]          fill_done,
+   // valid bits of the prepared set
+@@ -99,6 +100,14 @@
+     end
+   end
+ 
++  // Tell the arbiter whose fill stands prepared and fresh from the next
++  // cycle, the state in which it is offered unless a clear comes
++  always_comb begin
++    for (int p = 0; p < 4; p++) begin
++      fill_offer_next[p] = prepared && prepared_partition == 2'(p) && fill_request[p] && !writing && !clear_enable;
++    end
++  end
++
+   // The registered grant marks the write or drop cycle.
+   assign writing = fill_grant != '0;
+   assign fill_done = fill_grant;
 diff -ruN a/rtl/mmu_lookup_arbiter.sv b/rtl/mmu_lookup_arbiter.sv
 --- a/rtl/mmu_lookup_arbiter.sv
 +++ b/rtl/mmu_lookup_arbiter.sv
-@@ -10,6 +10,7 @@
+@@ -7,9 +7,11 @@
+   input  logic [15:0]      miss_valid,
+   input  logic [15:0][1:0] miss_partition,
+   input  logic [3:0]       fill_ready,
++  input  logic [3:0]       fill_offer_next,
    input  logic             inval_request,
    input  logic [15:0]      budget_period,
    input  logic [3:0][7:0]  budget,
@@ -36,140 +66,103 @@ diff -ruN a/rtl/mmu_lookup_arbiter.sv b/rtl/mmu_lookup_arbiter.sv
    output logic [15:0]      grant_a,
    output logic [15:0]      grant_b,
    output logic             grant_inval,
-@@ -117,6 +118,11 @@
+@@ -104,6 +106,29 @@
+     end
+   end
+ 
++  // Keep whether each partition has a registered request or a prepared
++  // fill, for slot reclaim
++  logic [3:0]       demand;
++  logic [3:0][15:0] request_next;
++
++  always_comb begin
++    for (int p = 0; p < 4; p++) begin
++      for (int r = 0; r < 16; r++) begin
++        request_next[p][r] = miss_valid[r] && miss_partition[r] == 2'(p) && !miss_grant[r];
++      end
++    end
++  end
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      demand <= '0;
++    end else begin
++      for (int p = 0; p < 4; p++) begin
++        demand[p] <= request_next[p] != '0 || fill_offer_next[p];
++      end
++    end
++  end
++
+   // Hold every grant in the cycle after an invalidation as well, so that
+   // no later lookup's result reaches the ports in the same cycle as INVAL.
+   assign blocked = inval_request || inval_last;
+@@ -117,6 +142,7 @@
    logic [3:0][RING-1:0] second;
    logic [3:0]           has_one;
    logic [3:0]           has_two;
-+  logic [3:0]           ready_one;
-+  logic [3:0]           ready_two;
 +  logic [3:0]           lane_one;
-+  logic [3:0]           lane_two;
-+  logic [1:0]           lane_turn;
  
    always_comb begin
      for (int p = 0; p < 4; p++) begin
-@@ -124,11 +130,61 @@
+@@ -124,11 +150,36 @@
        choice[p] = ring_search(eligible[p], upper[p]);
        first[p] = choice[p].first;
        second[p] = choice[p].second;
 -      has_one[p] = allow_one[p] && !blocked && eligible[p] != '0;
--      has_two[p] = allow_two[p] && !blocked && several(eligible[p]);
-+      ready_one[p] = !blocked && eligible[p] != '0;
-+      ready_two[p] = !blocked && several(eligible[p]);
-+      has_one[p] = lane_one[p] && ready_one[p];
-+      has_two[p] = lane_two[p] && ready_two[p];
++      has_one[p] = lane_one[p] && !blocked && eligible[p] != '0;
+       has_two[p] = allow_two[p] && !blocked && several(eligible[p]);
      end
    end
  
 +  // Slot reclaim
-+  // A spent partition with its reclaim bit set takes a lane that the
-+  // partitions in budget leave empty. The lane assignment below is the
-+  // base's, and the reclaiming partitions reach it through its inputs:
-+  // lane_one and lane_two stand for allow_one and allow_two, and lane_turn
-+  // for the turn pointer.
-+  // - No partition in budget can take a grant: every spent partition with
-+  //   reclaim set and an eligible requester joins the search from the turn,
-+  //   which then leads, follows and doubles among them.
-+  // - One partition in budget can take one grant: the first spent partition
-+  //   from the turn with reclaim set and an eligible requester joins it, and
-+  //   the search starts at the partition in budget, which so keeps the lead.
-+  // - Otherwise the partitions in budget fill both lanes, and no partition
-+  //   reclaims.
-+  // A reclaimed grant goes through the same charge as any other, which
-+  // leaves a spent budget at 0. The loop gains the choice between the three
-+  // cases ahead of the lane assignment.
-+  logic [3:0] in_one;
-+  logic [3:0] in_two;
-+  logic [3:0] spare_one;
-+  logic [3:0] spare_lead;
-+  logic       found_spare;
-+  logic       none;
-+  logic       single;
++  // A spent partition with its reclaim bit set takes part in the lane
++  // assignment below as if it were in budget, in a cycle in which no
++  // partition in budget has a registered request or a prepared fill. Its
++  // budget flag for two grants stays clear, so it takes one grant at most.
++  // The lane assignment, grant select, pointers and charges are the base's,
++  // and lane_one stands for allow_one at their inputs. Every term of
++  // lane_one is a register, so that it comes as early in the loop as
++  // allow_one does. A partition in budget never waits for a reclaimed
++  // grant, because in the cycles in which one is made it has no eligible
++  // requester. A reclaimed grant goes through the same charge as any other,
++  // which leaves a spent budget at 0.
++  logic [3:0] busy;
++  logic       idle;
 +
 +  always_comb begin
 +    for (int p = 0; p < 4; p++) begin
-+      in_one[p] = allow_one[p] && ready_one[p];
-+      in_two[p] = allow_two[p] && ready_two[p];
-+      spare_one[p] = reclaim[p] && !allow_one[p] && ready_one[p];
++      busy[p] = allow_one[p] && demand[p];
 +    end
-+    spare_lead = '0;
-+    found_spare = 1'b0;
-+    for (int step = 0; step < 4; step++) begin
-+      if (spare_one[2'(turn + 2'(step))] && !found_spare) begin
-+        found_spare = 1'b1;
-+        spare_lead[2'(turn + 2'(step))] = 1'b1;
-+      end
-+    end
-+    none = in_one == '0;
-+    single = in_one != '0 && (in_one & (in_one - 4'd1)) == '0 && (in_one & in_two) == '0;
++    idle = busy == '0;
 +    for (int p = 0; p < 4; p++) begin
-+      lane_one[p] = allow_one[p] || (reclaim[p] && (none || (single && spare_lead[p])));
-+      lane_two[p] = allow_two[p] || (reclaim[p] && !allow_one[p] && none);
++      lane_one[p] = allow_one[p] || (reclaim[p] && idle);
 +    end
-+    lane_turn = single ? {in_one[3] || in_one[2], in_one[3] || in_one[1]} : turn;
 +  end
 +
    // Assign the lanes across partitions. The first partition from the turn
    // pointer that can take a grant leads and gets its first candidate; the
    // next such partition gets its first candidate as the other grant, and
-@@ -148,18 +204,18 @@
-     follow = '0;
-     found_lead = 1'b0;
-     found_follow = 1'b0;
--    lead_partition = turn;
--    follow_partition = turn;
-+    lead_partition = lane_turn;
-+    follow_partition = lane_turn;
-     for (int step = 0; step < 4; step++) begin
--      if (has_one[2'(turn + 2'(step))]) begin
-+      if (has_one[2'(lane_turn + 2'(step))]) begin
-         if (!found_lead) begin
-           found_lead = 1'b1;
--          lead_partition = 2'(turn + 2'(step));
--          lead[2'(turn + 2'(step))] = 1'b1;
-+          lead_partition = 2'(lane_turn + 2'(step));
-+          lead[2'(lane_turn + 2'(step))] = 1'b1;
-         end else if (!found_follow) begin
-           found_follow = 1'b1;
--          follow_partition = 2'(turn + 2'(step));
--          follow[2'(turn + 2'(step))] = 1'b1;
-+          follow_partition = 2'(lane_turn + 2'(step));
-+          follow[2'(lane_turn + 2'(step))] = 1'b1;
-         end
-       end
-     end
-@@ -207,7 +263,8 @@
- 
-   // Move the turn past the last partition granted, and each partition's
-   // pointer past the last of its own requesters granted. The pointer is
--  // kept as the mask of ring positions after that requester.
-+  // kept as the mask of ring positions after that requester. Without a
-+  // grant the turn stays, and lane_turn is then the turn itself.
-   always_ff @(posedge clk or negedge rst_n) begin
-     if (!rst_n) begin
-       turn <= '0;
-@@ -217,6 +274,8 @@
-         turn <= follow_partition + 2'd1;
-       end else if (found_lead) begin
-         turn <= lead_partition + 2'd1;
-+      end else begin
-+        turn <= lane_turn;
-       end
-       for (int p = 0; p < 4; p++) begin
-         if (charge_two[p]) begin
-@@ -302,7 +361,10 @@
+@@ -302,7 +353,18 @@
    end
  
    // Every grant, fill grants included, is charged to its own partition, and
 -  // a partition is never granted more than it has left.
 +  // a partition in budget is never granted more than it has left. A spent
-+  // partition is granted only with its reclaim bit set, only when every
-+  // partition in budget with a requester is granted too, and its budget
-+  // stays at 0.
++  // partition is granted only with its reclaim bit set, once at most, and
++  // only while no partition in budget has a registered request or a
++  // prepared fill, and its budget stays at 0.
++  logic [3:0] asked;
++
++  always_comb begin
++    for (int p = 0; p < 4; p++) begin
++      asked[p] = request[p] != '0 || (fill_ready[p] && !fill_grant[p]);
++    end
++  end
++
    logic [3:0][1:0] granted;
    logic [3:0][1:0] charged;
  
-@@ -325,9 +387,14 @@
+@@ -325,9 +387,16 @@
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
        granted[p] == charged[p]);
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -180,9 +173,11 @@ diff -ruN a/rtl/mmu_lookup_arbiter.sv b/rtl/mmu_lookup_arbiter.sv
 +        (remaining[p] == $past(remaining[p]) - 8'($past(granted[p]))));
 +    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 +      (limited && !allow_one[p] && budget_period != '0 && !period_wrap) |=> (remaining[p] == 8'd0));
++    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
++      (granted[p] != 2'd0 && !allow_one[p]) |-> (reclaim[p] && granted[p] == 2'd1 && (allow_one & asked) == '0));
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
 -      (limited && budget_period != '0 && !period_wrap) |=> (remaining[p] == $past(remaining[p]) - 8'($past(granted[p]))));
-+      (granted[p] != 2'd0 && !allow_one[p]) |-> (reclaim[p] && (in_one & ~(lead | follow)) == '0));
++      (request[p] != '0 || fill_ready[p]) |-> demand[p]);
    end
  
    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant_a & grant_b) == '0);
@@ -197,7 +192,19 @@ diff -ruN a/rtl/mmu_lookup_core.sv b/rtl/mmu_lookup_core.sv
    input  logic [3:0][3:0]      way_mask,
    input  logic                 inval_request,
    input  inval_command_t       inval_command,
-@@ -94,6 +95,7 @@
+@@ -41,6 +42,7 @@
+   logic [15:0]      grant_b;
+   logic             grant_inval;
+   logic [3:0]       fill_ready;
++  logic [3:0]       fill_offer_next;
+   logic [3:0]       fill_grant;
+ 
+   logic             inval_arbiter_request;
+@@ -91,9 +93,11 @@
+     .miss_valid     (miss_valid),
+     .miss_partition (miss_partition),
+     .fill_ready     (fill_ready),
++    .fill_offer_next (fill_offer_next),
      .inval_request  (inval_arbiter_request),
      .budget_period  (budget_period),
      .budget         (budget),
@@ -205,6 +212,14 @@ diff -ruN a/rtl/mmu_lookup_core.sv b/rtl/mmu_lookup_core.sv
      .grant_a        (grant_a),
      .grant_b        (grant_b),
      .grant_inval    (grant_inval),
+@@ -191,6 +195,7 @@
+     .fill_request_data (fill_request_data),
+     .way_mask          (way_mask),
+     .fill_ready        (fill_ready),
++    .fill_offer_next   (fill_offer_next),
+     .fill_grant        (fill_grant),
+     .fill_done         (fill_done),
+     .read_set          (fill_read_set),
 diff -ruN a/rtl/mmu_reg_file.sv b/rtl/mmu_reg_file.sv
 --- a/rtl/mmu_reg_file.sv
 +++ b/rtl/mmu_reg_file.sv

@@ -11,7 +11,7 @@ synth = "build/eco/reclaim/flow/synth/mmu.v"
 def = "build/eco/reclaim/flow/6_final.def"
 gds = "build/eco/reclaim/flow/6_final.gds"
 
-# Only the reclaim bits, their read data and the inputs of the arbiter's lane assignment change.
+# Only the reclaim bits, their read data, the busy registers and the arbiter's budget flags for one grant change.
 # The SRAMs, the grid and the pins stay where the base revision put them.
 [frozen]
 start = "build/flow/6_final.def"

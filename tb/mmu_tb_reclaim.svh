@@ -71,10 +71,10 @@
         traffic(n, 0, 100, 0, -1);
   endtask
 
-  // A spent partition alone takes both lanes of a cycle, first and second
-  // requester from its pointer. Port p+8 takes a grant alone, so the order
-  // after it is p+12, p, p+4, and the third of three misses taken together
-  // answers one cycle late.
+  // A spent partition alone takes one grant a cycle, in ring order from its
+  // pointer. Port p+8 takes a grant alone, so the order after it is p+12,
+  // p, p+4, and of three misses taken together the second answers one cycle
+  // late and the third two.
   task automatic reclaim_ring_order(int p);
     page_t lone;
     page_t pages [3];
@@ -97,8 +97,8 @@
              order[2], last_latency[order[0]], last_latency[order[1]], last_latency[order[2]]);
     if (last_accept_edge[order[0]] != last_accept_edge[order[1]] || last_accept_edge[order[0]] != last_accept_edge[order[2]])
       report_error($sformatf("partition %0d: the three misses were not accepted together", p));
-    else if (last_latency[order[0]] != 8 || last_latency[order[1]] != 8 || last_latency[order[2]] != 9)
-      report_error($sformatf("partition %0d, spent and reclaiming alone: ports %0d %0d %0d answered in %0d %0d %0d cycles, expected 8 8 9",
+    else if (last_latency[order[0]] != 8 || last_latency[order[1]] != 9 || last_latency[order[2]] != 10)
+      report_error($sformatf("partition %0d, spent and reclaiming alone: ports %0d %0d %0d answered in %0d %0d %0d cycles, expected 8 9 10",
                              p, order[0], order[1], order[2], last_latency[order[0]], last_latency[order[1]],
                              last_latency[order[2]]));
     set_reclaim(p, 1'b0);
@@ -128,8 +128,8 @@
              last_latency[13], last_latency[0], last_latency[4]);
     if (last_accept_edge[13] != last_accept_edge[0] || last_accept_edge[13] != last_accept_edge[4])
       report_error($sformatf("partition %0d: the three misses after port 12 were not accepted together", p));
-    else if (last_latency[13] != 8 || last_latency[0] != 8 || last_latency[4] != 9)
-      report_error($sformatf("partition %0d after a lone grant to port 12: ports 13 0 4 answered in %0d %0d %0d cycles, expected 8 8 9",
+    else if (last_latency[13] != 8 || last_latency[0] != 9 || last_latency[4] != 10)
+      report_error($sformatf("partition %0d after a lone grant to port 12: ports 13 0 4 answered in %0d %0d %0d cycles, expected 8 9 10",
                              p, last_latency[13], last_latency[0], last_latency[4]));
     set_reclaim(p, 1'b0);
   endtask
@@ -168,8 +168,8 @@
       report_error($sformatf("partition %0d after a lone grant to port %0d: the three misses were not accepted together",
                              p, port));
       wrong = 1'b1;
-    end else if (last_latency[order[0]] != 8 || last_latency[order[1]] != 8 || last_latency[order[2]] != 9) begin
-      report_error($sformatf("partition %0d after a lone grant to port %0d: ports %0d %0d %0d answered in %0d %0d %0d cycles, expected 8 8 9",
+    end else if (last_latency[order[0]] != 8 || last_latency[order[1]] != 9 || last_latency[order[2]] != 10) begin
+      report_error($sformatf("partition %0d after a lone grant to port %0d: ports %0d %0d %0d answered in %0d %0d %0d cycles, expected 8 9 10",
                              p, port, order[0], order[1], order[2], last_latency[order[0]], last_latency[order[1]],
                              last_latency[order[2]]));
       wrong = 1'b1;
@@ -314,7 +314,7 @@
       serial[n] = 1'b0;
     end
 
-    $display("reclaim: one spent partition alone takes both lanes");
+    $display("reclaim: one spent partition alone takes one grant a cycle");
     register_write(REG_BUDGET_PERIOD, 32'd32);
     for (int p = 0; p < 4; p++)
       register_write(partition_register(p, REG_BUDGET), 32'd0);
