@@ -145,9 +145,15 @@ $(BUILD)/5_3_eco.def: $(BUILD)/stamps/eco
 	$(call layout_stage,flow/eco.tcl,$(BUILD)/logs/5_3_eco.log)
 
 # Antennas as sign-off's views give them, then buffers at the pins listed
-$(BUILD)/reports/%_antenna_check.rpt: $(BUILD)/%.def flow/antenna_check.tcl
+# The check follows the content of the stage's DEF, since an ECO revision
+# makes its own 5_3_eco.def and tells make to take it as old.
+$(BUILD)/stamps/%.def: $(BUILD)/%.def FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $*.def changed"; fi
+$(BUILD)/reports/%_antenna_check.rpt: $(BUILD)/stamps/%.def flow/antenna_check.tcl
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
-	$(FLOW_ENV) FLOW_CHECK_DEF=$< FLOW_TECH_LEF=$(ANTENNA_TECH_LEF) FLOW_CELL_LEF=$(ANTENNA_CELL_LEF) \
+	$(FLOW_ENV) FLOW_CHECK_DEF=$(BUILD)/$*.def FLOW_TECH_LEF=$(ANTENNA_TECH_LEF) FLOW_CELL_LEF=$(ANTENNA_CELL_LEF) \
 		FLOW_ANTENNA_REPORT=$@ openroad -no_splash -exit flow/antenna_check.tcl 2>&1 | tee $(BUILD)/logs/$*_antenna_check.log; \
 		test $${PIPESTATUS[0]} -eq 0 && test -f $@
 antenna: $(BUILD)/5_4_antenna.def
