@@ -1281,7 +1281,9 @@ database in ``build/flow``, and writes ``synth/mmu.v``, ``6_final.odb``,
    repair then buffers the patch's nets on wires estimated from the
    placement, with every other net held by dont_touch, and its buffers are
    legalized in the same way. The touched nets are routed again,
-   incrementally, and the routed repair runs as in the base flow.
+   incrementally, and the routed repair runs as in the base flow, with the
+   ECO's margins and four rounds, and with the repair's extra rounds where
+   the revision asks for them (``eco_more_rounds_NAME``).
 #. The base's antenna, fill and GDS steps follow in the revision's folder.
 
 The SRAMs, the grid, the clock tree, the pins and the outline are not

@@ -108,6 +108,10 @@ eco_spare_toward_reclaim := u_lookup_core.u_arbiter.*
 # routed repair left no net over a limit, was signed off without that step
 # and keeps its layout.
 eco_buffer_patch_reclaim := 1
+# The reclaim revision's routed repair left one net of the patch over the
+# slew limit at ss (0.831 ns at eco_reclaim_40/B), with its rounds spent, so
+# it takes the repair's extra rounds as well.
+eco_more_rounds_reclaim := 1
 # The stages' own make takes the revision's netlist and patch as built
 # here. It is given the revision's synthesis options too, so that the
 # content stamp of synthesis stays the one that made the netlist.
@@ -169,11 +173,12 @@ eco-scan-%: $(ECO_DIR)/%/flow/6_final.v
 # limits. The antenna stage's result stands in for the closing stage's
 # second antenna pass, whose database the final stage opens.
 ifdef ECO_NAME
-$(eval $(call content_stamp,eco_layout,$(ECO_BASE)/6_final.def $(BUILD)/patch.tcl $(FLOW_COMMON) tools/hooks.tcl flow/eco_settings.tcl flow/eco_layout.tcl flow/scan.tcl))
+$(eval $(call content_stamp,eco_layout,$(ECO_BASE)/6_final.def $(BUILD)/patch.tcl $(FLOW_COMMON) tools/hooks.tcl flow/eco_settings.tcl flow/eco_layout.tcl flow/scan.tcl,$(eco_spare_toward_$(ECO_NAME)) $(eco_buffer_patch_$(ECO_NAME)) $(eco_more_rounds_$(ECO_NAME))))
 $(BUILD)/5_3_eco.odb: export FLOW_ECO_BASE = $(ECO_BASE)/6_final.odb
 $(BUILD)/5_3_eco.odb: export FLOW_ECO_PATCH = $(BUILD)/patch.tcl
 $(BUILD)/5_3_eco.odb: export FLOW_ECO_SPARE_TOWARD = $(eco_spare_toward_$(ECO_NAME))
 $(BUILD)/5_3_eco.odb: export FLOW_ECO_BUFFER_PATCH = $(eco_buffer_patch_$(ECO_NAME))
+$(BUILD)/5_3_eco.odb: export FLOW_ECO_MORE_ROUNDS = $(eco_more_rounds_$(ECO_NAME))
 $(BUILD)/5_3_eco.odb: $(BUILD)/stamps/eco_layout
 	$(call layout_stage,flow/eco_layout.tcl,$(BUILD)/logs/5_3_eco.log)
 eco-layout-stages: $(BUILD)/5_3_eco.odb
