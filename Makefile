@@ -294,12 +294,13 @@ signoff:
 # Picture of a placed layout, labelled with the run that made it
 PICTURE_DEF ?= $(BUILD)/3_place.def
 PICTURE_LABEL ?= placement
+PICTURE_OUT ?= doc/images/placement.png
 picture: $(PICTURE_DEF) flow/picture.tcl
 	mkdir -p $(BUILD)/logs
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) FLOW_PICTURE_DEF=$(PICTURE_DEF) FLOW_PICTURE=$(BUILD)/placement_full.png \
 		openroad -no_splash -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log
 	convert $(BUILD)/placement_full.png -resize 60% -gravity south -background black -splice 0x24 \
-		-fill white -font DejaVu-Sans -pointsize 16 -annotate +0+4 "$(PICTURE_LABEL)" -colors 32 PNG8:doc/images/placement.png
+		-fill white -font DejaVu-Sans -pointsize 16 -annotate +0+4 "$(PICTURE_LABEL)" -colors 32 PNG8:$(PICTURE_OUT)
 
 clean:
 	rm -rf $(BUILD)
