@@ -381,7 +381,7 @@ fail each one. On layout run 58 it failed all three.
 Views of each revision
 ----------------------
 
-The views and both checks were built for each revision that release 1.0
+The views and both checks were built for each revision that release 1.1
 delivers, with ``make views check-views test-check-abstract
 test-check-timing-model REVISION=NAME``:
 
@@ -398,11 +398,12 @@ test-check-timing-model REVISION=NAME``:
    * - Queue overflow
      - pass, 1,947 pins
      - -8.82, -3.53, -1.26 ps
+   * - Slot reclaim, fifth ECO layout
+     - pass, 1,947 pins
+     - -8.81, -3.54, -1.26 ps
 
-In both, the abstract check failed its three broken abstracts and the model
-check failed the shifted model at 80 of 160 slacks, as they must. The slot
-reclaim revision's views were not built, since its layout is not signed
-off.
+In each, the abstract check failed its three broken abstracts and the model
+check failed the shifted model at 80 of 160 slacks, as they must.
 
 Delivered layout
 ================

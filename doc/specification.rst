@@ -1335,20 +1335,10 @@ the clearing cycle failed (``FAULT_STATUS`` read 0x00000040, expected
 0x00010040). ``make eco-patches`` was seen to fail on an overflow patch with
 one context line changed.
 
-The reclaim column comes from a later run, ``signoff run signoff/mmu.toml
--D revision=reclaim --only lock,design,bench,mutants,coverage -j 4``, made
-after the reclaim run gained the check described below. The base now has
-twelve runs and the design description takes twelve at most, so ``make
-eco-design-reclaim`` stops when it adds the reclaim run as the thirteenth.
-For this run the description was written with the twelve base runs and
-``ECO_RECLAIM`` defined, and the reclaim run was given to the sign-off
-command as an extra bench of ``mmu_tb`` with the same define. An extra
-bench counts for coverage and mutants, but the bench check lists the
-design's runs only, and a release counts the design's bench alone. By that
-bench alone the reclaim revision reaches 98.8% of lines, 98.4% of branches,
-93.3% of all mutants and 85% of the control draw. A run in the same form
-before the new check repeated the earlier reclaim figures, with the same
-three survivors. The base and overflow columns were not rerun.
+The reclaim column comes from the release run of the revision's fifth
+layout, ``signoff run signoff/mmu.toml -D revision=reclaim --release``
+(``runs/release.rst``), with the reclaim test sharing a run with the sets
+test. The base and overflow columns were not rerun.
 
 .. list-table::
    :header-rows: 1
@@ -1360,7 +1350,7 @@ three survivors. The base and overflow columns were not rerun.
      - Overflow
    * - Bench runs
      - 11 pass
-     - 12 pass, and the reclaim run as an extra bench
+     - 12 pass, the reclaim test sharing a run with the sets test
      - 12 pass
    * - Lines, branches
      - 100%, 100%
@@ -1372,51 +1362,31 @@ three survivors. The base and overflow columns were not rerun.
      - 96.7% (29 of 30)
    * - Mutants, control
      - 95% (19 of 20)
+     - 90% (18 of 20)
      - 95% (19 of 20)
-     - 95% (19 of 20)
 
-The two exclusions of the base apply unchanged, and the reclaim revision
-now keeps only the base's two survivors. Its third, in the control draw,
-was the term ``one[2*n] || one[2*n+1]`` stuck at 1 where it enters
-``one[2*n] && one[2*n+1]`` in the two-requester count (``several``) of the
-reclaim search, in the logic of ``spare_two``. It sits in the count of
-partition 2, at the node where ring places 4 and 5 meet places 6 and 7, so
-a lone eligible requester at place 6 or 7 counts as two. The count is used
-only when no partition in budget has a requester and partition 2 is the
-only reclaiming partition that has one. The grant is then the same, because
-the second requester of that ring is empty, but it is charged as a double.
-A spent partition's remaining budget stays at 0 under either charge, so
-what changes is the partition's ring pointer. It is set past a second
-requester that does not exist, which makes the next search start at place
-0, instead of past the port granted. At the ports, after a lone reclaimed
-grant to port 6, ports 7, 8 and 6 asking partition 2 together must be
-answered in 8, 8 and 9 cycles, and with the mutant they take 8, 9 and 8.
-The earlier checks looked at the ring order only after a lone grant from
-port p+8 of partition p or from port 12, outside the two places.
+The two exclusions of the base apply unchanged. Of the mutants, the base's
+two survivors survive again, and the control draw of this revision has a
+third: the write enable of one owner flop of the valid and owner store
+(set 67, way 1) stuck at 0, so that a fill leaves the flop's old value.
+Lookups compare the owner that the macros hold, so the flops matter only
+to the clears of partition and page scope. The sets run clears partitions
+in pairs, 1 and 3 and then 0 and 2, and an owner flop left at 0 where
+partition 2 wrote the entry is cleared with the right pair. This is the
+revision's miss against the base's 95% in the control draw, and it has no
+better test yet. A trial in the sets run that filled every set again after
+a clear of every partition and then cleared the partitions one at a time
+was not kept: on the revision's own RTL the lookups right after that refill
+walked for pages of sets 472 and above, which the refill should have
+cached, and the cause, in the bench or in the design, was not found in this
+work. The reclaim run's checks of ring order after a lone reclaimed grant
+from every port stand, with the latencies of one grant a cycle (8, 9 and 10
+cycles).
 
-The arbiter's assertion that each partition is charged for the grants it
-gets fails on this mutant in the simulator. The mutation check reads the
-RTL without assertions, so the bench must show the fault at the ports.
-
-The reclaim run now takes a lone grant from each of the 16 ports for each
-partition in turn, while that partition reclaims alone, and then checks
-that the two ports after it and the port itself, asking together, are
-answered in 8, 8 and 9 cycles in that order. After port 15 a pointer at
-place 0 gives the same order, so that step checks the rule but cannot show
-this fault. The run grew from 5,932 to 14,420 cycles.
-
-The new check was seen to fail on a copy of the reclaim RTL with this
-mutant written in and assertions off. Only ports 6 and 7 of partition 2
-failed (ports 7, 8 and 6 answered in 8, 9 and 8 cycles, expected 8, 8 and
-9). It passes on the reclaim RTL in ``make eco-bench-reclaim``, with every
-other run, and the sign-off run above caught the mutant with the same two
-errors. The base build leaves the reclaim run out, and ``make bench`` still
-passes its twelve runs. A simulation of the arbiter alone against the same copy, in 20,000
-random sequences of 64 cycles from reset, found 7,307 cycles in which the
-miscount was taken as a double grant. None of them granted differently in
-that cycle, and in each of the 7,248 that an edge followed within its
-sequence the pointer of partition 2 was the only state that differed.
-Neither the mutated copy nor that simulation is kept in the repository.
+The earlier form of the reclaim RTL had a third survivor of its own in the
+count of two requesters of its reclaim search (``spare_two``), which the
+check of ring order after a lone grant from every port was added to catch.
+The present form has no such count.
 
 Verification plan
 =================

@@ -24,9 +24,9 @@ and ``--only bench,size,power,slack,routing``.
    * - Queue overflow
      - ``signoff run signoff/mmu.toml -D revision=overflow --release -j 8``
      - SIGNOFF PASS, 31 classes
-   * - Slot reclaim
-     - not run
-     - not signed off (``eco_reclaim.rst``)
+   * - Slot reclaim (release 1.1)
+     - ``signoff run signoff/mmu.toml -D revision=reclaim --release -j 8``
+     - SIGNOFF PASS, 31 classes
 
 Base
 ----
@@ -82,6 +82,39 @@ order printed::
     SIGNOFF PASS mmu-overflow: 31 passed; not applicable: rebuilt, levels, faults
 
 The two mutants that survive are those that survive in the base's run.
+
+Slot reclaim
+------------
+
+The reclaim revision joined in release 1.1, on its fifth ECO layout
+(``eco_reclaim.rst``). A first release run of that layout, before the
+routed repair's extra rounds, failed the electrical class with three pins
+of one patch net over the slew limit at ss (0.831 ns at
+``eco_reclaim_40/B``), and was then killed by the machine's memory limit
+during DRC, while two simulator builds ran beside it. Its figures were recorded by a run with
+``--record --only bench,size,power,slack,routing,placement,frozen,goals,exceptions,constrained``
+and, for the layout that the extra round changed, again with ``--record
+--only slack,placement,power,frozen,goals``. The release run took 58 minutes on 8 cores. Some lines of its output, in
+the order printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 164 s
+    PASS  antenna      1 of 1 items passed, 483 s
+    PASS  frozen       5 of 5 items passed, 734 s
+    PASS  electrical   19 of 19 items passed, 1067 s
+    PASS  slack        45 of 45 items passed, 1092 s
+    PASS  coverage     5 of 5 items passed, 1180 s
+    PASS  equiv        6 of 6 items passed, 1266 s
+    PASS  mutants      2 of 2 items passed, 1269 s
+    PASS  lvs          11 of 11 items passed, 2254 s
+    PASS  drc          3 of 3 items passed, 3494 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS mmu-reclaim: 31 passed; not applicable: rebuilt, levels, faults
+
+Its mutants check caught 29 of 30 drawn mutants and 18 of 20 in control
+logic, against the base's 19 of 20; the third survivor is listed in
+``eco_reclaim.rst``.
 
 Clean checkout
 --------------

@@ -38,3 +38,23 @@ mmu-overflow,setup_slack_ns,0.131357
 mmu-overflow,synth_cells,88716
 mmu-overflow,timed_endpoints,131169
 mmu-overflow,wire_length_um,9.95887e+06
+mmu-reclaim,bench_cycles,3238
+mmu-reclaim,bench_hit_throughput,1
+mmu-reclaim,bench_hit_window_end_ns,25920
+mmu-reclaim,bench_hit_window_start_ns,16073
+mmu-reclaim,bench_main_hit_latency_cycles,8
+mmu-reclaim,cell_area_um2,1.56205e+06
+mmu-reclaim,core_area_um2,7.79625e+06
+mmu-reclaim,die_area_um2,7.91519e+06
+mmu-reclaim,eco_cells,178
+mmu-reclaim,excepted_endpoints,8692
+mmu-reclaim,exceptions,8
+mmu-reclaim,hold_slack_ns,0.090721
+mmu-reclaim,max_delays_ns,49.615
+mmu-reclaim,outline_ratio,1.25037
+mmu-reclaim,period_ns,9.615
+mmu-reclaim,power_mw,281.187
+mmu-reclaim,setup_slack_ns,0.166057
+mmu-reclaim,synth_cells,87874
+mmu-reclaim,timed_endpoints,131192
+mmu-reclaim,wire_length_um,9.97926e+06
