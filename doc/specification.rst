@@ -1325,20 +1325,22 @@ patch would have had to build again. Both trials are recorded in
 against the base's.
 
 Both revisions pass every base run and their own, alone and together
-(``make eco-bench``). The sign-off command's function checks were run on
-each revision with the proposed variants applied, as ``signoff run
-signoff/mmu.toml -D revision=NAME --only lock,design,bench,mutants,coverage``.
-There was no locked copy to compare, so lock did not apply. The overflow
+(``make eco-bench`` and ``make eco-bench-both``, with the present sets
+test). The overflow
 run was also seen to fail on a copy of the overflow RTL in which the clearing
 write wins over a drop in the same cycle: only the sweep step that drops in
 the clearing cycle failed (``FAULT_STATUS`` read 0x00000040, expected
 0x00010040). ``make eco-patches`` was seen to fail on an overflow patch with
 one context line changed.
 
-The reclaim column comes from the release run of the revision's fifth
-layout, ``signoff run signoff/mmu.toml -D revision=reclaim --release``
-(``runs/release.rst``), with the reclaim test sharing a run with the sets
-test. The base and overflow columns were not rerun.
+The table gives the function checks of the sign-off command, ``signoff run
+signoff/mmu.toml -D revision=NAME --only lock,design,bench,mutants,coverage``,
+run on each revision with the sets test of section Verification plan in its
+present form, which fills the main TLB under one-way masks and clears the
+partitions in four rounds. The revisions' layouts do not depend on the
+bench, and their whole sign-off runs with the release bars
+(``runs/release.rst``) were made with the earlier sets test, which cleared
+the partitions in two pairs after a fill that took the lowest free way.
 
 .. list-table::
    :header-rows: 1
@@ -1349,9 +1351,9 @@ test. The base and overflow columns were not rerun.
      - Reclaim
      - Overflow
    * - Bench runs
-     - 11 pass
-     - 12 pass, the reclaim test sharing a run with the sets test
      - 12 pass
+     - 12 pass, the reclaim test sharing a run with the sets test
+     - 12 pass, the overflow test sharing a run with the sets test
    * - Lines, branches
      - 100%, 100%
      - 100%, 100%
@@ -1362,26 +1364,40 @@ test. The base and overflow columns were not rerun.
      - 96.7% (29 of 30)
    * - Mutants, control
      - 95% (19 of 20)
-     - 90% (18 of 20)
+     - 95% (19 of 20)
      - 95% (19 of 20)
 
-The two exclusions of the base apply unchanged. Of the mutants, the base's
-two survivors survive again, and the control draw of this revision has a
-third: the write enable of one owner flop of the valid and owner store
+The two exclusions of the base apply unchanged, and the base's two
+survivors (section Verification plan) survive in each revision.
+
+With the earlier sets test the reclaim revision's control draw had a third
+survivor: the write enable of one owner flop of the valid and owner store
 (set 67, way 1) stuck at 0, so that a fill leaves the flop's old value.
-Lookups compare the owner that the macros hold, so the flops matter only
-to the clears of partition and page scope. The sets run clears partitions
-in pairs, 1 and 3 and then 0 and 2, and an owner flop left at 0 where
-partition 2 wrote the entry is cleared with the right pair. This is the
-revision's miss against the base's 95% in the control draw, and it has no
-better test yet. A trial in the sets run that filled every set again after
-a clear of every partition and then cleared the partitions one at a time
-was not kept: on the revision's own RTL the lookups right after that refill
-walked for pages of sets 472 and above, which the refill should have
-cached, and the cause, in the bench or in the design, was not found in this
-work. The reclaim run's checks of ring order after a lone reclaimed grant
-from every port stand, with the latencies of one grant a cycle (8, 9 and 10
-cycles).
+Lookups compare the owner that the macros hold, so the flops matter only to
+the clears of partition and page scope. The earlier test cleared partitions
+1 and 3 and then 0 and 2, and which partition filled which way followed the
+order in which the fills arrived. In the reclaim revision the sets test
+runs after the reclaim test, from another state of the bench's random
+source, and the flop came to hold partition 0 or 2, whose wrong value the
+pairs could not tell apart; the base's run caught the same mutant. The
+present test places every partition in a known way and moves the
+partitions between ways from round to round, so that each entry holds both
+values of each owner bit, and a nonzero owner, at a clear that takes one of
+the two values and not the other. It catches the mutant in the reclaim
+revision (run ``test=reclaim,seed=12,then=sets``) and in the base (run
+``test=sets,seed=11``). Six further changes to copies of the store were
+each caught by the sets run alone: the owner flop left unwritten in sets
+300, 450 and 505, the high owner bit held at 0 in set 200 and at 1 in set
+100, and both bits inverted in set 400. In the sets whose pages fault
+after a clear (the last ten pages of each port's micro-TLB, in sets 472 to
+511), the way of that partition stays empty from then on, so there the
+rounds do not reach every value.
+
+A trial of the earlier work refilled every set after a clear of every
+partition and then expected hits: the lookups walked for pages of sets 472
+and above. Those are the sets whose pages the bench makes fault after a
+clear, so they are not filled again; the trial expected hits that the
+design rightly did not give.
 
 The earlier form of the reclaim RTL had a third survivor of its own in the
 count of two requesters of its reclaim search (``spare_two``), which the
@@ -1454,8 +1470,15 @@ the testbench accepts a translation from either the old or the new tables.
        one page in one cycle.
    * - sets
      - Fills all 2,048 main-TLB entries over every set, way and partition,
-       checks that each page then hits without a walk, and invalidates in
-       pairs to check what each command clears.
+       each partition under a one-way mask that turns from quarter to
+       quarter of the sets, checks that each page then hits without a walk,
+       and clears pages and then partitions to check what each command
+       clears. The partition clears come in four rounds (partition 0; 0
+       and 3; 1, 2 and 3; 1 and 2), each followed by a refill. The second
+       and third refills trade the ways of partitions 0 and 3 and of 1 and
+       2, so that every entry's owner flops take both
+       values of each bit at a clear that tells them apart. The last refill
+       takes the lowest free way.
    * - contention
      - Ports of partition 1 that miss on new pages while others keep walker
        1 busy, two and then four at a time, and one port presented at every

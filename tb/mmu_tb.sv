@@ -2283,6 +2283,17 @@ module mmu_tb;
     issue(n, partition, sweep_ipa(set) | 40'(test_random.below(4096)), write);
   endtask
 
+  // Way of each partition in the first quarter of the sets. It turns by one
+  // way a quarter, so that partition p fills way (sweep_way[p] + k) % 4 in
+  // quarter k under sweep_masks.
+  int          sweep_way [4];
+
+  // each partition's way mask to its one way in a quarter of the sets
+  task automatic sweep_masks(int quarter);
+    for (int p = 0; p < 4; p++)
+      register_write(partition_register(p, REG_WAY_MASK), 32'(1) << ((sweep_way[p] + quarter) % 4));
+  endtask
+
   // walk a page whose fill is dropped for an empty way mask, so that the
   // fill unit holds that partition when a clear comes
   task automatic sweep_drop_fill(int n, int partition);
@@ -2291,38 +2302,43 @@ module mmu_tb;
     register_write(partition_register(partition, REG_WAY_MASK), 32'hF);
   endtask
 
-  // invalidate two partitions back to back, after new tables for them
-  task automatic sweep_clear(int first, int second);
+  // invalidate partitions back to back, after new tables for them
+  task automatic sweep_clear(logic [3:0] cleared);
+    $display("sets: partitions %b invalidated", cleared);
     mmu_ref::open_change();
-    for (int s = 0; s < SETS; s++) begin
-      sweep_new_leaf(first, s);
-      sweep_new_leaf(second, s);
-    end
+    for (int s = 0; s < SETS; s++)
+      for (int p = 0; p < 4; p++)
+        if (cleared[p])
+          sweep_new_leaf(p, s);
     for (int n = 0; n < PORT_COUNT; n++)
       foreach (micro_pages[n][i])
-        if (micro_pages[n][i].partition == first || micro_pages[n][i].partition == second)
+        if (cleared[micro_pages[n][i].partition])
           set_leaf(micro_pages[n][i].partition, 3, micro_pages[n][i].ipa, invalid_descriptor());
     close_on_idle = 1'b1;
-    register_write(REG_INV_CMD, {26'd0, 2'(first), 2'd0, 2'(SCOPE_PARTITION)});
-    register_write(REG_INV_CMD, {26'd0, 2'(second), 2'd0, 2'(SCOPE_PARTITION)});
+    for (int p = 0; p < 4; p++)
+      if (cleared[p])
+        register_write(REG_INV_CMD, {26'd0, 2'(p), 2'd0, 2'(SCOPE_PARTITION)});
     invalidate(SCOPE_NONE, 0, 40'd0);
     if (mmu_ref::change_open) begin
-      report_error($sformatf("invalidation of partitions %0d and %0d did not complete", first, second));
+      report_error($sformatf("invalidation of partitions %b did not complete", cleared));
       mmu_ref::close_change();
     end
   endtask
 
   // Walk every page of the cleared partitions again, while every entry of
-  // the other two must still hit. An entry whose owner reads wrongly is
-  // either kept, and its old page comes back, or cleared, and read again.
-  // Only the ports whose micro-TLBs hold pages of the cleared partitions are
-  // used, so that the others keep theirs for the second pair.
-  task automatic sweep_recheck(int first, int second);
+  // the others must still hit. An entry whose owner reads wrongly is either
+  // kept, and its old page comes back, or cleared, and read again. Only the
+  // ports whose micro-TLBs hold pages of the cleared partitions are used, so
+  // that the others keep theirs for the next round. With masked set, the
+  // refill goes a quarter of the sets at a time, each partition into its one
+  // way of sweep_way; otherwise fills take the lowest free way. A page that
+  // faults is not filled, and its way stays empty from then on.
+  task automatic sweep_recheck(logic [3:0] cleared, bit masked);
     logic [3:0] kept;
     int ports [$];
-    kept = 4'hF & ~(4'(1) << first) & ~(4'(1) << second);
+    kept = ~cleared;
     for (int n = 0; n < PORT_COUNT; n++)
-      if ((n / 4 + 1) % 4 == first || (n / 4 + 1) % 4 == second)
+      if (cleared[(n / 4 + 1) % 4])
         ports.push_back(n);
     reads_forbidden = kept;
 
@@ -2333,11 +2349,18 @@ module mmu_tb;
         sweep_faults[micro_pages[ports[j]][i].partition][micro_pages[ports[j]][i].ipa[20:12]] = 1'b1;
       end
 
-    for (int s = 0; s < SETS; s++)
-      for (int q = 0; q < 4; q++)
-        if (!(kept[q] && sweep_faults[q][s]))
-          sweep_lookup(ports[(s + 3 * q) % ports.size()], q, s, 1'b0);
-    wait_idle(40000);
+    wait_idle(4000);
+    for (int k = 0; k < 4; k++) begin
+      if (masked)
+        sweep_masks(k);
+      for (int s = SETS / 4 * k; s < SETS / 4 * (k + 1); s++)
+        for (int q = 0; q < 4; q++)
+          if (!(kept[q] && sweep_faults[q][s]))
+            sweep_lookup(ports[(s + 3 * q) % ports.size()], q, s, 1'b0);
+      wait_idle(10000);
+    end
+    for (int p = 0; p < 4; p++)
+      register_write(partition_register(p, REG_WAY_MASK), 32'hF);
     reads_forbidden = '0;
   endtask
 
@@ -2359,15 +2382,23 @@ module mmu_tb;
 
     // Fill every entry, a quarter of the sets at a time. Every partition
     // fills the same quarter with its own four ports, which rotate through the
-    // partitions, and fills take the lowest free way, so the owners of each
-    // way change from set to set.
+    // partitions. Each partition's way mask holds one way, which turns from
+    // quarter to quarter, so the owner of each way changes from quarter to
+    // quarter and the bench knows every entry's owner.
     $display("sets: filling %0d entries", SETS * 4);
     start = edge_count;
     fair_reads = 48;
-    for (int n = 0; n < PORT_COUNT; n++)
-      for (int i = 0; i < SETS / 4; i++)
-        sweep_lookup(n, (n / 4 + i / 32) % 4, 128 * (i / 32) + 4 * (i % 32) + n % 4, 1'b0);
-    wait_idle(40000);
+    for (int p = 0; p < 4; p++)
+      sweep_way[p] = p;
+    for (int k = 0; k < 4; k++) begin
+      sweep_masks(k);
+      for (int n = 0; n < PORT_COUNT; n++)
+        for (int i = 0; i < SETS / 16; i++)
+          sweep_lookup(n, (n / 4 + k) % 4, SETS / 4 * k + 4 * i + n % 4, 1'b0);
+      wait_idle(10000);
+    end
+    for (int p = 0; p < 4; p++)
+      register_write(partition_register(p, REG_WAY_MASK), 32'hF);
     fair_reads = 0;
     $display("sets: filled in %0d cycles, %0d reads, longest wait %0d reads of a partition", edge_count - start,
              reads_accepted, most_waited_reads);
@@ -2424,15 +2455,31 @@ module mmu_tb;
     reads_forbidden = '0;
     $display("sets: checked in %0d cycles", edge_count - start);
 
-    // odd partitions first, so that an even owner read as odd shows
-    $display("sets: partitions 1 and 3 invalidated");
+    // Four rounds of partition clears. An owner flop that holds a wrong
+    // value shows at a clear that takes the entry's partition and not the
+    // one read, or the reverse: the entry is then kept with its old page, or
+    // cleared under a partition that must still hit. Between the rounds the
+    // masked refills move the partitions between ways (0 and 3 trade ways,
+    // then 1 and 2), so that every entry holds both values of each owner
+    // bit, and a nonzero owner, at such a clear. This holds for every
+    // single owner bit stuck at either value and for an owner flop that a
+    // fill does not write, in every entry whose pages do not fault.
     start = edge_count;
-    sweep_clear(1, 3);
-    sweep_recheck(1, 3);
-    $display("sets: partitions 0 and 2 invalidated");
+    sweep_clear(4'b0001);
+    sweep_recheck(4'b0001, 1'b1);
+    sweep_drop_fill(0, 1);
+    sweep_clear(4'b1001);
+    sweep_way[0] = 3;
+    sweep_way[3] = 0;
+    sweep_recheck(4'b1001, 1'b1);
     sweep_drop_fill(0, 0);
-    sweep_clear(0, 2);
-    sweep_recheck(0, 2);
+    sweep_clear(4'b1110);
+    sweep_way[1] = 2;
+    sweep_way[2] = 1;
+    sweep_recheck(4'b1110, 1'b1);
+    sweep_drop_fill(0, 0);
+    sweep_clear(4'b0110);
+    sweep_recheck(4'b0110, 1'b0);
     $display("sets: rechecked in %0d cycles, %0d reads in all", edge_count - start, reads_accepted);
   endtask
 
