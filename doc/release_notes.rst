@@ -2,6 +2,86 @@
 Release notes
 =============
 
+Release 1.1
+===========
+
+Release 1.1 adds the slot reclaim revision to the two revisions of release
+1.0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Revision
+     - Layout
+     - Sign-off with the release bars
+   * - Base
+     - Layout run 58, as in release 1.0
+     - SIGNOFF PASS (release 1.0's run)
+   * - Queue overflow
+     - As in release 1.0
+     - SIGNOFF PASS (release 1.0's run)
+   * - Slot reclaim
+     - The base's layout with the reclaim patch (``eco/reclaim.patch``)
+       laid out by ``make eco-layout-reclaim``, fifth ECO layout
+     - SIGNOFF PASS (31 classes)
+
+The reclaim rule changed from the one first written: a spent partition with
+its reclaim bit set now takes part in the arbitration only in a cycle in
+which no partition in budget is busy, with one grant at most (interface
+specification, section Revision reclaim). The earlier rule, which also
+filled the lane that a single grant in budget left empty, could not meet
+setup on the frozen base layout (``runs/eco_reclaim.rst``).
+
+Since release 1.0 the ECO build redoes the antenna check when the ECO
+stage's DEF changes, a revision can ask for the routed repair's extra
+rounds, and the reclaim revision's arbiter check holds the loop to one
+cycle. The base's flow and its layout are unchanged, and the base and the
+overflow revision were not signed off again. The overflow revision was not
+laid out again after the change to the ECO stage's repair hook, whose extra
+rounds only the reclaim revision asks for. The reclaim revision's sign-off
+run is recorded in ``runs/release.rst``.
+
+A clean checkout of commit aecb3e2 beside the locked limits, with
+``build/`` linked to an empty folder and an empty HOME, was rebuilt with
+``make gds ROUTE_CONGESTED=1 THREADS=8`` (the base's layout, 43 minutes on
+8 threads) and ``make signoff-reclaim SIGNOFF_FLAGS="--release -j 8"
+THREADS=8``. The reclaim revision's sign-off run ended SIGNOFF PASS (31
+classes, lock compared) with the figures of the recorded run to the last
+digit: setup +0.166 ns and hold +0.091 ns, 161 cells added, 17 moved, 17
+removed, 84 resized and 2,430 nets rerouted. The project's checks that the
+target adds gave equivalence of the routed netlist with the revision's RTL,
+48 scan chains shifting, 8 of 8 new registers on clock leaves and the
+arbiter loop at 0.191 ns; the clock check failed at ss, at 4.339 ns and
+0.735 ns, as listed below. The base's own sign-off run was not repeated on
+that checkout, and its layout was not compared with run 58's files, which
+this machine does not hold.
+
+The commit after aecb3e2 changes the sets test and the documents only. With
+that test the sign-off command's function checks (``--only
+lock,design,bench,mutants,coverage``) catch 29 of 30 mutants and 19 of 20 in
+control logic on the base, reclaim and overflow revisions, with lines and
+branches at 100% (specification, section ECO layout). The layout-dependent
+checks of the release runs do not read the bench; the whole release runs
+were not repeated with the new test.
+
+Open items of release 1.1
+-------------------------
+
+- The core clock's insertion delay and skew at ss miss the project's own
+  clock check on every revision, as in release 1.0 (4.339 ns and 0.735 ns
+  on the reclaim revision).
+- In its release run the reclaim revision's bench caught 18 of 20 mutants
+  of the control draw, against the base's 19 of 20 (an owner flop of the
+  valid and owner store left unwritten by a fill). The sets test that
+  catches it came after that run, and only the function checks were run
+  with it.
+- In the sets whose pages the sets test makes fault after a clear (sets 472
+  to 511), a partition's way stays empty from then on, so the owner flops
+  there do not take every value at a telling clear.
+- The reclaim rule reclaims whole idle cycles only, so a lane that a single
+  grant in budget leaves empty stays empty.
+
 Release 1.0
 ===========
 
@@ -65,6 +145,4 @@ Open items
 - The slot reclaim revision's layout (``runs/eco_reclaim.rst``). Its
   fourth layout is proved equal to the revision's RTL and its chains shift,
   but setup misses by 4.87 ns at ss and it adds and moves
-  459 cells against the goal of 400. Its cut at the budget flags
-  puts the new logic in series with the base's lane assignment; the patch
-  has to join the base's logic at the lane flags instead.
+  459 cells against the goal of 400. Release 1.1 closes this item.

@@ -226,11 +226,16 @@ Open
 
 * The clock check at ss reads 4.339 ns and 0.735 ns, as the base's tree
   does (listed).
-* The control draw of the mutation check catches 18 of 20, against the
-  base's 19 of 20: an owner flop of the valid and owner store left
-  unwritten by a fill survives (specification, section ECO layout). A
-  trial test for it was not kept, since its refill of every set walked
-  again on the revision's own RTL for reasons not yet found.
+* In the release run the control draw of the mutation check caught 18 of
+  20, against the base's 19 of 20: an owner flop of the valid and owner
+  store left unwritten by a fill survived. The sets test now places and
+  moves the partitions between ways, and the sign-off command's function
+  checks (``--only lock,design,bench,mutants,coverage``) with it catch the
+  mutant, 29 of 30 and 19 of 20, with lines and branches at 100%
+  (specification, section ECO layout). The whole release run was not
+  repeated with the new test. The trial refill whose lookups walked for
+  sets 472 and above expected hits for pages that the bench makes fault,
+  which are not filled again.
 * The rule reclaims whole idle cycles only: a lane that a single grant in
   budget leaves empty is not reclaimed.
 * The spare flops by the arbiter are all taken; a later fix there needs new

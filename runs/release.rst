@@ -138,3 +138,65 @@ project's checks that ``make signoff`` adds gave::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS mmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SCAN SHIFT PASS: 48 chains
+
+Clean checkout of the reclaim revision
+--------------------------------------
+
+A clean checkout of commit aecb3e2 beside the locked limits, with
+``build/`` linked to an empty folder and an empty HOME, on a machine that
+held no earlier build, ran ``make gds ROUTE_CONGESTED=1 THREADS=8`` (the
+base's layout, 43 minutes) and then ``make signoff-reclaim
+SIGNOFF_FLAGS="--release -j 8" THREADS=8``. The sign-off run gave the
+recorded run's figures to the last digit (setup +0.166 ns, hold +0.091 ns,
+eco_cells 178: 161 added, 17 moved, 17 removed, 84 resized, 2,430 nets
+rerouted). Some lines of the output::
+
+    PASS  frozen       5 of 5 items passed, 562 s
+    PASS  slack        45 of 45 items passed, 881 s
+    PASS  mutants      2 of 2 items passed, 914 s
+    PASS  lvs          11 of 11 items passed, 1774 s
+    PASS  drc          3 of 3 items passed, 2924 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS mmu-reclaim: 31 passed; not applicable: rebuilt, levels, faults
+    SCAN SHIFT PASS: 48 chains
+    eco_check: 8 of 8 new registers pass
+    clock_check: ss_100C_1v60: insertion 4.339 ns, limit 4.000 ns: FAIL
+    clock_check: ss_100C_1v60: skew 0.735 ns, limit 0.600 ns: FAIL
+    arbiter_check: ss_100C_1v60: loop slack 0.191 ns, reserve 0.000 ns: pass
+
+The equivalence check of the routed netlist against the revision's RTL
+ended equivalent. The target ends in error for the clock check at ss, the
+listed miss. The base's own sign-off run was not repeated on this checkout,
+and its layout was not compared with run 58's files, which this machine
+does not hold.
+
+Function checks with the present sets test
+------------------------------------------
+
+After the sets test changed (specification, section ECO layout),
+``signoff run signoff/mmu.toml -D revision=NAME --only
+lock,design,bench,mutants,coverage -j 3`` was run on each revision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Revision
+     - Mutants, all
+     - Mutants, control
+     - Lines, branches
+   * - Base
+     - 29 of 30
+     - 19 of 20
+     - 100%, 100%
+   * - Reclaim
+     - 29 of 30
+     - 19 of 20
+     - 100%, 100%
+   * - Overflow
+     - 29 of 30
+     - 19 of 20
+     - 100%, 100%
+
+Each run ended SIGNOFF PARTIAL with its five classes passed, as a run with
+``--only`` does. The survivors are the base's two in each revision.
