@@ -36,12 +36,11 @@ module mmu_micro_tlb
   logic [ENTRIES-1:0][39:12] pa;
   logic [ENTRIES-1:0][2:0]  perm;
 
-  logic [1:0]         key_partition;
-  logic [39:12]       key_page;
   logic [ENTRIES-1:0] same;
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] permitted;
   logic [ENTRIES-1:0] partition_match;
+  logic [ENTRIES-1:0] page_match;
   logic [ENTRIES-1:0] clear;
   logic [ENTRIES-1:0] load;
   logic [ENTRIES-1:0] valid_next;
@@ -49,8 +48,6 @@ module mmu_micro_tlb
   logic [INDEX_BITS-1:0] pointer_next;
 
   // fill target, prepared a cycle ahead
-  logic [ENTRIES-1:0] lookup_same;
-  logic [ENTRIES-1:0] held_same;
   logic [ENTRIES-1:0] next_match;
   logic [ENTRIES-1:0] next_first_invalid;
   logic [ENTRIES-1:0] next_round_robin;
@@ -59,18 +56,16 @@ module mmu_micro_tlb
   logic               next_victim;
   logic               victim;
 
-  // Share the 30-bit comparators between lookup and page invalidation. No
-  // lookup completes in an invalidation cycle, so the port holds its request.
-  assign key_partition = inval ? inval_partition : lookup_partition;
-  assign key_page = inval ? inval_page : lookup_page;
-
-  // compare every entry
+  // Compare every entry with the lookup key, and apart from it with the
+  // invalidation's partition and page, so that a lookup completes in an
+  // invalidation cycle too.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      same[i] = partition[i] == key_partition && page[i] == key_page;
+      same[i] = partition[i] == lookup_partition && page[i] == lookup_page;
       match[i] = valid[i] && same[i];
       permitted[i] = lookup_write ? perm[i][PERM_WRITE] : perm[i][PERM_READ];
       partition_match[i] = partition[i] == inval_partition;
+      page_match[i] = valid[i] && partition_match[i] && page[i] == inval_page;
     end
   end
 
@@ -92,7 +87,7 @@ module mmu_micro_tlb
       unique case (inval_scope)
         SCOPE_ALL:       clear[i] = inval;
         SCOPE_PARTITION: clear[i] = inval && partition_match[i];
-        SCOPE_PAGE:      clear[i] = inval && match[i];
+        SCOPE_PAGE:      clear[i] = inval && page_match[i];
         default:         clear[i] = 1'b0;
       endcase
     end
@@ -106,10 +101,7 @@ module mmu_micro_tlb
   assign load = target & {ENTRIES{fill}};
   assign valid_next = (valid & ~clear) | load;
 
-  // An invalidation cycle uses the comparators for its own page, so the
-  // compare of the lookup key from the last other cycle is held instead.
-  assign lookup_same = inval ? held_same : same;
-  assign next_match = valid_next & lookup_same;
+  assign next_match = valid_next & same;
   assign next_first_invalid = ~valid_next & (valid_next + 1'b1);
 
   always_comb begin
@@ -149,13 +141,11 @@ module mmu_micro_tlb
     if (!rst_n) begin
       valid <= '0;
       pointer <= '0;
-      held_same <= '0;
       target <= '0;
       victim <= 1'b0;
     end else begin
       valid <= valid_next;
       pointer <= pointer_next;
-      held_same <= lookup_same;
       target <= next_target;
       victim <= next_victim;
     end

@@ -260,8 +260,8 @@ module mmu_port
 
   // classify the head request
   assign idle = !miss_valid && !pending && !walking && !waiting;
-  assign hit_now = idle && head_valid && !inval && tlb_hit;
-  assign miss_now = idle && head_valid && !inval && !tlb_hit;
+  assign hit_now = idle && head_valid && tlb_hit;
+  assign miss_now = idle && head_valid && !tlb_hit;
   assign result_done = result_hit || result_answer;
   assign respond = hit_now || result_done;
 
