@@ -36,7 +36,6 @@ module mmu_axi_master
   logic             slot_start;
   logic [3:0]       next_slot;
   logic [1:0]       next_owner;
-  logic [1:0]       slot_owner;
   logic [7:0]       slot_reload;
 
   logic             arvalid_q;
@@ -67,7 +66,6 @@ module mmu_axi_master
   assign slot_start = slot_remaining_q == 8'd0;
   assign next_slot = slot_q + 4'd1;
   assign next_owner = slot_table[{next_slot, 1'b0} +: 2];
-  assign slot_owner = slot_table[{slot_q, 1'b0} +: 2];
   assign slot_reload = (slot_cycles == 8'd0) ? 8'd0 : slot_cycles - 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -211,11 +209,26 @@ module mmu_axi_master
 
   // check AR slots and IDs
   // With arready high from the load on, the handshake falls in the first cycle of
-  // the slot that the load began.
+  // the slot that the load began. Its owner is judged by the table with which
+  // the load was decided, since a SLOT_TABLE write may take effect at the edge
+  // of the load.
+`ifndef SYNTHESIS
+  logic [31:0] load_table;
+  logic [1:0]  load_owner;
+
+  always_ff @(posedge clk) begin
+    if (ar_load) begin
+      load_table <= slot_table;
+    end
+  end
+
+  assign load_owner = load_table[{slot_q, 1'b0} +: 2];
+
   ar_in_own_slot : assert property (
     @(posedge clk) disable iff (!rst_n)
-    ar_load |=> (axi_arready |-> slot_owner == arid_q)
+    ar_load |=> (axi_arready |-> load_owner == arid_q)
   );
+`endif
 
   ar_one_per_id : assert property (
     @(posedge clk) disable iff (!rst_n)
