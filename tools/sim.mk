@@ -15,6 +15,9 @@ BENCH_INCLUDES := $(wildcard tb/*.svh)
 BENCH_DEFINES ?=
 BENCH_OPTIONS := $(addprefix +define+,$(BENCH_DEFINES)) +incdir+tb
 
+# bench parameters, such as MICRO_TLB_DEPTH=20 for a larger micro-TLB
+BENCH_PARAMETERS ?=
+
 # standard cells instantiated in RTL (the clock gate) come from the PDK's models
 CELL_MODELS := $(PDK_ROOT)/$(PDK)/libs.ref/sky130_fd_sc_hd/verilog
 CELL_LIBRARY := -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v
@@ -44,7 +47,8 @@ bench-build: $(BENCH_DIR)/obj/Vmmu_tb
 $(BENCH_DIR)/obj/Vmmu_tb: $(BENCH_FILES) $(BENCH_INCLUDES) tools/sim.mk
 	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	  --top-module mmu_tb -j $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj $(CELL_LIBRARY) $(BENCH_OPTIONS) $(BENCH_FILES) \
+	  --top-module mmu_tb -j $(BENCH_JOBS) -Mdir $(BENCH_DIR)/obj $(CELL_LIBRARY) $(BENCH_OPTIONS) \
+  $(addprefix -G,$(BENCH_PARAMETERS)) $(BENCH_FILES) \
 	  > $(BENCH_DIR)/build.log 2>&1 || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
 # run every entry; fails if any run does not end in BENCH PASS
