@@ -313,15 +313,25 @@ docs:
 		python3 -m docutils --halt=warning $$file build/doc/$$(echo $$file | tr / _).html || exit 1; \
 	done; echo "docs: $(words $(DOCS)) documents built"
 
+# The invalidation and register runs again with 20 micro-TLB entries
+# The other runs size their page sets for the 10 entries of the top.
+ENTRIES_RUNS := invalidation:+test=invalidation+seed=3 registers:+test=registers+seed=6
+bench-entries:
+	$(MAKE) --no-print-directory bench BENCH_DIR=build/bench20 BENCH_PARAMETERS=MICRO_TLB_DEPTH=20 \
+		BENCH_RUNS="$(ENTRIES_RUNS)"
+.PHONY: bench-entries
+
 # Continuous integration, the README's test command
 # The function checks run first, then the flow at full size with its own
-# checks, then the project's scan and four-state simulations and the documents.
+# checks, the project's scan and four-state simulations, the runs with 20
+# micro-TLB entries and the documents.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory scan-shift four-state test-scan-shift test-four-state
+	$(MAKE) --no-print-directory bench-entries
 	$(MAKE) --no-print-directory docs
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 .PHONY: docs ci
 
 # Functional ECO revisions, which use the stages above

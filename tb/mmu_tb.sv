@@ -1,6 +1,9 @@
 `timescale 1ns / 1ps
 // MMU top-level testbench
-module mmu_tb;
+module mmu_tb #(
+  // entries of each micro-TLB, as the top is built
+  parameter int MICRO_TLB_DEPTH = 10
+);
 
   import mmu_pkg::*;
   import mmu_tb_pkg::*;
@@ -8,9 +11,6 @@ module mmu_tb;
   localparam int PORT_COUNT = 16;
   localparam int ERROR_PRINT_LIMIT = 30;
   localparam int STALL_EDGES = 3000;
-
-  // entries of each micro-TLB, as the top is built
-  localparam int MICRO_TLB_DEPTH = 10;
 
   // run options
   string       test_name = "workload";
@@ -73,7 +73,9 @@ module mmu_tb;
   logic [31:0] reg_rdata;
   logic [3:0]  irq;
 
-  mmu dut (
+  mmu #(
+    .MICRO_TLB_ENTRIES (MICRO_TLB_DEPTH)
+  ) dut (
     .p0_req_valid       (request_valid[0]),
     .p0_req_ready       (request_ready[0]),
     .p0_req_ipa         (request_ipa[0]),
@@ -366,6 +368,7 @@ module mmu_tb;
   int unsigned longest_wait [PORT_COUNT];
   int unsigned last_answer_edge [PORT_COUNT];
   bit          count_window = 1'b0;
+  int unsigned slow_latency = 2;
   bit          record_faults = 1'b0;
   logic [63:0] fault_log [4][$];
 
@@ -454,7 +457,7 @@ module mmu_tb;
                              partition_reads[head.request.partition] - head.partition_reads));
     if (partition_reads[head.request.partition] - head.partition_reads > most_waited_reads)
       most_waited_reads = partition_reads[head.request.partition] - head.partition_reads;
-    if (count_window && latency > 2)
+    if (count_window && latency > slow_latency)
       slow_answers[n]++;
     // take the old translation only while a change set is open, that is until INV_CMD reads idle
     want = mmu_ref::translate(head.request.partition, head.request.ipa, head.request.write, 1'b0);
@@ -1474,6 +1477,12 @@ module mmu_tb;
   endtask
 
   bit          queued_written = 1'b0;
+  localparam int STREAM_PAGES = 6;
+  localparam int STREAM_REQUESTS = 600;
+  int unsigned stream_base [PORT_COUNT];
+  int unsigned stream_span [PORT_COUNT];
+  int unsigned stream_end_edge [PORT_COUNT];
+  int unsigned commands_done_edge;
 
   // invalidations with table changes in mid-traffic, then directed cases
   task automatic test_invalidation();
@@ -1594,7 +1603,94 @@ module mmu_tb;
     issue(6, 2, queued.ipa, 1'b0);
     issue(10, 2, queued.ipa, 1'b0);
     wait_idle(4000);
+
+    // Commands for partitions 0 to 2 must not delay the micro-TLB hits of
+    // partition 3, so every hit answers at A+1 and each port takes one
+    // request a cycle.
+    $display("invalidation: hit streams of partition 3 while commands pass");
+    memory_timing(0, 0, 4, 4);
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      pool[n].delete();
+      for (int k = 0; k < STREAM_PAGES; k++)
+        pool[n].push_back(take_fresh(3));
+      for (int k = 0; k < STREAM_PAGES; k++)
+        issue(n, 3, pool[n][k].ipa | 40'(test_random.below(4096)), 1'b0);
+    end
+    wait_idle(8000);
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      in_order[n] = 1'b1;
+      pool_index[n] = 0;
+      slow_answers[n] = 0;
+      stream_base[n] = accepted[n];
+      stream_span[n] = 0;
+    end
+    slow_latency = 1;
+    count_window = 1'b1;
+    for (int n = 0; n < PORT_COUNT; n++)
+      traffic(n, 0, 100, 0, STREAM_REQUESTS);
+    fork
+      measure_streams();
+    join_none
+    wait_edges(50);
+    for (int i = 0; i < 6; i++) begin
+      partition = i % 3;
+      if (i % 2 == 0) begin
+        invalidate(SCOPE_PARTITION, partition, 40'd0);
+      end else begin
+        page = partition_pages[partition][test_random.below(partition_pages[partition].size())];
+        invalidate(SCOPE_PAGE, partition, page.ipa);
+      end
+    end
+    commands_done_edge = edge_count;
+    wait_idle(4000);
+    count_window = 1'b0;
+    slow_latency = 2;
+    report_streams(commands_done_edge);
+    for (int n = 0; n < PORT_COUNT; n++)
+      in_order[n] = 1'b0;
   endtask
+
+  // Count the cycles from each port's first request of a stream to its last
+  task automatic measure_streams();
+    bit finished [PORT_COUNT];
+    int left;
+    left = PORT_COUNT;
+    for (int n = 0; n < PORT_COUNT; n++)
+      finished[n] = 1'b0;
+    while (left > 0) begin
+      @(posedge clk);
+      for (int n = 0; n < PORT_COUNT; n++)
+        if (!finished[n] && accepted[n] > stream_base[n]) begin
+          stream_span[n]++;
+          if (accepted[n] - stream_base[n] >= STREAM_REQUESTS) begin
+            finished[n] = 1'b1;
+            stream_end_edge[n] = edge_count;
+            left--;
+          end
+        end
+    end
+  endtask
+
+  // Judge the streams: every hit at A+1 and one request a cycle
+  function automatic void report_streams(int unsigned commands_edge);
+    int unsigned late;
+    int unsigned longest;
+    late = 0;
+    longest = 0;
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      late += slow_answers[n];
+      if (stream_span[n] > longest)
+        longest = stream_span[n];
+      if (stream_end_edge[n] < commands_edge)
+        report_error($sformatf("port %0d ended its stream before the last command completed", n));
+      if (stream_span[n] != STREAM_REQUESTS)
+        report_error($sformatf("port %0d took %0d cycles for %0d requests", n, stream_span[n], STREAM_REQUESTS));
+    end
+    $display("invalidation: %0d of %0d hits answered after A+1, longest stream %0d cycles for %0d requests",
+             late, PORT_COUNT * STREAM_REQUESTS, longest, STREAM_REQUESTS);
+    if (late != 0)
+      report_error($sformatf("%0d micro-TLB hits answered after A+1 while commands passed", late));
+  endfunction
 
   // translation, permission and external faults, a full queue, records and irq
   task automatic test_faults();
@@ -1822,6 +1918,7 @@ module mmu_tb;
   logic [11:0] register_list [$];
 
   task automatic test_registers();
+    int unsigned reads_before;
     logic [31:0] data;
     logic [31:0] saved;
     logic [11:0] address;
@@ -1912,6 +2009,29 @@ module mmu_tb;
     end
     stop_traffic();
     wait_idle(4000);
+
+    // A SLOT_TABLE write may take effect at the edge at which the AR register
+    // loads. Pages with no level-1 descriptor fault on their first read, so
+    // every walker reads on and on while the table changes.
+    $display("registers: slot table rewritten under walks");
+    memory_timing(0, 0, 2, 6);
+    reads_before = reads_accepted;
+    set_wheel(test_random.next(), 8'(test_random.range(1, 2)));
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      pool[n].delete();
+      for (int k = 0; k < 4; k++)
+        pool[n].push_back(new_page(n % 4, page_ipa(0, 9'h100 + 4 * n + k, test_random.below(512), 0), 0, 40'hFFF));
+      traffic(n, 0, 100, 0, -1);
+    end
+    for (int i = 0; i < 400; i++) begin
+      if (i % 7 == 6)
+        register_write(REG_SLOT_CYCLES, 32'(test_random.range(1, 2)));
+      register_write(REG_SLOT_TABLE, test_random.next());
+    end
+    set_wheel(32'hE4E4_E4E4, 8'd4);
+    $display("registers: %0d descriptor reads under 400 slot table writes", reads_accepted - reads_before);
+    stop_traffic();
+    wait_idle(8000);
   endtask
 
   // AXI error responses and stray R beats
