@@ -31,19 +31,6 @@ foreach port [get_ports {scan_out[*]}] {
   lappend scan_outputs($clock) $port
 }
 
-# Time scan_en from the ideal clk edge, for setup only, in the flow's own mode
-# It reaches registers of both clocks. Counted from the tree's mean arrival,
-# its delay would carry that latency into the bound on the crossing into
-# reg_clk. From the ideal edge it would fail hold by the whole latency and be
-# padded with delay cells, and it is static on the tester in any case. The
-# signed-off modes hold it by case analysis.
-if {$sdc_mode eq "flow"} {
-  set_input_delay -clock clk -max [expr {$clock_period(clk) / 4}] [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
-} else {
-  lappend scan_inputs(clk) [get_ports scan_en]
-}
-
 # Give the scan ports a quarter of their clock's cycle
 # In shift that is the 10 ns budget. In the functional modes the chains carry
 # nothing, and the same share keeps their paths from binding.
@@ -57,4 +44,23 @@ foreach clock {clk reg_clk} {
     set_output_delay {*}$clock_edge($clock) -min 0.0 $scan_outputs($clock)
     set_output_delay {*}$clock_edge($clock) -max $budget $scan_outputs($clock)
   }
+}
+
+# Time scan_en against each clock whose registers it reaches
+# It switches between shift and capture in every pattern, so shift and the
+# flow's own mode time it for setup and hold against the mean arrival of
+# each clock, with a quarter of that clock's cycle; func holds it at 0 by
+# case analysis. Against the other clock each register sees it as a
+# crossing, which the crossings' bound covers in the signed-off modes. In
+# the flow's own mode, with the functional clocks, that bound would count
+# the clk tree's latency into the reg_clk registers' paths, so there each
+# register is timed against its own clock alone.
+foreach clock {clk reg_clk} {
+  set budget [expr {$clock_period($clock) / 4}]
+  set_input_delay {*}$clock_edge($clock) -min 0.0 -add_delay [get_ports scan_en]
+  set_input_delay {*}$clock_edge($clock) -max $budget -add_delay [get_ports scan_en]
+}
+if {$sdc_mode eq "flow"} {
+  set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+  set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 }

@@ -9,8 +9,8 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 if {$sdc_mode eq "shift"} {
-  # Shift mode selects the scan inputs, opens the clock gates and bypasses the reset synchronizers.
-  set_case_analysis 1 [get_ports {scan_en test_mode}]
+  # Shift mode bypasses the reset synchronizers; scan_en is timed as a port.
+  set_case_analysis 1 [get_ports test_mode]
 }
 
 # Bound test_mode like the resets in the flow's own mode
