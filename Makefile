@@ -248,9 +248,10 @@ flow-checks:
 	$(call layout_stage,flow/checks.tcl,$(BUILD)/logs/checks.log)
 	$(PYTHON) scripts/flow_checks.py --build $(BUILD) --pending $(PENDING) --top $(TOP)
 
-# The flow at full size, as far as it routes, then its checks
-# Detailed routing follows a global route that leaves no gcell edge short,
-# and stops after CI_ROUTE_TIME_LIMIT seconds with what violations are left.
+# The flow at full size through detailed routing, then its checks
+# The level routes, so detailed routing runs on whatever global route the
+# flow reaches and stops after CI_ROUTE_TIME_LIMIT seconds with what
+# violations are left, which the stage checks then fail.
 # A failing check of the project's own passes only while the pending list
 # has a row for it, keyed by its name without a colon (clock_check for
 # clock-check). The stage checks and the early sign-off run judge their
@@ -259,10 +260,7 @@ CI_ROUTE_TIME_LIMIT ?= 1800
 OWN_CHECKS := clock-check arbiter-check test-arbiter-check equiv check-floorplan test-check-floorplan
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory groute || exit 1; \
-	if $(PYTHON) scripts/flow_checks.py --routable --build $(BUILD); then \
-		$(MAKE) --no-print-directory final ROUTE_CONGESTED=1 ROUTE_TIME_LIMIT=$(CI_ROUTE_TIME_LIMIT) || exit 1; \
-	else echo "ci-flow: global route is short of tracks, so detailed routing is left out"; fi; \
+	$(MAKE) --no-print-directory final ROUTE_CONGESTED=1 ROUTE_TIME_LIMIT=$(CI_ROUTE_TIME_LIMIT) || exit 1; \
 	status=0; \
 	for target in flow-checks $(OWN_CHECKS) early; do \
 		echo "ci-flow: $$target"; \
@@ -287,7 +285,8 @@ signoff:
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	for target in scan-shift four-state clock-check arbiter-check check-floorplan; do \
 		echo "signoff: $$target"; \
-		$(MAKE) --no-print-directory $$target CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF_DIR=build/signoff/full/parasitics || \
+		$(MAKE) --no-print-directory $$target CLOCK_DEF=$(BUILD)/6_final.def CLOCK_SPEF_DIR=build/signoff/full/parasitics \
+			SCAN_NETLIST=$(BUILD)/6_final.v || \
 			{ echo "signoff: $$target FAILED"; status=1; }; \
 	done; exit $$status
 
@@ -328,7 +327,7 @@ bench-entries:
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory scan-shift four-state test-scan-shift test-four-state
+	$(MAKE) --no-print-directory scan-shift four-state test-scan-shift test-four-state SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory bench-entries
 	$(MAKE) --no-print-directory docs
 	@echo "ci: 8 passed, 0 failed"

@@ -10,19 +10,6 @@ import sys
 import tomllib
 
 
-def routable(build):
-    # A die with overflow but no gcell edge short of free tracks mostly
-    # closes in detailed routing, as run 13 in runs/ did, so it is routed too.
-    path = os.path.join(build, "reports", "5_1_groute_overflow.txt")
-    if not os.path.exists(path):
-        sys.exit("flow_checks: no overflow figures of the global route")
-    with open(path) as handle:
-        figures = dict(line.split() for line in handle if line.strip())
-    share, short = int(figures["overflow_pct"]), int(figures["short_edges"])
-    print(f"flow_checks: global route overflows on {share}% of the die, with {short} gcell edges short of tracks")
-    return short == 0
-
-
 def read_pending(path):
     keys = []
     if path and os.path.exists(path):
@@ -119,7 +106,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--top", default="mmu")
-    parser.add_argument("--routable", action="store_true")
     parser.add_argument("--listed", metavar="KEY")
     parser.add_argument("--build")
     args = parser.parse_args()
@@ -130,8 +116,6 @@ def main():
         sys.exit(0 if row else 1)
     if not args.build:
         sys.exit("flow_checks: --build is needed")
-    if args.routable:
-        sys.exit(0 if routable(args.build) else 1)
 
     keys = read_pending(args.pending)
     figures = read_figures(args.build)
