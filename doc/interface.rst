@@ -750,8 +750,10 @@ applies unchanged to this revision.
 A partition is in budget while ``BUDGET_PERIOD`` is 0 or its remaining budget
 is not 0, and spent otherwise. A partition in budget is busy in a cycle in
 which any port's miss register next to the arbiter holds a miss for it,
-including a port masked in the cycle after its grant, or in which the fill
-unit holds a prepared fill of that partition, offered or not. In a cycle in
+including a port in the cycle in which its ``miss_grant`` is high, or in which
+the fill unit holds a prepared fill of that partition, offered or not. In the
+next cycle the register no longer holds that miss, so the port does not make
+its partition busy, although the arbiter still masks it. In a cycle in
 which no partition in budget is busy, every spent partition whose reclaim bit
 is 1 takes part in the arbitration of the section Budgets and arbitration of
 the specification as if it were in budget with exactly one grant left:
@@ -819,8 +821,9 @@ The reclaim bit applies to grants decided from the edge after the rise of
        one cycle
      - Only the partition in budget is granted, even if it makes one grant.
    * - A partition in budget whose only miss register set is that of a port
-       masked after its grant
-     - It is busy, so no partition reclaims in that cycle.
+       whose ``miss_grant`` is high
+     - It is busy, so no partition reclaims in that cycle. In the next cycle
+       that port does not make it busy.
    * - A grant reclaimed in the wrap cycle
      - The new period's budget is loaded in full.
    * - ``CTRL`` write against traffic
