@@ -670,8 +670,9 @@ Where requests meet
        later.
    * - Two walks of different partitions at the AR pins
      - Only the slot owner loads the AR register, so they never meet. A
-       request that overruns its slot holds the register and counts lost
-       slots of the owners it overruns.
+       request that overruns its slot holds the register. Each slot start of
+       another partition at which it is held and not accepted at that edge
+       counts a lost slot of that slot's owner.
    * - Fault for a full queue
      - The record is dropped. The port still gets its fault response, and the
        count stays at 64.

@@ -642,17 +642,18 @@ AXI master and time wheel
 
 One AR register drives the AR pins. The time wheel has 16 slots of
 ``SLOT_CYCLES`` cycles each (0 acts as 1). Slot i belongs to partition
-``SLOT_TABLE[2i+1:2i]``. Slot 0 begins when the ``clk`` domain leaves reset.
+``SLOT_TABLE[2i+1:2i]``. Slot 0 begins at the third ``clk`` edge after
+``rst_n`` rises, the first edge after the domain leaves reset.
 
 A walker loads the AR register only at the edge that begins a slot of its
 partition, and only if the register is empty or its request is accepted at
 that edge. ``axi_arready`` drives the register's enable directly. A request
 that the interconnect does not accept within its slot stays in the register,
 as AXI requires. At each slot start at which the register holds another
-partition's request, the slot owner's ``LOST_SLOTS`` count increments
-(saturating at 0xFFFF). The worst-case analysis of a partition therefore
-needs the interconnect's bound on AR acceptance, and ``SLOT_CYCLES`` must be
-set at least to that bound.
+partition's request that is not accepted at that edge, the slot owner's
+``LOST_SLOTS`` count increments (saturating at 0xFFFF). The worst-case
+analysis of a partition therefore needs the interconnect's bound on AR
+acceptance, and ``SLOT_CYCLES`` must be set at least to that bound.
 
 Every read is one 8-byte beat (``axi_arlen`` 0, ``axi_arsize`` 3, INCR), with
 ``axi_arid`` equal to the walker's partition. Each walker has at most one read
