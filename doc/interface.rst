@@ -390,7 +390,9 @@ or W (write) permission is 0 gets a permission fault. The execute bit is
 reported but never checked.
 
 Every fault response is the result of that port's own walk, which also writes
-one fault record to its partition's queue unless the queue is full.
+one fault record to its partition's queue unless the queue is full. The record
+is in the queue, and ``irq[p]`` reflects it, no later than the edge at which
+``pN_rsp_valid`` rises for the fault.
 
 AXI read master
 ===============
