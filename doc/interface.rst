@@ -710,12 +710,12 @@ asynchronously and released after two edges of their own clock (bypassed when
      - While it is asserted, ``pN_req_ready``, ``pN_rsp_valid``,
        ``axi_arvalid``, ``axi_rready`` and ``irq`` are 0. Requests and
        responses in flight are lost, every TLB, the walk cache and the fault
-       queues are emptied, the time wheel restarts at slot 0 and every
-       register returns to its reset value. The AXI interconnect's port must
-       be reset with it. A register access made while it is asserted is held
-       and performed after the ``clk`` domain leaves reset. An access in
-       flight when it asserts may be performed before the reset, after it, or
-       both.
+       queues are emptied, the replacement pointers return to 0, the time
+       wheel restarts at slot 0 and every register returns to its reset
+       value. The AXI interconnect's port must be reset with it. A register
+       access made while it is asserted is held and performed after the
+       ``clk`` domain leaves reset. An access in flight when it asserts may
+       be performed before the reset, after it, or both.
    * - ``reg_rst_n`` alone
      - While it is asserted, ``reg_ack`` is 0. An access in flight is
        abandoned, and a write in flight either completes with its own data or

@@ -147,7 +147,8 @@ replaces the entry that holds the same partition and page if there is one.
 Such an entry is still valid after a permission miss. Otherwise the fill
 takes the lowest invalid entry, and when every entry is valid, the entry
 named by the port's round-robin pointer, which then advances. A page is
-therefore never present twice in a micro-TLB.
+therefore never present twice in a micro-TLB. The pointer is 0 after a core
+reset.
 
 Pipeline and latency
 ====================
@@ -421,8 +422,8 @@ the partition's current ``WAY_MASK``:
    * - An invalid way in the mask
      - Write the lowest such way.
    * - Every way of the mask valid
-     - Write the first mask way at or after p's round-robin pointer, and
-       move the pointer past it.
+     - Write the first mask way at or after p's round-robin pointer (way 0
+       after a core reset), and move the pointer past it.
    * - Empty mask
      - Drop the fill, no write.
 
