@@ -526,9 +526,10 @@ The terms come from the pipeline and the walk unit as follows.
        register.
 
 With ``SLOT_TABLE`` = 0xE4E4E4E4 and ``SLOT_CYCLES`` = 4, G is 16 cycles. A
-walk whose level-2 pointer is not cached adds a second walk cache lookup and
-a read of up to G + L + 3 cycles, and one whose level-1 pointer is not cached
-adds one more read, so W grows by those for each such walk. The contention
+walk whose level-2 pointer is not cached adds a second walk cache lookup (4
+cycles, and up to 3 more while other walkers look up) and a read of up to
+G + L + 3 cycles, and one whose level-1 pointer is not cached adds one more
+read, so W grows by those for each such walk. The contention
 run caches the pointer before it measures, so its walks read only the leaf.
 An AR that
 the interconnect does not accept at once adds its acceptance time to each
