@@ -668,8 +668,12 @@ Where requests meet
    * - Register write against traffic
      - See section When registers take effect.
    * - Misses of two partitions that could both start a walk in one cycle
-     - One walk starts a cycle. The other port replays and starts its walk
-       later.
+     - One walk starts a cycle. The other port replays at once. Its miss is
+       decided again 8 + K cycles later, where K is the number of cycles
+       that it waits in the arbiter for its grant (specification, section
+       Budgets and arbitration). It gets RETRY again if it could start its
+       walk but pipe A starts another partition's walk in that cycle. No
+       bound is given on such repeats.
    * - Two walks of different partitions at the AR pins
      - Only the slot owner loads the AR register, so they never meet. A
        request that overruns its slot holds the register. Each slot start of
