@@ -901,7 +901,7 @@ north row is 2,299 um wide, with 40 um between the macros of each pair and
 of a row, 210 um deep from both ends, since the placer otherwise fills them
 with logic whose wires crowd the channels.
 
-The sixteen ports stand in placement regions of 520 x 104 um at the west
+The sixteen ports stand in placement regions of 640 x 104 um at the west
 (ports 0 to 7) and east (ports 8 to 15) ends of the spine, stacked from its
 north end, next to their pins.
 
@@ -914,10 +914,12 @@ floorplan script, because the data pins may drive only 27.6 fF.
 Port bands and pins
 -------------------
 
-A port with 10 micro-TLB entries is about 2,800 cells and 1,000 flops
-before placement (about 3,650 cells with 16 entries, 137 cells an entry), or
-about 0.045 mm2 after buffering. Its region of 520 x 104 um (0.054 mm2) holds
-about 2,300 cells of the port after placement.
+A port with 10 micro-TLB entries is about 2,750 cells and 1,000 flops
+before placement. Each entry compares the lookup key and, apart from it, the
+page of an invalidation, so that a hit completes in an invalidation cycle.
+After placement the port and its buffers are about 3,200 cells in 0.046 mm2,
+so its region of 640 x 104 um (0.067 mm2) is about 69% full, which leaves
+the routed repair room for its hold and slew cells (``runs/port_band.rst``).
 
 Each of the west and east edges carries 816 pins, 102 for each of its eight
 ports. A port's pins sit on met3 at a pitch of 2.72 um (four met3 tracks), so

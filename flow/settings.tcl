@@ -4,7 +4,7 @@
 # Outline frozen at RTL freeze; the specification's floorplan section derives it
 set die_size {3145.94 2516.00}
 set core_margin 10.0
-set port_band_width 520.0
+set port_band_width 640.0
 # Room kept between the port slots and the macro rows
 set port_slot_margin 40.0
 set macro_halo 10.0
