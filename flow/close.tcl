@@ -91,7 +91,10 @@ for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
     foreach name [slew_violators] {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
-            error "close: no pin $name in the layout"
+            set pin [get_ports -quiet $name]
+        }
+        if {$pin eq ""} {
+            error "close: no pin or port $name in the layout"
         }
         set dbnet [$block findNet [get_full_name [get_nets -of_objects $pin]]]
         set driver [$dbnet getFirstOutput]
