@@ -313,11 +313,17 @@ docs:
 	done; echo "docs: $(words $(DOCS)) documents built"
 
 # The invalidation and register runs again with 20 micro-TLB entries
-# The other runs size their page sets for the 10 entries of the top.
+# The bench never overrides the design's parameters, so it runs on a copy
+# of the RTL whose top defaults to 20 entries, and is told the size as its
+# own parameter. The other runs size their page sets for 10 entries.
 ENTRIES_RUNS := invalidation:+test=invalidation+seed=3 registers:+test=registers+seed=6
+ENTRIES_DIR := build/bench20
 bench-entries:
-	$(MAKE) --no-print-directory bench BENCH_DIR=build/bench20 BENCH_PARAMETERS=MICRO_TLB_DEPTH=20 \
-		BENCH_RUNS="$(ENTRIES_RUNS)"
+	rm -rf $(ENTRIES_DIR)/rtl && mkdir -p $(ENTRIES_DIR) && cp -r rtl $(ENTRIES_DIR)/rtl
+	sed -i 's/^\(  parameter int MICRO_TLB_ENTRIES = \)10$$/\120/' $(ENTRIES_DIR)/rtl/mmu.sv
+	grep -q '^  parameter int MICRO_TLB_ENTRIES = 20$$' $(ENTRIES_DIR)/rtl/mmu.sv
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(ENTRIES_DIR) BENCH_RTL_DIR=$(ENTRIES_DIR)/rtl \
+		BENCH_PARAMETERS=MICRO_TLB_DEPTH=20 BENCH_RUNS="$(ENTRIES_RUNS)"
 .PHONY: bench-entries
 
 # Continuous integration, the README's test command

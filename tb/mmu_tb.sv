@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 // MMU top-level testbench
 module mmu_tb #(
-  // entries of each micro-TLB, as the top is built
+  // entries of each micro-TLB, as the top's default gives them
   parameter int MICRO_TLB_DEPTH = 10
 );
 
@@ -73,9 +73,7 @@ module mmu_tb #(
   logic [31:0] reg_rdata;
   logic [3:0]  irq;
 
-  mmu #(
-    .MICRO_TLB_ENTRIES (MICRO_TLB_DEPTH)
-  ) dut (
+  mmu dut (
     .p0_req_valid       (request_valid[0]),
     .p0_req_ready       (request_ready[0]),
     .p0_req_ipa         (request_ipa[0]),
