@@ -103,6 +103,10 @@ for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
             continue
         }
         set inst [$driver getInst]
+        if {[$inst isDoNotTouch]} {
+            lappend left $name
+            continue
+        }
         set master [[$inst getMaster] getName]
         set index [lsearch -exact $slew_mend_cells $master]
         if {$index < 0 || $index == [llength $slew_mend_cells] - 1} {
