@@ -84,6 +84,10 @@ proc slew_violators {} {
     close $report
     return $pins
 }
+# Skip the upsizing rounds for now
+# In layout run 64 the first round's 20 upsized drivers left a detailed
+# route that still had 16 violations after 296 passes and 18 minutes.
+set slew_mend_rounds 0
 for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
     time_routed_wires
     set resized {}
