@@ -309,8 +309,9 @@ def check_scan(report, layout, masters, settings):
         return [pin for pin, direction in master["pins"].items() if direction == "OUTPUT"]
 
     def is_buffer(instance):
-        # Repair and hold fixing put plain, double and delay buffers on the chains
-        return re.search(r"__(clkbuf|buf|bufbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$",
+        # Repair and hold fixing put plain, double and delay buffers, and
+        # inverters, on the chains
+        return re.search(r"__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*|inv|clkinv|clkinvlp|bufinv)_\d+$",
                          components[instance][0]) is not None
 
     def follow(net, seen_buffers=0):
@@ -322,7 +323,7 @@ def check_scan(report, layout, masters, settings):
             elif pin == "SCD":
                 found.append((instance, pin))
             elif pin == "A" and is_buffer(instance) and seen_buffers < 16:
-                output = pin_net.get((instance, "X"))
+                output = pin_net.get((instance, "X")) or pin_net.get((instance, "Y"))
                 if output:
                     found += follow(output, seen_buffers + 1)
         return found
