@@ -37,7 +37,7 @@ Since release 1.0 the ECO build redoes the antenna check when the ECO
 stage's DEF changes, a revision can ask for the routed repair's extra
 rounds, and the reclaim revision's arbiter check holds the loop to one
 cycle. The base's flow and its layout are unchanged, and the base and the
-overflow revision were not signed off again. The overflow revision was not
+overflow revision were not run through sign-off again. The overflow revision was not
 laid out again after the change to the ECO stage's repair hook, whose extra
 rounds only the reclaim revision asks for. The reclaim revision's sign-off
 run is recorded in ``runs/release.rst``.
@@ -68,9 +68,11 @@ were not repeated with the new test.
 Open items of release 1.1
 -------------------------
 
-- The core clock's insertion delay and skew at ss miss the project's own
-  clock check on every revision, as in release 1.0 (4.339 ns and 0.735 ns
-  on the reclaim revision).
+- The core clock's insertion delay and skew at ss miss the customer's
+  targets of 4.0 ns and 0.6 ns on every revision, as in release 1.0 (4.339
+  ns and 0.735 ns on the reclaim revision), so release 1.1 is not signed
+  off, although each revision passed a whole sign-off run with the release
+  bars (SIGNOFF PASS).
 - In its release run the reclaim revision's bench caught 18 of 20 mutants
   of the control draw, against the base's 19 of 20 (an owner flop of the
   valid and owner store left unwritten by a fill). The sets test that
@@ -86,8 +88,10 @@ Release 1.0
 ===========
 
 Release 1.0 delivers the ``mmu`` level on sky130hd at 104 MHz in two
-revisions, each signed off by a whole run of the sign-off command with the
-release bars:
+revisions, each of which passed a whole run of the sign-off command with the
+release bars (SIGNOFF PASS). The release is not signed off, because the
+clock check misses the customer's insertion delay and skew targets at ss
+(see Open items):
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +110,7 @@ release bars:
 
 The slot reclaim revision is not part of release 1.0. Its RTL patch
 (``eco/reclaim.patch``) and testbench run are complete, but its layout
-patch is not yet signed off (see Open items).
+had not passed sign-off (see Open items).
 
 Release 1.0 is the commit that declares it in these notes and in the
 README. A clean checkout of commit 1c32aa0, whose RTL, constraints, flow,
@@ -120,7 +124,8 @@ signed-off overflow layout byte for byte. The later changes to the ECO
 scripts for the reclaim revision leave the overflow patch unchanged byte
 for byte, and the overflow layout rebuilt with them gives the same final DEF, byte for byte, as release 1.0's scripts from the same base layout
 (``runs/eco_overflow.rst``). ``make signoff-overflow
-SIGNOFF_FLAGS=--release`` signs the overflow revision off after the base.
+SIGNOFF_FLAGS=--release`` runs the overflow revision's sign-off after the
+base's.
 The sign-off runs are recorded in ``runs/release.rst``.
 
 Deliverables
@@ -140,8 +145,8 @@ Open items
 ----------
 
 - The core clock's insertion delay and skew at ss (4.319 ns and 0.740 ns on
-  the base, against 4.0 ns and 0.6 ns) miss the project's own clock check,
-  as listed in ``signoff/pending``. tt and ff are within both limits.
+  the base) miss the customer's targets of 4.0 ns and 0.6 ns, as listed in
+  ``signoff/pending``. tt and ff are within both limits.
 - The slot reclaim revision's layout (``runs/eco_reclaim.rst``). Its
   fourth layout is proved equal to the revision's RTL and its chains shift,
   but setup misses by 4.87 ns at ss and it adds and moves

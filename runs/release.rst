@@ -1,9 +1,10 @@
 Release 1.0 sign-off
 ====================
 
-Each revision of release 1.0 was signed off by one whole run of the sign-off
-command with the release bars (``--release``), from the repository beside
-its locked limits. The base's layout is layout run 58 (flow of commit
+Each revision of release 1.0 passed one whole run of the sign-off command
+with the release bars (``--release``), from the repository beside its
+locked limits. The clock check's miss at ss keeps the release from being
+signed off. The base's layout is layout run 58 (flow of commit
 4f5513a, RTL of commit 85899ac). Each ECO revision is that layout with its
 patch, laid out by ``make eco-layout-NAME`` (``eco_overflow.rst``,
 ``eco_reclaim.rst``). A release run compares the main figures with those
@@ -120,7 +121,7 @@ Clean checkout
 --------------
 
 A clean checkout of commit 1c32aa0 beside the locked limits, with ``build/``
-linked to an empty folder, was rebuilt and signed off with ``make signoff
+linked to an empty folder, was rebuilt and run through sign-off with ``make signoff
 SIGNOFF_FLAGS=--release THREADS=8`` under an empty HOME. The flow was
 stopped once after its antenna stage and restarted with ``make gds
 ROUTE_CONGESTED=1``, so that its sign-off run would not overlap the
