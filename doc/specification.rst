@@ -766,9 +766,11 @@ enable.
    * - ``func``
      - Both clocks at their periods, ``test_mode`` = 0, ``scan_en`` = 0.
    * - ``shift``
-     - Both clock ports at 40 ns (25 MHz), ``test_mode`` = 1,
-       ``scan_en`` = 1. Every clock gate is open through its test enable and
-       the reset synchronizers are bypassed.
+     - Both clock ports at 40 ns (25 MHz), ``test_mode`` = 1, so the reset
+       synchronizers are bypassed. ``scan_en``, which switches between shift
+       and capture in every pattern and opens every clock gate through its
+       test enable, is timed as a port with 0 to 10 ns against the mean
+       arrival of each clock, for setup and hold.
 
 Setup uncertainty is 0.3 ns and hold uncertainty 0.05 ns in both modes.
 Timing is signed off at ss_100C_1v60 (setup and hold) and ff_n40C_1v95 (hold),

@@ -93,6 +93,13 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
 56    GDS, sign-off          +0.158      0            +0.124      0%           0         4,672,382    126,929    `clock_closure.rst`_
 57    GDS, sign-off          +0.221      0            +0.120      0%           0         4,675,220    127,278    `clock_closure.rst`_
 58    GDS, sign-off          +0.210      0            +0.120      0%           0         4,675,235    127,279    `clock_closure.rst`_
+59    closing stage,         -0.648      -2.7         +0.049      6%           0         4,709,975    129,762    `port_band.rst`_
+      stopped
+60    global route           not kept    not kept     not kept    6%           none      not kept     not kept   `port_band.rst`_
+61    global route           not kept    not kept     not kept    0%           none      not kept     not kept   `port_band.rst`_
+62    antenna, stopped       +0.019      0            +0.120      3%           0         4,729,627    135,895    `port_band.rst`_
+63    routed repair          +0.220      0            +0.121      0%           0         4,723,938    133,545    `port_band.rst`_
+64    GDS                    +0.183      0            +0.121      0%           0         4,737,260    135,448    `port_band.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -171,3 +178,4 @@ base, run 58, and are not rows of the table (`eco_overflow.rst`_,
 .. _eco_overflow.rst: eco_overflow.rst
 .. _eco_reclaim.rst: eco_reclaim.rst
 .. _release.rst: release.rst
+.. _port_band.rst: port_band.rst
