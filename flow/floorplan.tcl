@@ -112,9 +112,9 @@ set spine_y1 [expr {$row2_y - $macro_halo}]
 # Spread four TLB macros over each row's whole width
 # The outer channels carry the west and east pins of the end macros, the
 # inner ones the wires that go round the rows.
-set inner_width [expr {$core_width - 4 * $tlb_width - 2 * $tlb_edge_gap}]
-foreach row {1 2} shares $tlb_gap_shares {
-    set x [expr {$core_x0 + $tlb_edge_gap}]
+foreach row {1 2} shares $tlb_gap_shares edge_gap $tlb_edge_gaps {
+    set inner_width [expr {$core_width - 4 * $tlb_width - 2 * $edge_gap}]
+    set x [expr {$core_x0 + $edge_gap}]
     set total [tcl::mathop::+ {*}$shares]
     set gaps($row) {}
     for {set column 0} {$column < 4} {incr column} {
@@ -126,8 +126,8 @@ foreach row {1 2} shares $tlb_gap_shares {
 }
 set north_span [expr {4 * $north_width + 2 * $north_gap + $north_centre_gap}]
 set north_x0 [expr {$core_x0 + ($core_width - $north_span) / 2}]
-puts [format "floorplan: channels between TLB macros %s um in row 1 and %s um in row 2, %.0f um at the ends; north row %.0f um wide" \
-    [lrange $gaps(1) 0 2] [lrange $gaps(2) 0 2] $tlb_edge_gap $north_span]
+puts [format "floorplan: channels between TLB macros %s um in row 1 and %s um in row 2, %s um at the ends; north row %.0f um wide" \
+    [lrange $gaps(1) 0 2] [lrange $gaps(2) 0 2] $tlb_edge_gaps $north_span]
 
 # Face port 0 of both TLB rows to the spine
 # Port 0 carries the fill's writes and pipe B's reads, port 1 only pipe A's

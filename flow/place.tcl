@@ -67,6 +67,15 @@ proc buffers_to_pins {} {
 }
 buffers_to_pins
 
+# Give each constant load a tie cell of its own, beside it
+# Repair otherwise merges tie cells: on layout run 64 one conb_1 drove 13
+# output port buffers and 20 register inputs across the die over 5 mm of
+# wire, at 4.3 ns of slew at ss. With a separation above 0, later repair
+# keeps them apart. The spares keep their own tie cells.
+foreach port {LO HI} {
+    repair_tie_fanout -separation $tie_separation $tie_cell/$port
+}
+
 # Build the reset tree
 # The synchronized reset reaches every register with an asynchronous reset
 # or set, across the whole die. Repair chained 28 buffers in series for it,

@@ -29,11 +29,12 @@ set macro_grid_offset 0.8
 # Orientation of the two TLB rows from south to north, and of the north row
 set tlb_row_orients {MX R0}
 set north_row_orient R0
-# Channels at the ends of each TLB row, and shares of the rest between the
-# macros of rows 1 and 2; row 2's wide centre channel carries the walk unit's
-# and the register file's wires to the spine
-set tlb_edge_gap 40.0
-set tlb_gap_shares {{1 1 1 0} {2 5 2 0}}
+# Channels at the ends of rows 1 and 2, and shares of the rest between
+# their macros; row 2's wide centre channel carries the walk unit's and the
+# register file's wires to the spine. Its ends are narrower, since no pin
+# lies beside them: 25 um leaves rows of 15 um beside the halos.
+set tlb_edge_gaps {40.0 25.0}
+set tlb_gap_shares {{1 1 1 0} {2 7 2 0}}
 set north_gap 40.0
 set north_centre_gap 300.0
 
@@ -126,6 +127,10 @@ set spare_counts {
     }
 }
 set spare_tie_cell sky130_fd_sc_hd__conb_1
+# Tie cell of the constants, and the room between a constant load and its
+# own tie cell, in um
+set tie_cell sky130_fd_sc_hd__conb_1
+set tie_separation 2.0
 set spare_columns 4
 set spare_column_pitch 14.0
 
