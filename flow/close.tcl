@@ -18,6 +18,88 @@ if {$env(FLOW_ROUTE_TIME_LIMIT) ne ""} {
     set limit [list -droute_time_limit $env(FLOW_ROUTE_TIME_LIMIT)]
 }
 
+# Put a repeater on the clock tree's long wires
+# A clock gate group's driver stands beside its tree node and drives one
+# wire to the middle of its gates (flow/tree.tcl). On layout run 65 one such
+# wire ran 1.9 mm from the west half's node to four register file gates in
+# the north band, at 0.671 ns of slew at ss in this stage's extraction and
+# 0.754 ns in sign-off's, against 0.75 ns. This extraction reads clock slews
+# about 11% under sign-off's, so a net of the tree whose loads see more than
+# clock_repeat_slew here gets a clock buffer halfway from its driver to the
+# middle of its loads, placed with every other cell held, and its wires are
+# routed again. The balance rounds below then even out the branch.
+source [file join [file dirname [info script]] tree.tcl]
+set clock_repeat_slew 0.60
+proc repeat_clock_wires {} {
+    set block [ord::get_db_block]
+    set repeated {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isDoNotTouch]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set worst 0.0
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lappend sinks [sink_place $iterm]
+            set pin [get_pins -quiet [$iterm getName]]
+            if {$pin eq ""} {
+                error "close: no pin [$iterm getName] in the timing graph"
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {$worst <= $::clock_repeat_slew} continue
+        lassign [$driver getAvgXY] found x0 y0
+        if {!$found} {
+            lassign [[$driver getInst] getLocation] x0 y0
+        }
+        lassign [centroid $sinks] x1 y1
+        set name clock_repeat_[llength $repeated]
+        set output [tree_buffer $::clock_buffer_cell $name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $net CLOCK]
+        hang_sinks $sinks $output
+        lappend repeated [list $name [$net getName] [format %.3f $worst] [llength $sinks]]
+    }
+    return $repeated
+}
+time_routed_wires
+global_route -start_incremental
+set repeated [repeat_clock_wires]
+foreach item $repeated {
+    puts "close: repeater [lindex $item 0] on [lindex $item 1], [lindex $item 3] loads at [lindex $item 2] ns"
+}
+if {[llength $repeated]} {
+    set repeaters [lmap item $repeated { $block findInst [lindex $item 0] }]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $repeaters $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_connect
+    join_regions
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach item $repeated {
+        set net [$block findNet [lindex $item 1]]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/5_5_close_congestion.rpt
+if {[llength $repeated]} {
+    detailed_route -output_drc $reports/5_5_close_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+        -verbose 1 {*}$limit
+}
+puts "close: [llength $repeated] repeaters on the clock tree's long wires"
+
 # Even out the branches on the extracted wires
 # The balance on the global routes moves by about 0.3 ns a branch with each
 # new route, and the antenna buffers in front of macro clock pins come after
