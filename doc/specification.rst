@@ -894,9 +894,10 @@ Each macro row's top edge sits 0.8 um above a multiple of 6.9 um.
      - Walkers, AXI master, register file, fault queue control, under their
        pins
 
-The macros of each TLB row are spread over the whole core width, with 40 um
-channels at the core edges. Row 1 has three inner channels of 104 um. Row 2
-has 70, 174 and 70 um, so that its wide centre channel carries the walk
+The macros of each TLB row are spread over the whole core width. Row 1 has
+40 um channels at the core edges and three inner channels of 104 um. Row 2
+has 25 um channels at the core edges, where no pin lies, and inner channels
+of 62, 218 and 62 um, so that its wide centre channel carries the walk
 unit's and the register file's wires and the clock trunk to the spine. The
 north row is 2,299 um wide, with 40 um between the macros of each pair and
 300 um in its centre. Soft blockages cover the channels between the macros
@@ -929,6 +930,10 @@ they span 277 um of the 319 um of die edge in front of the port's region. The
 north edge carries 313 pins on met2 at a pitch of 4.6 um (about 1,440 um in
 all). The side of each group is given in the integration notes, section Pins.
 
+Each constant output, such as ``axi_araddr[2:0]``, and each register input
+that synthesis leaves constant has a tie cell of its own beside the cell
+that it feeds, so that no constant net runs across the die.
+
 Clocking and clock-tree targets
 ===============================
 
@@ -952,7 +957,12 @@ again on the global routes, which see the wires go round the macros, and
 last on the extracted routed wires in a closing stage after the antenna
 repair. That stage also counts the antenna buffers that stand in front of
 macro clock pins, and it only takes delay cells out of a branch or adds
-them beside its buffer, with every other cell held in place.
+them beside its buffer, with every other cell held in place. Before it
+balances, the stage puts a repeater (a clkbuf_16 halfway along) on every net
+of the tree whose loads see more than 0.60 ns of slew in its extraction,
+which reads clock slews about 11% under sign-off's. On layout run 66 that
+was three gate drivers' wires of 1.9 to 2.0 mm from their tree nodes to
+register file clock gates in the north band.
 
 The budget below is for ss_100C_1v60 on sign-off's extracted wires. A
 clkbuf_16 stage that drives one trunk of about 1 mm costs about 0.55 to
