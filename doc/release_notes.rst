@@ -2,6 +2,71 @@
 Release notes
 =============
 
+Since release 1.1
+=================
+
+No release has been made since release 1.1. The present RTL is laid out as
+layout run 66 (RTL of commit 0864150, flow of commit 86d9970), and both ECO
+revisions are laid out again on it with their patches, ECO stage and
+settings unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Revision
+     - Layout
+     - Sign-off with the release bars
+   * - Base
+     - Layout run 66
+     - SIGNOFF PASS (30 classes)
+   * - Slot reclaim
+     - Run 66's final database with the reclaim patch
+       (``eco/reclaim.patch``), ``make eco-layout-reclaim``
+     - Not run; the size, bench, placement, frozen, power and slack checks
+       pass
+   * - Queue overflow
+     - Run 66's final database with the overflow patch
+       (``eco/overflow.patch``), ``make eco-layout-overflow``
+     - Not run; the size and placement checks pass
+
+Changes since release 1.1:
+
+- RTL: each micro-TLB entry compares an invalidation's page apart from the
+  lookup key, so that every port answers its micro-TLB hits at A+1 while
+  INVAL passes (commit f238bac), and the AXI master's slot assertion judges
+  an AR by the slot table with which its load was decided (commit 0864150).
+  The synthesized netlist grew from 88,490 to 96,393 cells.
+- Constraints: ``scan_en`` is timed in shift, for setup and hold, with its
+  budget of 0 ns minimum and 10 ns maximum.
+- Layout: the port regions are 640 um wide, TLB row 2's centre channel is
+  218 um wide, every constant load has a tie cell of its own, and the
+  closing stage puts a repeater on the clock tree's long wires
+  (``runs/port_band.rst``, ``runs/channel.rst``).
+- Checks: ``make signoff`` and CI shift the routed netlist's scan chains,
+  and CI routes the layout to its final stage in every run.
+
+Open before a release:
+
+- Neither ECO revision has had a whole sign-off run on run 66, and their
+  recorded figures are those of their layouts on run 58. Their hand-off
+  views are not built on run 66.
+- The core clock's insertion delay and skew at ss miss the customer's
+  targets of 4.0 ns and 0.6 ns: 4.145 and 0.873 ns on the base, 4.157 and
+  0.874 ns on the reclaim revision and 4.165 and 0.890 ns on the overflow
+  revision.
+- The budget run's page sets assume 10 micro-TLB entries. With 20 entries
+  its count for partition 0 fails, so the 20-entry runs (``make
+  bench-entries``) are the invalidation and register runs alone.
+- No bound is given on repeated RETRYs of a pipe B miss: no retry count or
+  priority exists, so other partitions' walk starts can delay it without
+  limit (interface specification, section Where requests meet).
+- The ``reg_ack`` bound of 6 ``reg_clk`` plus 8 ``clk`` cycles holds for
+  synchronizers that settle in their two stages. One that takes an edge
+  longer on each of the four crossings gives 6 ``reg_clk`` plus 9 ``clk``
+  cycles, still within 16 ``reg_clk`` cycles at the rated clocks. RTL
+  simulation cannot show this.
+
 Release 1.1
 ===========
 

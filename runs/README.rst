@@ -99,7 +99,10 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
 61    global route           not kept    not kept     not kept    0%           none      not kept     not kept   `port_band.rst`_
 62    antenna, stopped       +0.019      0            +0.120      3%           0         4,729,627    135,895    `port_band.rst`_
 63    routed repair          +0.220      0            +0.121      0%           0         4,723,938    133,545    `port_band.rst`_
-64    GDS                    +0.183      0            +0.121      0%           0         4,737,260    135,448    `port_band.rst`_
+64    GDS, sign-off timing   +0.183      0            +0.121      0%           0         4,737,260    135,448    `port_band.rst`_,
+                                                                                                                 `channel.rst`_
+65    GDS, sign-off          +0.116      0            +0.098      0%           0         4,745,726    134,173    `channel.rst`_
+66    GDS, sign-off          +0.146      0            +0.120      0%           0         4,746,133    134,274    `channel.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -150,8 +153,16 @@ layout (commits a9a4fbb and 4f5513a), and both had a whole sign-off run;
 run 58 is the signed-off base. The
 TNS of runs 43, 44 and 48 is that of their global route.
 
-The two functional ECOs are laid out on the final database of the signed-off
-base, run 58, and are not rows of the table (`eco_overflow.rst`_,
+Runs 59 to 64 lay out the present RTL (`port_band.rst`_), and run 64's
+layout was read by the sign-off command's timing checks alone. Run 65 widens
+TLB row 2's centre channel and gives every constant load a tie cell of its
+own (commit dff626d), and run 66 redoes run 65 from its antenna stage with
+the closing stage's clock repeaters (commit 86d9970). Both had a whole
+sign-off run with the release bars; run 65's was stopped in its DRC, after
+its electrical check had failed (`channel.rst`_).
+
+The two functional ECOs of releases 1.0 and 1.1 were laid out on the final
+database of the earlier base, run 58, and are not rows of the table (`eco_overflow.rst`_,
 `eco_reclaim.rst`_). The sign-off runs of release 1.0 are in
 `release.rst`_.
 
@@ -179,3 +190,4 @@ base, run 58, and are not rows of the table (`eco_overflow.rst`_,
 .. _eco_reclaim.rst: eco_reclaim.rst
 .. _release.rst: release.rst
 .. _port_band.rst: port_band.rst
+.. _channel.rst: channel.rst

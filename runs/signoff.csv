@@ -4,20 +4,20 @@ mmu,bench_hit_throughput,1
 mmu,bench_hit_window_end_ns,25920
 mmu,bench_hit_window_start_ns,16073
 mmu,bench_main_hit_latency_cycles,8
-mmu,cell_area_um2,1.56081e+06
+mmu,cell_area_um2,1.63161e+06
 mmu,core_area_um2,7.79625e+06
 mmu,die_area_um2,7.91519e+06
-mmu,excepted_endpoints,8676
+mmu,excepted_endpoints,59226
 mmu,exceptions,8
-mmu,hold_slack_ns,0.090334
+mmu,hold_slack_ns,0.104156
 mmu,max_delays_ns,49.615
 mmu,outline_ratio,1.25037
 mmu,period_ns,9.615
-mmu,power_mw,281.11
-mmu,setup_slack_ns,0.198344
-mmu,synth_cells,88490
-mmu,timed_endpoints,131144
-mmu,wire_length_um,9.9415e+06
+mmu,power_mw,280.868
+mmu,setup_slack_ns,0.224737
+mmu,synth_cells,96393
+mmu,timed_endpoints,155619
+mmu,wire_length_um,1.04663e+07
 mmu-overflow,bench_cycles,3238
 mmu-overflow,bench_hit_throughput,1
 mmu-overflow,bench_hit_window_end_ns,25920
