@@ -421,7 +421,7 @@ The register port uses a four-phase handshake on ``reg_clk``:
 #. The master lowers ``reg_req``. The address and data may then change.
 #. The block lowers ``reg_ack``. The next access may begin.
 
-``reg_ack`` rises within 6 ``reg_clk`` cycles plus 8 ``clk`` cycles of
+``reg_ack`` rises within 6 ``reg_clk`` cycles plus 9 ``clk`` cycles of
 ``reg_req`` (within 16 ``reg_clk`` cycles at the rated clocks), except for an
 ``INV_CMD`` write that is held (section Where requests meet) and an access
 made while ``rst_n`` is asserted. It falls within 2 ``reg_clk`` cycles of the

@@ -61,11 +61,6 @@ Open before a release:
 - No bound is given on repeated RETRYs of a pipe B miss: no retry count or
   priority exists, so other partitions' walk starts can delay it without
   limit (interface specification, section Where requests meet).
-- The ``reg_ack`` bound of 6 ``reg_clk`` plus 8 ``clk`` cycles holds for
-  synchronizers that settle in their two stages. One that takes an edge
-  longer on each of the four crossings gives 6 ``reg_clk`` plus 9 ``clk``
-  cycles, still within 16 ``reg_clk`` cycles at the rated clocks. RTL
-  simulation cannot show this.
 
 Release 1.1
 ===========
