@@ -1,9 +1,11 @@
 # Test pins
 
 # Hold the test pins in each signed-off mode
-# In func both are low. In shift both are high, so every clock gate is open
-# through its test enable and the reset synchronizers pass the raw resets,
-# as on the tester. The flow's own mode leaves them free.
+# In func both are low. In shift test_mode alone is held, high, so that the
+# reset synchronizers pass the raw resets, as on the tester. scan_en stays
+# free in shift and is timed as a port, for setup and hold, with its budget
+# (scan.sdc); the clock gates' test enables and the scan flops' SCE pins are
+# its loads. The flow's own mode leaves both free.
 if {$sdc_mode eq "func"} {
   # Functional mode keeps scan and the reset bypass off.
   set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -10,8 +10,10 @@ include = ["signoff/mmu.limits.toml", "signoff/mmu.power.toml", "signoff/mmu-$re
 revision = "base"
 
 # Modes
-# One constraint file serves both. It reads SIGNOFF_MODE, holds test_mode
-# and scan_en by case analysis and sets the shift clocks at 40 ns.
+# One constraint file serves both. It reads SIGNOFF_MODE and sets the shift
+# clocks at 40 ns. By case analysis, func holds test_mode and scan_en at 0
+# and shift holds test_mode at 1; in shift scan_en is timed as a port with
+# its budget, for setup and hold.
 [[mode]]
 name = "func"
 sdc = ["constraints/mmu.sdc"]
