@@ -671,9 +671,10 @@ Where requests meet
      - One walk starts a cycle. The other port replays at once. Its miss is
        decided again 8 + K cycles later, where K is the number of cycles
        that it waits in the arbiter for its grant (specification, section
-       Budgets and arbitration). It gets RETRY again if it could start its
-       walk but pipe A starts another partition's walk in that cycle. No
-       bound is given on such repeats.
+       Budgets and arbitration). Its partition is then owed a start, and
+       only a partition owed since earlier starts before it. A partition
+       is passed over this way at most three times before its walker
+       starts (specification, section Wait bound).
    * - Two walks of different partitions at the AR pins
      - Only the slot owner loads the AR register, so they never meet. A
        request that overruns its slot holds the register. Each slot start of

@@ -357,6 +357,11 @@ Differences from the RTL
      - a fill may be granted in any cycle after its request, except in the
        invalidation's grant and clear cycles and, for an affected partition,
        the cycle after the clear
+   * - When misses of two partitions could both start their walkers, the
+       partition owed a start since the earlier cycle starts first, and
+       pipe A's when neither is owed one
+     - pipe A always starts first. The runs recorded here were made before
+       the owed order was added, and the model was not run with it
    * - No grant at all in the invalidation's grant and clear cycles
      - the same for lookups; a fill is held in the clear cycle only while
        ``MASK_FILLS_AT_INVAL`` is set, so that the original rule can still

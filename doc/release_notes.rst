@@ -58,9 +58,6 @@ Open before a release:
 - The budget run's page sets assume 10 micro-TLB entries. With 20 entries
   its count for partition 0 fails, so the 20-entry runs (``make
   bench-entries``) are the invalidation and register runs alone.
-- No bound is given on repeated RETRYs of a pipe B miss: no retry count or
-  priority exists, so other partitions' walk starts can delay it without
-  limit (interface specification, section Where requests meet).
 
 Release 1.1
 ===========

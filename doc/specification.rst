@@ -385,10 +385,14 @@ decision cycle (A+7):
 * Otherwise the port joins p's waiting set (result WAIT).
 
 Only one walk starts a cycle, because the walk requests share one bus to the
-walkers, and pipe A decides first. A pipe B miss that could start a different
-walker in the cycle in which pipe A starts one gets RETRY. A pipe B miss of
-the partition whose walk pipe A starts is decided like any other miss on a
-busy walker.
+walkers. When the misses of both pipes could start the walkers of two
+different partitions, one of them starts its walk and the other gets RETRY,
+and its partition is passed over. A partition that is passed over is owed a
+start until its walker next starts, and the partitions owed are ordered by
+the cycle in which they were passed over. Pipe A's miss starts first, unless
+pipe B's partition is owed and pipe A's is not, or pipe B's was passed over
+earlier. A pipe B miss of the partition whose walk pipe A starts is decided
+like any other miss on a busy walker.
 
 The walker answers the port it walked for directly on lane W, so that port is
 never in its own walker's waiting set. The lookup core keeps its own
@@ -534,7 +538,25 @@ run caches the pointer before it measures, so its walks read only the leaf.
 An AR that
 the interconnect does not accept at once adds its acceptance time to each
 read, and budgets, which may hold the partition's grants until the period
-wraps, add their stall to every step that waits for a grant.
+wraps, add their stall to every step that waits for a grant. The terms count
+one cycle for each grant. While two other partitions take both lanes, a
+partition's grant can come one cycle later (section Budgets and arbitration),
+which adds a cycle for each grant that the port waits behind.
+
+Misses of other partitions add to the wait only where the port's miss, or
+that of the port for which walker p is reserved, could start walker p while
+another partition's walk starts in the same decision cycle. That miss then
+gets RETRY and is decided again 8 + K cycles later. Partition p is passed
+over at most three times before walker p starts, once for each other
+partition: from the first time on it is owed a start, and only partitions
+owed before it can start ahead of it, each at most once, since a partition
+that is passed over again is owed after p. With R such RETRYs in the wait,
+which is at most 3(K + 1), the wait is at most::
+
+   8 + K + (K + 1) * (W + 12 + 2K) + W + 1 + R * (8 + K)
+
+For a port alone on its partition (K = 0), that is 2W + 21 + 8R cycles, at
+most 2W + 45.
 
 Fill bypass
 -----------

@@ -39,6 +39,11 @@ module mmu_wait_sets
   logic [15:0]      released;
   logic [3:0][15:0] retrying;
   logic [3:0][15:0] reservable;
+  logic [3:0]       owed;
+  logic [3:0][3:0]  older;
+  logic             conflict;
+  logic             b_first;
+  logic [3:0]       passed_over;
 
   function automatic logic [15:0] first_from(input logic [15:0] value, input logic [15:0] upper);
     logic [15:0] candidates;
@@ -80,18 +85,28 @@ module mmu_wait_sets
     end
   end
 
-  // Decide each miss, pipe A first. Only one walk starts a cycle, because
-  // the walk request bus is shared, so a second miss that could start a
-  // different walker in the same cycle is sent to retry.
+  // Decide each miss. Only one walk starts a cycle, because the walk
+  // request bus is shared, so when misses of two partitions could each
+  // start their walker, one is sent to retry. Pipe A starts first, unless
+  // pipe B's partition is owed a start and pipe A's is not, or was owed
+  // one later. A partition is owed a start from the cycle in which its miss
+  // is passed over this way to the cycle in which its walker starts, and
+  // the partitions owed are ordered by the cycle in which they became owed.
   always_comb begin
     free_a = !busy[partition_a] && (!reserved[partition_a] || reserved_port[partition_a] == port_a);
     free_b = !busy[partition_b] && (!reserved[partition_b] || reserved_port[partition_b] == port_b);
-    start_a = miss_a && free_a;
+    conflict = miss_a && free_a && miss_b && free_b && partition_a != partition_b;
+    b_first = conflict && owed[partition_b] && (!owed[partition_a] || older[partition_b][partition_a]);
+    start_a = miss_a && free_a && !b_first;
     start_b = miss_b && free_b && !start_a;
+    passed_over = '0;
+    if (conflict) begin
+      passed_over[b_first ? partition_a : partition_b] = 1'b1;
+    end
     joining = '0;
     kind_a = RESULT_WALK;
     if (!start_a) begin
-      if (releasing[partition_a]) begin
+      if (releasing[partition_a] || b_first) begin
         kind_a = RESULT_RETRY;
       end else begin
         kind_a = RESULT_WAIT;
@@ -138,6 +153,8 @@ module mmu_wait_sets
       reserved_port <= '0;
       pointer_upper <= '1;
       release_ports <= '0;
+      owed <= '0;
+      older <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         busy[p] <= (busy[p] && !fill_done[p] && !walk_end_nofill[p]) || start[p];
@@ -155,10 +172,24 @@ module mmu_wait_sets
         end
       end
       release_ports <= released;
+      // At most one partition is passed over a cycle. It becomes the
+      // newest owed: every other partition is older than it.
+      for (int p = 0; p < 4; p++) begin
+        if (passed_over[p]) begin
+          owed[p] <= 1'b1;
+          for (int q = 0; q < 4; q++) begin
+            older[p][q] <= 1'b0;
+            older[q][p] <= q != p;
+          end
+        end else if (start[p]) begin
+          owed[p] <= 1'b0;
+        end
+      end
     end
   end
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(start_a && start_b));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(passed_over));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (waiting[0] & waiting[1]) == '0);
 
 endmodule
