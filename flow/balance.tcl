@@ -107,16 +107,47 @@ proc balance_branches {round} {
     set latest [tcl::mathfunc::max {*}[dict values $ends]]
     set earliest [tcl::mathfunc::min {*}[dict values $ends]]
     set removed 0
+    set swapped 0
     set added 0
     set step $::clock_balance_step
     dict for {inst end} $ends {
         set excess [expr {$end - $target}]
+        set kept {}
         foreach item [lsort -real -index 1 -decreasing [dict get $paddings $inst]] {
             lassign $item cell delay
             if {$excess > $step && $delay < ($::balance_routed ? 2 * $excess : $excess + $step / 2)} {
                 remove_delay_cell $cell
                 set excess [expr {$excess - $delay}]
                 incr removed
+            } else {
+                lappend kept $item
+            }
+        }
+        # Swap a delay cell too long to take out for a shorter one
+        # On layout run 66 a repeater made two gate drivers' branches late by
+        # 0.5 ns, and each kept a delay cell of 0.71 ns that no rule took out.
+        foreach item $kept {
+            lassign $item cell delay
+            if {$excess <= $step} break
+            set master [[$cell getMaster] getName]
+            set index [lsearch -exact $::clock_delay_cells $master]
+            if {$index < 0 || $index % 2} continue
+            set nominal [lindex $::clock_delay_cells [expr {$index + 1}]]
+            set best ""
+            set best_cut 0.0
+            foreach {other other_nominal} $::clock_delay_cells {
+                set cut [expr {$delay * (1.0 - $other_nominal / $nominal)}]
+                if {$other_nominal < $nominal && $cut <= $excess + $step / 2 && $cut > $best_cut} {
+                    set best $other
+                    set best_cut $cut
+                }
+            }
+            if {$best ne "" && $best_cut > $step / 2} {
+                $cell swapMaster [[ord::get_db] findMaster $best]
+                lappend ::balance_cells $cell
+                lappend ::balance_nets [[[$cell findITerm A] getNet] getName] [[[$cell findITerm X] getNet] getName]
+                set excess [expr {$excess - $best_cut}]
+                incr swapped
             }
         }
         set gap [expr {-$excess}]
@@ -136,7 +167,70 @@ proc balance_branches {round} {
             }
         }
     }
-    puts [format "balance: round %d: %d branches end from %.3f to %.3f ns, target %.3f ns, %d delay cells taken out, %d added" \
-        $round [dict size $ends] $earliest $latest $target $removed $added]
-    return [expr {$removed + $added}]
+    puts [format "balance: round %d: %d branches end from %.3f to %.3f ns, target %.3f ns, %d delay cells taken out, %d swapped, %d added" \
+        $round [dict size $ends] $earliest $latest $target $removed $swapped $added]
+    return [expr {$removed + $swapped + $added}]
+}
+
+# Name the leaf buffers: buffers of the clk tree that drive register clock pins
+proc clock_leaves {} {
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_* [$inst getName]] || [string match *_delay_* [$inst getName]]} continue
+        if {![string match *__clkbuf* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        if {[[$output getNet] getSigType] ne "CLOCK"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {![string match *__clkbuf* $master] && ![string match *__clkdly* $master] &&
+                ![string match *lclkp* $master]} {
+                lappend leaves $inst
+                break
+            }
+        }
+    }
+    return $leaves
+}
+
+# Raise the early leaves once, and say whether anything changed
+# Every leaf buffer that ends more than clock_leaf_window before the latest
+# leaf of the first round gets delay cells at its input, up to that mark.
+proc balance_leaves {round} {
+    set ends {}
+    foreach inst [clock_leaves] {
+        dict set ends $inst [branch_end $inst]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $ends]]
+    set earliest [tcl::mathfunc::min {*}[dict values $ends]]
+    if {$round == 1} {
+        set ::leaf_target [expr {$latest - $::clock_leaf_window}]
+    }
+    set step $::clock_balance_step
+    set added 0
+    set raised 0
+    dict for {inst end} $ends {
+        set gap [expr {$::leaf_target - $end}]
+        if {$gap <= $step} continue
+        set name [$inst getName]
+        incr raised
+        foreach {cell delay} $::clock_delay_cells {
+            while {$gap - $delay > -$step / 2 && $gap > $step} {
+                incr ::balance_count
+                insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] \
+                    -buffer_name ${name}_delay_l$::balance_count -net_name ${name}_delay_l$::balance_count
+                set delay_cell [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+                $delay_cell setLocation {*}[$inst getLocation]
+                lappend ::balance_cells $delay_cell
+                lappend ::balance_nets [[[$delay_cell findITerm A] getNet] getName] \
+                    [[[$delay_cell findITerm X] getNet] getName]
+                set gap [expr {$gap - $delay}]
+                incr added
+            }
+        }
+    }
+    puts [format "balance: leaf round %d: %d leaves end from %.3f to %.3f ns, mark %.3f ns, %d raised by %d delay cells" \
+        $round [dict size $ends] $earliest $latest $::leaf_target $raised $added]
+    return $added
 }

@@ -107,13 +107,18 @@ puts "close: [llength $repeated] repeaters on the clock tree's long wires"
 # the global routes had asked for, and one SRAM clock pin came 0.5 ns after
 # the other eleven. Each round here times the branches on the routed wires,
 # places the new delay cells beside their branch buffers with every other
-# cell held, and routes again the nets whose pins changed.
-for {set round 1} {$round <= $clock_routed_rounds} {incr round} {
+# cell held, and routes again the nets whose pins changed. The leaf rounds
+# then raise the leaf buffers that end early in the same way.
+for {set round 1} {$round <= $clock_routed_rounds + $clock_leaf_rounds} {incr round} {
     time_routed_wires
     set balance_nets {}
     set balance_cells {}
     global_route -start_incremental
-    set changed [balance_branches $round]
+    if {$round <= $clock_routed_rounds} {
+        set changed [balance_branches $round]
+    } else {
+        set changed [balance_leaves [expr {$round - $clock_routed_rounds}]]
+    }
     if {$changed} {
         set locked {}
         foreach inst [$block getInsts] {
@@ -137,7 +142,11 @@ for {set round 1} {$round <= $clock_routed_rounds} {incr round} {
         }
     }
     global_route -end_incremental -congestion_report_file $reports/5_5_close_congestion.rpt
-    if {!$changed} break
+    if {!$changed} {
+        if {$round >= $clock_routed_rounds} break
+        set round $clock_routed_rounds
+        continue
+    }
     detailed_route -output_drc $reports/5_5_close_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
         -verbose 1 {*}$limit
 }

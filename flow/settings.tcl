@@ -194,6 +194,16 @@ set clock_delay_cells {
 set clock_balance_step 0.12
 set clock_balance_rounds 3
 set clock_routed_rounds 2
+# The branches are timed by their latest register, so a branch's early
+# leaves stay early. On layout run 66 the branches ended from 3.622 to
+# 4.042 ns at ss in the flow's extraction, and the registers from 3.271 to
+# 4.145 ns in sign-off's, the earliest behind the gates of the fault queues
+# and of walker 3. Leaf buffers that end more than the window before the
+# latest leaf are raised towards it by delay cells. The window leaves room
+# for the delay cells' steps and for sign-off's extraction, which read the
+# latest register 2.5% later than the flow's.
+set clock_leaf_window 0.45
+set clock_leaf_rounds 2
 # reg_clk's small tree is left to the tree builder, at the slow corner's
 # slew that gives 150 ps at typical.
 set clock_tree_buffers {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
