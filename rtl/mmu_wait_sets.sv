@@ -172,14 +172,16 @@ module mmu_wait_sets
         end
       end
       release_ports <= released;
-      // At most one partition is passed over a cycle. It becomes the
-      // newest owed: every other partition is older than it.
+      // At most one partition is passed over a cycle. One that was not owed
+      // becomes the newest owed, and one already owed keeps its place.
       for (int p = 0; p < 4; p++) begin
         if (passed_over[p]) begin
           owed[p] <= 1'b1;
-          for (int q = 0; q < 4; q++) begin
-            older[p][q] <= 1'b0;
-            older[q][p] <= q != p;
+          if (!owed[p]) begin
+            for (int q = 0; q < 4; q++) begin
+              older[p][q] <= 1'b0;
+              older[q][p] <= q != p;
+            end
           end
         end else if (start[p]) begin
           owed[p] <= 1'b0;
