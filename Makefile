@@ -316,7 +316,7 @@ docs:
 # The bench never overrides the design's parameters, so it runs on a copy
 # of the RTL whose top defaults to 20 entries, and is told the size as its
 # own parameter. The other runs size their page sets for 10 entries.
-ENTRIES_RUNS := invalidation:+test=invalidation+seed=3 registers:+test=registers+seed=6
+ENTRIES_RUNS := invalidation:+test=invalidation+seed=3 registers:+test=registers+seed=6 retries:+test=retries+seed=13
 ENTRIES_DIR := build/bench20
 bench-entries:
 	rm -rf $(ENTRIES_DIR)/rtl && mkdir -p $(ENTRIES_DIR) && cp -r rtl $(ENTRIES_DIR)/rtl

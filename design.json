@@ -76,7 +76,7 @@
       "+test=register_reset +seed=9",
       "+test=review +seed=10",
       "+test=sets +seed=11",
-      "+test=contention +seed=12"
+      "+test=contention +seed=12 +then=retries"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2638,13 +2638,15 @@ module mmu_tb #(
 
   // The bound of section Wait bound, for walks that read only their leaf:
   // the start of the walk in flight at the decision, one turn of the walker
-  // for it and one for each other port, then the port's own walk.
-  function automatic int unsigned contention_bound(int partition, int others);
+  // for it and one for each other port, then the port's own walk. Each
+  // RETRY that another partition's walk start gives a miss whose walker is
+  // free costs one more replay to the decision.
+  function automatic int unsigned contention_bound(int partition, int others, int retries = 0);
     int walk;
     int turn;
     walk = WALK_CYCLES + slot_gap(partition) + r_latency_high;
     turn = walk + FILL_CYCLES + RESTART_CYCLES + 2 * others;
-    return START_CYCLES + others + (others + 1) * turn + walk + ANSWER_CYCLES;
+    return START_CYCLES + others + (others + 1) * turn + walk + ANSWER_CYCLES + retries * (START_CYCLES + others);
   endfunction
 
   // new page of partition 1, all in one level-3 table
@@ -2656,11 +2658,12 @@ module mmu_tb #(
     return ipa;
   endfunction
 
-  task automatic check_waits(string what, int ports [$], int partition, int others);
+  task automatic check_waits(string what, int ports [$], int partition, int others, int retries = 0,
+                             string test = "contention");
     int unsigned bound;
-    bound = wait_bound > 0 ? wait_bound : contention_bound(partition, others);
+    bound = wait_bound > 0 ? wait_bound : contention_bound(partition, others, retries);
     foreach (ports[i]) begin
-      $display("contention: %s, port %0d longest wait %0d cycles, bound %0d", what, ports[i],
+      $display("%s: %s, port %0d longest wait %0d cycles, bound %0d", test, what, ports[i],
                longest_wait[ports[i]], bound);
       if (longest_wait[ports[i]] > bound)
         report_error($sformatf("port %0d waited %0d cycles on walker %0d (%s), over the bound of %0d",
@@ -2810,6 +2813,86 @@ module mmu_tb #(
     leaf_reads.delete();
   endtask
 
+  // walk starts taken by other partitions from a miss whose walker is free
+  localparam int RETRY_REGION = 14;
+  localparam int RETRY_FAULT_PAGES = 400;
+  localparam int RETRY_REQUESTS = 60;
+
+  int retry_pages_used [4];
+
+  // next faulting page of a partition
+  function automatic logic [39:0] retry_fault_page(int partition);
+    retry_pages_used[partition]++;
+    if (retry_pages_used[partition] > RETRY_FAULT_PAGES)
+      report_error($sformatf("partition %0d has no faulting page left", partition));
+    return page_ipa(0, RETRY_REGION, 0, retry_pages_used[partition]);
+  endfunction
+
+  // Port 14's main-TLB hit moves the arbiter's turn past partition 0, so
+  // that port 15's miss goes on pipe B next to port 1's miss on pipe A.
+  // Ports 2 to 13 and 1 then ask for a faulting page of partitions 2, 3
+  // and 1 in turn, one every 8 cycles from cycle 9 + offset.
+  task automatic retry_stream(int offset, logic [39:0] hit_ipa, logic [39:0] own_ipa);
+    int port;
+    int partition;
+    @(negedge clk);
+    issue(14, 0, hit_ipa, 1'b0);
+    @(negedge clk);
+    issue(15, 0, own_ipa, 1'b0);
+    issue(1, 1, retry_fault_page(1), 1'b0);
+    repeat (8 + offset) @(negedge clk);
+    for (int i = 0; i < RETRY_REQUESTS; i++) begin
+      port = i % 13 < 12 ? 2 + i % 13 : 1;
+      partition = 1 + (i + 1) % 3;
+      issue(port, partition, retry_fault_page(partition), 1'b0);
+      repeat (8) @(negedge clk);
+    end
+    wait_idle(20000);
+    wait_edges(20);
+  endtask
+
+  task automatic test_retries();
+    int ports [$];
+    logic [39:0] hit_ipa;
+    logic [39:0] own_ipa;
+    memory_timing(0, 0, 1, 1);
+    configure();
+    register_write(REG_BUDGET_PERIOD, 32'd0);
+    set_wheel(32'hE4E4_E4E4, 8'd1);
+
+    // cache the pointers of each partition's region
+    $display("retries: tables, %0d faulting pages in partitions 1 to 3", RETRY_FAULT_PAGES);
+    for (int p = 0; p < 4; p++) begin
+      retry_pages_used[p] = 0;
+      set_leaf(p, 3, page_ipa(0, RETRY_REGION, 0, 0), leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+      issue_and_wait(0, p, page_ipa(0, RETRY_REGION, 0, 0), 1'b0);
+    end
+
+    // Make the faulting leaves. Partitions 1 to 3 fault more than 64 times,
+    // so their fault queues fill and drop records, which this run never reads.
+    for (int p = 1; p < 4; p++)
+      for (int n = 1; n <= RETRY_FAULT_PAGES; n++)
+        set_leaf(p, 3, page_ipa(0, RETRY_REGION, 0, n), invalid_descriptor());
+
+    // Start each stream one cycle later than the one before. Only one phase
+    // of the stream meets every replay of port 15, and eight cover them all.
+    // Port 15 may get RETRY from another partition's walk start at most
+    // 3 (K + 1) times, which is 3 with K = 0.
+    ports = '{15};
+    hit_ipa = page_ipa(0, RETRY_REGION, 0, 0);
+    for (int offset = -3; offset <= 4; offset++) begin
+      own_ipa = page_ipa(0, RETRY_REGION, 0, offset + 4);
+      set_leaf(0, 3, own_ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+      longest_wait[15] = 0;
+      retry_stream(offset, hit_ipa, own_ipa);
+      if (last_latency[14] > START_CYCLES)
+        report_error($sformatf("port 14 read %h in %0d cycles, not as a main-TLB hit", hit_ipa, last_latency[14]));
+      check_waits($sformatf("%0d faulting walks from cycle %0d", RETRY_REQUESTS, 9 + offset), ports, 0, 0, 3,
+                  "retries");
+      hit_ipa = own_ipa;
+    end
+  endtask
+
 `ifdef ECO_RECLAIM
   `include "mmu_tb_reclaim.svh"
 `endif
@@ -2832,6 +2915,7 @@ module mmu_tb #(
       "review": test_review();
       "sets": test_sets();
       "contention": test_contention();
+      "retries": test_retries();
 `ifdef ECO_RECLAIM
       "reclaim": test_reclaim();
 `endif
