@@ -35,7 +35,7 @@ BENCH_RUNS := \
   register_reset:+test=register_reset+seed=9 \
   review:+test=review+seed=10 \
   sets:+test=sets+seed=11 \
-  contention:+test=contention+seed=12 \
+  contention:+test=contention+seed=12+then=retries \
   $(BENCH_EXTRA_RUNS)
 
 BENCH_PERIOD := +period_ns=9.615
