@@ -113,9 +113,12 @@ proc balance_branches {round} {
     dict for {inst end} $ends {
         set excess [expr {$end - $target}]
         set kept {}
+        # On routed wires a late branch may end up to half the leaf window
+        # early, since the leaf rounds raise its registers after
+        set slack [expr {$::balance_routed ? max(2 * $excess, $excess + $::clock_leaf_window / 2) : $excess + $step / 2}]
         foreach item [lsort -real -index 1 -decreasing [dict get $paddings $inst]] {
             lassign $item cell delay
-            if {$excess > $step && $delay < ($::balance_routed ? 2 * $excess : $excess + $step / 2)} {
+            if {$excess > $step && $delay < $slack} {
                 remove_delay_cell $cell
                 set excess [expr {$excess - $delay}]
                 incr removed
@@ -206,6 +209,7 @@ proc balance_leaves {round} {
     set earliest [tcl::mathfunc::min {*}[dict values $ends]]
     if {$round == 1} {
         set ::leaf_target [expr {$latest - $::clock_leaf_window}]
+        set ::leaf_ceiling [expr {$latest - $::clock_balance_step / 2}]
     }
     set step $::clock_balance_step
     set added 0
@@ -214,20 +218,31 @@ proc balance_leaves {round} {
         set gap [expr {$::leaf_target - $end}]
         if {$gap <= $step} continue
         set name [$inst getName]
-        incr raised
+        # Where no cell ends near the mark, the shortest may pass it, up to
+        # the latest leaf
+        set cells {}
         foreach {cell delay} $::clock_delay_cells {
-            while {$gap - $delay > -$step / 2 && $gap > $step} {
-                incr ::balance_count
-                insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] \
-                    -buffer_name ${name}_delay_l$::balance_count -net_name ${name}_delay_l$::balance_count
-                set delay_cell [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
-                $delay_cell setLocation {*}[$inst getLocation]
-                lappend ::balance_cells $delay_cell
-                lappend ::balance_nets [[[$delay_cell findITerm A] getNet] getName] \
-                    [[[$delay_cell findITerm X] getNet] getName]
+            while {$gap > $step && $gap - $delay > -$step / 2} {
+                lappend cells $cell
                 set gap [expr {$gap - $delay}]
-                incr added
             }
+        }
+        if {$gap > $step && $::leaf_target - $gap + $delay <= $::leaf_ceiling} {
+            lappend cells $cell
+        }
+        if {[llength $cells]} {
+            incr raised
+        }
+        foreach cell $cells {
+            incr ::balance_count
+            insert_buffer -buffer_cell $cell -load_pins [get_pins $name/A] \
+                -buffer_name ${name}_delay_l$::balance_count -net_name ${name}_delay_l$::balance_count
+            set delay_cell [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+            $delay_cell setLocation {*}[$inst getLocation]
+            lappend ::balance_cells $delay_cell
+            lappend ::balance_nets [[[$delay_cell findITerm A] getNet] getName] \
+                [[[$delay_cell findITerm X] getNet] getName]
+            incr added
         }
     }
     puts [format "balance: leaf round %d: %d leaves end from %.3f to %.3f ns, mark %.3f ns, %d raised by %d delay cells" \

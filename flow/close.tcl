@@ -23,13 +23,17 @@ if {$env(FLOW_ROUTE_TIME_LIMIT) ne ""} {
 # wire to the middle of its gates (flow/tree.tcl). On layout run 65 one such
 # wire ran 1.9 mm from the west half's node to four register file gates in
 # the north band, at 0.671 ns of slew at ss in this stage's extraction and
-# 0.754 ns in sign-off's, against 0.75 ns. This extraction reads clock slews
-# about 11% under sign-off's, so a net of the tree whose loads see more than
-# clock_repeat_slew here gets a clock buffer halfway from its driver to the
-# middle of its loads, placed with every other cell held, and its wires are
-# routed again. The balance rounds below then even out the branch.
+# 0.754 ns in sign-off's, against 0.75 ns, while a net at 0.673 ns here
+# stayed under the limit at sign-off. A net of the tree whose loads see more
+# than clock_repeat_slew here gets a clock buffer halfway from its driver to
+# the middle of its loads, placed with every other cell held, and its wires
+# are routed again. At 0.65 ns, sign-off's ratio of run 65 gives 0.727 ns.
+# A repeater adds a stage to a branch that may be the latest: on layout
+# run 67, at 0.60 ns, six repeaters took the latest branch from 3.876 to
+# 4.078 ns, two of them on nets at 0.648 and 0.647 ns. The balance rounds
+# below then even out the branch.
 source [file join [file dirname [info script]] tree.tcl]
-set clock_repeat_slew 0.60
+set clock_repeat_slew 0.65
 proc repeat_clock_wires {} {
     set block [ord::get_db_block]
     set repeated {}
@@ -65,6 +69,39 @@ proc repeat_clock_wires {} {
     return $repeated
 }
 time_routed_wires
+
+# Take the balance's target and the delay cells' figures from the routed tree
+# On layout run 67 the first round padded 379 branches up to a repeated
+# branch. The target is the latest branch without its delay cells, read
+# before the repeaters, so that a repeated branch stays late alone. The
+# delay cells in front of the branches also measured more than the list's
+# figures (clkbuf_2 0.35 against 0.19 ns), and the rounds overshot the
+# target by up to 0.25 ns, so each kind of cell is priced by its mean delay
+# in the tree.
+set floors {}
+set measured {}
+foreach inst [clock_branches] {
+    set padding [branch_padding $inst]
+    set total 0.0
+    foreach item $padding {
+        lassign $item cell delay
+        dict lappend measured [[$cell getMaster] getName] $delay
+        set total [expr {$total + $delay}]
+    }
+    lappend floors [expr {[branch_end $inst] - $total}]
+}
+set balance_target [tcl::mathfunc::max {*}$floors]
+set prices {}
+foreach {cell delay} $clock_delay_cells {
+    if {[dict exists $measured $cell]} {
+        set values [dict get $measured $cell]
+        set delay [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    lappend prices $cell $delay
+}
+set clock_delay_cells $prices
+puts [format "close: target %.3f ns, delay cells priced at %s" $balance_target $clock_delay_cells]
+
 global_route -start_incremental
 set repeated [repeat_clock_wires]
 foreach item $repeated {
@@ -115,7 +152,8 @@ for {set round 1} {$round <= $clock_routed_rounds + $clock_leaf_rounds} {incr ro
     set balance_cells {}
     global_route -start_incremental
     if {$round <= $clock_routed_rounds} {
-        set changed [balance_branches $round]
+        # A first round would set the target again, so the rounds count on
+        set changed [balance_branches [expr {$round + 1}]]
     } else {
         set changed [balance_leaves [expr {$round - $clock_routed_rounds}]]
     }
