@@ -181,7 +181,7 @@ for {set round 1} {$round <= $clock_routed_rounds + $clock_leaf_rounds} {incr ro
     }
     global_route -end_incremental -congestion_report_file $reports/5_5_close_congestion.rpt
     if {!$changed} {
-        if {$round >= $clock_routed_rounds} break
+        if {$round > $clock_routed_rounds} break
         set round $clock_routed_rounds
         continue
     }
