@@ -312,7 +312,7 @@ docs:
 		python3 -m docutils --halt=warning $$file build/doc/$$(echo $$file | tr / _).html || exit 1; \
 	done; echo "docs: $(words $(DOCS)) documents built"
 
-# The invalidation and register runs again with 20 micro-TLB entries
+# The invalidation, register and retries runs again with 20 micro-TLB entries
 # The bench never overrides the design's parameters, so it runs on a copy
 # of the RTL whose top defaults to 20 entries, and is told the size as its
 # own parameter. The other runs size their page sets for 10 entries.

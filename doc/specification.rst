@@ -978,13 +978,16 @@ and at the gate drivers even out the branches, first on the placement, then
 again on the global routes, which see the wires go round the macros, and
 last on the extracted routed wires in a closing stage after the antenna
 repair. That stage also counts the antenna buffers that stand in front of
-macro clock pins, and it only takes delay cells out of a branch or adds
-them beside its buffer, with every other cell held in place. Before it
-balances, the stage puts a repeater (a clkbuf_16 halfway along) on every net
-of the tree whose loads see more than 0.60 ns of slew in its extraction,
-which reads clock slews about 11% under sign-off's. On layout run 66 that
-was three gate drivers' wires of 1.9 to 2.0 mm from their tree nodes to
-register file clock gates in the north band.
+macro clock pins, and it only takes delay cells out of a branch, swaps one
+for a shorter one, or adds them beside its buffer, with every other cell
+held in place. Before it balances, the stage puts a repeater (a clkbuf_16
+halfway along) on every net of the tree whose loads see more than 0.65 ns
+of slew in its extraction, which reads clock slews about 12% under
+sign-off's. A repeater adds a stage, so the stage takes its target from the
+latest branch before the repeaters, and a repeated branch that ends later
+stays late alone. The branches are timed by their latest register, so the
+stage then raises every leaf buffer that ends more than 0.45 ns before the
+latest leaf with delay cells at its input.
 
 The budget below is for ss_100C_1v60 on sign-off's extracted wires. A
 clkbuf_16 stage that drives one trunk of about 1 mm costs about 0.55 to
@@ -1528,6 +1531,13 @@ the testbench accepts a translation from either the old or the new tables.
        in a way that then leaves ``WAY_MASK`` while a second port waits on
        the walk, and a permission upgrade filled through a second port,
        with the occupancy of the first port's micro-TLB checked.
+   * - retries (after contention, in the same run)
+     - With ``SLOT_CYCLES`` = 1 and a memory latency of 1 cycle (W = 17),
+       port 15 misses on partition 0 next to a partition 1 miss on pipe A,
+       while misses on faulting pages of partitions 2, 3 and 1 follow every
+       8 cycles, 60 of them. Eight streams start one cycle apart, so that
+       one meets every replay of port 15. Fails port 15's wait over the
+       bound of section Wait bound with R = 3 (79 cycles).
 
 Assertions in the RTL check that every grant, fill grants included, is charged
 to its own partition (arbiter), that an AR is loaded in its owner's slot and
