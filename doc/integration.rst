@@ -327,30 +327,30 @@ verdict there.
    :header-rows: 1
    :widths: 22 16 34 28
 
-   * - Corner, layout run 66
+   * - Corner, layout run 68
      - Slacks compared
      - Largest difference
      - Verdict
    * - ss_100C_1v60
      - 160
-     - -8.71 ps, ``p14_rsp_fault_level[1]`` setup
+     - -8.77 ps, ``scan_out[31]`` setup
      - pass
    * - tt_025C_1v80
      - 160
-     - -2.91 ps, ``scan_out[10]`` setup
+     - -3.55 ps, ``scan_out[10]`` setup
      - pass
    * - ff_n40C_1v95
      - 160
-     - -2.00 ps, ``p11_rsp_pa[3]`` setup
+     - -1.23 ps, ``p13_rsp_pa[12]`` hold
      - pass
 
 Every input agrees to 0.01 ps at each corner, and every difference over
-1 ps is on an output (layout run 56 gave the same figures to 0.01 ps). At ss the margin is small (8.71 of 10 ps on run 66), because of
+1 ps is on an output (layout run 56 gave the same figures to 0.01 ps). At ss the margin is small (8.77 of 10 ps on run 68), because of
 the extrapolation below the tables' first load, so a later layout may
 exceed it there. ``make test-check-timing-model`` shifts every
 clock-to-output table of the tt model by 30 ps and expects the check to
-fail. On layout run 66 it failed 80 of the 160 slacks, the largest by
-34.4 ps.
+fail. On layout run 68 it failed 80 of the 160 slacks, the largest by
+35.1 ps.
 
 Abstract
 --------
@@ -371,20 +371,20 @@ layout run 56: it is 41 MB against 0.9 MB, and the check below found over
 - Every drawn shape (datatype 20) on li1 to met5, in the block and its cells,
   which must lie inside the obstruction of its layer or a pin.
 
-On layout run 66 it found the 1,947 pins (1,945 signals, VDD and VSS) in
+On layout run 68 it found the 1,947 pins (1,945 signals, VDD and VSS) in
 both views with no shape in one view only, every label in its pin, and
-every layer covered, in 10 s. ``make test-check-abstract`` breaks three
+every layer covered, in 14 s. ``make test-check-abstract`` breaks three
 copies of the abstract, moving ``p3_req_ipa[7]`` by 5 um, removing
 ``axi_rvalid`` and removing the met2 obstruction, and expects the check to
-fail each one. On layout run 66 it failed all three.
+fail each one. On layout run 68 it failed all three.
 
 Views of each revision
 ----------------------
 
 The views and both checks were built with ``make views check-views
 test-check-abstract test-check-timing-model REVISION=NAME`` for the base
-of layout run 66 and, on run 58, for each revision that release 1.1
-delivers. The ECO revisions' views have not been built on run 66:
+of layout run 68 and each ECO revision laid out on it, and, on run 58, for
+each revision that release 1.1 delivers:
 
 .. list-table::
    :header-rows: 1
@@ -393,9 +393,15 @@ delivers. The ECO revisions' views have not been built on run 66:
    * - Revision
      - Abstract check
      - Largest model difference at ss, tt, ff (tolerance 10 ps)
-   * - Base, layout run 66
+   * - Base, layout run 68
      - pass, 1,947 pins
-     - -8.71, -2.91, -2.00 ps
+     - -8.77, -3.55, -1.23 ps
+   * - Queue overflow, on run 68
+     - pass, 1,947 pins
+     - -8.77, -3.54, -1.23 ps
+   * - Slot reclaim, on run 68
+     - pass, 1,947 pins
+     - -8.76, -3.55, -1.22 ps
    * - Base, layout run 58
      - pass, 1,947 pins
      - -8.83, -3.54, -1.26 ps
@@ -425,38 +431,38 @@ must be measured again on the layout that is delivered.
      - Value
      - Source
    * - ``clk`` insertion delay, latest clock pin (ss, tt, ff)
-     - 4.145, 2.305, 1.497 ns (limit 4.0 ns, not met at ss)
-     - Clock check on sign-off's wires, layout run 66
-   * - ``clk`` skew over its 25,197 clock pins (ss, tt, ff)
-     - 0.873, 0.488, 0.323 ns (limit 0.6 ns, not met at ss)
-     - Clock check on sign-off's wires, layout run 66
+     - 4.085, 2.298, 1.487 ns (limit 4.0 ns, not met at ss)
+     - Clock check on sign-off's wires, layout run 68
+   * - ``clk`` skew over its 25,217 clock pins (ss, tt, ff)
+     - 0.554, 0.342, 0.223 ns (limit 0.6 ns)
+     - Clock check on sign-off's wires, layout run 68
    * - ``reg_clk`` insertion delay and skew
      - To be measured
      - 
    * - met5 straps
      - 3.2 um wide, 180 um pitch for each net, first VDD centre 90 um above
        the south edge, VSS 90 um above each VDD
-     - ``flow/settings.tcl``, ``flow/pdn.tcl``, as laid in layout run 66
+     - ``flow/settings.tcl``, ``flow/pdn.tcl``, as laid in layout run 68
    * - met4 straps
      - 1.6 um wide, 27.14 um pitch for each net, 13.57 um offset
-     - ``flow/settings.tcl``, as laid in layout run 66
+     - ``flow/settings.tcl``, as laid in layout run 68
    * - Static IR drop, VDD
-     - 1.26% (22.6 mV) of the 3% budget
-     - Sign-off ir, layout run 66
+     - 1.25% (22.5 mV) of the 3% budget
+     - Sign-off ir, layout run 68
    * - Static IR drop, VSS
      - 1.31% (23.6 mV) of the 3% budget
-     - Sign-off ir, layout run 66
+     - Sign-off ir, layout run 68
    * - Power, func, tt_025C_1v80, workload run
-     - 280.9 mW in all; its parts were not read out on run 66 (on run 58:
+     - 281.2 mW in all; its parts were not read out on run 68 (on run 58:
        172.8 mW internal, 44.1 switching, 0.2 leakage, of 281.1; 69.1 mW in
        the clock network and 126.1 mW in the SRAMs)
-     - Sign-off power, layout run 66 (parts: run 58)
+     - Sign-off power, layout run 68 (parts: run 58)
    * - Power in shift, and at ss and ff
      - To be measured
      - 
    * - Metal fill
      - None
-     - Layout run 66
+     - Layout run 68
 
 The IR drop is that of the block alone, fed at the ends of its met5 straps,
 and your own drop up to the block's edge adds to it (section Power grid).

@@ -6,7 +6,7 @@ Since release 1.1
 =================
 
 No release has been made since release 1.1. The present RTL is laid out as
-layout run 66 (RTL of commit 0864150, flow of commit 86d9970), and both ECO
+layout run 68 (RTL of commit d80543c, flow of commit 7ff1673), and both ECO
 revisions are laid out again on it with their patches, ECO stage and
 settings unchanged:
 
@@ -18,46 +18,62 @@ settings unchanged:
      - Layout
      - Sign-off with the release bars
    * - Base
-     - Layout run 66
+     - Layout run 68
      - SIGNOFF PASS (30 classes)
    * - Slot reclaim
-     - Run 66's final database with the reclaim patch
+     - Run 68's final database with the reclaim patch
        (``eco/reclaim.patch``), ``make eco-layout-reclaim``
-     - Not run; the size, bench, placement, frozen, power and slack checks
-       pass
+     - Not run; the size, bench, placement, frozen, power, slack,
+       exceptions, constrained, routing and goals checks pass
    * - Queue overflow
-     - Run 66's final database with the overflow patch
+     - Run 68's final database with the overflow patch
        (``eco/overflow.patch``), ``make eco-layout-overflow``
-     - Not run; the size and placement checks pass
+     - Not run; the size, bench and placement checks pass
 
 Changes since release 1.1:
 
 - RTL: each micro-TLB entry compares an invalidation's page apart from the
   lookup key, so that every port answers its micro-TLB hits at A+1 while
-  INVAL passes (commit f238bac), and the AXI master's slot assertion judges
-  an AR by the slot table with which its load was decided (commit 0864150).
-  The synthesized netlist grew from 88,490 to 96,393 cells.
+  INVAL passes (commit f238bac); the AXI master's slot assertion judges an
+  AR by the slot table with which its load was decided (commit 0864150);
+  and the waiting sets order the partitions that are owed a walk start, so
+  that a partition is passed over at most three times by other
+  partitions' walk starts before its walker starts (commits 8fb07d3 and
+  d80543c). The synthesized netlist grew from 88,490 to 96,011 cells.
+- Documents: the wait bound counts the RETRYs that other partitions' walk
+  starts give (specification, section Wait bound), and the rise of
+  ``reg_ack`` is bounded by 6 ``reg_clk`` plus 9 ``clk`` cycles, which
+  holds when a synchronizer passes a change an edge late (interface
+  specification, section Register port).
 - Constraints: ``scan_en`` is timed in shift, for setup and hold, with its
   budget of 0 ns minimum and 10 ns maximum.
 - Layout: the port regions are 640 um wide, TLB row 2's centre channel is
-  218 um wide, every constant load has a tie cell of its own, and the
-  closing stage puts a repeater on the clock tree's long wires
-  (``runs/port_band.rst``, ``runs/channel.rst``).
+  218 um wide, and every constant load has a tie cell of its own. The
+  clock tree's balance swaps delay cells for shorter ones, and the closing
+  stage takes its target from the branches before its repeaters and raises
+  early leaf buffers (``runs/port_band.rst``, ``runs/channel.rst``,
+  ``runs/clock_leaves.rst``).
 - Checks: ``make signoff`` and CI shift the routed netlist's scan chains,
-  and CI routes the layout to its final stage in every run.
+  and CI routes the layout to its final stage in every run. The contention
+  run goes on to the retries test, which also runs with 20 micro-TLB
+  entries.
 
 Open before a release:
 
-- Neither ECO revision has had a whole sign-off run on run 66, and their
-  recorded figures are those of their layouts on run 58. Their hand-off
-  views are not built on run 66.
-- The core clock's insertion delay and skew at ss miss the customer's
-  targets of 4.0 ns and 0.6 ns: 4.145 and 0.873 ns on the base, 4.157 and
-  0.874 ns on the reclaim revision and 4.165 and 0.890 ns on the overflow
-  revision.
+- Neither ECO revision has had a whole sign-off run on run 68. The
+  overflow revision's recorded figures are those of its layout on run 58.
+- The core clock's insertion delay at ss misses the customer's target of
+  4.0 ns: 4.085 ns on the base, 4.094 ns on the reclaim revision and
+  4.090 ns on the overflow revision. The skew at ss is within 0.6 ns on
+  each (0.554, 0.553 and 0.557 ns).
+- The limit of three RETRYs from other partitions' walk starts before a
+  partition's walker starts is argued in the specification (section Wait
+  bound) and was not proved by a formal check. The retries test reaches
+  one such RETRY, and the pipeline model leaves the owed order out
+  (document Protocol models, Differences from the RTL).
 - The budget run's page sets assume 10 micro-TLB entries. With 20 entries
   its count for partition 0 fails, so the 20-entry runs (``make
-  bench-entries``) are the invalidation and register runs alone.
+  bench-entries``) are the invalidation, register and retries runs alone.
 
 Release 1.1
 ===========

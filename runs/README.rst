@@ -103,6 +103,9 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
                                                                                                                  `channel.rst`_
 65    GDS, sign-off          +0.116      0            +0.098      0%           0         4,745,726    134,173    `channel.rst`_
 66    GDS, sign-off          +0.146      0            +0.120      0%           0         4,746,133    134,274    `channel.rst`_
+67    final, four closing    +0.235      0            +0.121      0%           0         4,740,855    133,175    `clock_leaves.rst`_
+      stages
+68    GDS, sign-off          +0.100      0            +0.121      0%           0         4,724,961    131,709    `clock_leaves.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -191,3 +194,4 @@ database of the earlier base, run 58, and are not rows of the table (`eco_overfl
 .. _release.rst: release.rst
 .. _port_band.rst: port_band.rst
 .. _channel.rst: channel.rst
+.. _clock_leaves.rst: clock_leaves.rst

@@ -2,8 +2,9 @@ Queue overflow ECO
 ==================
 
 This record is of the queue overflow revision's layouts on layout run 58,
-the base of releases 1.0 and 1.1. Its layout on run 66, the present base,
-is recorded in ``channel.rst``.
+the base of releases 1.0 and 1.1. Its layouts on run 66 and on run 68,
+the present base, are recorded in ``channel.rst`` and
+``clock_leaves.rst``.
 
 The queue overflow revision was laid out by ``make eco-layout-overflow`` on
 the final database of layout run 58, the signed-off base, with the ECO's

@@ -2,8 +2,9 @@ Slot reclaim ECO
 ================
 
 This record is of the slot reclaim revision's layouts on layout run 58,
-the base of releases 1.0 and 1.1. Its layout on run 66, the present base,
-is recorded in ``channel.rst``.
+the base of releases 1.0 and 1.1. Its layouts on run 66 and on run 68,
+the present base, are recorded in ``channel.rst`` and
+``clock_leaves.rst``.
 
 The slot reclaim revision is laid out by ``make eco-layout-reclaim
 THREADS=8`` on the final database of layout run 58, the base. Its fifth

@@ -4,20 +4,20 @@ mmu,bench_hit_throughput,1
 mmu,bench_hit_window_end_ns,25920
 mmu,bench_hit_window_start_ns,16073
 mmu,bench_main_hit_latency_cycles,8
-mmu,cell_area_um2,1.63161e+06
+mmu,cell_area_um2,1.61044e+06
 mmu,core_area_um2,7.79625e+06
 mmu,die_area_um2,7.91519e+06
-mmu,excepted_endpoints,59226
+mmu,excepted_endpoints,59306
 mmu,exceptions,8
-mmu,hold_slack_ns,0.104156
+mmu,hold_slack_ns,0.107561
 mmu,max_delays_ns,49.615
 mmu,outline_ratio,1.25037
 mmu,period_ns,9.615
-mmu,power_mw,280.868
-mmu,setup_slack_ns,0.224737
-mmu,synth_cells,96393
-mmu,timed_endpoints,155619
-mmu,wire_length_um,1.04663e+07
+mmu,power_mw,281.178
+mmu,setup_slack_ns,0.185921
+mmu,synth_cells,96011
+mmu,timed_endpoints,155759
+mmu,wire_length_um,1.06354e+07
 mmu-overflow,bench_cycles,3238
 mmu-overflow,bench_hit_throughput,1
 mmu-overflow,bench_hit_window_end_ns,25920
@@ -43,18 +43,18 @@ mmu-reclaim,bench_hit_throughput,1
 mmu-reclaim,bench_hit_window_end_ns,25920
 mmu-reclaim,bench_hit_window_start_ns,16073
 mmu-reclaim,bench_main_hit_latency_cycles,8
-mmu-reclaim,cell_area_um2,1.56205e+06
+mmu-reclaim,cell_area_um2,1.61221e+06
 mmu-reclaim,core_area_um2,7.79625e+06
 mmu-reclaim,die_area_um2,7.91519e+06
-mmu-reclaim,eco_cells,178
-mmu-reclaim,excepted_endpoints,8692
+mmu-reclaim,eco_cells,324
+mmu-reclaim,excepted_endpoints,59338
 mmu-reclaim,exceptions,8
-mmu-reclaim,hold_slack_ns,0.090721
+mmu-reclaim,hold_slack_ns,0.107126
 mmu-reclaim,max_delays_ns,49.615
 mmu-reclaim,outline_ratio,1.25037
 mmu-reclaim,period_ns,9.615
-mmu-reclaim,power_mw,281.187
-mmu-reclaim,setup_slack_ns,0.166057
-mmu-reclaim,synth_cells,87874
-mmu-reclaim,timed_endpoints,131192
-mmu-reclaim,wire_length_um,9.97926e+06
+mmu-reclaim,power_mw,281.25
+mmu-reclaim,setup_slack_ns,0.171523
+mmu-reclaim,synth_cells,96585
+mmu-reclaim,timed_endpoints,155815
+mmu-reclaim,wire_length_um,1.06682e+07
