@@ -23,12 +23,11 @@ settings unchanged:
    * - Slot reclaim
      - Run 68's final database with the reclaim patch
        (``eco/reclaim.patch``), ``make eco-layout-reclaim``
-     - Not run; the size, bench, placement, frozen, power, slack,
-       exceptions, constrained, routing and goals checks pass
+     - SIGNOFF PASS (31 classes)
    * - Queue overflow
      - Run 68's final database with the overflow patch
        (``eco/overflow.patch``), ``make eco-layout-overflow``
-     - Not run; the size, bench and placement checks pass
+     - SIGNOFF PASS (31 classes)
 
 Changes since release 1.1:
 
@@ -60,8 +59,6 @@ Changes since release 1.1:
 
 Open before a release:
 
-- Neither ECO revision has had a whole sign-off run on run 68. The
-  overflow revision's recorded figures are those of its layout on run 58.
 - The core clock's insertion delay at ss misses the customer's target of
   4.0 ns: 4.085 ns on the base, 4.094 ns on the reclaim revision and
   4.090 ns on the overflow revision. The skew at ss is within 0.6 ns on

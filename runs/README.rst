@@ -162,7 +162,11 @@ TLB row 2's centre channel and gives every constant load a tie cell of its
 own (commit dff626d), and run 66 redoes run 65 from its antenna stage with
 the closing stage's clock repeaters (commit 86d9970). Both had a whole
 sign-off run with the release bars; run 65's was stopped in its DRC, after
-its electrical check had failed (`channel.rst`_).
+its electrical check had failed (`channel.rst`_). Runs 67 and 68 lay
+out the RTL with the owed order of the waiting sets: run 67's closing
+stage was tried four times, and run 68 is the whole flow of commit 7ff1673
+on the RTL of commit d80543c (`clock_leaves.rst`_). Run 68 and each ECO revision laid out
+on its final database had a whole sign-off run with the release bars.
 
 The two functional ECOs of releases 1.0 and 1.1 were laid out on the final
 database of the earlier base, run 58, and are not rows of the table (`eco_overflow.rst`_,

@@ -203,16 +203,47 @@ new register on a clock leaf.
      - 0.373 (reserve 0)
      - 2.837 (reserve 2.5)
 
-``signoff run signoff/mmu.toml -D revision=reclaim --record --only
+``signoff run signoff/mmu.toml -D revision=NAME --record --only
 bench,size,power,slack,routing,placement,frozen,goals,exceptions,constrained
--j 4`` passed its ten classes and recorded setup +0.172 ns, hold
-+0.107 ns and 324 cells added and moved against the goal of 400. The
-overflow revision's run of the same subset passed its size, bench and
-placement classes and was stopped when the machine's memory ran short, so
-its recorded figures are still those of its layout on run 58. Its clock
-check above reads the wires that run extracted before it stopped.
+-j 4`` passed its ten classes on each revision and recorded, on the
+reclaim revision, setup +0.172 ns, hold +0.107 ns and 324 cells added and
+moved against the goal of 400, and on the overflow revision setup
++0.184 ns, hold +0.108 ns and 164 cells. The overflow revision's first run
+of the subset was stopped when the machine's memory ran short, and the
+figures above are those of its repeat.
 
-Neither revision has had a whole sign-off run on run 68. The reclaim
-revision's run with the release bars was started beside the base's repeat
-and stopped after 20 minutes, so that the base's run had the machine to
-itself.
+Each revision then had a whole run, ``signoff run signoff/mmu.toml -D
+revision=NAME --release``, on 8 threads for the overflow revision and on
+12 for the reclaim revision. The reclaim revision's first whole run, beside
+the overflow revision's recording run, was killed by the machine's memory
+limit 62 minutes in, after its classes up to ir had passed, and was
+repeated after the overflow revision's whole run, alone. Some lines of the
+output, in the order printed::
+
+    mmu-overflow
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        45 of 45 items passed, 1370 s
+    PASS  mutants      2 of 2 items passed, 1797 s
+    PASS  ir           2 of 2 items passed, 2129 s
+    PASS  lvs          11 of 11 items passed, 3604 s
+    PASS  drc          3 of 3 items passed, 6490 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS mmu-overflow: 31 passed; not applicable: rebuilt, levels, faults
+
+    mmu-reclaim
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 883 s
+    PASS  slack        45 of 45 items passed, 1353 s
+    PASS  ir           2 of 2 items passed, 2077 s
+    PASS  lvs          11 of 11 items passed, 3548 s
+    PASS  drc          3 of 3 items passed, 6126 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS mmu-reclaim: 31 passed; not applicable: rebuilt, levels, faults
+
+Each whole run met the recorded figures above, killed 29 of 30 mutants and
+19 of 20 control mutants (the survivors are those of the base), and read
+1.31% of IR drop. The overflow revision's clock check, repeated on the
+wires of its whole run, read 4.090 and 0.557 ns at ss again, and 2.299
+and 0.341 ns at tt.

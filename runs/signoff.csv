@@ -23,21 +23,21 @@ mmu-overflow,bench_hit_throughput,1
 mmu-overflow,bench_hit_window_end_ns,25920
 mmu-overflow,bench_hit_window_start_ns,16073
 mmu-overflow,bench_main_hit_latency_cycles,8
-mmu-overflow,cell_area_um2,1.56224e+06
+mmu-overflow,cell_area_um2,1.61131e+06
 mmu-overflow,core_area_um2,7.79625e+06
 mmu-overflow,die_area_um2,7.91519e+06
-mmu-overflow,eco_cells,282
-mmu-overflow,excepted_endpoints,8686
+mmu-overflow,eco_cells,164
+mmu-overflow,excepted_endpoints,59324
 mmu-overflow,exceptions,8
-mmu-overflow,hold_slack_ns,0.090204
+mmu-overflow,hold_slack_ns,0.107583
 mmu-overflow,max_delays_ns,49.615
 mmu-overflow,outline_ratio,1.25037
 mmu-overflow,period_ns,9.615
-mmu-overflow,power_mw,281.118
-mmu-overflow,setup_slack_ns,0.131357
-mmu-overflow,synth_cells,88716
-mmu-overflow,timed_endpoints,131169
-mmu-overflow,wire_length_um,9.95887e+06
+mmu-overflow,power_mw,281.198
+mmu-overflow,setup_slack_ns,0.184048
+mmu-overflow,synth_cells,95513
+mmu-overflow,timed_endpoints,155788
+mmu-overflow,wire_length_um,1.06569e+07
 mmu-reclaim,bench_cycles,3238
 mmu-reclaim,bench_hit_throughput,1
 mmu-reclaim,bench_hit_window_end_ns,25920
