@@ -72,7 +72,7 @@
       "+test=budgets +seed=5",
       "+test=registers +seed=6",
       "+test=axi_errors +seed=7",
-      "+test=core_reset +seed=8",
+      "+test=core_reset +seed=8 +then=held_fills",
       "+test=register_reset +seed=9",
       "+test=review +seed=10",
       "+test=sets +seed=11",

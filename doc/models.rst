@@ -324,7 +324,7 @@ Abstractions
   a lane is free, and a single miss goes on lane A, so the two-level ring
   and its fairness bounds are not modelled. A fill may wait any number of
   cycles, which stands for an exhausted budget of its partition and for the
-  fill unit's preparation of two cycles. Budget stalls of a port's own miss
+  fill unit's preparation of at least two cycles. Budget stalls of a port's own miss
   are not modelled. The timing freedom they would add is covered in part by
   the master presenting a request at any cycle and a walk ending at any
   cycle.
@@ -352,8 +352,8 @@ Differences from the RTL
        a result to the port's next miss is one cycle shorter.
    * - Two-level arbiter with its fairness bounds and budgets
      - every eligible miss granted while a lane is free
-   * - The fill unit prepares one fill at a time for two cycles, and
-       restarts after a clear
+   * - The fill unit prepares each partition's fill for at least two
+       cycles, reading one set a cycle, and restarts after a clear
      - a fill may be granted in any cycle after its request, except in the
        invalidation's grant and clear cycles and, for an affected partition,
        the cycle after the clear
@@ -638,7 +638,7 @@ fill granted after the invalidation is ever written. In the message model the
 same rule is that the core drops an affected fill request that it takes
 between the clear and the walker's acknowledgement of the command. The RTL
 makes no grant at all in the invalidation's grant and clear cycles and
-restarts the fill unit's preparation at the clear, and its walkers drop a
+restarts the fill unit's preparations at the clear, and its walkers drop a
 held request at the end of the clear cycle.
 
 2. A main-TLB hit after a micro-TLB permission miss

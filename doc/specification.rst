@@ -328,11 +328,15 @@ used:
    get its second requester, and only if it has two grants left.
 
 The leading grant goes on lane A and the other on lane B, except that a fill
-always takes lane B, and the port granted with it then takes lane A. The fill
-unit offers one fill at a time, so at most one fill is granted a cycle. After
-a cycle with grants the turn moves past the last partition granted, and each
-granted partition's pointer moves past the last of its own requesters
-granted. This gives the following bounds.
+always takes lane B, and the port granted with it then takes lane A. Each
+partition's fill is offered on its own, and one fill is written a cycle. When
+the first requesters of the leading partition and of the next one are both
+fills, that next partition is passed over in the cycle. The leading partition
+then gets its second requester if it has two grants left, and the turn moves
+to the partition passed over, so that it leads in the next cycle with grants.
+After any other cycle with grants the turn moves past the last partition
+granted. Each granted partition's pointer moves past the last of its own
+requesters granted. This gives the following bounds.
 
 .. list-table:: Fairness
    :header-rows: 1
@@ -345,7 +349,10 @@ granted. This gives the following bounds.
        16 other grants.
    * - Across partitions
      - A partition that has an eligible requester and a grant left is
-       granted within two cycles that have grants.
+       granted within two cycles that have grants, and within four when
+       fills of other partitions are granted in those cycles. Each cycle
+       with grants that does not grant it brings the turn at least one
+       partition closer to it.
 
 The invalidation sequencer has priority over all other requesters. It takes
 both lanes of one cycle and is charged to no partition, and no grant is made
@@ -404,13 +411,18 @@ Fills
 
 A successful walk that was not cancelled raises ``fill_request[p]`` and holds
 it, with its ``fill_request_t``, through the cycle of ``fill_done[p]``. The
-fill unit prepares one fill at a time. It copies the request and reads the
-valid bits of its set through a third read port of the store, and only then
-offers the fill to the arbiter as a requester of partition p, so a fill waits
-at least two cycles before it can be granted. Every write of the main TLB
-comes through the fill unit, so those valid bits stay exact until the fill is
-written. An invalidation's clear is the one other change, and it restarts the
-preparation. At the grant the fill unit picks the way from these registers and
+fill unit prepares each partition's fill on its own. It copies the request
+and reads the valid bits of its set through a third read port of the store,
+and only then offers the fill to the arbiter as a requester of partition p.
+The port reads one set a cycle, and the partitions whose fills wait for it
+take it in turn, so a fill waits at least two cycles before it can be
+granted, and up to three more while fills of other partitions read their
+sets. No fill waits for another partition's grant. Every write of the main
+TLB comes through the fill unit, which also applies it to the kept valid bits
+of every other fill of the same set, so those bits stay exact until the fill
+is written. An invalidation's clear is the one other change, and it restarts
+every preparation. A fill counts as prepared from the cycle in which its set
+is read until it is written. At the grant the fill unit picks the way from these registers and
 the partition's current ``WAY_MASK``:
 
 .. list-table::
@@ -490,7 +502,7 @@ ends a walk. A released port whose replay hits leaves the set without a walk.
 In cycles, counted as the testbench counts latency (8 for an uncontended
 main-TLB hit, section Pipeline and latency), the wait is at most::
 
-   8 + K + (K + 1) * (W + 12 + 2K) + W + 1
+   8 + K + (K + 1) * (W + 15 + 2K) + W + 1
 
 with W the time of one walk from ``walk_start[p]`` to its answer on lane W.
 The terms come from the pipeline and the walk unit as follows.
@@ -515,10 +527,11 @@ The terms come from the pipeline and the walk unit as follows.
        AR acceptance to the R beat (L), and 3 cycles from the beat at the
        pins to lane W.
    * - Answer to fill write and release
-     - 3 + K
+     - 6 + K
      - The fill unit copies the request and reads the valid bits of its set
-       before it offers the fill, which then waits behind at most K grants
-       of the partition's ring.
+       before it offers the fill (3 cycles, and up to 3 more while fills of
+       other partitions read their sets), and the fill then waits behind at
+       most K grants of the partition's ring.
    * - Release to the next walk start
      - 9 + K
      - Release vector and the port's input register, the miss register, the
@@ -538,12 +551,15 @@ run caches the pointer before it measures, so its walks read only the leaf.
 An AR that
 the interconnect does not accept at once adds its acceptance time to each
 read, and budgets, which may hold the partition's grants until the period
-wraps, add their stall to every step that waits for a grant. The terms count
-one cycle for each grant. While two other partitions take both lanes, a
-partition's grant can come one cycle later (section Budgets and arbitration),
-which adds a cycle for each grant that the port waits behind.
+wraps, add their stall to every step that waits for a grant of the port's
+partition. The terms count one cycle for each grant. While two other
+partitions take both lanes, a partition's grant can come one cycle later, and
+up to three cycles later while fills of other partitions are granted (section
+Budgets and arbitration), which adds those cycles for each grant that the
+port waits behind.
 
-Misses of other partitions add to the wait only where the port's miss, or
+Apart from the fill's read and the grant cycles above, misses of other
+partitions add to the wait only where the port's miss, or
 that of the port for which walker p is reserved, could start walker p while
 another partition's walk starts in the same decision cycle. That miss then
 gets RETRY and is decided again 8 + K cycles later. Partition p is passed
@@ -553,10 +569,10 @@ owed before it can start ahead of it, each at most once, since a partition
 that is passed over again is owed after p. With R such RETRYs in the wait,
 which is at most 3(K + 1), the wait is at most::
 
-   8 + K + (K + 1) * (W + 12 + 2K) + W + 1 + R * (8 + K)
+   8 + K + (K + 1) * (W + 15 + 2K) + W + 1 + R * (8 + K)
 
-For a port alone on its partition (K = 0), that is 2W + 21 + 8R cycles, at
-most 2W + 45.
+For a port alone on its partition (K = 0), that is 2W + 24 + 8R cycles, at
+most 2W + 48.
 
 Fill bypass
 -----------
@@ -1537,10 +1553,24 @@ the testbench accepts a translation from either the old or the new tables.
        while misses on faulting pages of partitions 2, 3 and 1 follow every
        8 cycles, 60 of them. Eight streams start one cycle apart, so that
        one meets every replay of port 15. Fails port 15's wait over the
-       bound of section Wait bound with R = 3 (79 cycles).
+       bound of section Wait bound with R = 3 (82 cycles).
+   * - held_fills (after core_reset, in the same run)
+     - With the reset wheel and a memory latency of 1 cycle (W = 29),
+       partition 3 has a budget of 1 in a period of 2,000 cycles and the
+       others 255. A main-TLB hit on port 4 spends partition 3's unit, so
+       port 3's walk is answered at the next wrap and its fill waits for
+       the one after. Meanwhile ports 15 and 5, each alone on partitions 0
+       and 1, read new pages twice, and each wait is failed over the bound
+       of section Wait bound (K = 0). A second round writes partition 3's
+       ``BUDGET`` to 0 at port 3's answer, and ports 15 and 5 keep reading
+       new pages through the wrap. ``BUDGET`` is then restored, and a read
+       of port 3's page must hit the main TLB without a walk.
 
 Assertions in the RTL check that every grant, fill grants included, is charged
-to its own partition (arbiter), that an AR is loaded in its owner's slot and
+to its own partition, that at most one fill is granted a cycle, and that a
+partition able to take a grant is passed over in at most three cycles with
+grants, and in at most one unless a fill of another partition was granted in
+them (arbiter), that an AR is loaded in its owner's slot and
 that each ID has at most one read outstanding (AXI master), that a response is
 never presented again after its transfer (port), and that the fault queue
 macros are never read at a word written in the same cycle.

@@ -36,21 +36,22 @@ diff -ruN a/rtl/mmu_fill_unit.sv b/rtl/mmu_fill_unit.sv
    input  logic [3:0]          fill_grant,
    output logic [3:0]          fill_done,
    // valid bits of the prepared set
-@@ -99,6 +100,14 @@
-     end
+@@ -94,6 +95,15 @@
+     selected_set <= fill_request_data[chosen].set;
    end
  
-+  // Tell the arbiter whose fill stands prepared and fresh from the next
-+  // cycle, the state in which it is offered unless a clear comes
++  // Tell the arbiter whose fill stands prepared from the next cycle, read
++  // or being read, offered or not
 +  always_comb begin
 +    for (int p = 0; p < 4; p++) begin
-+      fill_offer_next[p] = prepared && prepared_partition == 2'(p) && fill_request[p] && !writing && !clear_enable;
++      fill_offer_next[p] = (selected[p] || fresh[p] || (choose && chosen == 2'(p)))
++                        && fill_request[p] && !fill_grant[p] && !clear_enable;
 +    end
 +  end
 +
    // The registered grant marks the write or drop cycle.
-   assign writing = fill_grant != '0;
-   assign fill_done = fill_grant;
+   logic [1:0] granted;
+ 
 diff -ruN a/rtl/mmu_lookup_arbiter.sv b/rtl/mmu_lookup_arbiter.sv
 --- a/rtl/mmu_lookup_arbiter.sv
 +++ b/rtl/mmu_lookup_arbiter.sv
@@ -139,10 +140,10 @@ diff -ruN a/rtl/mmu_lookup_arbiter.sv b/rtl/mmu_lookup_arbiter.sv
 +    end
 +  end
 +
-   // Assign the lanes across partitions. The first partition from the turn
-   // pointer that can take a grant leads and gets its first candidate; the
-   // next such partition gets its first candidate as the other grant, and
-@@ -302,7 +353,18 @@
+   // Whether each partition's first candidate is its fill, from the ring
+   // directly rather than from the search, so that it comes early in the
+   // loop. The fill has the last place, so it is first when no eligible
+@@ -332,7 +383,18 @@
    end
  
    // Every grant, fill grants included, is charged to its own partition, and
@@ -162,7 +163,7 @@ diff -ruN a/rtl/mmu_lookup_arbiter.sv b/rtl/mmu_lookup_arbiter.sv
    logic [3:0][1:0] granted;
    logic [3:0][1:0] charged;
  
-@@ -325,9 +387,16 @@
+@@ -355,9 +417,16 @@
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
        granted[p] == charged[p]);
      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
@@ -180,7 +181,7 @@ diff -ruN a/rtl/mmu_lookup_arbiter.sv b/rtl/mmu_lookup_arbiter.sv
 +      (request[p] != '0 || fill_ready[p]) |-> demand[p]);
    end
  
-   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant_a & grant_b) == '0);
+   // Count the cycles with grants that pass over a partition able to take
 diff -ruN a/rtl/mmu_lookup_core.sv b/rtl/mmu_lookup_core.sv
 --- a/rtl/mmu_lookup_core.sv
 +++ b/rtl/mmu_lookup_core.sv

@@ -30,136 +30,182 @@ module mmu_fill_unit
   input  logic [8:0]          clear_set
 );
 
-  // One fill at a time is prepared: its request is copied and the valid bits
-  // of its set are read before it may be granted, so that the way is chosen
-  // from registers in the write cycle. Every main-TLB write comes through
-  // here, so those bits stay exact until the write, except after an
-  // invalidation, which restarts the preparation.
-  logic          prepared;
-  logic          fresh;
-  logic [1:0]    prepared_partition;
-  fill_request_t prepared_data;
-  logic [3:0]    set_valid;
-  logic [1:0]    candidate_pointer;
+  // Each partition's fill is prepared on its own: its request is copied and
+  // the valid bits of its set are read before it may be granted, so that
+  // the way is chosen from registers in the write cycle. The store's fill
+  // port reads one set a cycle, taken in turn. A write of another
+  // partition's fill to the same set updates the kept bits, and an
+  // invalidation's clear restarts every preparation.
+  logic [3:0]      selected;
+  logic [3:0]      fresh;
+  fill_request_t [3:0] prepared_data;
+  logic [3:0][3:0] set_valid;
+  logic [8:0]      selected_set;
+  logic [1:0]      read_pointer;
   logic [3:0][1:0] victim_pointer;
 
-  logic [3:0]    pending;
-  logic          choose;
-  logic [1:0]    chosen;
-  logic          writing;
+  logic [3:0]      pending;
+  logic            choose;
+  logic [1:0]      chosen;
+  logic            writing;
 
-  // pick the next request to prepare, rotating
+  // pick the next set to read, rotating
   always_comb begin
-    pending = fill_request & ~fill_grant;
+    pending = fill_request & ~fill_grant & ~selected & ~fresh;
     choose = 1'b0;
-    chosen = candidate_pointer;
+    chosen = read_pointer;
     for (int step = 3; step >= 0; step--) begin
-      if (pending[2'(candidate_pointer + 2'(step))]) begin
+      if (pending[2'(read_pointer + 2'(step))]) begin
         choose = 1'b1;
-        chosen = 2'(candidate_pointer + 2'(step));
+        chosen = 2'(read_pointer + 2'(step));
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prepared <= 1'b0;
-      fresh <= 1'b0;
-      prepared_partition <= '0;
-      candidate_pointer <= '0;
+      selected <= '0;
+      fresh <= '0;
+      read_pointer <= '0;
+    end else if (clear_enable) begin
+      selected <= '0;
+      fresh <= '0;
     end else begin
-      if (writing || clear_enable || (prepared && !fill_request[prepared_partition])) begin
-        prepared <= 1'b0;
-        fresh <= 1'b0;
-      end else if (!prepared && choose) begin
-        prepared <= 1'b1;
-        fresh <= 1'b0;
-        prepared_partition <= chosen;
-        candidate_pointer <= chosen + 2'd1;
-      end else if (prepared) begin
-        fresh <= 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (fill_grant[p] || !fill_request[p]) begin
+          fresh[p] <= 1'b0;
+        end else if (selected[p]) begin
+          fresh[p] <= 1'b1;
+        end
+        selected[p] <= choose && chosen == 2'(p);
+      end
+      if (choose) begin
+        read_pointer <= chosen + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!prepared) begin
-      prepared_data <= fill_request_data[chosen];
-    end
-    if (prepared && !fresh) begin
-      set_valid <= read_valid;
-    end
-  end
-
-  assign read_set = prepared_data.set;
-
-  always_comb begin
     for (int p = 0; p < 4; p++) begin
-      fill_ready[p] = prepared && fresh && prepared_partition == 2'(p) && fill_request[p] && !clear_enable;
+      if (!fresh[p]) begin
+        prepared_data[p] <= fill_request_data[p];
+      end
     end
+    selected_set <= fill_request_data[chosen].set;
   end
 
   // The registered grant marks the write or drop cycle.
-  assign writing = fill_grant != '0;
-  assign fill_done = fill_grant;
-
-  // Choose the way every cycle from registers and keep the choice in
-  // registers, so that the write cycle starts from flops. A grant comes at
-  // least one cycle after the prepared fill turns fresh, so the kept choice
-  // is always that of the granted fill.
-  logic [3:0] mask;
-  logic       replace_valid;
-  logic [1:0] replace_way;
-  logic [3:0] free_ways;
-  logic       use_pointer;
-  logic [1:0] way;
-  logic       store_write;
-  logic       keep_entry;
+  logic [1:0] granted;
 
   always_comb begin
-    mask = way_mask[prepared_partition];
-    replace_valid = prepared_data.replace_valid;
-    replace_way = prepared_data.replace_way;
-    free_ways = mask & ~set_valid;
-    use_pointer = 1'b0;
-    way = '0;
-    store_write = 1'b0;
-    keep_entry = 1'b0;
-    if (replace_valid) begin
-      way = replace_way;
-      store_write = 1'b1;
-      keep_entry = mask[replace_way];
-    end else if (free_ways != '0) begin
-      for (int w = 3; w >= 0; w--) begin
-        if (free_ways[w]) begin
-          way = 2'(w);
-        end
+    granted = '0;
+    for (int p = 0; p < 4; p++) begin
+      if (fill_grant[p]) begin
+        granted = 2'(p);
       end
-      store_write = 1'b1;
-      keep_entry = 1'b1;
-    end else if (mask != '0) begin
-      for (int step = 3; step >= 0; step--) begin
-        if (mask[2'(victim_pointer[prepared_partition] + 2'(step))]) begin
-          way = 2'(victim_pointer[prepared_partition] + 2'(step));
-        end
-      end
-      use_pointer = 1'b1;
-      store_write = 1'b1;
-      keep_entry = 1'b1;
     end
   end
 
-  logic       chosen_pointer;
-  logic [1:0] chosen_way;
-  logic       chosen_write;
-  logic       chosen_keep;
+  assign writing = fill_grant != '0;
+  assign fill_done = fill_grant;
+
+  assign read_set = selected_set;
+
+  // Keep each fill's valid bits with the write of this cycle applied, since
+  // a fill granted now is written with the way chosen in this cycle.
+  logic [3:0]      read_written;
+  logic [3:0]      read_now;
+  logic [3:0][3:0] current_valid;
+  logic [1:0]      chosen_way_now;
+  logic            chosen_keep_now;
+
+  always_comb begin
+    read_now = read_valid;
+    read_written = '0;
+    read_written[chosen_way_now] = write_enable && write_set == selected_set;
+    for (int w = 0; w < 4; w++) begin
+      if (read_written[w]) begin
+        read_now[w] = chosen_keep_now;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      current_valid[p] = set_valid[p];
+      if (write_enable && write_set == prepared_data[p].set) begin
+        current_valid[p][chosen_way_now] = chosen_keep_now;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (selected[p]) begin
+        set_valid[p] <= read_now;
+      end else begin
+        set_valid[p] <= current_valid[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      fill_ready[p] = fresh[p] && fill_request[p] && !clear_enable;
+    end
+  end
+
+  // Choose each fill's way every cycle from registers and keep the choices
+  // in registers, so that the write cycle starts from flops. A grant comes
+  // at least one cycle after its fill turns fresh.
+  logic [3:0][3:0] mask;
+  logic [3:0][3:0] free_ways;
+  logic [3:0]      use_pointer;
+  logic [3:0][1:0] way;
+  logic [3:0]      store_write;
+  logic [3:0]      keep_entry;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      mask[p] = way_mask[p];
+      free_ways[p] = mask[p] & ~current_valid[p];
+      use_pointer[p] = 1'b0;
+      way[p] = '0;
+      store_write[p] = 1'b0;
+      keep_entry[p] = 1'b0;
+      if (prepared_data[p].replace_valid) begin
+        way[p] = prepared_data[p].replace_way;
+        store_write[p] = 1'b1;
+        keep_entry[p] = mask[p][prepared_data[p].replace_way];
+      end else if (free_ways[p] != '0) begin
+        for (int w = 3; w >= 0; w--) begin
+          if (free_ways[p][w]) begin
+            way[p] = 2'(w);
+          end
+        end
+        store_write[p] = 1'b1;
+        keep_entry[p] = 1'b1;
+      end else if (mask[p] != '0) begin
+        for (int step = 3; step >= 0; step--) begin
+          if (mask[p][2'(victim_pointer[p] + 2'(step))]) begin
+            way[p] = 2'(victim_pointer[p] + 2'(step));
+          end
+        end
+        use_pointer[p] = 1'b1;
+        store_write[p] = 1'b1;
+        keep_entry[p] = 1'b1;
+      end
+    end
+  end
+
+  logic [3:0]      chosen_pointer;
+  logic [3:0][1:0] chosen_way;
+  logic [3:0]      chosen_write;
+  logic [3:0]      chosen_keep;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chosen_pointer <= 1'b0;
+      chosen_pointer <= '0;
       chosen_way <= '0;
-      chosen_write <= 1'b0;
-      chosen_keep <= 1'b0;
+      chosen_write <= '0;
+      chosen_keep <= '0;
     end else begin
       chosen_pointer <= use_pointer;
       chosen_way <= way;
@@ -168,26 +214,29 @@ module mmu_fill_unit
     end
   end
 
+  assign chosen_way_now = chosen_way[granted];
+  assign chosen_keep_now = chosen_keep[granted];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       victim_pointer <= '0;
-    end else if (writing && chosen_pointer) begin
-      victim_pointer[prepared_partition] <= chosen_way + 2'd1;
+    end else if (writing && chosen_pointer[granted]) begin
+      victim_pointer[granted] <= chosen_way[granted] + 2'd1;
     end
   end
 
   // write outputs
   always_comb begin
-    write_enable = writing && chosen_write;
-    write_set = prepared_data.set;
+    write_enable = writing && chosen_write[granted];
+    write_set = prepared_data[granted].set;
     write_way = '0;
-    write_way[chosen_way] = write_enable;
-    write_valid = chosen_keep;
-    write_owner = prepared_partition;
+    write_way[chosen_way_now] = write_enable;
+    write_valid = chosen_keep_now;
+    write_owner = granted;
     macro_write_way = '0;
-    macro_write_way[chosen_way] = write_enable && chosen_keep;
-    write_entry = prepared_data.entry;
-    write_entry.owner = prepared_partition;
+    macro_write_way[chosen_way_now] = write_enable && chosen_keep_now;
+    write_entry = prepared_data[granted].entry;
+    write_entry.owner = granted;
   end
 
   // Keep the writes of the last two cycles for lookups still in flight;
@@ -205,8 +254,8 @@ module mmu_fill_unit
   always_comb begin
     write_now.valid = write_enable;
     write_now.set = write_set;
-    write_now.way = chosen_way;
-    write_now.entry_valid = chosen_keep;
+    write_now.way = chosen_way_now;
+    write_now.entry_valid = chosen_keep_now;
     write_now.entry = write_entry;
     last_cleared = clear_enable
                 && clear_partition[write_last.entry.owner]
@@ -241,7 +290,8 @@ module mmu_fill_unit
 
   assign recent_write = {write_before, write_last, write_now};
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) writing |-> (prepared && fresh && fill_grant[prepared_partition]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) writing |-> (fresh[granted] && fill_request[granted]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(selected));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(fill_grant));
 
 endmodule

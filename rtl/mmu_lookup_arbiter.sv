@@ -129,15 +129,35 @@ module mmu_lookup_arbiter
     end
   end
 
+  // Whether each partition's first candidate is its fill, from the ring
+  // directly rather than from the search, so that it comes early in the
+  // loop. The fill has the last place, so it is first when no eligible
+  // port lies between the pointer and it, or when the pointer has just
+  // passed it and no port is eligible.
+  logic [3:0] fill_first;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      fill_first[p] = eligible[p][FILL]
+                   && (eligible[p][FILL-1:0] & (upper[p][FILL-1:0] | {FILL{!upper[p][FILL]}})) == '0;
+    end
+  end
+
   // Assign the lanes across partitions. The first partition from the turn
   // pointer that can take a grant leads and gets its first candidate; the
   // next such partition gets its first candidate as the other grant, and
   // only when there is none does the leading partition get its second.
+  // One fill is written a cycle, so when both first candidates are fills
+  // the next partition is passed over, the leading one may take its
+  // second, and the turn moves to the partition passed over.
   logic [3:0]  lead;
   logic [3:0]  follow;
+  logic [3:0]  second_lane;
   logic [3:0]  double;
   logic        found_lead;
   logic        found_follow;
+  logic        both_fills;
+  logic        takes_follow;
   logic [1:0]  lead_partition;
   logic [1:0]  follow_partition;
   logic [3:0]  charge_one;
@@ -163,15 +183,18 @@ module mmu_lookup_arbiter
         end
       end
     end
+    both_fills = (lead & fill_first) != '0 && (follow & fill_first) != '0;
+    takes_follow = found_follow && !both_fills;
     for (int p = 0; p < 4; p++) begin
-      double[p] = lead[p] && !found_follow && has_two[p];
-      charge_one[p] = (lead[p] || follow[p]) && !double[p];
+      second_lane[p] = follow[p] && !both_fills;
+      double[p] = lead[p] && !takes_follow && has_two[p];
+      charge_one[p] = (lead[p] || second_lane[p]) && !double[p];
       charge_two[p] = double[p];
     end
   end
 
   // The leading grant goes on lane A and the other on lane B, except that a
-  // fill always takes lane B. Only one fill is ready at a time.
+  // fill always takes lane B.
   logic [RING-1:0] pick_lead;
   logic [RING-1:0] pick_other;
   logic            lead_is_fill;
@@ -181,7 +204,7 @@ module mmu_lookup_arbiter
     pick_other = '0;
     for (int p = 0; p < 4; p++) begin
       pick_lead = pick_lead | (first[p] & {RING{lead[p]}});
-      pick_other = pick_other | (first[p] & {RING{follow[p]}}) | (second[p] & {RING{double[p]}});
+      pick_other = pick_other | (first[p] & {RING{second_lane[p]}}) | (second[p] & {RING{double[p]}});
     end
     lead_is_fill = pick_lead[FILL];
   end
@@ -190,6 +213,15 @@ module mmu_lookup_arbiter
   assign grant_b = lead_is_fill ? '0 : pick_other[15:0];
   assign grant_inval = inval_request;
 
+  // fill granted, by partition
+  logic [3:0] fill_pick;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      fill_pick[p] = ((lead[p] || second_lane[p]) && first[p][FILL]) || (double[p] && second[p][FILL]);
+    end
+  end
+
   // registered grants
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -197,11 +229,7 @@ module mmu_lookup_arbiter
       fill_grant <= '0;
     end else begin
       miss_grant <= pick_lead[15:0] | pick_other[15:0];
-      for (int p = 0; p < 4; p++) begin
-        fill_grant[p] <= (lead[p] && first[p][FILL])
-                      || (follow[p] && first[p][FILL])
-                      || (double[p] && second[p][FILL]);
-      end
+      fill_grant <= fill_pick;
     end
   end
 
@@ -213,7 +241,9 @@ module mmu_lookup_arbiter
       turn <= '0;
       upper <= '1;
     end else begin
-      if (found_follow) begin
+      if (both_fills) begin
+        turn <= follow_partition;
+      end else if (found_follow) begin
         turn <= follow_partition + 2'd1;
       end else if (found_lead) begin
         turn <= lead_partition + 2'd1;
@@ -314,7 +344,7 @@ module mmu_lookup_arbiter
           granted[p] = granted[p] + 2'd1;
         end
       end
-      if ((pick_lead[FILL] || pick_other[FILL]) && eligible[p][FILL]) begin
+      if (fill_pick[p]) begin
         granted[p] = granted[p] + 2'd1;
       end
       charged[p] = {charge_two[p], charge_one[p]};
@@ -330,10 +360,40 @@ module mmu_lookup_arbiter
       (limited && budget_period != '0 && !period_wrap) |=> (remaining[p] == $past(remaining[p]) - 8'($past(granted[p]))));
   end
 
+  // Count the cycles with grants that pass over a partition able to take
+  // one, and whether a fill was granted ahead of it in them.
+  logic [3:0][2:0] passed;
+  logic [3:0]      passed_for_fill;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed <= '0;
+      passed_for_fill <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (!has_one[p] || charge_one[p] || charge_two[p]) begin
+          passed[p] <= '0;
+          passed_for_fill[p] <= 1'b0;
+        end else if (found_lead) begin
+          passed[p] <= passed[p] + 3'd1;
+          passed_for_fill[p] <= passed_for_fill[p] || both_fills;
+        end
+      end
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_fairness
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) passed[p] <= 3'd3);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (passed[p] > 3'd1) |-> passed_for_fill[p]);
+  end
+
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant_a & grant_b) == '0);
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant_a));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant_b));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(fill_ready));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(fill_pick));
+  for (genvar p = 0; p < 4; p++) begin : g_fill_first
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) fill_first[p] == first[p][FILL]);
+  end
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(lead_is_fill && pick_other[FILL]));
 
 endmodule

@@ -2609,7 +2609,7 @@ module mmu_tb #(
   // cycle counts of section Wait bound in the specification
   localparam int START_CYCLES = 8;
   localparam int WALK_CYCLES = 12;
-  localparam int FILL_CYCLES = 3;
+  localparam int FILL_CYCLES = 6;
   localparam int RESTART_CYCLES = 9;
   localparam int ANSWER_CYCLES = 1;
 
@@ -2893,6 +2893,199 @@ module mmu_tb #(
     end
   endtask
 
+  // fills of partitions 0 and 1 while partition 3's fill waits for budget
+  localparam int HELD_REGION = 15;
+  localparam int HELD_PERIOD = 2000;
+
+  // port of partition 0 and of partition 1
+  int held_ports [2] = '{15, 5};
+  int held_pages [4];
+
+  // next new page of a partition, all in one level-3 table
+  function automatic logic [39:0] held_page(int partition);
+    logic [39:0] ipa;
+    ipa = page_ipa(0, HELD_REGION, 0, held_pages[partition]);
+    held_pages[partition]++;
+    set_leaf(partition, 3, ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+    return ipa;
+  endfunction
+
+  // request of a port not answered yet
+  function automatic bit port_waiting(int n);
+    return presenting[n] || directed[n].size() > 0 || expected[n].size() > 0;
+  endfunction
+
+  function automatic int unsigned held_bound(int partition);
+    return wait_bound > 0 ? wait_bound : contention_bound(partition, 0);
+  endfunction
+
+  // wait until the ports have their answers or the limit has passed
+  task automatic held_wait(int ports [$], int limit);
+    int unsigned start;
+    bit waiting;
+    start = edge_count;
+    do begin
+      @(posedge clk);
+      waiting = 1'b0;
+      foreach (ports[i])
+        if (port_waiting(ports[i]))
+          waiting = 1'b1;
+    end while (waiting && edge_count - start < limit);
+  endtask
+
+  // one new-page read on each of ports 15 and 5
+  task automatic held_reads(string what, int limit, output bit answered_all);
+    int unsigned start;
+    int ports [$];
+    start = edge_count;
+    for (int p = 0; p < 2; p++) begin
+      issue(held_ports[p], p, held_page(p), 1'b0);
+      ports.push_back(held_ports[p]);
+    end
+    held_wait(ports, limit);
+    answered_all = 1'b1;
+    for (int p = 0; p < 2; p++)
+      if (port_waiting(held_ports[p])) begin
+        answered_all = 1'b0;
+        report_error($sformatf("port %0d had no answer %0d cycles after its read on walker %0d (%s), over the bound of %0d",
+                               held_ports[p], edge_count - start, p, what, held_bound(p)));
+      end
+  endtask
+
+  // waits of ports 15 and 5 against the bound
+  task automatic held_check(string what);
+    int ports [$];
+    for (int p = 0; p < 2; p++) begin
+      ports = '{held_ports[p]};
+      check_waits(what, ports, p, 0, 0, "held_fills");
+    end
+  endtask
+
+  // Port 3's fill waits for partition 3's budget while ports 15 and 5 walk
+  // for partitions 0 and 1. With hold set, partition 3's BUDGET is 0 from
+  // port 3's answer until the walks of the others are done.
+  task automatic held_round(bit hold);
+    string held_by;
+    logic [39:0] hit_ipa;
+    logic [39:0] held_ipa;
+    int unsigned answer_edge;
+    int unsigned restore_edge;
+    int reads;
+    bit answered_all;
+    int ports [$];
+    held_by = hold ? "partition 3's fill held by BUDGET 0" : "partition 3's fill waiting for the wrap";
+
+    // budgets off, pointers cached, and a main-TLB entry of partition 3
+    register_write(REG_BUDGET_PERIOD, 32'd0);
+    for (int p = 0; p < 4; p++)
+      issue_and_wait(0, p, held_page(p), 1'b0);
+    hit_ipa = held_page(3);
+    issue_and_wait(2, 3, hit_ipa, 1'b0);
+
+    // Write BUDGET before BUDGET_PERIOD and wait past the first wrap, since
+    // the remaining budgets are not specified until it.
+    for (int p = 0; p < 3; p++)
+      register_write(partition_register(p, REG_BUDGET), 32'd255);
+    register_write(partition_register(3, REG_BUDGET), 32'd1);
+    register_write(REG_BUDGET_PERIOD, 32'(HELD_PERIOD));
+    wait_edges(HELD_PERIOD + 100);
+
+    // Port 4's main-TLB hit spends partition 3's one unit, so port 3's
+    // lookup waits for the next wrap and its fill for the one after.
+    $display("held_fills: port 4 hits on partition 3's budget, port 3 misses behind it");
+    held_ipa = held_page(3);
+    @(negedge clk);
+    issue(4, 3, hit_ipa, 1'b0);
+    @(negedge clk);
+    issue(3, 3, held_ipa, 1'b0);
+    ports = '{4, 3};
+    held_wait(ports, HELD_PERIOD + 200);
+    if (port_waiting(3)) begin
+      report_error($sformatf("port 3 had no answer to %h of partition 3 within a budget period", held_ipa));
+      return;
+    end
+    if (last_latency[4] > START_CYCLES)
+      report_error($sformatf("port 4 read %h in %0d cycles, not as a main-TLB hit", hit_ipa, last_latency[4]));
+    answer_edge = last_answer_edge[3];
+    $display("held_fills: port 3 answered %0d cycles after acceptance, its fill waits for budget", last_latency[3]);
+    if (hold)
+      fork
+        register_write(partition_register(3, REG_BUDGET), 32'd0);
+      join_none
+    wait_edges(10);
+
+    // walkers 0 and 1 idle
+    for (int p = 0; p < 2; p++)
+      longest_wait[held_ports[p]] = 0;
+    held_reads($sformatf("first walk, %s", held_by), HELD_PERIOD, answered_all);
+    held_check($sformatf("first walk, %s", held_by));
+    wait_edges(10);
+
+    // The second walks wait only for the fills of the first. With BUDGET 0
+    // give up after half a period, so that BUDGET written back at once
+    // still loads at the next wrap and the reads drain in the run.
+    for (int p = 0; p < 2; p++)
+      longest_wait[held_ports[p]] = 0;
+    held_reads($sformatf("second walk, %s", held_by), hold ? HELD_PERIOD / 2 : HELD_PERIOD + 500, answered_all);
+    if (answered_all)
+      held_check($sformatf("second walk, %s", held_by));
+
+    // walks past the wrap that loads partition 3's BUDGET of 0
+    if (hold && answered_all) begin
+      reads = 0;
+      for (int p = 0; p < 2; p++)
+        longest_wait[held_ports[p]] = 0;
+      while (answered_all && edge_count < answer_edge + HELD_PERIOD + 100) begin
+        held_reads($sformatf("walks past the wrap, %s", held_by), HELD_PERIOD / 2, answered_all);
+        reads++;
+      end
+      $display("held_fills: %0d reads on each of ports 15 and 5 through the wrap", reads);
+      if (answered_all)
+        held_check($sformatf("%0d walks past the wrap, %s", reads, held_by));
+    end
+
+    if (hold) begin
+      $display("held_fills: BUDGET of partition 3 back to 1");
+      register_write(partition_register(3, REG_BUDGET), 32'd1);
+      restore_edge = edge_count;
+      ports = '{held_ports[0], held_ports[1]};
+      held_wait(ports, HELD_PERIOD + 500);
+
+      // The held fill goes at the next wrap, so port 7 then reads its page
+      // from the main TLB, in the period after.
+      while (edge_count < restore_edge + HELD_PERIOD + 100)
+        @(posedge clk);
+      reads_forbidden[3] = 1'b1;
+      issue(7, 3, held_ipa, 1'b0);
+      ports = '{7};
+      held_wait(ports, HELD_PERIOD + 200);
+      reads_forbidden[3] = 1'b0;
+      if (port_waiting(7))
+        report_error($sformatf("port 7 had no answer to %h of partition 3 %0d cycles after BUDGET went back to 1",
+                               held_ipa, edge_count - restore_edge));
+      else
+        $display("held_fills: port 7 read the held fill's page from the main TLB after %0d cycles", last_latency[7]);
+    end
+    wait_idle(2 * HELD_PERIOD);
+  endtask
+
+  task automatic test_held_fills();
+    // wheel at its reset values (G = 16), L = 1
+    memory_timing(0, 0, 1, 1);
+    configure();
+    $display("held_fills: G %0d, L %0d, W %0d, bound %0d cycles for a port alone on its partition", slot_gap(0),
+             r_latency_high, WALK_CYCLES + slot_gap(0) + r_latency_high, held_bound(0));
+
+    // masters take every response at once
+    for (int n = 0; n < PORT_COUNT; n++)
+      ready_percent[n] = 100;
+
+    $display("held_fills: partition 3's fill waits for the wrap after its budget is spent");
+    held_round(1'b0);
+    $display("held_fills: partition 3's fill held by BUDGET 0");
+    held_round(1'b1);
+  endtask
+
 `ifdef ECO_RECLAIM
   `include "mmu_tb_reclaim.svh"
 `endif
@@ -2916,6 +3109,7 @@ module mmu_tb #(
       "sets": test_sets();
       "contention": test_contention();
       "retries": test_retries();
+      "held_fills": test_held_fills();
 `ifdef ECO_RECLAIM
       "reclaim": test_reclaim();
 `endif
