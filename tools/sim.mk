@@ -31,7 +31,7 @@ BENCH_RUNS := \
   budgets:+test=budgets+seed=5 \
   registers:+test=registers+seed=6 \
   axi_errors:+test=axi_errors+seed=7 \
-  core_reset:+test=core_reset+seed=8 \
+  core_reset:+test=core_reset+seed=8+then=held_fills \
   register_reset:+test=register_reset+seed=9 \
   review:+test=review+seed=10 \
   sets:+test=sets+seed=11 \
