@@ -413,7 +413,9 @@ each revision that release 1.1 delivers:
      - -8.81, -3.54, -1.26 ps
 
 In each, the abstract check failed its three broken abstracts and the model
-check failed the shifted model at 80 of 160 slacks, as they must.
+check failed the shifted model at 80 of 160 slacks, as they must. The views
+of layout run 69, which lays out the present RTL, and of the revisions on it
+are not built yet.
 
 Delivered layout
 ================
@@ -431,11 +433,11 @@ must be measured again on the layout that is delivered.
      - Value
      - Source
    * - ``clk`` insertion delay, latest clock pin (ss, tt, ff)
-     - 4.085, 2.298, 1.487 ns (limit 4.0 ns, not met at ss)
-     - Clock check on sign-off's wires, layout run 68
-   * - ``clk`` skew over its 25,217 clock pins (ss, tt, ff)
-     - 0.554, 0.342, 0.223 ns (limit 0.6 ns)
-     - Clock check on sign-off's wires, layout run 68
+     - 4.473, 2.498, 1.631 ns (limit 4.0 ns, not met at ss)
+     - Clock check on sign-off's wires, layout run 69
+   * - ``clk`` skew over its 25,479 clock pins (ss, tt, ff)
+     - 0.610, 0.380, 0.262 ns (limit 0.6 ns, not met at ss)
+     - Clock check on sign-off's wires, layout run 69
    * - ``reg_clk`` insertion delay and skew
      - To be measured
      - 

@@ -6,9 +6,8 @@ Since release 1.1
 =================
 
 No release has been made since release 1.1. The present RTL is laid out as
-layout run 68 (RTL of commit d80543c, flow of commit 7ff1673), and both ECO
-revisions are laid out again on it with their patches, ECO stage and
-settings unchanged:
+layout run 69 (RTL of commit 9ebf879, flow of commit 7ff1673), and both ECO
+revisions are laid out on it with their ECO stage and settings unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -18,16 +17,16 @@ settings unchanged:
      - Layout
      - Sign-off with the release bars
    * - Base
-     - Layout run 68
-     - SIGNOFF PASS (30 classes)
+     - Layout run 69
+     - not recorded on run 69
    * - Slot reclaim
-     - Run 68's final database with the reclaim patch
+     - Run 69's final database with the reclaim patch
        (``eco/reclaim.patch``), ``make eco-layout-reclaim``
-     - SIGNOFF PASS (31 classes)
+     - not run on run 69
    * - Queue overflow
-     - Run 68's final database with the overflow patch
+     - Run 69's final database with the overflow patch
        (``eco/overflow.patch``), ``make eco-layout-overflow``
-     - SIGNOFF PASS (31 classes)
+     - not run on run 69
 
 Changes since release 1.1:
 
@@ -38,9 +37,15 @@ Changes since release 1.1:
   and the waiting sets order the partitions that are owed a walk start, so
   that a partition is passed over at most three times by other
   partitions' walk starts before its walker starts (commits 8fb07d3 and
-  d80543c). The synthesized netlist grew from 88,490 to 96,011 cells.
+  d80543c); and each partition's fill is prepared on its own, with the
+  arbiter granting one fill a cycle, so that no partition's budget holds
+  the fills of another (commit 9ebf879). The synthesized netlist grew from
+  88,490 to 97,637 cells.
 - Documents: the wait bound counts the RETRYs that other partitions' walk
-  starts give (specification, section Wait bound), and the rise of
+  starts give, and its fill step is 6 + K cycles (specification, section
+  Wait bound). A partition is granted within four cycles with grants when
+  fills of other partitions are granted in them (section Budgets and
+  arbitration). The rise of
   ``reg_ack`` is bounded by 6 ``reg_clk`` plus 9 ``clk`` cycles, which
   holds when a synchronizer passes a change an edge late (interface
   specification, section Register port).
@@ -54,15 +59,18 @@ Changes since release 1.1:
   ``runs/clock_leaves.rst``).
 - Checks: ``make signoff`` and CI shift the routed netlist's scan chains,
   and CI routes the layout to its final stage in every run. The contention
-  run goes on to the retries test, which also runs with 20 micro-TLB
-  entries.
+  run goes on to the retries test, and the core reset run to the
+  held_fills test, which both also run with 20 micro-TLB entries. The
+  reclaim patch is rebased onto the new fill unit and arbiter.
 
 Open before a release:
 
-- The core clock's insertion delay at ss misses the customer's target of
-  4.0 ns: 4.085 ns on the base, 4.094 ns on the reclaim revision and
-  4.090 ns on the overflow revision. The skew at ss is within 0.6 ns on
-  each (0.554, 0.553 and 0.557 ns).
+- The core clock misses the customer's targets at ss on run 69: 4.473 ns
+  of insertion delay against 4.0 ns and 0.610 ns of skew against 0.6 ns,
+  both worse than run 68's 4.085 and 0.554 ns. The revisions' clock
+  figures on run 69 are not yet measured.
+- Run 69 and its revisions have not yet had all of their sign-off runs
+  (README, section Revisions).
 - The limit of three RETRYs from other partitions' walk starts before a
   partition's walker starts is argued in the specification (section Wait
   bound) and was not proved by a formal check. The retries test reaches
@@ -70,7 +78,11 @@ Open before a release:
   (document Protocol models, Differences from the RTL).
 - The budget run's page sets assume 10 micro-TLB entries. With 20 entries
   its count for partition 0 fails, so the 20-entry runs (``make
-  bench-entries``) are the invalidation, register and retries runs alone.
+  bench-entries``) are the invalidation, register, retries and held_fills
+  runs alone.
+- The cross-partition bound with fills (four cycles with grants) is argued
+  in the specification and checked by an assertion in every bench run, not
+  proved by a formal check.
 
 Release 1.1
 ===========

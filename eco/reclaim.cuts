@@ -1,4 +1,4 @@
-# Cut points of the reclaim patch on layout run 58
+# Cut points of the reclaim patch on the base layout
 
 # Each line pairs a register's output of the base layout, named as
 # REGISTER/Q, with the revision's net that takes its place in every reader

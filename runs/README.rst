@@ -106,6 +106,7 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
 67    final, four closing    +0.235      0            +0.121      0%           0         4,740,855    133,175    `clock_leaves.rst`_
       stages
 68    GDS, sign-off          +0.100      0            +0.121      0%           0         4,724,961    131,709    `clock_leaves.rst`_
+69    GDS, sign-off subset   +0.174      0            +0.120      0%           0         4,771,396    138,537    `fills.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -167,6 +168,9 @@ out the RTL with the owed order of the waiting sets: run 67's closing
 stage was tried four times, and run 68 is the whole flow of commit 7ff1673
 on the RTL of commit d80543c (`clock_leaves.rst`_). Run 68 and each ECO revision laid out
 on its final database had a whole sign-off run with the release bars.
+Run 69 is the whole flow of commit 7ff1673 on the RTL of commit 9ebf879,
+in which each partition's fill is prepared on its own (`fills.rst`_). Its
+figures are those of the flow, and its sign-off runs are in its record.
 
 The two functional ECOs of releases 1.0 and 1.1 were laid out on the final
 database of the earlier base, run 58, and are not rows of the table (`eco_overflow.rst`_,
@@ -199,3 +203,4 @@ database of the earlier base, run 58, and are not rows of the table (`eco_overfl
 .. _port_band.rst: port_band.rst
 .. _channel.rst: channel.rst
 .. _clock_leaves.rst: clock_leaves.rst
+.. _fills.rst: fills.rst

@@ -4,40 +4,40 @@ mmu,bench_hit_throughput,1
 mmu,bench_hit_window_end_ns,25920
 mmu,bench_hit_window_start_ns,16073
 mmu,bench_main_hit_latency_cycles,8
-mmu,cell_area_um2,1.61044e+06
+mmu,cell_area_um2,1.65687e+06
 mmu,core_area_um2,7.79625e+06
 mmu,die_area_um2,7.91519e+06
-mmu,excepted_endpoints,59306
+mmu,excepted_endpoints,59868
 mmu,exceptions,8
-mmu,hold_slack_ns,0.107561
+mmu,hold_slack_ns,0.087419
 mmu,max_delays_ns,49.615
 mmu,outline_ratio,1.25037
 mmu,period_ns,9.615
-mmu,power_mw,281.178
-mmu,setup_slack_ns,0.185921
-mmu,synth_cells,96011
-mmu,timed_endpoints,155759
-mmu,wire_length_um,1.06354e+07
+mmu,power_mw,285.62
+mmu,setup_slack_ns,0.166057
+mmu,synth_cells,97637
+mmu,timed_endpoints,157507
+mmu,wire_length_um,1.08356e+07
 mmu-overflow,bench_cycles,3238
 mmu-overflow,bench_hit_throughput,1
 mmu-overflow,bench_hit_window_end_ns,25920
 mmu-overflow,bench_hit_window_start_ns,16073
 mmu-overflow,bench_main_hit_latency_cycles,8
-mmu-overflow,cell_area_um2,1.61131e+06
+mmu-overflow,cell_area_um2,1.65769e+06
 mmu-overflow,core_area_um2,7.79625e+06
 mmu-overflow,die_area_um2,7.91519e+06
-mmu-overflow,eco_cells,164
-mmu-overflow,excepted_endpoints,59324
+mmu-overflow,eco_cells,153
+mmu-overflow,excepted_endpoints,59886
 mmu-overflow,exceptions,8
-mmu-overflow,hold_slack_ns,0.107583
+mmu-overflow,hold_slack_ns,0.087451
 mmu-overflow,max_delays_ns,49.615
 mmu-overflow,outline_ratio,1.25037
 mmu-overflow,period_ns,9.615
-mmu-overflow,power_mw,281.198
-mmu-overflow,setup_slack_ns,0.184048
-mmu-overflow,synth_cells,95513
-mmu-overflow,timed_endpoints,155788
-mmu-overflow,wire_length_um,1.06569e+07
+mmu-overflow,power_mw,285.641
+mmu-overflow,setup_slack_ns,0.165747
+mmu-overflow,synth_cells,97075
+mmu-overflow,timed_endpoints,157536
+mmu-overflow,wire_length_um,1.08524e+07
 mmu-reclaim,bench_cycles,3238
 mmu-reclaim,bench_hit_throughput,1
 mmu-reclaim,bench_hit_window_end_ns,25920
