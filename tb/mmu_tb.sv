@@ -1765,6 +1765,12 @@ module mmu_tb #(
     memory_timing(60, 14, 6, 10);
     $display("budgets: arready stalls");
     wait_edges(500);
+
+    // stall on until every partition has lost a slot, so that each
+    // partition's counter counts
+    for (int extra = 0; extra < 20 && (lost_expected[0] == 0 || lost_expected[1] == 0 ||
+                                        lost_expected[2] == 0 || lost_expected[3] == 0); extra++)
+      wait_edges(100);
     memory_timing(0, 0, 6, 10);
     wait_edges(40);
     lost_count_on = 1'b0;
@@ -1774,6 +1780,9 @@ module mmu_tb #(
              wheel_loads, lost_expected[0], lost_expected[1], lost_expected[2], lost_expected[3]);
     if (lost_ambiguous || wheel_candidates > 16 * mmu_ref::slot_length() / 4)
       report_error("the wheel phase could not be found from the AR timing");
+    for (int p = 0; p < 4; p++)
+      if (lost_expected[p] == 0)
+        report_error($sformatf("partition %0d lost no slot under arready stalls", p));
     for (int p = 0; p < 4; p++) begin
       register_expect(partition_register(p, REG_LOST_SLOTS), 32'(lost_expected[p]), "LOST_SLOTS after arready stalls");
       register_write(partition_register(p, REG_LOST_SLOTS), 32'hFFFF);
