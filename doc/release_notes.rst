@@ -18,7 +18,8 @@ revisions are laid out on it with their ECO stage and settings unchanged:
      - Sign-off with the release bars
    * - Base
      - Layout run 69
-     - not recorded on run 69
+     - SIGNOFF FAIL (28 classes pass; slew at one pin over its limit, DRC
+       not finished within its time-out)
    * - Slot reclaim
      - Run 69's final database with the reclaim patch
        (``eco/reclaim.patch``), ``make eco-layout-reclaim``
@@ -69,8 +70,10 @@ Open before a release:
   of insertion delay against 4.0 ns and 0.610 ns of skew against 0.6 ns,
   both worse than run 68's 4.085 and 0.554 ns. The revisions' clock
   figures on run 69 are not yet measured.
-- Run 69 and its revisions have not yet had all of their sign-off runs
-  (README, section Revisions).
+- Run 69's whole sign-off run fails: one pin is over the slew limit at ss
+  (0.782 ns against 0.75 ns), and the DRC deck did not finish within its
+  time-out. The revisions on run 69 have had no whole sign-off run (README,
+  section Revisions).
 - The limit of three RETRYs from other partitions' walk starts before a
   partition's walker starts is argued in the specification (section Wait
   bound) and was not proved by a formal check. The retries test reaches

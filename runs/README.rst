@@ -106,7 +106,7 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
 67    final, four closing    +0.235      0            +0.121      0%           0         4,740,855    133,175    `clock_leaves.rst`_
       stages
 68    GDS, sign-off          +0.100      0            +0.121      0%           0         4,724,961    131,709    `clock_leaves.rst`_
-69    GDS, sign-off subset   +0.174      0            +0.120      0%           0         4,771,396    138,537    `fills.rst`_
+69    GDS, sign-off          +0.174      0            +0.120      0%           0         4,771,396    138,537    `fills.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199

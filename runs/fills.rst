@@ -122,8 +122,32 @@ walker 2's request register behind its clock gate::
 The gate's output reaches that register 1.16 ns later, through a buffer of
 0.73 ns and a leaf buffer of 0.36 ns, while the gate itself is clocked at
 3.313 ns. Run 69 therefore misses the clock figures of run 68 at ss, and
-the skew is over its limit as well. The cause of the later first branches
-was not found in this run, and no trial of the tree was made on it.
+the skew is over its limit as well.
+
+The walkers' request registers, which feed the fill unit's new copies,
+were placed over a much larger area than in run 68, and the clock tree
+stage gives each cluster of their leaf buffers a buffer of its own beside
+the gate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Walkers' request registers (42 each)
+     - Run 68
+     - Run 69
+   * - Spread in x and y, walker 0 (um)
+     - 871 x 490
+     - 1,577 x 886
+   * - Spread in x and y, walker 2 (um)
+     - 885 x 490
+     - 998 x 900
+   * - Buffers behind each request gate (walkers 0 to 3)
+     - 6, 6, 6, 6
+     - 14, 11, 11, 8
+
+A tree that keeps the gated branches of widely placed registers short was
+not tried on run 69.
 
 An ECO of the new fill unit and arbiter on run 68's routed netlist, which
 would have kept its tree, was tried with the patch tool and taken back.
@@ -159,15 +183,18 @@ clock leaf.
      - not recorded
      - +0.166, +0.087 ns; 153
    * - Clock at ss, insertion and skew (ns)
-     - not measured
+     - 4.473, 0.610
      - 4.472, 0.609
    * - Arbiter loop at ss (ns)
-     - not measured
+     - 0.309 (reserve 0)
      - 2.684 (reserve 2.5)
 
 In the reclaim revision's ECO stage the flow still holds the arbiter loop
 to the base's reserve, and its worst path there ended at ``allow_one[3]``
-0.015 ns short of it before the antenna stage.
+0.015 ns short of it before the antenna stage. On sign-off's wires the
+revision's worst loop path runs from ``fill_grant[2]`` to ``demand[2]``,
+through the prepared fill's next state, with 0.309 ns (0.373 ns on run
+68).
 
 Sign-off
 --------
@@ -185,3 +212,34 @@ A first whole run of the base with the release bars was started before the
 record was renewed and was stopped 22 minutes in, after its bench, equiv
 and placement classes had passed, since its record check would have failed
 on the cell area.
+
+``signoff run signoff/mmu.toml --release -j 10`` then ran on run 69, beside
+the revisions' recording runs and builds of the bench. Some lines of its
+output, in the order printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  coverage     5 of 5 items passed, 549 s
+    FAIL  electrical   17 of 19 items passed, 1521 s
+            fail slew/func/ss_100C_1v60: 1 pins over; worst u_lookup_core.u_pipe_a._1209_/A 0.7818 ns (at most 0.75)
+            fail slew/shift/ss_100C_1v60: 1 pins over; worst u_lookup_core.u_pipe_a._1209_/A 0.7818 ns (at most 0.75)
+    PASS  slack        45 of 45 items passed, 1550 s
+    PASS  mutants      2 of 2 items passed, 1700 s
+    PASS  lvs          11 of 11 items passed, 3908 s
+    PASS  routing      6 of 6 items passed, 5494 s
+    ERROR drc          2 of 3 items passed, 7078 s
+            error run: klayout had not finished after 90 minutes (patience = 3 triples every time-out); see /var/cache/mmu-build/signoff/full/drc/main.log
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL mmu (not signed off): 28 passed; failed: drc, electrical; not applicable: frozen, rebuilt, levels, faults
+
+The pin over the slew limit is the input of an ``xor2_2`` in pipe A, 690 um
+from the ``inv_12`` that drives it, and the flow's repair, which aims 15%
+under the limit on its own extraction, did not take it. The DRC deck had
+reached line 639 of its 912 when it was stopped. Neither was mended or
+run again on run 69.
+
+The mutation check of that run drew a mutant at bit 13 of partition 2's
+``LOST_SLOTS`` counter input, which survived because partition 2 lost no
+slot in the budgets run (28 of 30 caught over all modules). After commit
+db2c1d8, which stalls until every partition has lost a slot,
+``signoff run signoff/mmu.toml --only bench,mutants`` caught it, with 29 of
+30 over all modules and 19 of 20 in control logic.
