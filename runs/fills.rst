@@ -206,7 +206,11 @@ passed its nine classes on run 69 and recorded setup +0.166 ns, hold
 +0.108 ns, 281.2 mW, 96,011). The cell area grew by 2.9%, more than the
 record's 2%, so the record was renewed before a release run. The same
 subset with ``frozen`` passed on the overflow revision (setup +0.166 ns,
-hold +0.087 ns, 153 cells added and moved).
+hold +0.087 ns, 153 cells added and moved). On the reclaim revision it was
+stopped by a memory guard, set to keep the base's whole run alive, when the
+machine's memory reached 43.8 GB, after its bench, placement, frozen, power
+and slack classes had passed. Its figures were not written, and its clock
+and loop figures above come from the extraction that it had made.
 
 A first whole run of the base with the release bars was started before the
 record was renewed and was stopped 22 minutes in, after its bench, equiv
