@@ -6,6 +6,13 @@
 # under which its figures are recorded, and each ECO revision names itself.
 include = ["signoff/mmu.limits.toml", "signoff/mmu.power.toml", "signoff/mmu-$revision.toml"]
 
+# Time-outs
+# The DRC deck's main run on the base's GDS comes close to its 90-minute
+# time-out on a 15-core machine: on layout run 72 it took 78 minutes, and
+# on run 69, with other sign-off runs beside it, it was stopped at line 639
+# of its 912. Every tool's time-out is tripled.
+patience = 3
+
 [vars]
 revision = "base"
 
