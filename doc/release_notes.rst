@@ -6,8 +6,9 @@ Since release 1.1
 =================
 
 No release has been made since release 1.1. The present RTL is laid out as
-layout run 69 (RTL of commit 9ebf879, flow of commit 7ff1673), and both ECO
-revisions are laid out on it with their ECO stage and settings unchanged:
+layout run 72 (RTL of commit 9ebf879, flow of commit 8910d03). Both ECO
+revisions are laid out on layout run 69, the same RTL and flow before the
+closing stage's driver swap, with their ECO stage and settings unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -17,9 +18,8 @@ revisions are laid out on it with their ECO stage and settings unchanged:
      - Layout
      - Sign-off with the release bars
    * - Base
-     - Layout run 69
-     - SIGNOFF FAIL (28 classes pass; slew at one pin over its limit, DRC
-       not finished within its time-out)
+     - Layout run 72
+     - SIGNOFF PASS (30 classes pass)
    * - Slot reclaim
      - Run 69's final database with the reclaim patch
        (``eco/reclaim.patch``), ``make eco-layout-reclaim``
@@ -57,23 +57,30 @@ Changes since release 1.1:
   clock tree's balance swaps delay cells for shorter ones, and the closing
   stage takes its target from the branches before its repeaters and raises
   early leaf buffers (``runs/port_band.rst``, ``runs/channel.rst``,
-  ``runs/clock_leaves.rst``).
+  ``runs/clock_leaves.rst``). The closing stage swaps the drivers that it
+  names to stronger cells of their family: on run 72 one ``inv_12`` in
+  pipe A, whose net's load sign-off read at 0.782 ns of slew at ss on run
+  69, against 0.75 ns (``runs/slew_mend.rst``).
 - Checks: ``make signoff`` and CI shift the routed netlist's scan chains,
-  and CI routes the layout to its final stage in every run. The contention
+  and CI routes the layout to its final stage in every run. The sign-off
+  configuration triples its tools' time-outs (``patience = 3``), since the
+  DRC deck's main run took 78 of its 90 minutes on run 72. The contention
   run goes on to the retries test, and the core reset run to the
   held_fills test, which both also run with 20 micro-TLB entries. The
   reclaim patch is rebased onto the new fill unit and arbiter.
 
 Open before a release:
 
-- The core clock misses the customer's targets at ss on run 69: 4.473 ns
-  of insertion delay against 4.0 ns and 0.610 ns of skew against 0.6 ns,
-  both worse than run 68's 4.085 and 0.554 ns. The revisions' clock
-  figures on run 69 are not yet measured.
-- Run 69's whole sign-off run fails: one pin is over the slew limit at ss
-  (0.782 ns against 0.75 ns), and the DRC deck did not finish within its
-  time-out. The revisions on run 69 have had no whole sign-off run (README,
-  section Revisions).
+- The core clock misses the customer's targets at ss on run 72: 4.473 ns
+  of insertion delay against 4.0 ns and 0.612 ns of skew against 0.6 ns,
+  both worse than run 68's 4.085 and 0.554 ns. On the revisions, laid out
+  on run 69, the clock check reads 4.472 and 0.609 ns (overflow) and 4.473
+  and 0.610 ns (reclaim) at ss.
+- The revisions are laid out on run 69, not on run 72: each keeps the
+  ``inv_12`` whose net's load run 69's whole sign-off run found over the
+  slew limit at ss (0.782 ns against 0.75 ns). Their electrical class was
+  not run, and neither has had a whole sign-off run (README, section
+  Revisions).
 - The limit of three RETRYs from other partitions' walk starts before a
   partition's walker starts is argued in the specification (section Wait
   bound) and was not proved by a formal check. The retries test reaches

@@ -107,6 +107,10 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
       stages
 68    GDS, sign-off          +0.100      0            +0.121      0%           0         4,724,961    131,709    `clock_leaves.rst`_
 69    GDS, sign-off          +0.174      0            +0.120      0%           0         4,771,396    138,537    `fills.rst`_
+70    closing stage,         +0.155      0            not kept    0%           0         4,771,972    138,665    `slew_mend.rst`_
+      stopped
+71    GDS                    +0.173      0            +0.104      0%           0         4,771,959    138,663    `slew_mend.rst`_
+72    GDS, sign-off          +0.174      0            +0.120      0%           0         4,771,399    138,537    `slew_mend.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -171,6 +175,10 @@ on its final database had a whole sign-off run with the release bars.
 Run 69 is the whole flow of commit 7ff1673 on the RTL of commit 9ebf879,
 in which each partition's fill is prepared on its own (`fills.rst`_). Its
 figures are those of the flow, and its sign-off runs are in its record.
+Runs 70 to 72 redo run 69's closing stage and what follows it, to mend one
+pin over the slew limit at sign-off: runs 70 and 71 with one more pass of
+the design repair, and run 72, the flow of commit 8910d03, with a stronger
+driver on that pin's net (`slew_mend.rst`_).
 
 The two functional ECOs of releases 1.0 and 1.1 were laid out on the final
 database of the earlier base, run 58, and are not rows of the table (`eco_overflow.rst`_,
@@ -204,3 +212,4 @@ database of the earlier base, run 58, and are not rows of the table (`eco_overfl
 .. _channel.rst: channel.rst
 .. _clock_leaves.rst: clock_leaves.rst
 .. _fills.rst: fills.rst
+.. _slew_mend.rst: slew_mend.rst
