@@ -329,14 +329,17 @@ used:
 
 The leading grant goes on lane A and the other on lane B, except that a fill
 always takes lane B, and the port granted with it then takes lane A. Each
-partition's fill is offered on its own, and one fill is written a cycle. When
-the first requesters of the leading partition and of the next one are both
-fills, that next partition is passed over in the cycle. The leading partition
-then gets its second requester if it has two grants left, and the turn moves
-to the partition passed over, so that it leads in the next cycle with grants.
-After any other cycle with grants the turn moves past the last partition
-granted. Each granted partition's pointer moves past the last of its own
-requesters granted. This gives the following bounds.
+partition's fill is offered on its own, and one fill is written a cycle.
+When the leading partition's first requester is its fill, the second grant
+goes to a partition whose first requester is a port, and partitions whose
+first requester is a fill are passed over in the cycle. If such a fill comes
+before the first of those ports in turn order, the second grant goes to the
+last of them instead, and the turn moves to that fill, so that it leads in
+the next cycle with grants and every port passed over is granted with it.
+Only when no other partition can take a grant does the leading partition get
+its second requester. After any other cycle with grants the turn moves past
+the last partition granted. Each granted partition's pointer moves past the
+last of its own requesters granted. This gives the following bounds.
 
 .. list-table:: Fairness
    :header-rows: 1
@@ -349,9 +352,9 @@ requesters granted. This gives the following bounds.
        16 other grants.
    * - Across partitions
      - A partition that has an eligible requester and a grant left is
-       granted within two cycles that have grants, and within four when
-       fills of other partitions are granted in those cycles. Each cycle
-       with grants that does not grant it brings the turn at least one
+       granted within two cycles that have grants. A fill that waits behind
+       fills of other partitions is granted within four. Each cycle with
+       grants that does not grant a partition brings the turn at least one
        partition closer to it.
 
 The invalidation sequencer has priority over all other requesters. It takes
@@ -553,10 +556,10 @@ the interconnect does not accept at once adds its acceptance time to each
 read, and budgets, which may hold the partition's grants until the period
 wraps, add their stall to every step that waits for a grant of the port's
 partition. The terms count one cycle for each grant. While two other
-partitions take both lanes, a partition's grant can come one cycle later, and
-up to three cycles later while fills of other partitions are granted (section
-Budgets and arbitration), which adds those cycles for each grant that the
-port waits behind.
+partitions take both lanes, a partition's grant can come one cycle later
+(section Budgets and arbitration), which adds that cycle for each grant that
+the port waits behind. Only a fill that waits behind fills of other
+partitions can be granted up to three cycles later.
 
 Apart from the fill's read and the grant cycles above, misses of other
 partitions add to the wait only where the port's miss, or

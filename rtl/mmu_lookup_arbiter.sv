@@ -144,50 +144,100 @@ module mmu_lookup_arbiter
   end
 
   // Assign the lanes across partitions. The first partition from the turn
-  // pointer that can take a grant leads and gets its first candidate; the
+  // pointer that can take a grant leads and gets its first candidate. The
   // next such partition gets its first candidate as the other grant, and
   // only when there is none does the leading partition get its second.
-  // One fill is written a cycle, so when both first candidates are fills
-  // the next partition is passed over, the leading one may take its
-  // second, and the turn moves to the partition passed over.
+  // One fill is written a cycle, so when the leading candidate is a fill
+  // the other grant goes to a partition whose first candidate is a port,
+  // and the fills passed over keep the turn. If a fill lies before the
+  // first such port, the other grant goes to the last port from the turn
+  // and the turn moves to that fill, so that a port passed over now leads
+  // or follows next cycle.
+  logic [3:0]  port_one;
   logic [3:0]  lead;
   logic [3:0]  follow;
   logic [3:0]  second_lane;
   logic [3:0]  double;
   logic        found_lead;
   logic        found_follow;
-  logic        both_fills;
-  logic        takes_follow;
+  logic        lead_fill;
+  logic        found_next;
+  logic        found_port;
+  logic        found_fill;
+  logic        fill_before_port;
   logic [1:0]  lead_partition;
+  logic [1:0]  next_partition;
+  logic [1:0]  first_port;
+  logic [1:0]  last_port;
+  logic [1:0]  first_fill;
   logic [1:0]  follow_partition;
+  logic [1:0]  next_turn;
   logic [3:0]  charge_one;
   logic [3:0]  charge_two;
 
   always_comb begin
+    port_one = has_one & ~fill_first;
     lead = '0;
-    follow = '0;
     found_lead = 1'b0;
-    found_follow = 1'b0;
     lead_partition = turn;
-    follow_partition = turn;
+    found_next = 1'b0;
+    next_partition = turn;
+    found_port = 1'b0;
+    first_port = turn;
+    last_port = turn;
+    found_fill = 1'b0;
+    first_fill = turn;
+    fill_before_port = 1'b0;
     for (int step = 0; step < 4; step++) begin
       if (has_one[2'(turn + 2'(step))]) begin
         if (!found_lead) begin
           found_lead = 1'b1;
           lead_partition = 2'(turn + 2'(step));
           lead[2'(turn + 2'(step))] = 1'b1;
-        end else if (!found_follow) begin
-          found_follow = 1'b1;
-          follow_partition = 2'(turn + 2'(step));
-          follow[2'(turn + 2'(step))] = 1'b1;
+        end else begin
+          if (!found_next) begin
+            found_next = 1'b1;
+            next_partition = 2'(turn + 2'(step));
+          end
+          if (port_one[2'(turn + 2'(step))]) begin
+            if (!found_port) begin
+              found_port = 1'b1;
+              first_port = 2'(turn + 2'(step));
+            end
+            last_port = 2'(turn + 2'(step));
+          end else if (!found_fill) begin
+            found_fill = 1'b1;
+            first_fill = 2'(turn + 2'(step));
+            fill_before_port = !found_port;
+          end
         end
       end
     end
-    both_fills = (lead & fill_first) != '0 && (follow & fill_first) != '0;
-    takes_follow = found_follow && !both_fills;
+    lead_fill = (lead & fill_first) != '0;
+
+    if (!lead_fill) begin
+      found_follow = found_next;
+      follow_partition = next_partition;
+      next_turn = found_next ? next_partition + 2'd1 : lead_partition + 2'd1;
+    end else if (!found_port) begin
+      found_follow = 1'b0;
+      follow_partition = turn;
+      next_turn = found_fill ? first_fill : lead_partition + 2'd1;
+    end else if (fill_before_port) begin
+      found_follow = 1'b1;
+      follow_partition = last_port;
+      next_turn = first_fill;
+    end else begin
+      found_follow = 1'b1;
+      follow_partition = first_port;
+      next_turn = first_port + 2'd1;
+    end
+
+    follow = '0;
+    follow[follow_partition] = found_follow;
     for (int p = 0; p < 4; p++) begin
-      second_lane[p] = follow[p] && !both_fills;
-      double[p] = lead[p] && !takes_follow && has_two[p];
+      second_lane[p] = follow[p];
+      double[p] = lead[p] && !found_follow && has_two[p];
       charge_one[p] = (lead[p] || second_lane[p]) && !double[p];
       charge_two[p] = double[p];
     end
@@ -241,12 +291,8 @@ module mmu_lookup_arbiter
       turn <= '0;
       upper <= '1;
     end else begin
-      if (both_fills) begin
-        turn <= follow_partition;
-      end else if (found_follow) begin
-        turn <= follow_partition + 2'd1;
-      end else if (found_lead) begin
-        turn <= lead_partition + 2'd1;
+      if (found_lead) begin
+        turn <= next_turn;
       end
       for (int p = 0; p < 4; p++) begin
         if (charge_two[p]) begin
@@ -361,22 +407,23 @@ module mmu_lookup_arbiter
   end
 
   // Count the cycles with grants that pass over a partition able to take
-  // one, and whether a fill was granted ahead of it in them.
+  // one, and whether in one of them its first candidate was its fill while
+  // the fill of another partition was granted.
   logic [3:0][2:0] passed;
-  logic [3:0]      passed_for_fill;
+  logic [3:0]      passed_behind_fill;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       passed <= '0;
-      passed_for_fill <= '0;
+      passed_behind_fill <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         if (!has_one[p] || charge_one[p] || charge_two[p]) begin
           passed[p] <= '0;
-          passed_for_fill[p] <= 1'b0;
+          passed_behind_fill[p] <= 1'b0;
         end else if (found_lead) begin
           passed[p] <= passed[p] + 3'd1;
-          passed_for_fill[p] <= passed_for_fill[p] || both_fills;
+          passed_behind_fill[p] <= passed_behind_fill[p] || (fill_first[p] && fill_pick != '0);
         end
       end
     end
@@ -384,7 +431,7 @@ module mmu_lookup_arbiter
 
   for (genvar p = 0; p < 4; p++) begin : g_fairness
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) passed[p] <= 3'd3);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (passed[p] > 3'd1) |-> passed_for_fill[p]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (passed[p] > 3'd1) |-> passed_behind_fill[p]);
   end
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant_a & grant_b) == '0);
