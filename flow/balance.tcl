@@ -4,10 +4,11 @@
 proc clock_branches {} {
     set pattern "^clock_tree(_\\d+){$::clock_balance_level}\$"
     set gate_pattern "^clock_tree(_\\d+){[expr {$::clock_tree_levels - $::clock_gate_depth}]}_(\[4-9\]|\\d\\d+)\$"
+    set root_gate_pattern "^clock_tree_(\[4-9\]|\\d\\d+)\$"
     set branches {}
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[regexp $pattern $name] || [regexp $gate_pattern $name]} {
+        if {[regexp $pattern $name] || [regexp $gate_pattern $name] || [regexp $root_gate_pattern $name]} {
             lappend branches $inst
         }
     }

@@ -64,13 +64,44 @@ set root_net [tree_buffer $clock_buffer_cell clock_root [expr {([$pin_box xMin] 
     [expr {[[$block getCoreArea] yMax] - $row_height * $dbu}] $clock_net CLOCK]
 hang_sinks [concat $sinks $gates] $root_net
 
+# Drive the gates near the centre from the root
+# A gate group's driver stands beside its quarter's node, and a gate near
+# the die centre, where the quarters meet, lies far from every node. On
+# layout run 72 the request gates of walkers 0 and 2, each in the middle of
+# registers spread over 800 um or more about the centre, were driven over
+# 1.3 mm from the west quarter's node, and their branches ended at 4.059
+# and 3.836 ns at ss, where every other branch ended by 3.505 ns. The gates
+# within clock_gate_reach of the centre get drivers of their own there, on
+# the root's net, each for at most clock_gate_group gates within
+# clock_gate_span. Their branches then end early and take delay cells in
+# the balance below.
+set clock_gate_reach 800.0
+set near_gates {}
+set far_gates {}
+foreach gate $gates {
+    if {abs([lindex $gate 0] - $root_x) + abs([lindex $gate 1] - $root_y) <= $clock_gate_reach * $dbu} {
+        lappend near_gates $gate
+    } else {
+        lappend far_gates $gate
+    }
+}
+set index 4
+if {[llength $near_gates]} {
+    foreach group [split_span $near_gates $clock_gate_span $clock_gate_group] {
+        set driver [tree_buffer $clock_buffer_cell clock_tree_$index $root_x $root_y $root_net CLOCK]
+        hang_sinks $group $driver
+        incr index
+    }
+}
+puts "cts: [llength $near_gates] clock gates within $clock_gate_reach um of the centre on [expr {$index - 4}] drivers"
+
 # Grow the tree from the centre
 # A clock gate adds its own delay and two buffer levels behind it, so the
 # gates stand in for three levels of buffers, on drivers of their own.
 set tree [dict create cell $clock_buffer_cell levels $clock_tree_levels type CLOCK \
     leaf_span $clock_leaf_span cluster_span $clock_cluster_span gate_group $clock_gate_group \
     gate_span $clock_gate_span gate_depth $clock_gate_depth]
-grow $root_net $sinks $gates 0 clock_tree $root_x $root_y
+grow $root_net $sinks $far_gates 0 clock_tree $root_x $root_y
 set leaf_buffers $tree_leaves
 puts "cts: [llength [get_cells clock_tree_*]] buffers in $clock_tree_levels levels below the pin buffer"
 
