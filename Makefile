@@ -90,7 +90,7 @@ $(eval $(call content_stamp,groute,$(BUILD)/4_cts.def $(FLOW_COMMON) flow/groute
 $(eval $(call content_stamp,route,$(BUILD)/5_1_groute.def $(FLOW_COMMON) flow/route.tcl,$(ROUTE_CONGESTED) $(ROUTE_TIME_LIMIT)))
 $(eval $(call content_stamp,eco,$(BUILD)/5_2_route.def $(FLOW_COMMON) flow/eco.tcl,$(ROUTE_TIME_LIMIT)))
 $(eval $(call content_stamp,antenna,$(BUILD)/5_3_eco.def $(ANTENNA_REPORT) $(FLOW_COMMON) flow/antenna.tcl,$(ROUTE_TIME_LIMIT)))
-$(eval $(call content_stamp,close,$(BUILD)/5_4_antenna.def $(FLOW_COMMON) flow/close.tcl flow/balance.tcl,$(ROUTE_TIME_LIMIT)))
+$(eval $(call content_stamp,close,$(BUILD)/5_4_antenna.def $(FLOW_COMMON) flow/close.tcl flow/balance.tcl flow/extract.tcl,$(ROUTE_TIME_LIMIT)))
 $(eval $(call content_stamp,antenna_again,$(BUILD)/5_5_close.def $(CLOSE_ANTENNA_REPORT) $(FLOW_COMMON) flow/antenna.tcl,$(ROUTE_TIME_LIMIT)))
 $(eval $(call content_stamp,final,$(BUILD)/5_6_antenna.def $(FLOW_COMMON) flow/final.tcl))
 $(eval $(call content_stamp,gds,$(BUILD)/6_final.def flow/gds.py))

@@ -290,26 +290,97 @@ for {set round 1} {$round <= $slew_mend_rounds} {incr round} {
         -verbose 1 {*}$limit
 }
 
-# Swap the drivers of nets that sign-off reads over the slew limit
+# Swap the drivers of loads near the slew limit on sign-off's extraction
 # The routed repair aims eco_slew_margin under each slew limit on this
 # flow's extraction, and takes back a round whose route leaves violations.
-# On layout run 69 its last rounds were taken back so, and a pin that it
-# left 0.017 ns over its target here broke the limit at sign-off: the load
-# of a 690 um net from an inv_12 to an xor2_2 in pipe A, at 0.655 ns in
-# this extraction and 0.782 ns in sign-off's, against 0.75 ns. This
-# extraction read the net's wire at 0.357 pF and sign-off's at 0.407 pF,
-# the widest gap over the pins above 0.55 ns (sign-off's slew 1.20 times
-# this one's; the next 1.13). The design repair at the same margins, run
-# once more here with every new and resized cell placed and its nets
-# routed again, took that pin to 0.22 ns but left others over the limit
-# at up to 1.05 ns (layout run 71). Each driver named here is swapped to a
-# stronger cell of its family instead: it keeps its nets, is placed again
-# with every other cell held, and the nets on its pins are routed again.
-# A name that the layout lacks, or a cell of another kind, stops the stage.
-# Each entry: name, cell in the layout, new cell.
-set driver_swaps {
-    rebuffer235061 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_16
+# On layout run 69 it left a load in pipe A at 0.655 ns, which sign-off
+# read at 0.782 ns against 0.75 ns: this extraction read the net's wire at
+# 0.357 pF and sign-off's at 0.407 pF. The routed wires are therefore
+# extracted once more here as sign-off extracts them, by OpenROAD from the
+# DEF, which read that load at 0.783 ns on run 69's final layout. Every
+# driver of a load within slew_swap_window of its limit there is swapped
+# to the next size of its own cell: it keeps its nets, is placed again
+# with every other cell held, and the nets on its pins are routed again. A
+# load whose driver has no larger size is reported and left.
+set slew_swap_window 0.03
+set extract_script [file join [file dirname [info script]] extract.tcl]
+proc time_as_signoff {} {
+    set def $::build/5_5_close_slew.def
+    set spef $::build/5_5_close_slew.spef
+    write_def $def
+    exec env VIEW_DEF=$def VIEW_CORNER=ss_100C_1v60 VIEW_RC_RULES=$::env(FLOW_RCX_RULES) VIEW_SPEF=$spef \
+        openroad -no_splash -exit $::extract_script >& $::build/logs/5_5_close_extract.log
+    read_spef -corner slow $spef
 }
+
+# Find the drivers of loads over a slew, each with the next size of its cell
+proc slew_swaps {slew report} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set_max_transition $slew [current_design]
+    report_check_types -max_slew -violators > $report
+    read_sdc $::env(FLOW_SDC)
+    read_reserve
+    set swaps {}
+    set left {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> name load_slew]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            lappend left "$name, a port, at $load_slew ns"
+            continue
+        }
+        set driver [[$block findNet [get_full_name [get_nets -of_objects $pin]]] getFirstOutput]
+        if {$driver eq "NULL"} {
+            lappend left "$name, with no driver, at $load_slew ns"
+            continue
+        }
+        set inst [$driver getInst]
+        if {[dict exists $swaps [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        set bigger ""
+        if {![$inst isDoNotTouch] && [regexp {^(.*)_(\d+)$} $master -> family size]} {
+            set best 0
+            foreach lib [$db getLibs] {
+                foreach candidate [$lib getMasters] {
+                    set other_name [$candidate getName]
+                    if {[string first ${family}_ $other_name] != 0} continue
+                    set other [string range $other_name [string length ${family}_] end]
+                    if {![string is digit -strict $other] || $other <= $size || ($best && $other >= $best)} continue
+                    set banned 0
+                    foreach pattern $::env(FLOW_DONT_USE) {
+                        if {[string match $pattern $other_name]} {
+                            set banned 1
+                        }
+                    }
+                    if {!$banned} {
+                        set best $other
+                    }
+                }
+            }
+            if {$best} {
+                set bigger ${family}_$best
+            }
+        }
+        if {$bigger eq ""} {
+            lappend left "$name, driven by [$inst getName] ($master), at $load_slew ns"
+            continue
+        }
+        puts "close: $name at $load_slew ns, driver [$inst getName] from $master to $bigger"
+        dict set swaps [$inst getName] [list $master $bigger]
+    }
+    close $file
+    foreach item $left {
+        puts "close: left $item"
+    }
+    set result {}
+    dict for {name pair} $swaps {
+        lappend result $name {*}$pair
+    }
+    return $result
+}
+
 proc swap_drivers {swaps limit} {
     set block [ord::get_db_block]
     global_route -start_incremental
@@ -367,7 +438,17 @@ proc swap_drivers {swaps limit} {
     }
     puts "close: [llength $moved] drivers swapped, [llength [lsort -unique $touched]] nets routed again"
 }
+time_as_signoff
+set slew_limit [sta::max_slew_check_limit]
+set driver_swaps [slew_swaps [expr {$slew_limit - $slew_swap_window}] $reports/5_5_close_slew_swaps.rpt]
+puts [format "close: %d drivers of loads over %.3f ns on sign-off's extraction" \
+    [expr {[llength $driver_swaps] / 3}] [expr {$slew_limit - $slew_swap_window}]]
 swap_drivers $driver_swaps $limit
+if {[llength $driver_swaps]} {
+    time_as_signoff
+    set left [slew_swaps [expr {$slew_limit - $slew_swap_window}] $reports/5_5_close_slew_left.rpt]
+    puts "close: [expr {[llength $left] / 3}] drivers left with loads over the window after the swaps"
+}
 
 # Report the branches and timing on the new wires
 puts "close: [wiring_faults] wiring faults"
