@@ -327,17 +327,27 @@ bench-entries:
 		BENCH_PARAMETERS=MICRO_TLB_DEPTH=20 BENCH_RUNS="$(ENTRIES_RUNS)"
 .PHONY: bench-entries
 
+# Lane assignment of the lookup arbiter against the bounds of the table
+# Fairness, and the released rule, which must miss them
+model-lanes:
+	$(PYTHON) model/lanes.py --rule present
+test-model-lanes:
+	@if $(PYTHON) model/lanes.py --rule released; then echo "the lane model passed the released rule"; exit 1; fi
+	@echo "the lane model failed the released rule, as it must"
+.PHONY: model-lanes test-model-lanes
+
 # Continuous integration, the README's test command
 # The function checks run first, then the flow at full size with its own
 # checks, the project's scan and four-state simulations, the runs with 20
-# micro-TLB entries and the documents.
+# micro-TLB entries, the lane model and the documents.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/ci-function
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory scan-shift four-state test-scan-shift test-four-state SCAN_NETLIST=$(BUILD)/6_final.v
 	$(MAKE) --no-print-directory bench-entries
+	$(MAKE) --no-print-directory model-lanes test-model-lanes
 	$(MAKE) --no-print-directory docs
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 9 passed, 0 failed"
 .PHONY: docs ci
 
 # Functional ECO revisions, which use the stages above
