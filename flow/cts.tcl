@@ -105,6 +105,38 @@ grow $root_net $sinks $far_gates 0 clock_tree $root_x $root_y
 set leaf_buffers $tree_leaves
 puts "cts: [llength [get_cells clock_tree_*]] buffers in $clock_tree_levels levels below the pin buffer"
 
+# Move a copy of a last-level buffer to its leaves where they lie by its driver
+# A copy stands beside the level's buffer and drives one wire to its own
+# cluster. On layout run 73 one copy in the east quarter drove 460 um back
+# north to a cluster that lay 135 um from the buffer of the level above,
+# and its branch ended 0.39 ns after every other branch on the routed
+# wires, which then took 342 delay cells to follow it. A copy whose leaves
+# lie nearer its driver than its node stands in the middle of its leaves
+# instead, and its input joins the driver's net on the way. Moved alike,
+# every copy of a node with 16 of them loaded its driver's net with a star
+# of wires, and that branch ended 0.4 ns later.
+set moved 0
+dict for {parent count} $tree_copies {
+    for {set copy 1} {$copy <= $count} {incr copy} {
+        set inst [$block findInst ${parent}_[expr {3 + $copy}]]
+        set leaves {}
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend leaves [sink_place $iterm]
+            }
+        }
+        lassign [centroid $leaves] x y
+        lassign [$inst getLocation] node_x node_y
+        lassign [[[[$inst findITerm A] getNet] getFirstOutput] getAvgXY] found driver_x driver_y
+        if {abs($x - $driver_x) + abs($y - $driver_y) < abs($x - $node_x) + abs($y - $node_y)} {
+            lassign [clear_of_macros $x $y] x y
+            $inst setLocation $x $y
+            incr moved
+        }
+    }
+}
+puts "cts: $moved copies of last-level buffers moved to their leaves"
+
 # Put two levels of buffers behind each clock gate
 # The gate's weak output drives buffers beside it, one for each cluster of
 # its leaf buffers within clock_cluster_span, and each of those drives the
