@@ -137,6 +137,14 @@ if {[llength $repeated]} {
 }
 puts "close: [llength $repeated] repeaters on the clock tree's long wires"
 
+# Narrow the leaf window for the routed rounds
+# With the settings' window of 0.45 ns the leaves of layout run 73 ended
+# over 0.56 ns in this extraction, the window and a delay cell's step, and
+# the registers over 0.647 ns at ss in sign-off's, against 0.6 ns. The wait
+# sets' registers at the early end then missed setup by 0.09 ns from the
+# arbiter's fill grants at the late end.
+set clock_leaf_window 0.30
+
 # Even out the branches on the extracted wires
 # The balance on the global routes moves by about 0.3 ns a branch with each
 # new route, and the antenna buffers in front of macro clock pins come after
