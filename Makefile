@@ -312,12 +312,12 @@ docs:
 		python3 -m docutils --halt=warning $$file build/doc/$$(echo $$file | tr / _).html || exit 1; \
 	done; echo "docs: $(words $(DOCS)) documents built"
 
-# The invalidation, register, retries and held-fills runs again with 20 micro-TLB entries
+# The invalidation, register, retries, held-fills and fill-turns runs again with 20 micro-TLB entries
 # The bench never overrides the design's parameters, so it runs on a copy
 # of the RTL whose top defaults to 20 entries, and is told the size as its
 # own parameter. The other runs size their page sets for 10 entries.
 ENTRIES_RUNS := invalidation:+test=invalidation+seed=3 registers:+test=registers+seed=6 retries:+test=retries+seed=13 \
-	held_fills:+test=held_fills+seed=14
+	held_fills:+test=held_fills+seed=14 fill_turns:+test=fill_turns+seed=15
 ENTRIES_DIR := build/bench20
 bench-entries:
 	rm -rf $(ENTRIES_DIR)/rtl && mkdir -p $(ENTRIES_DIR) && cp -r rtl $(ENTRIES_DIR)/rtl

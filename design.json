@@ -69,7 +69,7 @@
       "+test=walks +seed=2",
       "+test=invalidation +seed=3",
       "+test=faults +seed=4",
-      "+test=budgets +seed=5",
+      "+test=budgets +seed=5 +then=fill_turns",
       "+test=registers +seed=6",
       "+test=axi_errors +seed=7",
       "+test=core_reset +seed=8 +then=held_fills",

@@ -3095,6 +3095,205 @@ module mmu_tb #(
     held_round(1'b1);
   endtask
 
+  // turn across partitions when three fills wait for one wrap
+  localparam int TURN_REGION = 16;
+  localparam int TURN_PERIOD = 200;
+  localparam int TURN_SPREAD = 3;
+  localparam int TURN_HIT_CYCLES = 8;
+  localparam int TURN_LIMIT = 9;
+  localparam int TURN_PROBES = 4;
+
+  // ports of partitions 3, 0 and 1, whose fills wait for the wrap
+  int          turn_fill_ports [3] = '{3, 6, 9};
+  int          turn_fill_partitions [3] = '{3, 0, 1};
+  int          turn_pages [4];
+  logic [39:0] turn_hits [$];
+  int          turn_next_hit = 0;
+
+  // next new page of a partition, all in one level-3 table
+  function automatic logic [39:0] turn_page(int partition);
+    logic [39:0] ipa;
+    ipa = page_ipa(0, TURN_REGION, 0, turn_pages[partition]);
+    turn_pages[partition]++;
+    set_leaf(partition, 3, ipa, leaf_descriptor(3, random_pa(), 1'b1, 1'b1, 1'b1));
+    return ipa;
+  endfunction
+
+  // Partition 2's main-TLB pages are read in turn. There are more of them
+  // than a micro-TLB holds, so each read misses port 15's micro-TLB.
+  function automatic logic [39:0] turn_hit();
+    logic [39:0] ipa;
+    ipa = turn_hits[turn_next_hit % turn_hits.size()];
+    turn_next_hit++;
+    return ipa;
+  endfunction
+
+  // A read queued at the falling edge before edge E - 1 is presented at the
+  // next falling edge and accepted at edge E.
+  task automatic turn_present(int n, int partition, logic [39:0] ipa, int unsigned at_edge, string what);
+    int unsigned accepted_before;
+    do
+      @(negedge clk);
+    while (edge_count < at_edge - 1);
+    if (edge_count != at_edge - 1) begin
+      report_error($sformatf("port %0d could not present %s for edge %0d, already at edge %0d", n, what, at_edge,
+                             edge_count));
+      return;
+    end
+    accepted_before = accepted[n];
+    issue(n, partition, ipa, 1'b0);
+    while (accepted[n] == accepted_before && edge_count < at_edge + 20)
+      @(negedge clk);
+    if (accepted[n] == accepted_before || last_accept_edge[n] != at_edge)
+      report_error($sformatf("port %0d accepted %s at edge %0d, not at edge %0d", n, what, last_accept_edge[n],
+                             at_edge));
+  endtask
+
+  // wait for the answers of the ports until the given edge
+  task automatic turn_wait(int ports [$], int unsigned until_edge, string what);
+    if (until_edge > edge_count)
+      held_wait(ports, int'(until_edge - edge_count));
+    foreach (ports[i])
+      if (port_waiting(ports[i]))
+        report_error($sformatf("port %0d had no answer to %s by edge %0d", ports[i], what, until_edge));
+  endtask
+
+  // Port 4 reads partition 3's main-TLB pages one at a time until a read
+  // waits for the budget. That read is decided in the cycle after the wrap
+  // and answers TURN_HIT_CYCLES - 2 cycles after its decision.
+  task automatic turn_find_wrap(logic [39:0] probes [$], int unsigned written_edge, output int unsigned wrap);
+    int unsigned answer_edge;
+    foreach (probes[i]) begin
+      issue_and_wait(4, 3, probes[i], 1'b0);
+      $display("fill_turns: port 4 read partition 3's page %h at A+%0d", probes[i], last_latency[4]);
+      if (last_latency[4] > TURN_LIMIT) begin
+        answer_edge = last_accept_edge[4] + last_latency[4];
+        wrap = answer_edge - (TURN_HIT_CYCLES - 1);
+        $display("fill_turns: wrap at edge %0d, %0d periods and %0d cycles after the write of BUDGET_PERIOD returned",
+                 wrap, (wrap - written_edge) / TURN_PERIOD, (wrap - written_edge) % TURN_PERIOD);
+        return;
+      end
+    end
+    report_error($sformatf("no read of partition 3 waited for its budget in %0d reads", probes.size()));
+    wrap = edge_count;
+  endtask
+
+  // One round: ports 3, 6 and 9 spend the budgets of partitions 3, 0 and 1
+  // on walks after the wrap, so that their fills come due together at the
+  // next one. Decision cycle D is the first after that wrap.
+  task automatic turn_round(int unsigned wrap, int offset, output int unsigned latency);
+    int unsigned decision;
+    int unsigned hit_edge;
+    int unsigned read_edge;
+    int ports [$];
+    decision = wrap + TURN_PERIOD + 1;
+    latency = 0;
+    $display("fill_turns: offset %0d, wrap at edge %0d, D at edge %0d", offset, wrap, decision);
+
+    // walks of partitions 3, 0 and 1
+    for (int i = 0; i < 3; i++)
+      turn_present(turn_fill_ports[i], turn_fill_partitions[i], turn_page(turn_fill_partitions[i]), wrap + 1 + 5 * i,
+                   $sformatf("a new page of partition %0d", turn_fill_partitions[i]));
+    ports = '{turn_fill_ports[0], turn_fill_ports[1], turn_fill_ports[2]};
+    turn_wait(ports, wrap + TURN_PERIOD / 2 - 2, "a walk whose fill waits for the wrap");
+    foreach (ports[i])
+      if (last_latency[ports[i]] <= TURN_HIT_CYCLES)
+        report_error($sformatf("port %0d read its new page in %0d cycles, without a walk", ports[i],
+                               last_latency[ports[i]]));
+
+    // partition 2's hit moves the turn to partition 3
+    hit_edge = wrap + TURN_PERIOD / 2;
+    turn_present(15, 2, turn_hit(), hit_edge, "a main-TLB page of partition 2");
+    ports = '{15};
+    turn_wait(ports, hit_edge + 40, "a main-TLB page of partition 2");
+    if (last_latency[15] != TURN_HIT_CYCLES)
+      report_error($sformatf("port 15 read partition 2's page at A+%0d, not as an uncontended main-TLB hit",
+                             last_latency[15]));
+
+    // Partition 2's miss against the three fills. Partition 2 is in budget
+    // with a requester eligible in D, so it is granted in D or D+1, and the
+    // read answers by A+9 at every offset.
+    read_edge = decision - 2 + offset;
+    turn_present(15, 2, turn_hit(), read_edge, "a main-TLB page of partition 2");
+    turn_wait(ports, read_edge + 40, "a main-TLB page of partition 2");
+    latency = last_latency[15];
+    $display("fill_turns: offset %0d, port 15 accepted at D%s%0d, answered at A+%0d", offset, offset < 2 ? "-" : "+",
+             offset < 2 ? 2 - offset : offset - 2, latency);
+    if (latency < TURN_HIT_CYCLES)
+      report_error($sformatf("port 15 read partition 2's page at A+%0d, from its micro-TLB", latency));
+    else if (latency > TURN_LIMIT)
+      report_error($sformatf("port 15 read partition 2's page, accepted at edge %0d with D at %0d, at A+%0d, over A+%0d",
+                             read_edge, decision, latency, TURN_LIMIT));
+  endtask
+
+  task automatic test_fill_turns();
+    logic [39:0] ipa;
+    logic [39:0] probes [$];
+    int unsigned written_edge;
+    int unsigned wrap;
+    int unsigned latencies [2 * TURN_SPREAD + 1];
+    string summary;
+
+    // wheel at its reset values, every AR taken at once, R beat 1 cycle later
+    memory_timing(0, 0, 1, 1);
+    configure();
+    for (int n = 0; n < PORT_COUNT; n++) begin
+      ready_percent[n] = 100;
+      serial[n] = 1'b0;
+      generate_on[n] = 1'b0;
+    end
+    for (int p = 0; p < 4; p++)
+      turn_pages[p] = 0;
+    $display("fill_turns: %0d micro-TLB entries, period %0d, offsets %0d to %0d", MICRO_TLB_DEPTH, TURN_PERIOD,
+             -TURN_SPREAD, TURN_SPREAD);
+
+    // pointers cached in every partition
+    register_write(REG_BUDGET_PERIOD, 32'd0);
+    for (int p = 0; p < 4; p++)
+      issue_and_wait(0, p, turn_page(p), 1'b0);
+
+    // main-TLB pages of partitions 2 and 3
+    $display("fill_turns: port 14 walks %0d pages of partition 2", MICRO_TLB_DEPTH + 2);
+    turn_hits.delete();
+    turn_next_hit = 0;
+    for (int i = 0; i < MICRO_TLB_DEPTH + 2; i++) begin
+      ipa = turn_page(2);
+      issue_and_wait(14, 2, ipa, 1'b0);
+      turn_hits.push_back(ipa);
+    end
+    for (int i = 0; i < TURN_PROBES; i++) begin
+      ipa = turn_page(3);
+      issue_and_wait(2, 3, ipa, 1'b0);
+      probes.push_back(ipa);
+    end
+    wait_idle(1000);
+
+    // Write BUDGET before BUDGET_PERIOD and wait past the first wrap, since
+    // the remaining budgets are not specified until it.
+    register_write(partition_register(2, REG_BUDGET), 32'd255);
+    for (int i = 0; i < 3; i++)
+      register_write(partition_register(turn_fill_partitions[i], REG_BUDGET), 32'd1);
+    register_write(REG_BUDGET_PERIOD, 32'(TURN_PERIOD));
+    written_edge = edge_count;
+    wait_edges(2 * TURN_PERIOD + 10);
+    turn_find_wrap(probes, written_edge, wrap);
+
+    // The held read spent partition 3's unit of the period that the wrap
+    // began, so the rounds start at the next wrap, two periods apart.
+    reads_forbidden[2] = 1'b1;
+    for (int offset = -TURN_SPREAD; offset <= TURN_SPREAD; offset++)
+      turn_round(wrap + TURN_PERIOD * (1 + 2 * (offset + TURN_SPREAD)), offset, latencies[offset + TURN_SPREAD]);
+    reads_forbidden[2] = 1'b0;
+    summary = "";
+    foreach (latencies[i])
+      summary = {summary, i == 0 ? "" : ", ", $sformatf("%0d", latencies[i])};
+    $display("fill_turns: port 15 accepted at D-%0d to D+%0d, answered at A+%s", TURN_SPREAD + 2, TURN_SPREAD - 2,
+             summary);
+
+    register_write(REG_BUDGET_PERIOD, 32'd0);
+    wait_idle(2000);
+  endtask
+
 `ifdef ECO_RECLAIM
   `include "mmu_tb_reclaim.svh"
 `endif
@@ -3119,6 +3318,7 @@ module mmu_tb #(
       "contention": test_contention();
       "retries": test_retries();
       "held_fills": test_held_fills();
+      "fill_turns": test_fill_turns();
 `ifdef ECO_RECLAIM
       "reclaim": test_reclaim();
 `endif
