@@ -28,7 +28,7 @@ BENCH_RUNS := \
   walks:+test=walks+seed=2 \
   invalidation:+test=invalidation+seed=3 \
   faults:+test=faults+seed=4 \
-  budgets:+test=budgets+seed=5 \
+  budgets:+test=budgets+seed=5+then=fill_turns \
   registers:+test=registers+seed=6 \
   axi_errors:+test=axi_errors+seed=7 \
   core_reset:+test=core_reset+seed=8+then=held_fills \
