@@ -203,6 +203,163 @@ if {![llength [info procs eco_repair]]} {
 }
 eco_repair
 
+# Raise the leaves of registers that still miss setup
+# The derates take 5% off the early capture clock and add 5% to the late
+# launch clock below their common buffer, and the lookup core's registers
+# lie in several quarters of the tree, which share only the root. On layout
+# run 75 the wait sets' pointer registers missed setup by up to 0.10 ns
+# from the arbiter's fill grants after the routed repair, which fell short
+# on these paths of 8.2 ns and gained nothing when run again. Each leaf
+# buffer that clocks such a register gets one delay cell at its input, the
+# shortest that covers the leaf's worst miss, where the registers on the
+# leaf keep that much setup slack at their outputs and the leaf still ends
+# by the latest leaf. A leaf that clocks a macro is left. The cells stand beside their leaf buffers, placed with
+# every other cell held, and their nets are routed. A cell after which a
+# register on its leaf has less hold slack than the hold margin, and less
+# than before, is taken out again. A second round takes the leaves that
+# the first one left or moved over. Without the bound on the leaf's end,
+# layout run 76 raised a leaf of the fill unit past every other, and the
+# clock check read 4.138 ns of insertion and 0.666 ns of skew at ss, where
+# run 75 had read 3.941 and 0.469 ns.
+proc pin_slack {pin kind} {
+    set slack [get_property $pin $kind]
+    if {![string is double -strict $slack]} {
+        return 1e30
+    }
+    return $slack
+}
+proc leaf_slack {leaf kind direction} {
+    set worst 1e30
+    foreach iterm [[[[[ord::get_db_block] findInst $leaf] findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        foreach pin [get_pins -of_objects [get_cells [[$iterm getInst] getName]]] {
+            if {![get_property $pin is_clock] && [get_property $pin direction] eq $direction} {
+                set worst [expr {min($worst, [pin_slack $pin $kind])}]
+            }
+        }
+    }
+    return $worst
+}
+proc setup_leaves {} {
+    set block [ord::get_db_block]
+    set ceiling 0.0
+    foreach inst [clock_leaves] {
+        set ceiling [expr {max($ceiling, [branch_end $inst])}]
+    }
+    set worst {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        set clock_pin [get_property $path endpoint_clock_pin]
+        if {$clock_pin eq ""} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+        if {$driver eq ""} continue
+        set leaf [get_full_name [get_cells -of_objects $driver]]
+        if {![string match clock_* $leaf]} continue
+        set slack [get_property $path slack]
+        if {![dict exists $worst $leaf] || $slack < [dict get $worst $leaf]} {
+            dict set worst $leaf $slack
+        }
+    }
+    set raised {}
+    dict for {leaf slack} $worst {
+        set cell ""
+        foreach {candidate delay} $::clock_delay_cells {
+            if {$delay >= -$slack && ($cell eq "" || $delay < $cell_delay)} {
+                set cell $candidate
+                set cell_delay $delay
+            }
+        }
+        set macro 0
+        foreach iterm [[[[$block findInst $leaf] findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+                set macro 1
+            }
+        }
+        set launch [leaf_slack $leaf slack_max output]
+        set end [branch_end [$block findInst $leaf]]
+        if {$cell eq "" || $macro || $launch - $cell_delay < 0 || $end + $cell_delay > $ceiling} {
+            puts [format "close: leaf %s misses setup by %.3f ns and is left: output slack %.3f ns, end %.3f ns%s" \
+                $leaf [expr {-$slack}] $launch $end [expr {$macro ? ", a macro" : ""}]]
+            continue
+        }
+        puts [format "close: leaf %s misses setup by %.3f ns, raised by %s (%.3f ns), output slack %.3f ns" \
+            $leaf [expr {-$slack}] $cell $cell_delay $launch]
+        lappend raised $leaf $cell [leaf_slack $leaf slack_min input]
+    }
+    return $raised
+}
+
+# Place the cells of a round and route the nets on their pins
+proc route_cells {cells nets} {
+    set block [ord::get_db_block]
+    if {[llength $cells]} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        global_connect
+        join_regions
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement -verbose
+    }
+    foreach name [lsort -unique $nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -congestion_report_file $::reports/5_5_close_congestion.rpt
+    if {[llength $nets]} {
+        detailed_route -output_drc $::reports/5_5_close_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+            -verbose 1 {*}$::limit
+    }
+}
+set setup_leaf_rounds 2
+for {set round 1} {$round <= $setup_leaf_rounds} {incr round} {
+    time_routed_wires
+    set raised [setup_leaves]
+    if {![llength $raised]} break
+    global_route -start_incremental
+    set balance_cells {}
+    set balance_nets {}
+    set leaf_cells {}
+    foreach {leaf cell hold} $raised {
+        set inst [$block findInst $leaf]
+        incr balance_count
+        insert_buffer -buffer_cell $cell -load_pins [get_pins $leaf/A] \
+            -buffer_name ${leaf}_delay_s$balance_count -net_name ${leaf}_delay_s$balance_count
+        set delay_cell [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+        $delay_cell setLocation {*}[$inst getLocation]
+        lappend balance_cells $delay_cell
+        lappend balance_nets [[[$delay_cell findITerm A] getNet] getName] [[[$delay_cell findITerm X] getNet] getName]
+        dict set leaf_cells $leaf [list $delay_cell $hold]
+    }
+    route_cells $balance_cells $balance_nets
+    puts "close: setup round $round: [dict size $leaf_cells] leaves raised"
+
+    # Take out the cells that cost hold
+    time_routed_wires
+    global_route -start_incremental
+    set balance_nets {}
+    set undone 0
+    dict for {leaf item} $leaf_cells {
+        lassign $item delay_cell before
+        set after [leaf_slack $leaf slack_min input]
+        if {$after < min($eco_hold_margin, $before)} {
+            puts [format "close: leaf %s lowered again, hold slack %.3f ns, %.3f ns before" $leaf $after $before]
+            remove_delay_cell $delay_cell
+            incr undone
+        }
+    }
+    route_cells {} $balance_nets
+    puts "close: setup round $round: $undone leaves lowered again for hold"
+}
+
 # Upsize the drivers of nets that still break the slew limit
 # The routed repair gives up on a net whose new buffers do not route. On
 # layout run 56, with the reset tree free, one buf_4 still drove 660 um of
