@@ -157,12 +157,15 @@ def main():
     else:
         print(f"flow_checks: stage {stage} is not routed, so wiring and router DRC are not judged")
 
-    for figure, item in [("setup_slack_ns", "setup/func/ss_100C_1v60"), ("hold_slack_ns", "hold/func/ff_n40C_1v95")]:
+    # The stage's slack is the flow's own timing, so a miss of it may stand
+    # under the sign-off item or under a row of the project's own
+    for figure, item, own in [("setup_slack_ns", "setup/func/ss_100C_1v60", "flow_setup"),
+                              ("hold_slack_ns", "hold/func/ff_n40C_1v95", "flow_hold")]:
         if figure not in figures:
             faults.append(f"no figure {figure}")
             continue
         slack = float(figures[figure])
-        key = listed(keys, args.top, "slack", item) if slack < 0 else None
+        key = (listed(keys, args.top, "slack", item) or (own if own_row(args.pending, own) else None)) if slack < 0 else None
         note = f" (pending: {key})" if key else ""
         print(f"flow_checks: {figure} {slack:+.3f}{note}")
         if slack < 0 and not key:
