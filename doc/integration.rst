@@ -414,8 +414,8 @@ each revision that release 1.1 delivers:
 
 In each, the abstract check failed its three broken abstracts and the model
 check failed the shifted model at 80 of 160 slacks, as they must. The views
-of layout run 72, which lays out the present RTL, and of the revisions,
-laid out on run 69, are not built yet.
+of layout run 77, which lays out the present RTL, and of the revisions laid
+out on it are not built yet.
 
 Delivered layout
 ================
@@ -433,11 +433,11 @@ must be measured again on the layout that is delivered.
      - Value
      - Source
    * - ``clk`` insertion delay, latest clock pin (ss, tt, ff)
-     - 4.473, 2.498, 1.631 ns (limit 4.0 ns, not met at ss)
-     - Clock check on sign-off's wires, layout run 72
+     - 3.941, 2.228, 1.439 ns (limit 4.0 ns)
+     - Clock check on sign-off's wires, layout run 77
    * - ``clk`` skew over its 25,479 clock pins (ss, tt, ff)
-     - 0.612, 0.382, 0.263 ns (limit 0.6 ns, not met at ss)
-     - Clock check on sign-off's wires, layout run 72
+     - 0.469, 0.317, 0.198 ns (limit 0.6 ns)
+     - Clock check on sign-off's wires, layout run 77
    * - ``reg_clk`` insertion delay and skew
      - To be measured
      - 

@@ -6,9 +6,9 @@ Since release 1.1
 =================
 
 No release has been made since release 1.1. The present RTL is laid out as
-layout run 72 (RTL of commit 9ebf879, flow of commit 8910d03). Both ECO
-revisions are laid out on layout run 69, the same RTL and flow before the
-closing stage's driver swap, with their ECO stage and settings unchanged:
+layout run 77 (RTL of commit 90f3a20, flow of commit 87d71df). Both ECO
+revisions are laid out on run 77's final database by the ECO stage, with
+their settings unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -18,16 +18,17 @@ closing stage's driver swap, with their ECO stage and settings unchanged:
      - Layout
      - Sign-off with the release bars
    * - Base
-     - Layout run 72
-     - SIGNOFF PASS (30 classes pass)
+     - Layout run 77
+     - SIGNOFF FAIL, the record class alone (routed wire length 2.2% under
+       run 69's record, which is not renewed)
    * - Slot reclaim
-     - Run 69's final database with the reclaim patch
+     - Run 77's final database with the reclaim patch
        (``eco/reclaim.patch``), ``make eco-layout-reclaim``
-     - not run on run 69
+     - not run
    * - Queue overflow
-     - Run 69's final database with the overflow patch
+     - Run 77's final database with the overflow patch
        (``eco/overflow.patch``), ``make eco-layout-overflow``
-     - not run on run 69
+     - not run
 
 Changes since release 1.1:
 
@@ -40,13 +41,16 @@ Changes since release 1.1:
   partitions' walk starts before its walker starts (commits 8fb07d3 and
   d80543c); and each partition's fill is prepared on its own, with the
   arbiter granting one fill a cycle, so that no partition's budget holds
-  the fills of another (commit 9ebf879). The synthesized netlist grew from
-  88,490 to 97,637 cells.
+  the fills of another (commit 9ebf879); and when the arbiter's leading
+  grant is a fill, its second grant goes to a partition whose first
+  requester is a port, so that fills of other partitions no longer pass a
+  partition's lookups over (commit 90f3a20). The synthesized netlist grew
+  from 88,490 to 97,637 cells with the fill change.
 - Documents: the wait bound counts the RETRYs that other partitions' walk
   starts give, and its fill step is 6 + K cycles (specification, section
-  Wait bound). A partition is granted within four cycles with grants when
-  fills of other partitions are granted in them (section Budgets and
-  arbitration). The rise of
+  Wait bound). A partition is granted within two cycles with grants, and
+  a fill that waits behind fills of other partitions within four (section
+  Budgets and arbitration). The rise of
   ``reg_ack`` is bounded by 6 ``reg_clk`` plus 9 ``clk`` cycles, which
   holds when a synchronizer passes a change an edge late (interface
   specification, section Register port).
@@ -57,30 +61,45 @@ Changes since release 1.1:
   clock tree's balance swaps delay cells for shorter ones, and the closing
   stage takes its target from the branches before its repeaters and raises
   early leaf buffers (``runs/port_band.rst``, ``runs/channel.rst``,
-  ``runs/clock_leaves.rst``). The closing stage swaps the drivers that it
-  names to stronger cells of their family: on run 72 one ``inv_12`` in
-  pipe A, whose net's load sign-off read at 0.782 ns of slew at ss on run
-  69, against 0.75 ns (``runs/slew_mend.rst``).
+  ``runs/clock_leaves.rst``). The tree drives the clock gates within
+  800 um of the die centre from the root and stands copies of last-level
+  buffers by their leaves where those lie nearer their driver. The closing
+  stage raises early leaves to within 0.30 ns of the latest, gives the
+  leaf of each register that still misses setup after the routed repair
+  one delay cell where its outputs, its hold and the latest leaf allow,
+  and swaps the driver of every load within 0.03 ns of the slew limit, on
+  wires extracted as sign-off extracts them, to the next size of its cell
+  (``runs/clock_root.rst``). Run 72's list of drivers to swap is kept
+  outside the flow (``eco/driver_swaps_run72.tcl``).
 - Checks: ``make signoff`` and CI shift the routed netlist's scan chains,
   and CI routes the layout to its final stage in every run. The sign-off
   configuration triples its tools' time-outs (``patience = 3``), since the
   DRC deck's main run took 78 of its 90 minutes on run 72. The contention
   run goes on to the retries test, and the core reset run to the
   held_fills test, which both also run with 20 micro-TLB entries. The
-  reclaim patch is rebased onto the new fill unit and arbiter.
+  budgets run goes on to the fill_turns test, which also runs with 20
+  micro-TLB entries, and the lane model checks the arbiter's lane
+  assignment against the table Fairness in CI (``make model-lanes``). The
+  reclaim patch is rebased onto the new fill unit and arbiter. The stage
+  checks may list a miss of the flow's own slack under a row of the
+  project's own (``flow_setup``).
 
 Open before a release:
 
-- The core clock misses the customer's targets at ss on run 72: 4.473 ns
-  of insertion delay against 4.0 ns and 0.612 ns of skew against 0.6 ns,
-  both worse than run 68's 4.085 and 0.554 ns. On the revisions, laid out
-  on run 69, the clock check reads 4.472 and 0.609 ns (overflow) and 4.473
-  and 0.610 ns (reclaim) at ss.
-- The revisions are laid out on run 69, not on run 72: each keeps the
-  ``inv_12`` whose net's load run 69's whole sign-off run found over the
-  slew limit at ss (0.782 ns against 0.75 ns). Their electrical class was
-  not run, and neither has had a whole sign-off run (README, section
-  Revisions).
+- Neither revision has had a whole sign-off run with the release bars on
+  run 77, and no hand-off views are built on run 77 or its revisions.
+- The reclaim revision on run 77 misses its arbiter loop by 2.287 ns at
+  ss, through the fill unit and the patch's gates to its ``demand``
+  registers, and its cells added and moved come to 568 against 400. The
+  overflow revision's come to 352.
+- The flow's own timing of run 77's final stage reads -0.055 ns of setup
+  at ss on the wait sets' registers, where sign-off's slack classes pass
+  with +0.036 ns (``signoff/pending``, row flow_setup). The arbiter's loop
+  keeps 2.502 ns at ss, 2 ps over its reserve of 2.5 ns.
+- Continuous integration checks the clock on the tree stage's estimated
+  wires, where the skew reads 0.676 ns at ss against 0.6 ns
+  (``signoff/pending``, row clock_check); on run 77's routed tree both
+  clock targets are met at ss.
 - The limit of three RETRYs from other partitions' walk starts before a
   partition's walker starts is argued in the specification (section Wait
   bound) and was not proved by a formal check. The retries test reaches
@@ -90,9 +109,11 @@ Open before a release:
   its count for partition 0 fails, so the 20-entry runs (``make
   bench-entries``) are the invalidation, register, retries and held_fills
   runs alone.
-- The cross-partition bound with fills (four cycles with grants) is argued
-  in the specification and checked by an assertion in every bench run, not
-  proved by a formal check.
+- The cross-partition bounds (two cycles with grants, four for a fill
+  behind other partitions' fills) are checked by an assertion in every
+  bench run and by the lane model (``make model-lanes``), which searches
+  the lane assignment alone, not the RTL. No formal check proves them on
+  the RTL.
 
 Release 1.1
 ===========

@@ -1579,10 +1579,11 @@ never presented again after its transfer (port), and that the fault queue
 macros are never read at a word written in the same cycle.
 
 The sign-off command's mutation check draws 30 mutants over all modules and
-20 in the control logic and runs the bench on each. Two survive. Neither
-has a test, for the reasons below, which come from reading the RTL. For the
-first, a count of the case in every bench run agreed (lane A met it twice,
-lane B never). These are reasoned, not proved by a formal check:
+20 in the control logic and runs the bench on each. Three survive. The
+first two have no test, for the reasons below, which come from reading the
+RTL. For the first, a count of the case in every bench run agreed (lane A
+met it twice, lane B never). These are reasoned, not proved by a formal
+check. The third is a gap of the bench:
 
 - ``mmu_lookup_pipe``, the tag compare of the third recent write stuck at
   1 in lane B. That slot holds a fill written in the lookup's SRAM read
@@ -1597,6 +1598,13 @@ lane B never). These are reasoned, not proved by a formal check:
   first access after a cut comes at least about 12 cycles after an
   acceptance. Only test mode, which bypasses the reset synchronizers, could
   shorten that, and the bench checks functional operation alone.
+- ``mmu_lookup_arbiter``, the port flag stuck at 0 in the search for a fill
+  ahead of the first port. When the leading candidate is a fill and two
+  partitions with ports come after it, ahead of another partition's fill,
+  the mutant grants the second of those ports and moves the turn to that
+  fill, so the first port is granted one cycle later, within the bounds of
+  the table Fairness. No bench run makes that pattern, and no test catches
+  the mutant yet. It is not equivalent.
 
 The protocol models check the invalidation, replay and fill rules of the
 lookup core, walkers and sequencer. The message model covers the commands

@@ -111,6 +111,11 @@ Run   Stage reached          WNS (ns)    TNS (ns)     Hold (ns)   Overflow     D
       stopped
 71    GDS                    +0.173      0            +0.104      0%           0         4,771,959    138,663    `slew_mend.rst`_
 72    GDS, sign-off          +0.174      0            +0.120      0%           0         4,771,399    138,537    `slew_mend.rst`_
+73    GDS                    -0.092      -1.222       +0.121      0%           0         4,754,292    137,311    `clock_root.rst`_
+74    GDS                    -0.120      not kept     +0.109      0%           not kept  not kept     not kept   `clock_root.rst`_
+75    GDS                    -0.102      -1.476       +0.092      0%           0         4,752,538    137,328    `clock_root.rst`_
+76    GDS                    -0.033      -0.053       +0.092      0%           0         4,752,598    137,340    `clock_root.rst`_
+77    GDS, sign-off          -0.055      -0.350       +0.092      0%           0         4,752,573    137,335    `clock_root.rst`_
 ====  =====================  ==========  ===========  ==========  ===========  ========  ===========  =========  ==============================
 
 Runs 1 and 2 were made on earlier states of the RTL (103,900 and 101,199
@@ -180,6 +185,15 @@ pin over the slew limit at sign-off: runs 70 and 71 with one more pass of
 the design repair, and run 72, the flow of commit 8910d03, with a stronger
 driver on that pin's net (`slew_mend.rst`_).
 
+Runs 73 to 77 lay out the RTL of commit 90f3a20, whose arbiter grants a
+lookup beside a leading fill (`clock_root.rst`_). Run 73 is the whole flow
+from synthesis. Run 74 is run 73's placement with a new tree stage, made
+in a folder of its own, whose figures at the end of its closing stage are
+those given. Runs 75 to 77 start from its antenna stage's database and
+redo its closing stage and what follows it. Run 77 had a whole sign-off
+run with the release bars. Their clock and arbiter figures are in the
+record.
+
 The two functional ECOs of releases 1.0 and 1.1 were laid out on the final
 database of the earlier base, run 58, and are not rows of the table (`eco_overflow.rst`_,
 `eco_reclaim.rst`_). The sign-off runs of release 1.0 are in
@@ -213,3 +227,4 @@ database of the earlier base, run 58, and are not rows of the table (`eco_overfl
 .. _clock_leaves.rst: clock_leaves.rst
 .. _fills.rst: fills.rst
 .. _slew_mend.rst: slew_mend.rst
+.. _clock_root.rst: clock_root.rst
